@@ -1,0 +1,268 @@
+Pegmatite-SPG specification
+===========================
+
+Pegmatite-SPG is the shot-path generator of one writing stripe of the mask writer's data path. It takes cubic Bezier figure edges from the pattern decompressor, flattens them into line segments, sweeps the stripe band by band in y, pairs the edges of each band into trapezoid strips, joins strips across bands, and sends trapezoid shots to the shot sequencer. The block is one flat ASAP7 macro clocked at 1.0625 GHz. The ports and registers are given in the interface document (Pegmatite-SPG interface). This document defines the function exactly enough for the reference model (``model/pspg_model.py``) and the RTL to give the same shot stream bit for bit, and it derives the main sizes, capacities and budgets.
+
+Units and coordinates
+---------------------
+
+All coordinates are unsigned fixed-point integers. Their least significant bit is the coordinate unit (cu). A row is 16 cu in y. The band height is ``H = 2**h`` rows, with ``h`` from 0 to 6 (register ``BAND``), so a band is ``2**(h+4)`` cu tall. Band ``j`` covers ``j * 2**(h+4) <= y < (j+1) * 2**(h+4)``, and the boundary ``j`` lies at its top, ``y = j * 2**(h+4)``. Band indices are 24-bit.
+
+Edges, strips and shots carry x in quarter units (qu, 0.25 cu) relative to the stripe origin ``ORIGIN_X``, as 19-bit unsigned numbers. Inside the lanes, y is also handled in qu. The boundary ``j`` lies at ``Y(j) = j * 2**(h+6)`` qu, and a band is ``HQ = 2**(h+6)`` qu tall.
+
+Division in this document is floor division (rounding toward minus infinity), written ``//``, and ``>>>`` is an arithmetic shift right, which also rounds toward minus infinity.
+
+Edge records
+------------
+
+The edge stream carries one 256-bit record per transfer. A record is one cubic Bezier edge ``P0 P1 P2 P3`` of a figure side, oriented so that y does not decrease from ``P0`` to ``P3``.
+
+=========  ======  ===========================================================
+bits       field   meaning
+=========  ======  ===========================================================
+27:0       x0      x of P0, cu
+55:28      y0      y of P0, cu
+83:56      x1      x of P1
+111:84     y1      y of P1
+139:112    x2      x of P2
+167:140    y2      y of P2
+195:168    x3      x of P3
+223:196    y3      y of P3
+224        dir     winding of the side: 1 adds +1 to the winding count, 0 adds -1
+232:225    tag     figure tag, carried to every shot of the figure
+233        chain   the next record of the stream continues this side from P3
+234        last    last record of the stripe; its other fields are ignored
+255:235    --      zero
+=========  ======  ===========================================================
+
+The decompressor meets these preconditions. The block does not check them, and its output is undefined where they fail.
+
+* ``y0 <= y1 <= y2 <= y3`` and ``y3 - y0 < 2**17``. The control polygon is monotonic in y, so the curve is too.
+* Every control point lies in the stripe with a margin, ``16 <= x - ORIGIN_X < 2**17 - 16``.
+* A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records in which each record but the last has ``chain`` set and ``P0`` of the next record equals ``P3`` of the one before. The records of a chain follow each other directly in the stream.
+* Horizontal pieces of the boundary are not sent. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
+* Sides are sent in order of ``y0`` of their first record (their first row). The records of a chain count as one entry of that order.
+* Figures stay at least twice the flattening tolerance apart, so flattening cannot make two sides cross.
+* Every stripe ends with exactly one record that has ``last`` set.
+
+Band sampling
+-------------
+
+A side is represented in the sweep by its x at every band boundary that it crosses, taken from the flattened side. The first boundary of a side is ``j0 = ceil(y0 / 2**(h+4))`` for ``y0`` of its first record, and the last is ``j1 = floor(y3 / 2**(h+4))`` for ``y3`` of its last record. The side has an edge in each band ``j0 <= j < j1``, and no edge if ``j1 <= j0``. Rounding the top and bottom inward means that every sample lies on its figure, so separate figures never interleave at a boundary. A figure therefore loses up to one band less one cu at its top and at its bottom, and a figure that crosses fewer than two boundaries is not written. Every other point of a shot boundary lies within the flattening tolerance plus the x rounding of the edge (below) of the flattened side, and is never more than one band in y from the true curve.
+
+An edge is a run of one or more bands that one straight piece describes. It holds the x at its first boundary, a per-band step and a band count. A run of bands over which a single flattened segment spans is one edge with the slope of that segment. A band that contains a joint between segments (or between records of a chain) is one edge of one band, the chord between the samples at its two boundaries. Each edge starts at exactly the x where the previous edge of the side ended, so x order is kept across edges and the edge list never needs sorting after insertion.
+
+Lane flattening
+---------------
+
+A lane flattens one side at a time by adaptive forward differencing in 48-bit signed arithmetic with 24 fraction bits below the cu.
+
+Setup. For the record being flattened, the lane takes ``X_i = x_i - ORIGIN_X`` and ``Y_i = y_i - y0`` for the four control points and computes
+
+* ``a = -X0 + 3*X1 - 3*X2 + X3``, ``b = 3*X0 - 6*X1 + 3*X2``, ``c = -3*X0 + 3*X1`` (and the same for y),
+* the point ``p = X0 << 24``, and the differences at level 0 (step 1 in t): ``d1 = (a + b + c) << 24``, ``d2 = (6*a + 2*b) << 24``, ``d3 = (6*a) << 24``,
+* the level ``L = 0`` and the step index ``k = 0``.
+
+At level ``L`` the parameter step is ``2**-L``, and ``t = k * 2**-L``. The lane never goes beyond ``L = 8``. Because the fraction has 24 = 3 * 8 bits, every halving below is exact, and every point is the exact value of the cubic at its t.
+
+Step rule. In each cycle the lane does exactly one of the following, in this order of priority:
+
+1. If ``k == 2**L``, the record is finished.
+2. If ``B > T`` and ``L < 8``, halve: ``d3' = d3 >>> 3``, ``d2' = (d2 >>> 2) - d3'``, ``d1' = (d1 >>> 1) - (d2 >>> 3) + (d3 >>> 4)``, ``L' = L + 1``, ``k' = 2*k``.
+3. If ``L > 0``, ``k`` is even and ``B2 <= T``, double: ``d1' = 2*d1 + d2``, ``d2' = 4*d2 + 4*d3``, ``d3' = 8*d3``, ``L' = L - 1``, ``k' = k / 2``.
+4. Otherwise step: ``p' = p + d1``, ``d1' = d1 + d2``, ``d2' = d2 + d3``, ``k' = k + 1``.
+
+The bound is ``B = max(|d2x| + |d3x|, |d2y| + |d3y|)``, and ``B2`` is the same bound on the doubled differences, ``max(|4*d2x + 4*d3x| + |8*d3x|, |4*d2y + 4*d3y| + |8*d3y|)``. The tolerance is ``T = TOLERANCE << 20``, so the register ``TOLERANCE`` counts sixteenths of a cu. Halving and doubling never alternate without a step between them. After a halving, the doubled differences are exactly the differences before it, whose bound exceeded ``T``, so no doubling follows. After a doubling, the new bound is the ``B2`` that was within ``T``, so no halving follows.
+
+Segments. Each step produces a segment from the point before it to the point after it. The lane rounds both ends to qu, ``xq = p_x >>> 22`` and ``yq = 4*y0 + (p_y >>> 22)`` (y absolute), and works only with these rounded ends from here on. Before the first step of a side the current segment is the single point ``P0`` of its first record. When a record of a chain finishes, the lane continues with the next record, whose first segment starts at the same point.
+
+The sample of a side at boundary ``j`` is ``S(j) = xp + ((Y(j) - yp) * (xc - xp)) // (yc - yp)``, taken on the first segment ``(xp, yp) -> (xc, yc)`` with ``yc >= Y(j)``. Where ``Y(j) <= yp`` (only at the first point of a side) the sample is ``xp``.
+
+Edge rule. To produce the edge that starts at boundary ``j`` with start x ``xs``, the lane steps until the current segment reaches ``yc >= Y(j+1)``. If the side ends before that, the side has no more edges. Otherwise:
+
+* if ``yp <= Y(j)`` (the segment spans the whole band), the edge is a run with ``count = min(63, (yc - Y(j)) // HQ)`` and ``step = ((xc - xp) * HQ) // (yc - yp)``;
+* otherwise it is a chord with ``count = 1`` and ``step = S(j+1) - xs``.
+
+The next edge of the side starts at boundary ``j + count`` with ``xs + count * step``. The first edge of a side starts at ``j0`` with ``xs = S(j0)``. The run step is rounded down to a quarter cu, so an edge of ``n`` bands ends at most ``n`` qu left of the flattened side, and at most 63 qu (15.75 cu) for the longest edge. The next edge corrects that error.
+
+The ``more`` bit of an edge is 1 when the record that holds the edge's last segment reaches the boundary after the edge's end (``4*y3 >= Y(j + count + 1)``) or has ``chain`` set. It is a hint. A continuation request for a side that turns out to have no further edge is answered with a dead entry (below).
+
+Edge entry
+----------
+
+Each edge in the active-edge list is a 64-bit entry.
+
+=======  =======  ==============================================================
+bits     field    meaning
+=======  =======  ==============================================================
+18:0     x        x at the top boundary of the current band, qu, stripe-relative
+38:19    step     signed x step per band, qu
+44:39    count    bands left, including the current one (1 to 63); 0 for a placeholder
+45       more     the side may continue after this edge; in a placeholder, 1 while
+                  waiting and 0 when dead
+46       dir      winding direction
+54:47    tag      figure tag
+57:55    lane     lane that holds the side
+63:58    slot     lane slot of the side (the slot number is 5 bits; bit 63 is 0)
+=======  =======  ==============================================================
+
+The budget is exact at 64 bits. x is 17 integer bits of cu (a stripe of ``2**17`` cu) and 2 fraction bits. The step has the same scale with a sign, which holds the largest chord that the stripe allows. The count is cut at 63, and a longer run continues in a further edge. The two fraction bits bound the drift of a run of 63 bands to 15.75 cu, against 31.5 units without them.
+
+Ingest and lanes
+----------------
+
+The ingest accepts records while the stripe runs. It assigns each side to a lane in turn: the n-th side of the stripe (counting chains once) goes to lane ``n mod LANES``, and every record of a chain goes to the lane of its first record. A record is sent to its lane only when the lane has a free slot. A record that opens a side is sent only when its first band ``j0`` is at most one band ahead of the band being swept (``j0 <= B + 1``, where ``B`` is the band of the current or last sweep). The lanes therefore work one band ahead of the sweep and never further.
+
+Each lane owns one 64x256 SRAM, used as 32 slots of two rows. A slot holds either a queued record (row ``2*s``) or the parked state of an open side (both rows). The ingest writes a record into a free slot. An ingest write has priority over the lane's own access to the SRAM in the same cycle. A lane keeps the heads of queued sides in arrival order and links the records of each chain.
+
+A lane serves two kinds of work, and continuation requests always come first:
+
+* a continuation request from the sweep names a slot and a position in the edge list. The lane restores the side's state, produces its next edge, writes it into that position, and parks the state again;
+* an opening takes the oldest queued side whose first band is the band being collected. The lane first reserves an entry in the opening sorter, then produces the side's first edge and hands it to the sorter.
+
+Because a lane holds a sorter entry before it starts an opening, an opening never waits on a full sorter inside the lane, and continuations can always complete. A side with no edge is dropped at its opening, and its slot and reserved sorter entry are released.
+
+Slots are freed at fixed points. The slot of a chain's later record is freed when the lane loads that record. The slot of a side is freed when the lane emits its last edge with ``more = 0``, answers a request with a dead entry, or drops a side that has no edge. A lane with 32 slots holds 32 sides at most, queued and open together.
+
+Active-edge manager
+-------------------
+
+The manager holds the edge list in eight two-port 128x64 banks. Array ``A`` is rows 0 to 63 of every bank and array ``B`` rows 64 to 127, so each array holds 512 entries. Position ``i`` of an array is row ``i / 8`` of bank ``i mod 8``. The two arrays alternate between current (read) and next (written) at every pass.
+
+Sweep. A pass reads the current array from position 0 upward, two positions a cycle, and merges in the sorter's openings of the band. It writes the merged list, in x order, into the next array from position 0 upward, two entries a cycle. For each entry read:
+
+* a placeholder with ``more = 1`` stops the pass at its position until the lane has written the continuation there;
+* a dead entry (placeholder with ``more = 0``) is dropped;
+* an edge is passed on.
+
+In the final pass of a band every edge is also sent to the strip generator with ``x_top = x`` and ``x_bot = x + step``. An edge with ``count > 1`` is then written with ``x + step`` and ``count - 1``. An edge with ``count = 1`` and ``more = 1`` leaves a placeholder (``count = 0``, ``more = 1``, with its lane and slot) at its new position, and a continuation request for that position goes to its lane. An edge with ``count = 1`` and ``more = 0`` is not written.
+
+Merge order. Openings and list edges are merged by ``(x_top, x_bot)``. Where two edges are equal in both, the list edge comes first, and between two openings the order of the sorter is kept, which orders equal keys by lane and then by arrival.
+
+Opening sorter. The sorter holds 16 entries. It keeps the openings of the band being swept ahead of those of the next band, and sorts each band's openings by ``(x_top, x_bot)``. A lane reserves an entry before it computes an opening, and an entry is released when a pass has merged it.
+
+Passes. The sweep of band ``b`` starts when the previous pass has finished and either
+
+* every opening of band ``b`` is in the sorter, which is known when no lane holds a queued or unfinished opening for band ``b`` and the ingest holds a record with a first band after ``b`` or has taken the stripe's last record (a final pass), or
+* the sorter holds 16 openings of band ``b`` and more are to come (a merge pass).
+
+A merge pass copies the list and the 16 openings into the next array unchanged, without advancing edges or sending anything to the strip generator, and releases the 16 sorter entries. A band with ``n`` openings therefore takes ``ceil(n / 16) - 1`` merge passes before its final pass, or none for ``n <= 16``. After the final pass of band ``b`` the next band to sweep is ``b + 1`` when the list is not empty. An empty list with no opening for ``b + 1`` skips ahead to the first band of the ingest's next side, and the stripe ends when the list is empty and the stripe's last record has been taken.
+
+Write-back hazard. A pass writes the next array at most four cycles after the read that it follows from, and the next pass starts at once. The manager counts the entries written by the last pass and never reads a position that has not been written, so a short list waits out the write latency and a long one does not wait.
+
+Continuations. A lane writes a continuation, or a dead entry, into its placeholder through a bank write port that the sweep does not use in that cycle. At most one lane writes to a bank in a cycle, so up to six entries a cycle enter the list. A continuation has until the sweep reaches its position. The request queue of each lane holds 8 requests, and the sweep stalls while the queue of the lane that it must request from is full.
+
+Throughput. A pass reads two entries and writes two entries a cycle. An edge covers two strip edges of a band on average, so the sweep delivers up to one strip a cycle. At sustained load the shot rate is one a cycle, bounded by the formatter, and each band costs a few cycles to start its pass.
+
+Strip generator
+---------------
+
+The strip generator keeps a winding count over the edges of a band in x order. An edge with ``dir = 1`` adds 1 and one with ``dir = 0`` subtracts 1. A strip opens at an edge where the count leaves 0 and closes at the edge where it returns to 0. The strip is ``(xl_top, xl_bot, xr_top, xr_bot, tag)``, from the left edge's ``x_top`` and ``x_bot``, the right edge's ``x_top`` and ``x_bot``, and the left edge's tag. A strip whose top and bottom widths are both zero is dropped. The count is cleared at the start of every band.
+
+Shot merger
+-----------
+
+The merger keeps the open trapezoids of the previous band in x order in one 256x128 SRAM and writes those of the current band into the other. The two swap at every band. A trapezoid is ``(band, height, xl_top, xr_top, dl, dr, tag)``. Its top lies at band ``band``, it is ``height`` bands tall, ``dl`` and ``dr`` are its left and right steps per band, and its bottom x are ``xl_top + height*dl`` and ``xr_top + height*dr``.
+
+For the strips of band ``b`` in x order and the open trapezoids ``P`` in x order, the merger repeats, while either remains:
+
+* if the next trapezoid ends at ``b`` (``band + height = b``), has bottom x equal to the strip's ``xl_top`` and ``xr_top``, has ``dl = xl_bot - xl_top`` and ``dr = xr_bot - xr_top`` of the strip, has the strip's tag, and ``height < MAX_SHOT.height``, the strip extends it by one band and both are taken;
+* otherwise, if the trapezoid's bottom ``xl`` is at most the strip's ``xl_top``, or no strip is left, the trapezoid is closed and taken;
+* otherwise a new trapezoid of height 1 is opened from the strip, and the strip is taken.
+
+Extended and new trapezoids are written to the current band's list. At the end of the stripe every open trapezoid is closed in x order. A band with more than 256 open trapezoids is an overflow.
+
+Closing a trapezoid sends its shots. With widths ``wt = xr_top - xl_top`` and ``wb = xr_bot - xl_bot`` and the maximum width ``W = 4 * MAX_SHOT.width`` in qu, the trapezoid is cut into ``n = ceil(max(wt, wb) / W)`` shots. The cut points are ``ct(i) = min(xl_top + i*W, xr_top)`` at the top and ``cb(i) = min(xl_bot + i*W, xr_bot)`` at the bottom, for ``i`` from 0 to ``n``, and shot ``i`` spans ``ct(i)..ct(i+1)`` at the top and ``cb(i)..cb(i+1)`` at the bottom. Shots are sent from left to right. Neither width nor height of a shot exceeds ``MAX_SHOT``. A ``MAX_SHOT.width`` of 0 is taken as 1, and a height of 0 as 1.
+
+Shot records
+------------
+
+=========  ========  ===========================================
+bits       field     meaning
+=========  ========  ===========================================
+18:0       xl_top    qu, stripe-relative
+37:19      xr_top    qu
+56:38      xl_bot    qu
+75:57      xr_bot    qu
+99:76      y         top row of the shot, ``band * H``
+112:100    rows      height in rows, ``height * H``
+120:113    tag       figure tag
+121        end       end of the stripe; every other field is 0
+122        error     the stripe overflowed (only with ``end``)
+127:123    --        zero
+=========  ========  ===========================================
+
+Every stripe ends with one end record. A stripe whose capacity was exceeded ends with an end record that has ``error`` set.
+
+Stripe sequence and configuration
+---------------------------------
+
+Software writes the next stripe's settings (``TOLERANCE``, ``BAND``, ``MAX_SHOT``, ``ORIGIN_X``) and then writes 1 to ``CTRL.COMMIT``. The register file copies the written set into a committed set, which stays unchanged until the core has loaded it. The core loads a committed set only between stripes. ``edge_in_ready`` stays low after reset and after each stripe's last record until a committed set has been loaded. Loading a set clears the commit, and a write to the settings after the commit changes only the set after it. A stripe therefore never runs with a half-written or reset set, and software may write the next set at any time during a stripe.
+
+A stripe runs from the first record after the load to its last record. After the last record the core sweeps the remaining bands, closes every trapezoid and sends the end record, and then sets ``STATUS.DONE``. The drain time after the last record is at most the sweep of the open bands plus 300 cycles. The next stripe's load follows at once if a set is committed.
+
+Capacity errors
+---------------
+
+Three capacities can be exceeded. Each sets a sticky bit in ``STATUS`` that stays until the next stripe's set is loaded, raises ``irq`` where enabled, and aborts the stripe.
+
+=============  ======================================================================================
+bit            condition
+=============  ======================================================================================
+ERR_LIST       a pass must write a 513th entry into the edge list
+ERR_LANE       the ingest holds a record that it may send, its lane has no free slot, the last pass
+               has finished, and no lane has work left, so the block cannot make progress
+ERR_MERGE      a band leaves more than 256 open trapezoids
+=============  ======================================================================================
+
+An aborted stripe takes and discards the rest of its records up to its last one, sends no further shot, and ends with the end record that has ``error`` set. The shots sent before the abort are the first shots of the stream that the stripe would give without the limit.
+
+Capacities and the deadlock argument
+------------------------------------
+
+The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``32 * LANES`` sides (192 at six lanes). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 192 sides open when they fall unevenly on the lanes.
+
+The design cannot stop without an error. The sweep of band ``b`` waits only on placeholders, a full request queue or the ingest. A placeholder is filled by a lane, and a lane always serves continuation requests ahead of openings, needs only its own SRAM and a bank write port for them, and never waits on the sorter because it reserves an entry first. A full request queue drains for the same reason. The ingest waits only on lane slots, and a slot is freed when a side ends in a pass, which the sweep makes at every band. Where no pass can start and no slot can be freed, ERR_LANE is raised. With one band between the lanes and the sweep, the list holds only the edges of the current band and the first edges of the next, which removes the deadlock in which lanes fill the list with future edges.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` resets the core, which is everything on ``clk``. ``axi_rst_n`` resets the register file on ``clk_axi``. Each reset is registered once at its pin and then passes two more register stages before it reaches the logic. The ready and valid registers of the ports are held low from the pin register on and released only after the last stage. Every clock gate's enable is ORed with its reset, so gated registers see the reset.
+
+=============  ============================  ====================================================================
+reset          minimum length                what it clears
+=============  ============================  ====================================================================
+``rst_n``      8 ``clk`` cycles              the lanes, the edge list, the merger, the shadow settings, the
+                                             counters and the error bits; the stripe restarts at its first record
+``axi_rst_n``  4 ``clk_axi`` cycles          the register file: settings, committed set, interrupt mask and any
+                                             transfer in progress
+=============  ============================  ====================================================================
+
+A reset of one domain alone leaves the other running. While the core is in reset, the register file holds its request to the core low, keeps a committed set until the core can load it, and answers a read of a core register (``STATUS`` excepted) with SLVERR and data 0. While the register file is in reset, the core keeps its loaded settings and finishes the stripe that it runs, and its acknowledge is held low, so no commit is replayed or invented. After ``axi_rst_n`` the settings return to their reset values, and nothing is committed until software commits again.
+
+Clocks
+------
+
+``clk`` has a period of 941.176 ps. ``clk_axi`` is ``clk`` divided by two in the clock generator, with rising edges that coincide with rising edges of ``clk``, and a period of exactly 1,882.352 ps. Every path between the two clocks is timed within one ``clk`` period. Requests between the domains are four-phase levels, because ``clk_axi`` samples only every other edge of ``clk``, and counters and status are read from ``clk`` registers over the one-period path.
+
+In scan shift mode both clock ports carry the 100 MHz shift clock, ``scan_mode`` and ``scan_en`` are 1, and 12 chains shift, split by clock domain.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle with its long edge south. All 500 signal pins of the three streams sit on the south edge in the order of the interface document, and the 31 clock, reset, interrupt and test pins on the north edge. The outline is sized so that standard cells, taps and macros fill 54% of the core at the start of placement. The six lane SRAMs (33.25 by 46.8 um) stand upright in two columns of three, on the west and east edges, with their pins facing the center. The eight banks (8.36 by 33.6 um) stand in facing pairs in the upper middle with the manager between them. The two merger SRAMs (16.72 by 84.0 um) stand upright east of the center, near the shot pins, with their pins facing each other. No macro is rotated by 90 degrees, because the fin direction of the cells inside must stay that of the die. A strip along the south edge holds the ingest, the register file and the formatter under their pins.
+
+Timing budgets
+--------------
+
+The period is 941.2 ps. Setup has 28 ps of uncertainty and hold 8 ps, with 5% derating on cells and nets, at SS 0.63 V 100 C for setup and at SS and FF for hold. The SRAMs have a typical view only and are derated by 10%. A read gives data about 240 ps after the clock pin, and a write needs about 55 ps of setup. With a scan flip-flop's 100 ps clock-to-output and 40 ps setup, 7 ps of derated capture clock and 30 ps of local skew, a register-to-register path has ``(941 - 28 - 40 - 7 - 30) / 1.05 - 100 = 696`` ps of logic, and a path from an SRAM read to a register about 560 ps.
+
+=============================  ========  ==========================================
+interface                      budget    left inside the block
+=============================  ========  ==========================================
+edge stream in, edge_in_ready  376 ps    537 ps from the pin to the first register
+shot stream out, shot_out_ready 423 ps   490 ps from the last register to the pin
+register bus and irq           941 ps    913 ps of the 1,882 ps period
+other ports in functional mode 376 ps
+every port in scan shift       4 ns      of 10 ns
+=============================  ========  ==========================================
