@@ -54,19 +54,19 @@ Pin order
 
 The 500 stream pins sit on the south edge in this order from west to east. Within a group the bits run in ascending order from west to east. The committed pin file of the floorplan (``flow/pspg/pins.tcl``) gives the same order, and the floorplan check holds the placed pins to it.
 
-=====  ========================================  =====
-order  group                                     pins
-=====  ========================================  =====
-1      ``edge_in_data[0]`` to ``[255]``          256
-2      ``edge_in_valid``, ``edge_in_ready``      2
+=====  ====================================================================  =====
+order  group                                                                 pins
+=====  ====================================================================  =====
+1      ``edge_in_data[0]`` to ``[255]``                                      256
+2      ``edge_in_valid``, ``edge_in_ready``                                  2
 3      ``s_axil_awaddr[0..11]``, ``awprot[0..2]``, ``awvalid``, ``awready``  17
 4      ``s_axil_wdata[0..31]``, ``wstrb[0..3]``, ``wvalid``, ``wready``      38
 5      ``s_axil_bresp[0..1]``, ``bvalid``, ``bready``                        4
 6      ``s_axil_araddr[0..11]``, ``arprot[0..2]``, ``arvalid``, ``arready``  17
 7      ``s_axil_rdata[0..31]``, ``rresp[0..1]``, ``rvalid``, ``rready``      36
-8      ``shot_out_data[0]`` to ``[127]``         128
-9      ``shot_out_valid``, ``shot_out_ready``    2
-=====  ========================================  =====
+8      ``shot_out_data[0]`` to ``[127]``                                     128
+9      ``shot_out_valid``, ``shot_out_ready``                                2
+=====  ====================================================================  =====
 
 The north edge holds, centered and from west to east, ``scan_in[0..11]``, ``scan_en``, ``scan_mode``, ``rst_n``, ``clk``, ``clk_axi``, ``axi_rst_n``, ``irq`` and ``scan_out[0..11]``, 31 pins in all.
 

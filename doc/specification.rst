@@ -42,7 +42,7 @@ The decompressor meets these preconditions. The block does not check them, and i
 * A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records in which each record but the last has ``chain`` set and ``P0`` of the next record equals ``P3`` of the one before. The records of a chain follow each other directly in the stream.
 * Horizontal pieces of the boundary are not sent. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
 * Sides are sent in order of ``y0`` of their first record (their first row). The records of a chain count as one entry of that order.
-* Figures stay at least twice the flattening tolerance apart, so flattening cannot make two sides cross.
+* Figures stay at least twice the flattening tolerance plus 32 cu apart, so that neither flattening nor the rounding of a run (at most 15.75 cu on each side) can make two sides cross or touch.
 * Every stripe ends with exactly one record that has ``last`` set.
 
 Band sampling
@@ -137,9 +137,9 @@ Sweep. A pass reads the current array from position 0 upward, two positions a cy
 
 In the final pass of a band every edge is also sent to the strip generator with ``x_top = x`` and ``x_bot = x + step``. An edge with ``count > 1`` is then written with ``x + step`` and ``count - 1``. An edge with ``count = 1`` and ``more = 1`` leaves a placeholder (``count = 0``, ``more = 1``, with its lane and slot) at its new position, and a continuation request for that position goes to its lane. An edge with ``count = 1`` and ``more = 0`` is not written.
 
-Merge order. Openings and list edges are merged by ``(x_top, x_bot)``. Where two edges are equal in both, the list edge comes first, and between two openings the order of the sorter is kept, which orders equal keys by lane and then by arrival.
+Merge order. Openings and list edges are merged by ``(x_top, x_bot)``. Where two edges are equal in both, the list edge comes first. Between two openings with equal keys, the one from the lower-numbered lane comes first, and within one lane the one opened first.
 
-Opening sorter. The sorter holds 16 entries. It keeps the openings of the band being swept ahead of those of the next band, and sorts each band's openings by ``(x_top, x_bot)``. A lane reserves an entry before it computes an opening, and an entry is released when a pass has merged it.
+Opening sorter. The sorter holds 16 entries. It keeps the openings of the band being swept ahead of those of the next band, and sorts each band's openings by ``(x_top, x_bot, lane)``, keeping the order of arrival for equal keys. A lane reserves an entry before it computes an opening, and an entry is released when a pass has merged it.
 
 Passes. The sweep of band ``b`` starts when the previous pass has finished and either
 
@@ -257,12 +257,12 @@ Timing budgets
 
 The period is 941.2 ps. Setup has 28 ps of uncertainty and hold 8 ps, with 5% derating on cells and nets, at SS 0.63 V 100 C for setup and at SS and FF for hold. The SRAMs have a typical view only and are derated by 10%. A read gives data about 240 ps after the clock pin, and a write needs about 55 ps of setup. With a scan flip-flop's 100 ps clock-to-output and 40 ps setup, 7 ps of derated capture clock and 30 ps of local skew, a register-to-register path has ``(941 - 28 - 40 - 7 - 30) / 1.05 - 100 = 696`` ps of logic, and a path from an SRAM read to a register about 560 ps.
 
-=============================  ========  ==========================================
-interface                      budget    left inside the block
-=============================  ========  ==========================================
-edge stream in, edge_in_ready  376 ps    537 ps from the pin to the first register
-shot stream out, shot_out_ready 423 ps   490 ps from the last register to the pin
-register bus and irq           941 ps    913 ps of the 1,882 ps period
-other ports in functional mode 376 ps
-every port in scan shift       4 ns      of 10 ns
-=============================  ========  ==========================================
+===============================  ======  =========================================
+interface                        budget  left inside the block
+===============================  ======  =========================================
+edge stream in, edge_in_ready    376 ps  537 ps from the pin to the first register
+shot stream out, shot_out_ready  423 ps  490 ps from the last register to the pin
+register bus and irq             941 ps  913 ps of the 1,882 ps period
+other ports in functional mode   376 ps
+every port in scan shift         4 ns    of 10 ns
+===============================  ======  =========================================

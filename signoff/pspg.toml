@@ -1,6 +1,8 @@
 include = "signoff/pspg.limits.toml"
 design = "design.json"
 patience = 4
+# clk_axi is clk divided by two in the clock generator, with coinciding rising edges
+related_clocks = [["clk", "clk_axi"]]
 
 [files]
 synth = "build/pspg/1_synth.v"
