@@ -42,7 +42,8 @@ The decompressor meets these preconditions. The block does not check them, and i
 * A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records in which each record but the last has ``chain`` set and ``P0`` of the next record equals ``P3`` of the one before. The records of a chain follow each other directly in the stream.
 * Horizontal pieces of the boundary are not sent. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
 * Sides are sent in order of ``y0`` of their first record (their first row). The records of a chain count as one entry of that order.
-* Figures stay at least twice the flattening tolerance plus 32 cu apart, so that neither flattening nor the rounding of a run (at most 15.75 cu on each side) can make two sides cross or touch.
+* Figures stay at least twice the flattening tolerance plus 8 cu apart, so that neither flattening nor the rounding of a run (under 4 cu on each side) can make two sides cross or touch. On a segment flatter than 45 degrees, the rounding of its ends in y adds up to its slope (x per y) times a quarter cu on each side, which the separation must also cover.
+* Two sides that leave one top vertex are at least 1 cu apart at the second band boundary below the vertex that they both cross, so that their first edges differ in ``x_bot`` and take their order from it.
 * Every stripe ends with exactly one record that has ``last`` set.
 
 Band sampling
@@ -80,10 +81,10 @@ The sample of a side at boundary ``j`` is ``S(j) = xp + ((Y(j) - yp) * (xc - xp)
 
 Edge rule. To produce the edge that starts at boundary ``j`` with start x ``xs``, the lane steps until the current segment reaches ``yc >= Y(j+1)``. If the side ends before that, the side has no more edges. Otherwise:
 
-* if ``yp <= Y(j)`` (the segment spans the whole band), the edge is a run with ``count = min(63, (yc - Y(j)) // HQ)`` and ``step = ((xc - xp) * HQ) // (yc - yp)``;
+* if ``yp <= Y(j)`` (the segment spans the whole band), the edge is a run. Its ``count`` is the largest power of two that is at most ``min(16, (yc - Y(j)) // HQ)``, and ``step = (S(j+count) - xs) >>> log2(count)``;
 * otherwise it is a chord with ``count = 1`` and ``step = S(j+1) - xs``.
 
-The next edge of the side starts at boundary ``j + count`` with ``xs + count * step``. The first edge of a side starts at ``j0`` with ``xs = S(j0)``. The run step is rounded down to a quarter cu, so an edge of ``n`` bands ends at most ``n`` qu left of the flattened side, and at most 63 qu (15.75 cu) for the longest edge. The next edge corrects that error.
+The next edge of the side starts at boundary ``j + count`` with ``xs + count * step``. The first edge of a side starts at ``j0`` with ``xs = S(j0)``. A run aims at the sample at its last boundary, and its step is rounded down to a quarter cu, so an edge of ``n`` bands ends less than ``n`` qu left of that sample, under 16 qu (4 cu) for the longest run. Every edge aims at the true sample again, so the error never grows along a side.
 
 The ``more`` bit of an edge is 1 when the record that holds the edge's last segment reaches the boundary after the edge's end (``4*y3 >= Y(j + count + 1)``) or has ``chain`` set. It is a hint. A continuation request for a side that turns out to have no further edge is answered with a dead entry (below).
 
@@ -97,7 +98,7 @@ bits     field    meaning
 =======  =======  ==============================================================
 18:0     x        x at the top boundary of the current band, qu, stripe-relative
 38:19    step     signed x step per band, qu
-44:39    count    bands left, including the current one (1 to 63); 0 for a placeholder
+44:39    count    bands left, including the current one (1 to 16); 0 for a placeholder
 45       more     the side may continue after this edge; in a placeholder, 1 while
                   waiting and 0 when dead
 46       dir      winding direction
@@ -106,12 +107,12 @@ bits     field    meaning
 63:58    slot     lane slot of the side (the slot number is 5 bits; bit 63 is 0)
 =======  =======  ==============================================================
 
-The budget is exact at 64 bits. x is 17 integer bits of cu (a stripe of ``2**17`` cu) and 2 fraction bits. The step has the same scale with a sign, which holds the largest chord that the stripe allows. The count is cut at 63, and a longer run continues in a further edge. The two fraction bits bound the drift of a run of 63 bands to 15.75 cu, against 31.5 units without them.
+The budget is exact at 64 bits. x is 17 integer bits of cu (a stripe of ``2**17`` cu) and 2 fraction bits. The step has the same scale with a sign, which holds the largest chord that the stripe allows. Runs are cut at 16 bands, and a longer run continues in a further edge. With the two fraction bits, a run of 16 bands ends less than 4 cu from its sample, against 15 cu without them.
 
 Ingest and lanes
 ----------------
 
-The ingest accepts records while the stripe runs. It assigns each side to a lane in turn: the n-th side of the stripe (counting chains once) goes to lane ``n mod LANES``, and every record of a chain goes to the lane of its first record. A record is sent to its lane only when the lane has a free slot. A record that opens a side is sent only when its first band ``j0`` is at most one band ahead of the band being swept (``j0 <= B + 1``, where ``B`` is the band of the current or last sweep). The lanes therefore work one band ahead of the sweep and never further.
+The ingest accepts records while the stripe runs. It assigns each side to a lane in turn: the n-th side of the stripe (counting chains once) goes to lane ``n mod LANES``, and every record of a chain goes to the lane of its first record. A record that continues a chain is sent to its lane when the lane has a free slot, and a record that opens a side only when the lane has two. The second slot is kept for the chain's next record, which the lane may need before it can finish the opening. A record that opens a side is sent only when its first band ``j0`` is at most one band ahead of the band being swept (``j0 <= B + 1``, where ``B`` is the band of the current or last sweep). The lanes therefore work one band ahead of the sweep and never further.
 
 Each lane owns one 64x256 SRAM, used as 32 slots of two rows. A slot holds either a queued record (row ``2*s``) or the parked state of an open side (both rows). The ingest writes a record into a free slot. An ingest write has priority over the lane's own access to the SRAM in the same cycle. A lane keeps the heads of queued sides in arrival order and links the records of each chain.
 
@@ -122,7 +123,7 @@ A lane serves two kinds of work, and continuation requests always come first:
 
 Because a lane holds a sorter entry before it starts an opening, an opening never waits on a full sorter inside the lane, and continuations can always complete. A side with no edge is dropped at its opening, and its slot and reserved sorter entry are released.
 
-Slots are freed at fixed points. The slot of a chain's later record is freed when the lane loads that record. The slot of a side is freed when the lane emits its last edge with ``more = 0``, answers a request with a dead entry, or drops a side that has no edge. A lane with 32 slots holds 32 sides at most, queued and open together.
+Slots are freed at fixed points. The slot of a chain's later record is freed when the lane loads that record. The slot of a side is freed when the lane emits its last edge with ``more = 0``, answers a request with a dead entry, or drops a side that has no edge. A lane therefore holds at most 31 sides that are queued or open, and a lane whose opening waits for a chain record always has a slot for it.
 
 Active-edge manager
 -------------------
@@ -137,9 +138,9 @@ Sweep. A pass reads the current array from position 0 upward, two positions a cy
 
 In the final pass of a band every edge is also sent to the strip generator with ``x_top = x`` and ``x_bot = x + step``. An edge with ``count > 1`` is then written with ``x + step`` and ``count - 1``. An edge with ``count = 1`` and ``more = 1`` leaves a placeholder (``count = 0``, ``more = 1``, with its lane and slot) at its new position, and a continuation request for that position goes to its lane. An edge with ``count = 1`` and ``more = 0`` is not written.
 
-Merge order. Openings and list edges are merged by ``(x_top, x_bot)``. Where two edges are equal in both, the list edge comes first. Between two openings with equal keys, the one from the lower-numbered lane comes first, and within one lane the one opened first.
+Merge order. Openings and list edges are merged by ``(x_top, x_bot)``. Under the preconditions, two edges with equal keys coincide over the whole band and bound a strip of zero width, which the strip generator drops, so their order does not change the shot stream and is left free.
 
-Opening sorter. The sorter holds 16 entries. It keeps the openings of the band being swept ahead of those of the next band, and sorts each band's openings by ``(x_top, x_bot, lane)``, keeping the order of arrival for equal keys. A lane reserves an entry before it computes an opening, and an entry is released when a pass has merged it.
+Opening sorter. The sorter holds 16 entries. It keeps the openings of the band being swept ahead of those of the next band, and sorts each band's openings by ``(x_top, x_bot)``. A lane reserves an entry before it computes an opening, and an entry is released when a pass has merged it.
 
 Passes. The sweep of band ``b`` starts when the previous pass has finished and either
 
@@ -150,9 +151,9 @@ A merge pass copies the list and the 16 openings into the next array unchanged, 
 
 Write-back hazard. A pass writes the next array at most four cycles after the read that it follows from, and the next pass starts at once. The manager counts the entries written by the last pass and never reads a position that has not been written, so a short list waits out the write latency and a long one does not wait.
 
-Continuations. A lane writes a continuation, or a dead entry, into its placeholder through a bank write port that the sweep does not use in that cycle. At most one lane writes to a bank in a cycle, so up to six entries a cycle enter the list. A continuation has until the sweep reaches its position. The request queue of each lane holds 8 requests, and the sweep stalls while the queue of the lane that it must request from is full.
+Continuations. A lane writes a continuation, or a dead entry, into its placeholder through a bank write port that the sweep does not use in that cycle. While a pass waits at a placeholder, it leaves every write port free, because the placeholder's own bank may be one that the pass would otherwise hold. At most one lane writes to a bank in a cycle, so up to six entries a cycle enter the list. A continuation has until the sweep reaches its position. The request queue of each lane holds 8 requests, and the sweep stalls while the queue of the lane that it must request from is full.
 
-Throughput. A pass reads two entries and writes two entries a cycle. An edge covers two strip edges of a band on average, so the sweep delivers up to one strip a cycle. At sustained load the shot rate is one a cycle, bounded by the formatter, and each band costs a few cycles to start its pass.
+Throughput. A pass reads two entries and writes two entries a cycle, and a strip takes two edges, so the sweep delivers up to one strip a cycle. The sweep sends one continuation request a cycle, so a band in which most edges end (chords of curved sides) is swept at about one edge a cycle. At sustained load the shot rate is one a cycle, bounded by the formatter, and each band costs a few cycles to start its pass.
 
 Strip generator
 ---------------
@@ -215,12 +216,14 @@ ERR_LANE       the ingest holds a record that it may send, its lane has no free 
 ERR_MERGE      a band leaves more than 256 open trapezoids
 =============  ======================================================================================
 
+A stripe reports the first capacity that it exceeds. Where the final pass of a band exceeds the edge list and the strips of the same band exceed the merger, either bit or both can be set, because the two are found in different units in the same few cycles. A merge pass exceeds the edge list before any strip of its band is formed, so it sets ERR_LIST alone.
+
 An aborted stripe takes and discards the rest of its records up to its last one, sends no further shot, and ends with the end record that has ``error`` set. The shots sent before the abort are the first shots of the stream that the stripe would give without the limit.
 
 Capacities and the deadlock argument
 ------------------------------------
 
-The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``32 * LANES`` sides (192 at six lanes). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 192 sides open when they fall unevenly on the lanes.
+The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``31 * LANES`` sides (186 at six lanes). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 186 sides open when they fall unevenly on the lanes.
 
 The design cannot stop without an error. The sweep of band ``b`` waits only on placeholders, a full request queue or the ingest. A placeholder is filled by a lane, and a lane always serves continuation requests ahead of openings, needs only its own SRAM and a bank write port for them, and never waits on the sorter because it reserves an entry first. A full request queue drains for the same reason. The ingest waits only on lane slots, and a slot is freed when a side ends in a pass, which the sweep makes at every band. Where no pass can start and no slot can be freed, ERR_LANE is raised. With one band between the lanes and the sweep, the list holds only the edges of the current band and the first edges of the next, which removes the deadlock in which lanes fill the list with future edges.
 
