@@ -39,11 +39,11 @@ The decompressor meets these preconditions. The block does not check them, and i
 
 * ``y0 <= y1 <= y2 <= y3`` and ``y3 - y0 < 2**17``. The control polygon is monotonic in y, so the curve is too.
 * Every control point lies in the stripe with a margin, ``16 <= x - ORIGIN_X < 2**17 - 16``.
-* A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records in which each record but the last has ``chain`` set and ``P0`` of the next record equals ``P3`` of the one before. The records of a chain follow each other directly in the stream.
-* Horizontal pieces of the boundary are not sent. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
+* A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records in which each record but the last has ``chain`` set and ``P0`` of the next record has the y of ``P3`` of the one before. Their x differ only where a horizontal piece of the boundary joins them. The records of a chain follow each other directly in the stream.
+* Horizontal pieces of the boundary are not sent. A horizontal piece between two records of one side that runs downward leaves them in one chain. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
 * Sides are sent in order of ``y0`` of their first record (their first row). The records of a chain count as one entry of that order.
-* Figures stay at least twice the flattening tolerance plus 8 cu apart, so that neither flattening nor the rounding of a run (under 4 cu on each side) can make two sides cross or touch. On a segment flatter than 45 degrees, the rounding of its ends in y adds up to its slope (x per y) times a quarter cu on each side, which the separation must also cover.
-* Two sides that leave one top vertex are at least 1 cu apart at the second band boundary below the vertex that they both cross, so that their first edges differ in ``x_bot`` and take their order from it.
+* Every part of a figure's boundary stays at least twice the flattening tolerance plus 8 cu away, measured in x at equal y, from every other part of the same or another figure, except near a vertex that the two parts share. Figures therefore stay at least that far apart, so that neither flattening nor the rounding of a run (under 4 cu on each side) can make two sides cross or touch. On a segment flatter than 45 degrees, the rounding of its ends in y adds up to its slope (x per y) times a quarter cu on each side, which the separation must also cover.
+* Two sides that leave one top vertex are at least 1 cu apart at boundary ``j0 + 1``, the second boundary that both cross, so that their first edges differ in ``x_bot`` and take their order from it.
 * Every stripe ends with exactly one record that has ``last`` set.
 
 Band sampling
@@ -133,7 +133,7 @@ The manager holds the edge list in eight two-port 128x64 banks. Array ``A`` is r
 Sweep. A pass reads the current array from position 0 upward, two positions a cycle, and merges in the sorter's openings of the band. It writes the merged list, in x order, into the next array from position 0 upward, two entries a cycle. For each entry read:
 
 * a placeholder with ``more = 1`` stops the pass at its position until the lane has written the continuation there;
-* a dead entry (placeholder with ``more = 0``) is dropped;
+* a dead entry (placeholder with ``more = 0``) is dropped, in merge passes too;
 * an edge is passed on.
 
 In the final pass of a band every edge is also sent to the strip generator with ``x_top = x`` and ``x_bot = x + step``. An edge with ``count > 1`` is then written with ``x + step`` and ``count - 1``. An edge with ``count = 1`` and ``more = 1`` leaves a placeholder (``count = 0``, ``more = 1``, with its lane and slot) at its new position, and a continuation request for that position goes to its lane. An edge with ``count = 1`` and ``more = 0`` is not written.
@@ -144,7 +144,7 @@ Opening sorter. The sorter holds 16 entries. It keeps the openings of the band b
 
 Passes. The sweep of band ``b`` starts when the previous pass has finished and either
 
-* every opening of band ``b`` is in the sorter, which is known when no lane holds a queued or unfinished opening for band ``b`` and the ingest holds a record with a first band after ``b`` or has taken the stripe's last record (a final pass), or
+* every opening of band ``b`` is in the sorter, which is known when no lane holds a queued or unfinished opening for band ``b`` and the ingest holds a record with a first band after ``b`` or has taken the stripe's last record (a final pass; a chain record held at the ingest counts with the first band of its side), or
 * the sorter holds 16 openings of band ``b`` and more are to come (a merge pass).
 
 A merge pass copies the list and the 16 openings into the next array unchanged, without advancing edges or sending anything to the strip generator, and releases the 16 sorter entries. A band with ``n`` openings therefore takes ``ceil(n / 16) - 1`` merge passes before its final pass, or none for ``n <= 16``. After the final pass of band ``b`` the next band to sweep is ``b + 1`` when the list is not empty. An empty list with no opening for ``b + 1`` skips ahead to the first band of the ingest's next side, and the stripe ends when the list is empty and the stripe's last record has been taken.
@@ -211,7 +211,7 @@ Three capacities can be exceeded. Each sets a sticky bit in ``STATUS`` that stay
 bit            condition
 =============  ======================================================================================
 ERR_LIST       a pass must write a 513th entry into the edge list
-ERR_LANE       the ingest holds a record that it may send, its lane has no free slot, the last pass
+ERR_LANE       the ingest holds a record that it may send, its lane lacks the free slots that the record needs, the last pass
                has finished, and no lane has work left, so the block cannot make progress
 ERR_MERGE      a band leaves more than 256 open trapezoids
 =============  ======================================================================================
