@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+"""Generate the testbench cases in tests/cases from typed-in figures.
+
+Run `python3 model/gen_cases.py` to write the files and
+`python3 model/gen_cases.py --check` to compare them with the committed ones.
+"""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import pspg_model as model  # noqa: E402
+from pspg_model import Record, Settings  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+DEPTH_IN = 4096
+DEPTH_OUT = 16384
+DEPTH_STRIPES = 64
+KAPPA = 0.5522847498
+
+
+# figures
+
+def line(start, end):
+    """Straight cubic with control points on the line, at thirds where the grid allows."""
+    (xa, ya), (xb, yb) = start, end
+    dx, dy = xb - xa, yb - ya
+    g = math.gcd(dx, dy) or 1
+    ux, uy = dx // g, dy // g
+    first = round(g / 3)
+    second = round(2 * g / 3)
+    return [(xa, ya), (xa + first * ux, ya + first * uy), (xa + second * ux, ya + second * uy), (xb, yb)]
+
+
+def polygon(points):
+    return [line(points[i], points[(i + 1) % len(points)]) for i in range(len(points))]
+
+
+def rectangle(left, top, right, bottom):
+    return polygon([(left, top), (right, top), (right, bottom), (left, bottom)])
+
+
+def ellipse(cx, cy, rx, ry):
+    kx = round(KAPPA * rx)
+    ky = round(KAPPA * ry)
+    return [
+        [(cx, cy - ry), (cx + kx, cy - ry), (cx + rx, cy - ky), (cx + rx, cy)],
+        [(cx + rx, cy), (cx + rx, cy + ky), (cx + kx, cy + ry), (cx, cy + ry)],
+        [(cx, cy + ry), (cx - kx, cy + ry), (cx - rx, cy + ky), (cx - rx, cy)],
+        [(cx - rx, cy), (cx - rx, cy - ky), (cx - kx, cy - ry), (cx, cy - ry)],
+    ]
+
+
+def s_band(left, top, width, height, swing):
+    """Band whose left and right sides are one S-shaped cubic each."""
+    bottom = top + height
+    right = left + width
+    third = height // 3
+    return [
+        line((left, top), (right, top)),
+        [(right, top), (right + swing, top + third), (right - swing, bottom - third), (right, bottom)],
+        line((right, bottom), (left, bottom)),
+        [(left, bottom), (left - swing, bottom - third), (left + swing, top + third), (left, top)],
+    ]
+
+
+def signed_area(contour):
+    area = 0
+    for piece in contour:
+        for (xa, ya), (xb, yb) in zip(piece, piece[1:]):
+            area += xa * yb - xb * ya
+    return area
+
+
+def oriented(contour, positive):
+    if (signed_area(contour) > 0) == positive:
+        return contour
+    return [list(reversed(piece)) for piece in reversed(contour)]
+
+
+class Figure:
+    def __init__(self, outer, holes=(), tag=1, order=0):
+        self.contours = [oriented(outer, True)] + [oriented(hole, False) for hole in holes]
+        self.tag = tag
+        self.order = order
+
+    def sides(self):
+        sides = []
+        for contour in self.contours:
+            sides.extend(contour_sides(contour, self.tag, self.order))
+        return sides
+
+
+def piece_class(piece):
+    ys = [y for _, y in piece]
+    if ys[0] == ys[3]:
+        if len(set(ys)) != 1:
+            raise ValueError("piece returns to its start row")
+        return 0
+    if ys[3] > ys[0]:
+        if not ys[0] <= ys[1] <= ys[2] <= ys[3]:
+            raise ValueError(f"piece not monotonic in y: {piece}")
+        return 1
+    if not ys[0] >= ys[1] >= ys[2] >= ys[3]:
+        raise ValueError(f"piece not monotonic in y: {piece}")
+    return -1
+
+
+def contour_sides(contour, tag, order):
+    classes = [piece_class(piece) for piece in contour]
+    count = len(contour)
+    start = next(i for i in range(count) if classes[i] != classes[i - 1])
+    runs = []
+    for offset in range(count):
+        i = (start + offset) % count
+        if classes[i] == 0:
+            runs.append(None)
+            continue
+        if runs and runs[-1] is not None and runs[-1][0] == classes[i]:
+            runs[-1][1].append(contour[i])
+        else:
+            runs.append((classes[i], [contour[i]]))
+    sides = []
+    for run in runs:
+        if run is None:
+            continue
+        direction, pieces = run
+        if direction < 0:
+            pieces = [list(reversed(piece)) for piece in reversed(pieces)]
+        sides.append({"pieces": pieces, "dir": 1 if direction > 0 else 0, "tag": tag, "order": order})
+    return sides
+
+
+def side_key(side):
+    xs = [x for piece in side["pieces"] for x, _ in piece]
+    return side["pieces"][0][0][1], side["order"], min(xs), max(xs)
+
+
+def records_from_sides(sides, settings):
+    records = []
+    for side in sorted(sides, key=side_key):
+        for index, piece in enumerate(side["pieces"]):
+            (x0, y0), (x1, y1), (x2, y2), (x3, y3) = piece
+            records.append(Record(x0 + settings.origin_x, y0, x1 + settings.origin_x, y1,
+                                  x2 + settings.origin_x, y2, x3 + settings.origin_x, y3,
+                                  dir=side["dir"], tag=side["tag"],
+                                  chain=int(index + 1 < len(side["pieces"]))))
+    records.append(model.last_record())
+    return records
+
+
+def stripe_records(figures, settings):
+    return records_from_sides([side for figure in figures for side in figure.sides()], settings)
+
+
+# cases
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.stripes = []
+
+    def add(self, settings, figures=None, records=None, expect=0):
+        if records is None:
+            records = stripe_records(figures, settings)
+        result = model.run_stripe(settings, records)
+        if result.error_choices != {expect}:
+            raise ValueError(f"{self.name} stripe {len(self.stripes)}: errors {result.error_choices} "
+                             f"conditions {result.conditions}, expected {expect}")
+        self.stripes.append((settings, records, result))
+        return result
+
+    def files(self):
+        stimulus = []
+        shots = []
+        counts = []
+        status = []
+        totals = [0, 0, 0, 0]
+        broken = False
+        for settings, records, result in self.stripes:
+            stimulus.append(f"1{settings.pack():064x}")
+            stimulus.extend(f"0{record.pack():064x}" for record in records)
+            shots.extend(f"{shot:032x}" for shot in result.shots)
+            totals[0] += result.records
+            totals[1] += result.edges
+            totals[2] += result.strips
+            totals[3] += len(result.shots) - 1
+            broken = broken or result.errors != 0
+            if broken:
+                counts.append("f" * 64)
+            else:
+                counts.append("".join(f"{value:016x}" for value in totals))
+            status.append(f"{result.errors:04x}")
+        stimulus.append("2" + "0" * 64)
+        if len(stimulus) > DEPTH_IN or len(shots) > DEPTH_OUT or len(self.stripes) > DEPTH_STRIPES:
+            raise ValueError(f"{self.name} exceeds the bench depths: {len(stimulus)} items, "
+                             f"{len(shots)} shots, {len(self.stripes)} stripes")
+        return {
+            "in": stimulus,
+            "out": shots,
+            "count": counts,
+            "status": status,
+        }
+
+
+def stripe_settings(tolerance=16, band=4, width=1024, height=16, origin=0):
+    return Settings(tolerance=tolerance, band=band, max_width=width, max_height=height, origin_x=origin)
+
+
+def case_basic():
+    case = Case("basic")
+
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
+    case.add(settings, [
+        Figure(rectangle(100, 40, 300, 400), tag=1),
+        Figure(ellipse(700, 300, 150, 150), tag=2),
+        Figure(polygon([(1200, 100), (1400, 150), (1350, 420), (1150, 380)]), tag=3),
+    ])
+
+    settings = stripe_settings(tolerance=4, band=4, width=64, height=2, origin=5000)
+    case.add(settings, [
+        Figure(polygon([(200, 300), (500, 300), (700, 1500), (400, 1500)]), tag=4),
+        Figure(ellipse(1500, 1200, 400, 700), tag=5),
+        Figure(polygon([(2400, 100), (2800, 900), (2600, 1800), (2200, 1000)]), tag=6),
+    ])
+
+    settings = stripe_settings(tolerance=40, band=6, width=1024, height=4, origin=100000)
+    case.add(settings, [
+        Figure(rectangle(300, 500, 3000, 9000), holes=[rectangle(900, 2600, 2100, 6100)], tag=7),
+        Figure(s_band(5000, 1000, 600, 9000, 900), tag=8),
+    ])
+
+    settings = stripe_settings(tolerance=0, band=7, width=0, height=0, origin=77)
+    case.add(settings, [
+        Figure(polygon([(100, 2000), (112, 2000), (118, 6200), (106, 6200)]), tag=9),
+        Figure(ellipse(400, 4000, 10, 1500), tag=10),
+    ])
+    return case
+
+
+def case_geometry():
+    case = Case("geometry")
+
+    # figure inside one band, shallow segments, chains joining inside a band at y = 84 rows
+    settings = stripe_settings(tolerance=16, band=6, width=1024, height=16, origin=1000)
+    row = 16
+    case.add(settings, [
+        Figure(rectangle(200, 1100, 700, 1500), tag=1),
+        Figure(polygon([(1000, 900), (1250, 900), (1300, 1020), (9250, 1040), (9300, 2100),
+                        (9050, 2100), (9000, 1040), (1050, 1020)]), tag=2),
+        Figure(polygon([(12000, 700), (12300, 700), (32300, 3100), (32000, 3100)]), tag=3),
+        Figure(polygon([(40000, 500), (70000, 1090), (70000, 3130), (40000, 2540)]), tag=4),
+        Figure(polygon([(80900, 40 * row), (81000, 40 * row), (81040, 84 * row), (80980, 190 * row),
+                        (80880, 190 * row), (80860, 84 * row)]), tag=13),
+    ])
+
+    # S-bend with its inflection, then circles of several sizes
+    settings = stripe_settings(tolerance=16, band=1, width=256, height=8, origin=0)
+    case.add(settings, [
+        Figure(s_band(800, 100, 300, 1600, 500), tag=5),
+        Figure(s_band(3000, 300, 120, 1200, -700), tag=6),
+        Figure(ellipse(5000, 800, 30, 30), tag=7),
+        Figure(ellipse(6000, 1000, 600, 600), tag=8),
+    ])
+
+    # long straight edges at the largest step, cut into runs of 16 bands
+    settings = stripe_settings(tolerance=16, band=0, width=65535, height=127, origin=0)
+    case.add(settings, [
+        Figure(polygon([(18, 48), (48, 48), (131034, 1113), (131004, 1113)]), tag=9),
+        Figure(polygon([(129700, 1700), (130000, 1700), (400, 3200), (100, 3200)]), tag=10),
+    ])
+
+    # a side 10 cu from the top corner of a rectangle whose top rounds down into the next band
+    settings = stripe_settings(tolerance=16, band=6, width=1024, height=16, origin=0)
+    case.add(settings, inward_rounding_figures())
+    return case
+
+
+def inward_rounding_figures():
+    row = 16
+    return [
+        Figure(polygon([(290, 64 * row), (350, 64 * row), (158, 128 * row), (98, 128 * row)]), tag=11),
+        Figure(rectangle(300, 84 * row, 400, 300 * row), tag=12),
+    ]
+
+
+def case_long_records():
+    case = Case("long_records")
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=2000)
+    figures = []
+    for index in range(24):
+        left = 200 + index * 900
+        top = 100 + (index % 3) * 2
+        if index % 2:
+            figures.append(Figure(ellipse(left + 200, top + 700, 180, 700), tag=index))
+        else:
+            figures.append(Figure(polygon([(left, top), (left + 300, top), (left + 500, top + 1300),
+                                           (left + 150, top + 1400)]), tag=index))
+    case.add(settings, figures)
+    return case
+
+
+def one_band_rectangles(count, band, pitch=480, width=100, start=100):
+    top = 16 * band
+    return [Figure(rectangle(start + i * pitch, top, start + i * pitch + width, top + 16), tag=i % 256)
+            for i in range(count)]
+
+
+def dead_entry_rectangle(left, top, tag):
+    """Rectangle of one band whose chained sides leave dead entries in the list after it."""
+    return Figure([line((left, top), (left + 100, top)), line((left + 100, top), (left + 100, top + 20)),
+                   line((left + 100, top + 20), (left + 100, top + 24)),
+                   line((left + 100, top + 24), (left, top + 24)),
+                   line((left, top + 24), (left, top + 20)), line((left, top + 20), (left, top))],
+                  tag=tag, order=1)
+
+
+def list_stripe_final():
+    """254 rectangles across band 10 and two that leave dead entries: the final pass writes 512."""
+    figures = [Figure(rectangle(100 + i * 480, 144, 200 + i * 480, 273), tag=i % 256) for i in range(254)]
+    figures += [dead_entry_rectangle(100 + i * 480, 160, 200 + i) for i in range(254, 256)]
+    return figures
+
+
+def list_stripe_merge(carried):
+    """Rectangles across band 10 and nine more opening in it: the merge pass writes carried + 16."""
+    figures = [Figure(rectangle(100 + i * 480, 144, 200 + i * 480, 273), tag=i % 256)
+               for i in range(carried // 2)]
+    figures += [Figure(rectangle(100 + i * 480, 160, 200 + i * 480, 176), tag=i % 256)
+                for i in range(carried // 2, carried // 2 + 9)]
+    return figures
+
+
+def lane_stripe(tall_on_lane):
+    """Tall sides at every sixth position of band 10 so that lane 0 holds them all."""
+    band = 10
+    top = 16 * band
+    tall_sides = tall_on_lane + (tall_on_lane % 2)
+    positions = list(range(0, 6 * tall_on_lane, 6))
+    if tall_sides > tall_on_lane:
+        positions.append(6 * (tall_on_lane - 1) + 1)
+    short_positions = [n for n in range(6 * (tall_on_lane - 1) + 6) if n % 6 and n not in positions]
+    if len(short_positions) % 2:
+        short_positions.append(short_positions[-1] + 1)
+    figures = []
+    x = 100
+    for i in range(tall_sides // 2):
+        figures.append(Figure(rectangle(x, top, x + 60, top + 16 * 99), tag=1))
+        x += 300
+    for i in range(len(short_positions) // 2):
+        figures.append(Figure(rectangle(x, top, x + 60, top + 16), tag=2))
+        x += 300
+    sides = []
+    for figure in figures:
+        sides.extend(figure.sides())
+    tall = [side for side in sides if side["tag"] == 1]
+    short = [side for side in sides if side["tag"] == 2]
+    for side, position in zip(tall, positions):
+        side["order"] = position
+    for side, position in zip(short, short_positions):
+        side["order"] = position
+    return sides
+
+
+def small_stripe(case, seed):
+    generator = random.Random(seed)
+    settings = stripe_settings(tolerance=generator.choice([8, 16, 32]), band=generator.choice([1, 2, 3]),
+                               width=generator.choice([40, 100, 400]), height=generator.choice([2, 8]),
+                               origin=generator.randrange(0, 1 << 20))
+    figures = []
+    x = 200
+    for index in range(3):
+        top = generator.randrange(0, 200)
+        if index == 1:
+            figures.append(Figure(ellipse(x + 150, top + 300, 150, 300), tag=index + 1))
+        else:
+            width = generator.randrange(60, 300)
+            height = generator.randrange(200, 700)
+            figures.append(Figure(polygon([(x, top), (x + width, top), (x + width + 50, top + height),
+                                           (x + 20, top + height)]), tag=index + 1))
+        x += 700
+    case.add(settings, figures)
+
+
+def case_capacity():
+    case = Case("capacity")
+
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
+    case.add(settings, list_stripe_final())
+    case.add(settings, records=records_from_sides(lane_stripe(31), settings))
+    case.add(settings, one_band_rectangles(256, 10))
+    case.add(settings, list_stripe_merge(498), expect=model.ERR_LIST)
+    small_stripe(case, 11)
+    case.add(settings, records=records_from_sides(lane_stripe(32), settings), expect=model.ERR_LANE)
+    small_stripe(case, 12)
+    case.add(settings, one_band_rectangles(257, 10), expect=model.ERR_MERGE)
+    small_stripe(case, 13)
+    return case
+
+
+def case_workload():
+    case = Case("workload")
+    settings = stripe_settings(tolerance=16, band=0, width=2, height=1, origin=4000)
+    figures = []
+    for index in range(32):
+        figures.append(Figure(s_band(100 + index * 46, 16, 8, 2000, 6 + index % 5), tag=index))
+    case.add(settings, figures)
+    return case
+
+
+def case_resets():
+    case = Case("resets")
+    for seed in (21, 22, 23, 24):
+        small_stripe(case, seed)
+    return case
+
+
+BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_workload, case_resets]
+
+
+def build_all():
+    files = {}
+    summary = []
+    for builder in BUILDERS:
+        case = builder()
+        for kind, lines in case.files().items():
+            files[f"{case.name}.{kind}.hex"] = "\n".join(lines) + "\n"
+        shots = sum(len(result.shots) for _, _, result in case.stripes)
+        cycles = sum(model.estimate_cycles(result) for _, _, result in case.stripes)
+        summary.append((case.name, len(case.stripes), shots, cycles))
+    return files, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write or check tests/cases")
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk")
+    arguments = parser.parse_args()
+
+    files, summary = build_all()
+    if arguments.check:
+        stale = []
+        for name, text in sorted(files.items()):
+            path = CASES / name
+            if not path.exists() or path.read_text() != text:
+                stale.append(name)
+        if stale:
+            print("stale case files: " + " ".join(stale))
+            return 1
+        print(f"{len(files)} case files up to date")
+        return 0
+
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name, text in sorted(files.items()):
+        (CASES / name).write_text(text)
+    for name, stripes, shots, cycles in summary:
+        print(f"{name}: {stripes} stripes, {shots} shot records, about {cycles} cycles at least")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
