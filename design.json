@@ -5,6 +5,7 @@
     "rtl/pspg_sram_64x256.sv",
     "rtl/pspg_regfile_128x64.sv",
     "rtl/pspg_sram_256x128.sv",
+    "rtl/pspg_lane_axis.sv",
     "rtl/pspg_lane_divider.sv",
     "rtl/pspg_lane.sv",
     "rtl/pspg_aem.sv",
@@ -17,16 +18,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "clk_axi", "period_ns": 1.882352, "target_ns": 1.882352}
+    {
+      "port": "clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 1.882352,
+      "target_ns": 1.882352
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pspg_tb",
-    "files": ["tb/pspg_tb.sv"],
+    "files": [
+      "tb/pspg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
@@ -43,9 +66,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pspg_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pspg/setup.tcl", "sdc": ["constraints/pspg_func.sdc"]},
-  "goal": {"figure": "bench_shots_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pspg/setup.tcl",
+    "sdc": [
+      "constraints/pspg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_shots_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -90,7 +90,7 @@ address  name            type  fields
 0x018    MAX_SHOT        RW    [15:0] width in cu, [22:16] height in bands
 0x01C    ORIGIN_X        RW    [27:0] stripe origin in x, cu
 0x020    LANES           RO    number of lanes
-0x030    RECORDS_LO      RO    records taken from the edge stream, bits 31:0
+0x030    RECORDS_LO      RO    records consumed by stripes, bits 31:0
 0x034    RECORDS_HI      RO    bits 63:32, as captured by the last read of RECORDS_LO
 0x038    EDGES_LO        RO    edges inserted into the edge list (openings and continuations)
 0x03C    EDGES_HI        RO
@@ -116,7 +116,7 @@ Stripe handshake
 
 #. Software writes the settings and writes 1 to ``CTRL.COMMIT``.
 #. The core loads the committed set when it is between stripes, and ``CTRL.COMMIT`` reads 0 again. ``STATUS.BUSY`` rises and ``edge_in_ready`` rises.
-#. The decompressor sends the stripe's records, the last one with ``last`` set. ``edge_in_ready`` falls after the last record.
+#. The decompressor sends the stripe's records, the last one with ``last`` set. ``edge_in_ready`` falls after the last record. Because ready is a register, one more record can be taken in the cycle after the last one. It is held for the next stripe and counts in ``RECORDS`` when that stripe takes it.
 #. The block sends the stripe's shots and then its end record. ``STATUS.DONE`` rises, ``STATUS.BUSY`` falls, and ``irq`` rises if enabled.
 
 Software may commit the next set at any time after step 2. A commit made while a set is still waiting replaces the waiting set. A set loaded by the core before ``axi_rst_n`` is asserted is kept, and a waiting set is cleared by ``axi_rst_n``.

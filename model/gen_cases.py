@@ -16,6 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pspg_model as model  # noqa: E402
 from pspg_model import Record, Settings  # noqa: E402
 
+LANES = model.LANES
+
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 DEPTH_IN = 4096
 DEPTH_OUT = 16384
@@ -336,14 +338,14 @@ def list_stripe_merge(carried):
 
 
 def lane_stripe(tall_on_lane):
-    """Tall sides at every sixth position of band 10 so that lane 0 holds them all."""
+    """Tall sides at every LANES-th position of band 10 so that lane 0 holds them all."""
     band = 10
     top = 16 * band
     tall_sides = tall_on_lane + (tall_on_lane % 2)
-    positions = list(range(0, 6 * tall_on_lane, 6))
+    positions = list(range(0, LANES * tall_on_lane, LANES))
     if tall_sides > tall_on_lane:
-        positions.append(6 * (tall_on_lane - 1) + 1)
-    short_positions = [n for n in range(6 * (tall_on_lane - 1) + 6) if n % 6 and n not in positions]
+        positions.append(LANES * (tall_on_lane - 1) + 1)
+    short_positions = [n for n in range(LANES * tall_on_lane) if n % LANES and n not in positions]
     if len(short_positions) % 2:
         short_positions.append(short_positions[-1] + 1)
     figures = []

@@ -9,7 +9,7 @@ import itertools
 import math
 from dataclasses import dataclass, field
 
-LANES = 6
+LANES = 4
 LANE_SLOTS = 32
 OPENING_SLOTS = 2
 LIST_ENTRIES = 512

@@ -261,7 +261,7 @@ def test_lane_limit():
 
 def chained_lane_stripe(rows):
     sides = gen_cases.lane_stripe(31)
-    last_tall = max((side for side in sides if side["tag"] == 1 and side["order"] % 6 == 0),
+    last_tall = max((side for side in sides if side["tag"] == 1 and side["order"] % gen_cases.LANES == 0),
                     key=lambda side: side["order"])
     (x, top), _, _, (_, bottom) = last_tall["pieces"][0]
     joints = [top] + [top + 16 * row for row in rows] + [bottom]
@@ -273,7 +273,7 @@ def test_chain_record_takes_the_kept_slot():
     settings = run_settings()
     result = model.run_stripe(settings, gen_cases.records_from_sides(chained_lane_stripe([51]), settings))
     assert result.errors == 0 and result.lane_peaks[0] == 32
-    assert result.sides[180].records[0].chain and result.sides[180].load_bands[1] == 61
+    assert result.sides[gen_cases.LANES * 30].records[0].chain and result.sides[gen_cases.LANES * 30].load_bands[1] == 61
     result = model.run_stripe(settings, gen_cases.records_from_sides(chained_lane_stripe([51, 75]), settings))
     assert result.conditions == [(10, 0, model.ERR_LANE)]
 

@@ -1,5 +1,5 @@
 module pspg #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         clk_axi,
@@ -37,8 +37,11 @@ module pspg #(
   output logic         irq,
 
   input  logic         scan_en,
+  // scan mode and chain inputs are connected when the flow inserts scan
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_mode,
   input  logic [11:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0]  scan_out
 );
 

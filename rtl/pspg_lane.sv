@@ -30,12 +30,18 @@ module pspg_lane #(
   output logic         idle
 );
 
+  if (LANE_INDEX >= LANES || LANES > 8) begin : g_index_check
+    $error("LANE_INDEX must be below LANES, and LANES at most 8");
+  end
+
   typedef enum logic [4:0] {
     S_IDLE,
     S_FETCH,
     S_FETCH_CAPTURE,
     S_OPEN,
     S_LOAD,
+    S_SUBTRACT,
+    S_COMBINE,
     S_SETUP,
     S_RESTORE_A,
     S_CAPTURE_A,
@@ -43,16 +49,13 @@ module pspg_lane #(
     S_CAPTURE_B,
     S_FIX,
     S_SEEK,
-    S_SAMPLE,
-    S_RUN_STEP,
-    S_RUN_ADVANCE,
-    S_CHORD,
+    S_OPERANDS,
+    S_DIVIDE,
     S_EMIT,
     S_DEAD,
     S_PARK_A,
     S_PARK_B,
-    S_FOLLOW,
-    S_FINISH
+    S_FOLLOW
   } state_t;
 
   logic clear;
@@ -106,7 +109,7 @@ module pspg_lane #(
   logic       head_ready;
 
   assign head_slot = head_fifo[head_read];
-  assign collect_top = {10'd0, collect_band} << (set_band_h + 3'd4);
+  assign collect_top = {10'd0, collect_band} << ({1'b0, set_band_h} + 4'd4);
   assign head_due = collect_valid && ({6'd0, head_y0} <= collect_top);
   assign head_ready = (head_count != 6'd0) && head_known && head_due;
 
@@ -138,7 +141,7 @@ module pspg_lane #(
   logic [9:0]  job_position;
 
   // record being flattened
-  logic [27:0] record_y0;
+  logic [9:0]  record_y0;
   logic [16:0] record_height;
   logic        record_chain;
   logic        record_dir;
@@ -152,8 +155,16 @@ module pspg_lane #(
   logic        [18:0] start_x;
   logic signed [21:0] boundary;
   logic        [5:0]  edge_count;
-  logic        [19:0] edge_step;
-  logic        [18:0] next_x;
+  logic        [2:0]  edge_shift;
+  logic signed [19:0] difference;
+  logic               row_a_saved;
+  logic               fixing;
+  logic               row_b_select;
+  logic               advance_pending;
+  logic signed [21:0] target;
+  logic               target_ready;
+  logic               more;
+  logic        [18:0] next_boundary;
 
   // outputs
   logic        continuation_valid_q;
@@ -192,11 +203,16 @@ module pspg_lane #(
   );
 
   // forward differences
+  logic               bounds_valid;
+  logic               change_halve;
+  logic               change_halve_finish;
   logic               op_step;
   logic               op_halve;
   logic               op_double;
   logic               op_fix;
   logic               load_record;
+  logic               load_difference;
+  logic               load_combine;
   logic               load_setup;
   logic               load_row_a;
   logic               load_row_b;
@@ -213,95 +229,107 @@ module pspg_lane #(
   logic               x_double_over;
   logic               y_double_over;
 
-  // record fields as read
-  logic [27:0] read_x0;
+  // record fields as read; the load cycle only stores them, because an
+  // SRAM read leaves no time for arithmetic before the axis registers
   logic [27:0] read_y0;
-  logic [27:0] read_x1;
-  logic [27:0] read_y1;
-  logic [27:0] read_x2;
-  logic [27:0] read_y2;
-  logic [27:0] read_x3;
-  logic [27:0] read_y3;
 
-  assign read_x0 = sram_read_data[27:0];
   assign read_y0 = sram_read_data[55:28];
-  assign read_x1 = sram_read_data[83:56];
-  assign read_y1 = sram_read_data[111:84];
-  assign read_x2 = sram_read_data[139:112];
-  assign read_y2 = sram_read_data[167:140];
-  assign read_x3 = sram_read_data[195:168];
-  assign read_y3 = sram_read_data[223:196];
 
-  // setup, first cycle: plain differences of the control points
-  logic [27:0] origin_offset;
-  logic [27:0] x_span;
-  logic [27:0] x_inner;
-  logic [27:0] x_outer;
-  logic [27:0] y_span;
-  logic [27:0] y_inner;
-  logic [27:0] y_outer;
+  // setup, first cycle: differences of the control points, 24 bits wide
+  // because every coordinate difference of a record is below 2**17; the
+  // start and the spans are signed values below 2**17 and need 18 bits
+  logic [17:0] origin_offset;
+  logic [17:0] x_span;
+  logic [23:0] x_inner;
+  logic [23:0] x_outer;
+  logic [17:0] y_span;
+  logic [23:0] y_inner;
+  logic [23:0] y_outer;
 
-  assign origin_offset = read_x0 - set_origin_x;
-  assign x_span = read_x3 - read_x0;
-  assign x_inner = read_x1 - read_x2;
-  assign x_outer = read_x3 - read_x2;
-  assign y_span = read_y3 - read_y0;
-  assign y_inner = read_y1 - read_y2;
-  assign y_outer = read_y3 - read_y2;
+  assign origin_offset = x_point[17:0] - set_origin_x[17:0];
+  assign x_span = x_first[17:0] - x_point[17:0];
+  assign x_inner = x_second[23:0] - x_third[23:0];
+  assign x_outer = x_first[23:0] - x_third[23:0];
+  assign y_span = y_first[17:0] - y_point[17:0];
+  assign y_inner = y_second[23:0] - y_third[23:0];
+  assign y_outer = y_first[23:0] - y_third[23:0];
 
-  // setup, second cycle: d2 = 6 (e12 + e32), d3 = 6 (e30 + 3 e12), d2 + d3 = 6 (4 e12 + e30 + e32)
-  logic signed [23:0] x_setup_second;
-  logic signed [23:0] x_setup_third;
-  logic signed [23:0] x_setup_sum;
-  logic signed [23:0] y_setup_second;
-  logic signed [23:0] y_setup_third;
-  logic signed [23:0] y_setup_sum;
+  // distance from y0 down to the first boundary, ceil rounding in cu
+  logic [9:0] band_mask;
+  logic [9:0] first_boundary;
 
-  function automatic logic signed [23:0] times_six(input logic signed [23:0] value);
-    return (value <<< 2) + (value <<< 1);
+  assign band_mask = ~(10'h3ff << ({1'b0, set_band_h} + 4'd4));
+  assign first_boundary = (10'd0 - record_y0) & band_mask;
+
+  // setup, second and third cycles: d2 = 6 (e12 + e32), d3 = 6 (e30 + 3 e12),
+  // the sums first and the products by six after them; the fix cycle adds d3
+  // to the copy of d2 in the sum register
+  function automatic logic [23:0] add_three(input logic [23:0] first, input logic [23:0] second,
+                                            input logic [23:0] third);
+    logic [23:0] save_sum;
+    logic [22:0] save_carry;
+    save_sum = first ^ second ^ third;
+    save_carry = (first[22:0] & second[22:0]) | (first[22:0] & third[22:0]) | (second[22:0] & third[22:0]);
+    return save_sum + {save_carry, 1'b0};
   endfunction
 
-  always_comb begin
-    logic signed [23:0] inner;
-    logic signed [23:0] outer;
-    logic signed [23:0] span;
-    inner = x_second[23:0];
-    outer = x_third[23:0];
-    span = x_first[47:24];
-    x_setup_second = times_six(inner + outer);
-    x_setup_third = times_six(span + inner + (inner <<< 1));
-    x_setup_sum = times_six((inner <<< 2) + span + outer);
-    inner = y_second[23:0];
-    outer = y_third[23:0];
-    span = y_first[47:24];
-    y_setup_second = times_six(inner + outer);
-    y_setup_third = times_six(span + inner + (inner <<< 1));
-    y_setup_sum = times_six((inner <<< 2) + span + outer);
-  end
+  logic signed [23:0] x_combine_second;
+  logic signed [23:0] x_combine_third;
+  logic signed [23:0] y_combine_second;
+  logic signed [23:0] y_combine_third;
+  logic signed [23:0] x_setup_second;
+  logic signed [23:0] x_setup_third;
+  logic signed [23:0] y_setup_second;
+  logic signed [23:0] y_setup_third;
+
+  assign x_combine_second = x_second[23:0] + x_third[23:0];
+  assign x_combine_third = add_three(x_first[47:24], x_second[23:0], {x_second[22:0], 1'b0});
+  assign y_combine_second = y_second[23:0] + y_third[23:0];
+  assign y_combine_third = add_three(y_first[47:24], y_second[23:0], {y_second[22:0], 1'b0});
+  assign x_setup_second = {x_second[21:0], 2'b00} + {x_second[22:0], 1'b0};
+  assign x_setup_third = {x_third[21:0], 2'b00} + {x_third[22:0], 1'b0};
+  assign y_setup_second = {y_second[21:0], 2'b00} + {y_second[22:0], 1'b0};
+  assign y_setup_third = {y_third[21:0], 2'b00} + {y_third[22:0], 1'b0};
 
   // axis load values
-  logic signed [47:0] x_load_point;
-  logic signed [47:0] x_load_first;
+  logic signed [41:0] x_load_point;
+  logic signed [41:0] x_load_first;
   logic signed [47:0] x_load_second;
   logic signed [47:0] x_load_third;
   logic signed [47:0] x_load_sum;
-  logic signed [47:0] y_load_point;
-  logic signed [47:0] y_load_first;
+  logic signed [41:0] y_load_point;
+  logic signed [41:0] y_load_first;
   logic signed [47:0] y_load_second;
   logic signed [47:0] y_load_third;
   logic signed [47:0] y_load_sum;
 
   always_comb begin
-    x_load_point = {origin_offset[23:0], 24'd0};
-    x_load_first = {x_span[23:0], 24'd0};
-    x_load_second = {{24{x_inner[23]}}, x_inner[23:0]};
-    x_load_third = {{24{x_outer[23]}}, x_outer[23:0]};
-    x_load_sum = {x_setup_sum, 24'd0};
-    y_load_point = 48'd0;
-    y_load_first = {y_span[23:0], 24'd0};
-    y_load_second = {{24{y_inner[23]}}, y_inner[23:0]};
-    y_load_third = {{24{y_outer[23]}}, y_outer[23:0]};
-    y_load_sum = {y_setup_sum, 24'd0};
+    x_load_point = {origin_offset, 24'd0};
+    x_load_first = {x_span, 24'd0};
+    x_load_second = {{24{x_inner[23]}}, x_inner};
+    x_load_third = {{24{x_outer[23]}}, x_outer};
+    x_load_sum = {x_setup_second, 24'd0};
+    y_load_point = 42'd0;
+    y_load_first = {y_span, 24'd0};
+    y_load_second = {{24{y_inner[23]}}, y_inner};
+    y_load_third = {{24{y_outer[23]}}, y_outer};
+    y_load_sum = {y_setup_second, 24'd0};
+    if (load_record) begin
+      x_load_point = {18'd0, sram_read_data[23:0]};
+      x_load_second = {24'd0, sram_read_data[79:56]};
+      x_load_third = {24'd0, sram_read_data[135:112]};
+      x_load_first = {18'd0, sram_read_data[191:168]};
+      y_load_point = {18'd0, sram_read_data[51:28]};
+      y_load_second = {24'd0, sram_read_data[107:84]};
+      y_load_third = {24'd0, sram_read_data[163:140]};
+      y_load_first = {18'd0, sram_read_data[219:196]};
+    end
+    if (load_combine) begin
+      x_load_second = {24'd0, x_combine_second};
+      x_load_third = {24'd0, x_combine_third};
+      y_load_second = {24'd0, y_combine_second};
+      y_load_third = {24'd0, y_combine_third};
+    end
     if (load_setup) begin
       x_load_second = {x_setup_second, 24'd0};
       x_load_third = {x_setup_third, 24'd0};
@@ -313,14 +341,14 @@ module pspg_lane #(
       y_load_second = sram_read_data[95:48];
       x_load_third = sram_read_data[143:96];
       y_load_third = sram_read_data[191:144];
-      x_load_first = {{6{sram_read_data[233]}}, sram_read_data[233:192]};
+      x_load_first = sram_read_data[233:192];
       x_load_sum = sram_read_data[47:0];
       y_load_sum = sram_read_data[95:48];
     end
     if (load_row_b) begin
-      y_load_first = {{6{sram_read_data[41]}}, sram_read_data[41:0]};
-      x_load_point = {7'd0, sram_read_data[82:42]};
-      y_load_point = {7'd0, sram_read_data[123:83]};
+      y_load_first = sram_read_data[41:0];
+      x_load_point = {1'b0, sram_read_data[82:42]};
+      y_load_point = {1'b0, sram_read_data[123:83]};
     end
   end
 
@@ -328,12 +356,14 @@ module pspg_lane #(
     .clk(gated_clk),
     .op_step(op_step),
     .op_halve(op_halve),
+    .op_halve_finish(change_halve_finish),
     .op_double(op_double),
     .op_fix(op_fix),
-    .load_point(load_record || load_row_b),
-    .load_first(load_record || load_row_a),
-    .load_second(load_record || load_setup || load_row_a),
-    .load_third(load_record || load_setup || load_row_a),
+    .recompute(!bounds_valid),
+    .load_point(load_record || load_difference || load_row_b),
+    .load_first(load_record || load_difference || load_row_a),
+    .load_second(load_record || load_difference || load_combine || load_setup || load_row_a),
+    .load_third(load_record || load_difference || load_combine || load_setup || load_row_a),
     .load_sum(load_setup || load_row_a),
     .load_point_value(x_load_point),
     .load_first_value(x_load_first),
@@ -353,12 +383,14 @@ module pspg_lane #(
     .clk(gated_clk),
     .op_step(op_step),
     .op_halve(op_halve),
+    .op_halve_finish(change_halve_finish),
     .op_double(op_double),
     .op_fix(op_fix),
-    .load_point(load_record || load_row_b),
-    .load_first(load_record || load_row_b),
-    .load_second(load_record || load_setup || load_row_a),
-    .load_third(load_record || load_setup || load_row_a),
+    .recompute(!bounds_valid),
+    .load_point(load_record || load_difference || load_row_b),
+    .load_first(load_record || load_difference || load_row_b),
+    .load_second(load_record || load_difference || load_combine || load_setup || load_row_a),
+    .load_third(load_record || load_difference || load_combine || load_setup || load_row_a),
     .load_sum(load_setup || load_row_a),
     .load_point_value(y_load_point),
     .load_first_value(y_load_first),
@@ -378,115 +410,172 @@ module pspg_lane #(
   logic        [18:0] current_x;
   logic        [18:0] current_y;
   logic        [12:0] band_quarters;
-  logic signed [21:0] target;
   logic               reached;
   logic               record_done;
   logic               may_halve;
   logic               may_double;
   logic               seeking;
+  logic               decide_halve;
+  logic               decide_double;
+  logic               change_double;
+  logic               changing;
+  logic               settled;
+
+  assign changing = change_halve || change_halve_finish || change_double;
+  assign settled = (state == S_SEEK) && !changing && bounds_valid && target_ready;
 
   assign current_x = x_point[40:22];
   assign current_y = y_point[40:22];
   assign band_quarters = 13'd64 << set_band_h;
-  assign target = phase_first ? boundary : boundary + $signed({9'd0, band_quarters});
   assign reached = $signed({3'd0, current_y}) >= target;
+
+  // the boundary to reach is kept in a register, one cycle behind the
+  // boundary, and the seek waits for it after a change
+  always_ff @(posedge gated_clk) begin
+    target <= phase_first ? boundary : boundary + $signed({9'd0, band_quarters});
+    target_ready <= state == S_SEEK && !(settled && reached && phase_first);
+  end
   assign record_done = index == (9'd1 << level);
   assign may_halve = (x_over || y_over) && (level < 4'd8);
   assign may_double = (level != 4'd0) && !index[0] && !x_double_over && !y_double_over;
-  assign seeking = (state == S_SEEK) && !reached && !record_done;
-  assign op_halve = seeking && may_halve;
-  assign op_double = seeking && !may_halve && may_double;
+  assign seeking = settled && !reached && !record_done;
+  assign decide_halve = seeking && may_halve;
+  assign decide_double = seeking && !may_halve && may_double;
   assign op_step = seeking && !may_halve && !may_double;
-  assign op_fix = state == S_FIX;
+  assign op_halve = change_halve;
+  assign op_double = change_double;
+  assign op_fix = fixing;
 
-  // segment geometry for the divider
-  logic signed [19:0] delta_x;
-  logic        [19:0] delta_y;
+  // run length, a power of two up to 16 bands
   logic               run;
   logic        [21:0] run_span;
   logic        [21:0] run_bands;
-  logic        [5:0]  run_count;
-  logic signed [21:0] sample_offset;
+  logic        [2:0]  run_shift;
 
-  assign delta_x = $signed({1'b0, current_x}) - $signed({1'b0, segment_x});
-  assign delta_y = 20'($signed({3'd0, current_y}) - segment_y);
   assign run = segment_y <= boundary;
   assign run_span = 22'($signed({3'd0, current_y}) - boundary);
-  assign run_bands = run_span >> (set_band_h + 3'd6);
-  assign run_count = (run_bands > 22'd63) ? 6'd63 : run_bands[5:0];
-  assign sample_offset = target - segment_y;
+  assign run_bands = run_span >> ({1'b0, set_band_h} + 4'd6);
+
+  always_comb begin
+    if (run_bands >= 22'd16) begin
+      run_shift = 3'd4;
+    end else if (run_bands >= 22'd8) begin
+      run_shift = 3'd3;
+    end else if (run_bands >= 22'd4) begin
+      run_shift = 3'd2;
+    end else if (run_bands >= 22'd2) begin
+      run_shift = 3'd1;
+    end else begin
+      run_shift = 3'd0;
+    end
+  end
+
+  // sample operands, taken on the current segment
+  logic        [18:0] edge_span;
+  logic signed [21:0] sample_y;
+  logic signed [19:0] delta_x;
+  logic        [18:0] delta_x_negated;
+  logic        [18:0] divide_offset;
+  logic        [18:0] divide_magnitude;
+  logic        [18:0] divide_span;
+  logic               divide_negative;
+  logic signed [19:0] divide_base;
+
+  assign edge_span = {13'd0, edge_count} << ({1'b0, set_band_h} + 4'd6);
+  assign sample_y = phase_first ? boundary : boundary + $signed({3'd0, edge_span});
+  assign delta_x = $signed({1'b0, current_x}) - $signed({1'b0, segment_x});
+  assign delta_x_negated = segment_x - current_x;
+
+  always_ff @(posedge gated_clk) begin
+    if (state == S_OPERANDS) begin
+      divide_offset <= 19'(sample_y - segment_y);
+      divide_span <= 19'($signed({3'd0, current_y}) - segment_y);
+      divide_negative <= delta_x[19];
+      divide_magnitude <= delta_x[19] ? delta_x_negated : delta_x[18:0];
+      divide_base <= phase_first ? $signed({1'b0, segment_x}) : $signed({1'b0, segment_x}) - $signed({1'b0, start_x});
+    end
+  end
 
   // divider
   logic               divider_start;
-  logic        [19:0] divider_multiplier;
-  logic        [3:0]  divider_digits;
-  logic signed [19:0] divider_multiplicand;
-  logic        [19:0] divider_divisor;
-  logic               divider_divide;
   logic               divider_done;
-  logic signed [26:0] divider_result;
+  logic        [18:0] quotient_low;
+  logic        [16:0] quotient_high;
+  logic               divider_exact;
+  logic signed [19:0] sample_difference;
 
   pspg_lane_divider u_divider (
     .clk(gated_clk),
     .rst(clear),
     .start(divider_start),
-    .multiplier(divider_multiplier),
-    .digits(divider_digits),
-    .multiplicand(divider_multiplicand),
-    .divisor(divider_divisor),
-    .divide(divider_divide),
+    .offset(divide_offset),
+    .magnitude(divide_magnitude),
+    .span(divide_span),
     .done(divider_done),
-    .result(divider_result)
+    .quotient_low(quotient_low),
+    .quotient_high(quotient_high),
+    .exact(divider_exact)
   );
 
-  always_comb begin
-    divider_start = 1'b0;
-    divider_multiplier = sample_offset[19:0];
-    divider_digits = 4'd10;
-    divider_multiplicand = delta_x;
-    divider_divisor = delta_y;
-    divider_divide = 1'b1;
-    if (state == S_SEEK && reached) begin
-      if (phase_first) begin
-        divider_start = !(boundary <= segment_y);
-      end else begin
-        divider_start = 1'b1;
-        if (run) begin
-          divider_multiplier = {1'b0, band_quarters, 6'd0};
-          divider_digits = 4'd7;
-        end
-      end
-    end
-    if (state == S_RUN_STEP) begin
-      divider_start = divider_done;
-      divider_multiplier = {run_count_held, 14'd0};
-      divider_digits = 4'd3;
-      divider_multiplicand = divider_result[19:0];
-      divider_divide = 1'b0;
-    end
-  end
+  // base plus or minus the quotient in one carry chain; a negative product
+  // rounds down to the next integer unless it divides exactly, so
+  // base - q - !exact = base + ~low + ~high + 1 + exact
+  logic [19:0] term_low;
+  logic [19:0] term_high;
+  logic [19:0] term_sum;
+  logic [18:0] term_carry;
+  logic        sample_low;
 
-  logic [5:0] run_count_held;
-
-  assign run_count_held = edge_count;
+  assign term_low = {1'b0, quotient_low} ^ {20{divide_negative}};
+  assign term_high = {1'b0, quotient_high, 2'b00} ^ {20{divide_negative}};
+  assign term_sum = divide_base ^ term_low ^ term_high;
+  assign term_carry = (divide_base[18:0] & term_low[18:0]) | (divide_base[18:0] & term_high[18:0]) |
+                      (term_low[18:0] & term_high[18:0]);
+  assign {sample_difference, sample_low} = {term_sum, 1'b1} +
+                                           {term_carry, divide_negative, divide_negative && divider_exact};
 
   // edge entry
   logic signed [22:0] more_limit;
-  logic               more;
-  logic [63:0]        edge_entry;
-  logic [63:0]        dead_entry;
-  logic [2:0]         lane_number;
+  logic               more_hint;
+  logic        [19:0] edge_step;
+  logic        [18:0] edge_advance;
+  logic        [18:0] next_x;
+  logic        [63:0] edge_entry;
+  logic        [63:0] dead_entry;
+  logic        [2:0]  lane_number;
+  logic        [6:0]  more_bands;
+  logic        [18:0] more_span;
 
   assign lane_number = 3'(LANE_INDEX);
-  assign more_limit = 23'(boundary) + $signed({4'd0, 13'({7'd0, edge_count} + 13'd1) << (set_band_h + 3'd6), 6'd0} >>> 6);
-  assign more = record_chain || ($signed({4'd0, record_height, 2'b00}) >= more_limit);
+  assign more_bands = {1'b0, edge_count} + 7'd1;
+  assign more_span = {12'd0, more_bands} << ({1'b0, set_band_h} + 4'd6);
+  assign more_limit = 23'(boundary) + $signed({4'd0, more_span});
+  assign more_hint = record_chain || ($signed({4'd0, record_height, 2'b00}) >= more_limit);
+  assign edge_step = 20'(difference >>> edge_shift);
+  assign edge_advance = difference[18:0] & (19'h7ffff << edge_shift);
+  assign next_x = start_x + edge_advance;
+
+  // known while the divider runs, so the emit cycle only selects registers
+  always_ff @(posedge gated_clk) begin
+    if (state == S_DIVIDE) begin
+      more <= more_hint;
+      next_boundary <= 19'(boundary + $signed({3'd0, edge_span}));
+    end
+  end
   assign edge_entry = {1'b0, job_slot, lane_number, record_tag, record_dir, more, edge_count, edge_step, start_x};
   assign dead_entry = {1'b0, job_slot, lane_number, record_tag, record_dir, 1'b0, 6'd0, 20'd0, start_x};
 
-  // parked state
+  // parked state; row b keeps the start and the difference of the emitted
+  // edge, and the restore adds them, so that the emit cycle writes registers
   assign row_a = {3'd0, record_tag, record_chain, record_dir, index, x_first[41:0], y_third, x_third, y_second, x_second};
-  assign row_b = {7'd0, level, boundary[18:0], segment_y[18:0], start_x, segment_x, record_height, record_y0,
-                  y_point[40:0], x_point[40:0], y_first[41:0]};
+  assign row_b = {12'd0, edge_shift, difference, level, next_boundary, segment_y[18:0], start_x, segment_x,
+                  record_height, y_point[40:0], x_point[40:0], y_first[41:0]};
+
+  // the previous continuation must have been taken before the next is emitted
+  logic emit_ready;
+  logic write_row_b;
+
+  assign emit_ready = job_open || !continuation_valid_q || continuation_taken;
 
   // memory access
   always_comb begin
@@ -494,10 +583,16 @@ module pspg_lane #(
     lane_write = 1'b0;
     lane_address = {job_slot, 1'b0};
     load_record = 1'b0;
+    load_difference = 1'b0;
+    load_combine = 1'b0;
     load_setup = 1'b0;
     load_row_a = 1'b0;
     load_row_b = 1'b0;
     case (state)
+      S_IDLE: begin
+        lane_read = queue_count != 4'd0;
+        lane_address = {queue_slot[queue_read], 1'b0};
+      end
       S_FETCH: begin
         lane_read = 1'b1;
         lane_address = {head_slot, 1'b0};
@@ -528,8 +623,21 @@ module pspg_lane #(
       S_LOAD: begin
         load_record = 1'b1;
       end
+      S_SUBTRACT: begin
+        load_difference = 1'b1;
+      end
+      S_COMBINE: begin
+        load_combine = 1'b1;
+      end
       S_SETUP: begin
         load_setup = 1'b1;
+      end
+      S_OPERANDS, S_DIVIDE: begin
+        lane_write = !row_a_saved && !phase_first;
+      end
+      S_EMIT: begin
+        lane_write = emit_ready && more && row_a_saved;
+        lane_address = {job_slot, 1'b1};
       end
       S_PARK_A: begin
         lane_write = 1'b1;
@@ -547,11 +655,13 @@ module pspg_lane #(
     end
   end
 
+  assign write_row_b = row_b_select;
+
   // ingest writes win the port; the lane retries its access in a later cycle
   assign sram_enable = record_valid_q || lane_read || lane_write;
   assign sram_write = record_valid_q || lane_write;
   assign sram_address = record_valid_q ? {alloc_slot, 1'b0} : lane_address;
-  assign sram_write_data = record_valid_q ? {22'd0, record_q} : ((state == S_PARK_B) ? row_b : row_a);
+  assign sram_write_data = record_valid_q ? {22'd0, record_q} : (write_row_b ? row_b : row_a);
 
   // slot release
   always_comb begin
@@ -561,7 +671,7 @@ module pspg_lane #(
       free_valid = 1'b1;
       free_slot = link_slot[job_slot];
     end
-    if (state == S_EMIT && !more) begin
+    if (state == S_EMIT && emit_ready && !more) begin
       free_valid = 1'b1;
     end
     if (state == S_DEAD) begin
@@ -571,7 +681,7 @@ module pspg_lane #(
 
   assign head_push = record_valid_q && !chain_pending;
   assign head_pop = state == S_OPEN && lane_read;
-  assign queue_pop = state == S_IDLE && queue_count != 4'd0 && !continuation_valid_q;
+  assign queue_pop = state == S_IDLE && queue_count != 4'd0;
 
   // slots, heads, links and requests
   always_ff @(posedge gated_clk) begin
@@ -661,23 +771,49 @@ module pspg_lane #(
       job_open <= 1'b0;
       following <= 1'b0;
       phase_first <= 1'b0;
+      row_a_saved <= 1'b0;
+      row_b_select <= 1'b0;
+      advance_pending <= 1'b0;
+      fixing <= 1'b0;
+      divider_start <= 1'b0;
       continuation_valid_q <= 1'b0;
       opening_valid_q <= 1'b0;
+      change_halve <= 1'b0;
+      change_halve_finish <= 1'b0;
+      change_double <= 1'b0;
+      bounds_valid <= 1'b0;
     end else begin
+      bounds_valid <= !(load_record || load_difference || load_combine || load_setup || load_row_a || load_row_b ||
+                        op_fix || changing);
       opening_valid_q <= 1'b0;
+      change_halve <= decide_halve;
+      change_halve_finish <= change_halve;
+      change_double <= decide_double;
+      divider_start <= state == S_OPERANDS;
       if (continuation_taken) begin
         continuation_valid_q <= 1'b0;
       end
+      if (state == S_SEEK) begin
+        row_a_saved <= 1'b0;
+        advance_pending <= 1'b0;
+      end
+      if ((state == S_OPERANDS || state == S_DIVIDE || state == S_PARK_A) && lane_write) begin
+        row_a_saved <= 1'b1;
+      end
+      // the fix cycles are S_FIX and S_CAPTURE_B, decoded a cycle early for the wide sum adder
+      fixing <= state == S_SETUP || ((state == S_CAPTURE_A || state == S_RESTORE_B) && lane_read);
+      row_b_select <= (state == S_DIVIDE && divider_done && !phase_first) ||
+                      (state == S_EMIT && (!emit_ready || row_a_saved)) ||
+                      (state == S_PARK_A && lane_write) ||
+                      (state == S_PARK_B && !lane_write);
 
       case (state)
         S_IDLE: begin
           if (queue_count != 4'd0) begin
-            if (!continuation_valid_q) begin
-              job_slot <= queue_slot[queue_read];
-              job_position <= queue_position[queue_read];
-              job_open <= 1'b0;
-              state <= S_RESTORE_A;
-            end
+            job_slot <= queue_slot[queue_read];
+            job_position <= queue_position[queue_read];
+            job_open <= 1'b0;
+            state <= lane_read ? S_CAPTURE_A : S_RESTORE_A;
           end else if (credit_held && head_ready) begin
             state <= S_OPEN;
           end else if (head_count != 6'd0 && !head_known) begin
@@ -697,14 +833,21 @@ module pspg_lane #(
             job_slot <= head_slot;
             job_open <= 1'b1;
             following <= 1'b0;
+            phase_first <= 1'b1;
             state <= S_LOAD;
           end
         end
         S_LOAD: begin
+          state <= S_SUBTRACT;
+        end
+        S_SUBTRACT: begin
+          state <= S_COMBINE;
+        end
+        S_COMBINE: begin
           state <= S_SETUP;
         end
         S_SETUP: begin
-          state <= S_SEEK;
+          state <= S_FIX;
         end
         S_RESTORE_A: begin
           if (lane_read) begin
@@ -721,68 +864,68 @@ module pspg_lane #(
         end
         S_CAPTURE_B: begin
           phase_first <= 1'b0;
-          state <= S_FIX;
+          advance_pending <= 1'b1;
+          state <= S_SEEK;
         end
         S_FIX: begin
           state <= S_SEEK;
         end
         S_SEEK: begin
-          if (reached) begin
-            if (phase_first) begin
-              if (boundary <= segment_y) begin
-                phase_first <= 1'b0;
-              end else begin
-                state <= S_SAMPLE;
-              end
+          if (!settled) begin
+          end else if (reached) begin
+            if (phase_first && boundary <= segment_y) begin
+              phase_first <= 1'b0;
             end else begin
-              state <= run ? S_RUN_STEP : S_CHORD;
+              state <= S_OPERANDS;
             end
           end else if (record_done) begin
             state <= record_chain ? S_FOLLOW : S_DEAD;
           end
         end
-        S_SAMPLE: begin
-          if (divider_done) begin
-            phase_first <= 1'b0;
-            state <= S_SEEK;
-          end
+        S_OPERANDS: begin
+          state <= S_DIVIDE;
         end
-        S_RUN_STEP: begin
+        S_DIVIDE: begin
           if (divider_done) begin
-            state <= S_RUN_ADVANCE;
-          end
-        end
-        S_RUN_ADVANCE: begin
-          if (divider_done) begin
-            state <= S_EMIT;
-          end
-        end
-        S_CHORD: begin
-          if (divider_done) begin
-            state <= S_EMIT;
+            if (phase_first) begin
+              phase_first <= 1'b0;
+              state <= S_SEEK;
+            end else begin
+              state <= S_EMIT;
+            end
           end
         end
         S_EMIT: begin
-          if (job_open) begin
-            opening_valid_q <= 1'b1;
-            opening_entry_q <= edge_entry;
-          end else begin
-            continuation_valid_q <= 1'b1;
-            continuation_position_q <= job_position;
-            continuation_entry_q <= edge_entry;
+          if (emit_ready) begin
+            if (job_open) begin
+              opening_valid_q <= 1'b1;
+              opening_entry_q <= edge_entry;
+            end else begin
+              continuation_valid_q <= 1'b1;
+              continuation_position_q <= job_position;
+              continuation_entry_q <= edge_entry;
+            end
+            if (!more || lane_write) begin
+              job_open <= 1'b0;
+              state <= S_IDLE;
+            end else begin
+              state <= row_a_saved ? S_PARK_B : S_PARK_A;
+            end
           end
-          state <= more ? S_PARK_A : S_FINISH;
         end
         S_DEAD: begin
-          if (job_open) begin
-            opening_valid_q <= 1'b1;
-            opening_entry_q <= dead_entry;
-          end else begin
-            continuation_valid_q <= 1'b1;
-            continuation_position_q <= job_position;
-            continuation_entry_q <= dead_entry;
+          if (emit_ready) begin
+            if (job_open) begin
+              opening_valid_q <= 1'b1;
+              opening_entry_q <= dead_entry;
+            end else begin
+              continuation_valid_q <= 1'b1;
+              continuation_position_q <= job_position;
+              continuation_entry_q <= dead_entry;
+            end
+            job_open <= 1'b0;
+            state <= S_IDLE;
           end
-          state <= S_FINISH;
         end
         S_PARK_A: begin
           if (lane_write) begin
@@ -791,7 +934,8 @@ module pspg_lane #(
         end
         S_PARK_B: begin
           if (lane_write) begin
-            state <= S_FINISH;
+            job_open <= 1'b0;
+            state <= S_IDLE;
           end
         end
         S_FOLLOW: begin
@@ -812,18 +956,19 @@ module pspg_lane #(
   always_ff @(posedge gated_clk) begin
     case (state)
       S_LOAD: begin
-        record_y0 <= read_y0;
-        record_height <= y_span[16:0];
+        record_y0 <= read_y0[9:0];
         record_chain <= sram_read_data[233];
         record_dir <= sram_read_data[224];
         record_tag <= sram_read_data[232:225];
         level <= 4'd0;
         index <= 9'd0;
+      end
+      S_SUBTRACT: begin
+        record_height <= y_span[16:0];
         if (!following) begin
           segment_x <= {origin_offset[16:0], 2'b00};
           segment_y <= 22'd0;
-          boundary <= {10'd0, 10'(~read_y0[9:0] + 10'd1) & 10'(~(10'h3ff << (set_band_h + 3'd4))), 2'b00};
-          phase_first <= 1'b1;
+          boundary <= {10'd0, first_boundary, 2'b00};
         end
       end
       S_CAPTURE_A: begin
@@ -833,60 +978,51 @@ module pspg_lane #(
         record_tag <= sram_read_data[252:245];
       end
       S_CAPTURE_B: begin
-        record_y0 <= sram_read_data[151:124];
-        record_height <= sram_read_data[168:152];
-        segment_x <= sram_read_data[187:169];
-        start_x <= sram_read_data[206:188];
-        segment_y <= {3'd0, sram_read_data[225:207]};
-        boundary <= {3'd0, sram_read_data[244:226]};
-        level <= sram_read_data[248:245];
+        record_height <= sram_read_data[140:124];
+        segment_x <= sram_read_data[159:141];
+        start_x <= sram_read_data[178:160];
+        segment_y <= {3'd0, sram_read_data[197:179]};
+        boundary <= {3'd0, sram_read_data[216:198]};
+        level <= sram_read_data[220:217];
+        difference <= sram_read_data[240:221];
+        edge_shift <= sram_read_data[243:241];
       end
       S_SEEK: begin
+        if (advance_pending) begin
+          start_x <= next_x;
+        end
         if (op_step) begin
           segment_x <= current_x;
           segment_y <= {3'd0, current_y};
           index <= index + 9'd1;
         end
-        if (op_halve) begin
+        if (change_halve) begin
           level <= level + 4'd1;
           index <= index << 1;
         end
-        if (op_double) begin
+        if (change_double) begin
           level <= level - 4'd1;
           index <= index >> 1;
         end
-        if (reached && phase_first && boundary <= segment_y) begin
-          start_x <= segment_x;
-        end
-        if (reached && !phase_first && run) begin
-          edge_count <= run_count;
+        if (settled && reached) begin
+          if (phase_first && boundary <= segment_y) begin
+            start_x <= segment_x;
+          end
+          edge_count <= 6'd1 << run_shift;
+          edge_shift <= run_shift;
+          if (phase_first || !run) begin
+            edge_count <= 6'd1;
+            edge_shift <= 3'd0;
+          end
         end
       end
-      S_SAMPLE: begin
+      S_DIVIDE: begin
         if (divider_done) begin
-          start_x <= segment_x + divider_result[18:0];
+          difference <= sample_difference;
+          if (phase_first) begin
+            start_x <= sample_difference[18:0];
+          end
         end
-      end
-      S_RUN_STEP: begin
-        if (divider_done) begin
-          edge_step <= divider_result[19:0];
-        end
-      end
-      S_RUN_ADVANCE: begin
-        if (divider_done) begin
-          next_x <= start_x + divider_result[18:0];
-        end
-      end
-      S_CHORD: begin
-        if (divider_done) begin
-          edge_count <= 6'd1;
-          edge_step <= {1'b0, segment_x + divider_result[18:0]} - {1'b0, start_x};
-          next_x <= segment_x + divider_result[18:0];
-        end
-      end
-      S_EMIT: begin
-        boundary <= boundary + $signed({3'd0, 19'({13'd0, edge_count} << (set_band_h + 3'd6))});
-        start_x <= next_x;
       end
       S_FOLLOW: begin
         if (lane_read) begin
@@ -913,6 +1049,12 @@ module pspg_lane #(
   // so it reports idle and leaves the decision to the ingest
   assign idle = stalled_on_chain ||
                 (state == S_IDLE && queue_count == 4'd0 && !continuation_valid_q && !record_valid_q && !head_waiting);
+
+  // fields that the lane receives or stores but never reads
+  logic unused_bits;
+
+  assign unused_bits = ^{set_origin_x[27:18], record_data[255:234], sram_read_data[255:253], x_point[47:41],
+                         y_point[47:41], sample_low};
 
   // clock gate
   assign clock_enable = clear || record_valid || record_valid_q || request_valid || opening_credit_grant ||

@@ -2,15 +2,17 @@ module pspg_lane_axis (
   input  logic               clk,
   input  logic               op_step,
   input  logic               op_halve,
+  input  logic               op_halve_finish,
   input  logic               op_double,
   input  logic               op_fix,
+  input  logic               recompute,
   input  logic               load_point,
   input  logic               load_first,
   input  logic               load_second,
   input  logic               load_third,
   input  logic               load_sum,
-  input  logic signed [47:0] load_point_value,
-  input  logic signed [47:0] load_first_value,
+  input  logic signed [41:0] load_point_value,
+  input  logic signed [41:0] load_first_value,
   input  logic signed [47:0] load_second_value,
   input  logic signed [47:0] load_third_value,
   input  logic signed [47:0] load_sum_value,
@@ -23,73 +25,147 @@ module pspg_lane_axis (
   output logic               double_over
 );
 
-  // sum holds second + third, the second difference after the next step
+  // sum holds second + third, the second difference after the next step,
+  // and ahead holds sum + third, the one after the step after it
   logic signed [47:0] sum;
+  logic signed [47:0] ahead;
 
-  // step
-  logic signed [47:0] step_point;
-  logic signed [47:0] step_first;
-  logic signed [47:0] step_sum;
+  // every point lies in the stripe, below 2**41, and the first difference
+  // is a difference of two points, so both are kept in 42 bits
+  logic signed [41:0] point_value;
+  logic signed [41:0] first_value;
 
-  assign step_point = point + first;
-  assign step_first = first + second;
-  assign step_sum = sum + third;
+  assign point = 48'(point_value);
+  assign first = 48'(first_value);
 
-  // halve
-  logic signed [47:0] halve_first;
-  logic signed [47:0] halve_second;
-  logic signed [47:0] halve_third;
-  logic signed [47:0] halve_sum;
+  // step; while the bounds are valid ahead equals sum + third, so a step
+  // moves it into sum and one adder serves the fix, the recompute and ahead
+  logic signed [41:0] step_point;
+  logic signed [41:0] step_first;
+  logic signed [47:0] ahead_base;
+  logic signed [47:0] ahead_next;
 
-  assign halve_third = third >>> 3;
-  assign halve_second = (second >>> 2) - (third >>> 3);
-  assign halve_first = (first >>> 1) - (second >>> 3) + (third >>> 4);
-  assign halve_sum = second >>> 2;
+  assign step_point = point_value + first_value;
+  assign step_first = first_value + second[41:0];
+  assign ahead_base = (recompute || op_fix) ? sum : ahead;
+  assign ahead_next = ahead_base + third;
 
-  // double
-  logic signed [47:0] double_first;
-  logic signed [47:0] double_second;
-  logic signed [47:0] double_third;
-  logic signed [47:0] double_sum;
+  // halve and double share two adders, because the change of step is
+  // applied in the cycles after the decision and its kind comes from a flop;
+  // a halving adds the d3 term of d1 in a second cycle to keep one adder.
+  // A subtraction enters as the inverted operand and a carry below bit 0,
+  // so that each sum is one carry chain.
+  logic signed [41:0] first_augend;
+  logic signed [41:0] first_addend;
+  logic signed [47:0] other_augend;
+  logic signed [47:0] other_addend;
+  logic signed [41:0] change_first;
+  logic signed [47:0] change_other;
+  logic               change_first_low;
+  logic               change_other_low;
+  logic signed [41:0] second_eighth;
+  logic signed [41:0] third_sixteenth;
 
-  assign double_first = (first <<< 1) + second;
-  assign double_second = sum <<< 2;
-  assign double_third = third <<< 3;
-  assign double_sum = (sum <<< 2) + (third <<< 3);
+  assign second_eighth = 42'(second >>> 3);
+  assign third_sixteenth = 42'(third >>> 4);
 
-  // error bounds on the registered differences
-  // each magnitude is formed as the one's complement plus the sign, so the
-  // two sums and the threshold meet in one carry chain
+  always_comb begin
+    first_augend = first_value <<< 1;
+    first_addend = second[41:0];
+    other_augend = sum <<< 2;
+    other_addend = third <<< 3;
+    if (op_halve) begin
+      first_augend = first_value >>> 1;
+      first_addend = ~second_eighth;
+      other_augend = second >>> 2;
+      other_addend = ~(third >>> 3);
+    end
+    if (op_halve_finish) begin
+      first_augend = first_value;
+      first_addend = third_sixteenth;
+    end
+  end
+
+  assign {change_first, change_first_low} = {first_augend, 1'b1} + {first_addend, op_halve};
+  assign {change_other, change_other_low} = {other_augend, 1'b1} + {other_addend, op_halve};
+
+  // error bounds, kept in flops so that the step decision starts from them
+  // a step moves sum into second and ahead into sum, so its bounds come from
+  // flops; after any other change one cycle recomputes them and ahead
+  logic signed [47:0] bound_second;
+  logic signed [47:0] bound_sum;
   logic [47:0] second_ones;
   logic [47:0] third_ones;
   logic [47:0] sum_ones;
-  logic [50:0] bound;
-  logic [50:0] bound_doubled;
+  logic        bound_large;
+  logic        bound_doubled_large;
+  logic        bound_over;
+  logic        bound_doubled_over;
 
-  assign second_ones = second ^ {48{second[47]}};
+  assign bound_second = recompute ? second : sum;
+  assign bound_sum = recompute ? sum : ahead;
+
+  // a magnitude at or above the threshold's width is over at once; below it
+  // each magnitude is the one's complement plus the sign bit
+  assign second_ones = bound_second ^ {48{bound_second[47]}};
   assign third_ones = third ^ {48{third[47]}};
-  assign sum_ones = sum ^ {48{sum[47]}};
-  assign bound = {3'b000, second_ones} + {3'b000, third_ones} + {50'd0, second[47]} + {50'd0, third[47]};
-  assign bound_doubled = {3'b000, sum_ones} + {2'b00, third_ones, 1'b0} + {50'd0, sum[47]} + {49'd0, third[47], 1'b0};
-  assign over = bound > {15'd0, tolerance, 20'd0};
-  assign double_over = bound_doubled > {17'd0, tolerance, 18'd0};
+  assign sum_ones = bound_sum ^ {48{bound_sum[47]}};
+  assign bound_large = (second_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0);
+  assign bound_doubled_large = (sum_ones[47:34] != 14'd0) || (third_ones[47:33] != 15'd0);
+
+  // |a| + |b| > t when (a ^ sa) + (b ^ sb) + ~t + sa + sb >= 0; the three
+  // words are added in carry-save form and the single bits ride in the free
+  // low positions, so the comparison is one carry chain
+  function automatic logic [40:0] exceeds(input logic [37:0] first_term, input logic [37:0] second_term,
+                                          input logic [37:0] limit, input logic low_carry, input logic extra_carry);
+    logic [38:0] save_sum;
+    logic [38:0] save_carry;
+    save_sum = {1'b0, first_term} ^ {1'b0, second_term} ^ ~{1'b0, limit};
+    save_carry = ({1'b0, first_term} & {1'b0, second_term}) | ({1'b0, first_term} & ~{1'b0, limit}) |
+                 ({1'b0, second_term} & ~{1'b0, limit});
+    return {1'b0, save_sum, 1'b1} + {save_carry, low_carry, extra_carry};
+  endfunction
+
+  logic [40:0] bound_total;
+  logic [40:0] bound_doubled_total;
+
+  // the doubled bound is compared at a quarter scale, |s| + 2 |t| > t / 4
+  assign bound_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
+                              bound_second[47], third[47]);
+  assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
+                                      {4'd0, tolerance, 18'd0}, third[47], third[47]);
+  assign bound_over = bound_total[40];
+  assign bound_doubled_over = bound_doubled_total[40];
+
+  // low bits of the carry tricks, kept only for the carry
+  logic unused_bits;
+
+  assign unused_bits = ^{change_first_low, change_other_low, bound_total[39:0], bound_doubled_total[39:0]};
+
+  always_ff @(posedge clk) begin
+    if (recompute || op_step) begin
+      ahead <= ahead_next;
+    end
+    if (recompute || op_step) begin
+      over <= bound_large || bound_over;
+      double_over <= bound_doubled_large || bound_doubled_over;
+    end
+  end
 
   // registers
   always_ff @(posedge clk) begin
     if (load_point) begin
-      point <= load_point_value;
+      point_value <= load_point_value;
     end else if (op_step) begin
-      point <= step_point;
+      point_value <= step_point;
     end
 
     if (load_first) begin
-      first <= load_first_value;
+      first_value <= load_first_value;
     end else if (op_step) begin
-      first <= step_first;
-    end else if (op_halve) begin
-      first <= halve_first;
-    end else if (op_double) begin
-      first <= double_first;
+      first_value <= step_first;
+    end else if (op_halve || op_halve_finish || op_double) begin
+      first_value <= change_first;
     end
 
     if (load_second) begin
@@ -97,27 +173,29 @@ module pspg_lane_axis (
     end else if (op_step) begin
       second <= sum;
     end else if (op_halve) begin
-      second <= halve_second;
+      second <= change_other;
     end else if (op_double) begin
-      second <= double_second;
+      second <= sum <<< 2;
     end
 
     if (load_third) begin
       third <= load_third_value;
-    end else if (op_halve) begin
-      third <= halve_third;
+    end else if (op_halve_finish) begin
+      third <= third >>> 3;
     end else if (op_double) begin
-      third <= double_third;
+      third <= third <<< 3;
     end
 
     if (load_sum) begin
       sum <= load_sum_value;
-    end else if (op_step || op_fix) begin
-      sum <= step_sum;
+    end else if (op_fix) begin
+      sum <= ahead_next;
+    end else if (op_step) begin
+      sum <= ahead;
     end else if (op_halve) begin
-      sum <= halve_sum;
+      sum <= second >>> 2;
     end else if (op_double) begin
-      sum <= double_sum;
+      sum <= change_other;
     end
   end
 

@@ -1,0 +1,45 @@
+source flow/pspg/setup.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+read_db $build_dir/2_floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, straps over cells and macros, and the mesh that the bumps feed
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 20.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the grid generator connects only neighboring layers, so sparse M7 straps
+# under the M8 straps carry the mesh down to M6. the kit's default via arrays
+# break cut spacing above M6: V6 and V7 need a 78 nm pitch and V8 114 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# the macros' supply pins run east to west on M4 and meet the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -orient $legal_orientations -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# the platform gives M8 and M9 no resistance, which the grid check needs
+dict for {layer resistance} $top_supply_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+}
+check_supplies
+
+save_stage 3_pdn

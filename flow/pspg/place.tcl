@@ -1,0 +1,49 @@
+source flow/pspg/setup.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+open_stage 3_pdn
+
+check_macros [ord::get_db_block]
+read_constraints $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+dict for {layer resistance} $top_supply_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_dont_use $dont_use
+set_thread_count $threads
+
+check_constraints
+
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $cell_padding -pad_right $cell_padding
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 4_place
+
+# reports at the slow corner for setup and at both corners for hold
+estimate_parasitics -placement
+set report $build_dir/reports/4_place_timing.txt
+file delete $report
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_design_area}
+    {report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end}
+    {report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 -format end}
+    {report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end}
+    {report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1}
+} {
+    tee -file $report -append $command
+}
+puts [format "utilization at placement %.2f%%" [expr {100 * [utilization [ord::get_db_block]]}]]
+save_image -width 1600 $build_dir/4_place.png

@@ -1,0 +1,83 @@
+set design pspg
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pspg"}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 6}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# libraries
+# the first threshold flavor gives the flops, ties and buffers
+set vt_flavors {L R}
+set corner_files {slow SS fast FF typical TT}
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+set macro_masters {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128}
+
+proc cell_libs {corner} {
+    global lib_dir vt_flavors corner_files lib_dates
+    set tag [dict get $corner_files $corner]
+    set files {}
+    foreach flavor $vt_flavors {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_[dict get $lib_dates $group].lib.gz]
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib
+    }
+    return $files
+}
+
+set macro_libs [lmap master $macro_masters {file join $lib_dir $master.lib}]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor $vt_flavors {file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef}]
+set macro_lefs [lmap master $macro_masters {file join $platform_dir lef $master.lef}]
+
+# synthesis
+set primary [lindex $vt_flavors 0]
+set clock_period_ps 941.176
+# DFFHQx4 has no scan twin, and no design register is a latch or has an
+# asynchronous reset
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tie_low [list TIELOx1_ASAP7_75t_$primary L]
+set tie_high [list TIEHIx1_ASAP7_75t_$primary H]
+set min_buffer [list BUFx2_ASAP7_75t_$primary A Y]
+# prefix adders, then a mapping script that trades area for delay
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_tie_group 16
+set scan_chains {clk 11 clk_axi 1}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set target_utilization 0.54
+set utilization_tolerance 0.005
+set aspect_ratio 1.5
+set die_margin 2.16
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_$primary
+set tap_distance 25
+set south_strip_min 8.0
+set lane_channel 20.0
+set bank_gap 14.0
+set merger_gap 16.0
+set legal_orientations {R0 MX MY R180}
+set pin_layer M5
+set pin_depth 0.3
+set north_pin_pitch 1.008
+
+# power grid
+set supply_layers {M8 M9}
+set top_supply_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set max_signal_layer M7
+
+# placement
+set place_density 0.62
+set cell_padding 1
