@@ -1,6 +1,6 @@
 DESIGN := pspg
 THREADS ?= 4
-LANES ?= 6
+LANES ?= 4
 BUILD ?= build/$(DESIGN)
 RTL ?= $(shell jq -r '.files[]' design.json)
 FLOW := flow/$(DESIGN)

@@ -12,10 +12,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_dont_use $dont_use
 set_thread_count $threads
+check_supplies
 
 check_constraints
 
+# two timing checkpoints: each one sizes the whole netlist virtually, about 20 minutes at this size
 global_placement -timing_driven -routability_driven -density $place_density \
+    -timing_driven_net_reweight_overflow {64 29} \
     -pad_left $cell_padding -pad_right $cell_padding
 
 estimate_parasitics -placement
@@ -46,4 +49,3 @@ foreach command {
     tee -file $report -append $command
 }
 puts [format "utilization at placement %.2f%%" [expr {100 * [utilization [ord::get_db_block]]}]]
-save_image -width 1600 $build_dir/4_place.png
