@@ -84,3 +84,20 @@ early: $(BUILD)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# the test command that CI runs: model self-test, generated cases, the
+# function checks of signoff, the flow through placement with its floorplan
+# check, and signoff's early checks on the placed database
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: check cases
+cases:
+	python3 model/gen_cases.py
+
+check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
+	$(MAKE) place check-floorplan check-floorplan-fault
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/4_place.odb --out build/signoff/$(DESIGN).early
+	@echo "check: 6 passed, 0 failed"
