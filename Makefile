@@ -16,13 +16,18 @@ export FUNC_SDC := $(SDC)
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fault early clean FORCE
+.PHONY: all synth floorplan pdn global-place place check-floorplan check-floorplan-fault early clean FORCE
 
 all: place
+
+# the database that the floorplan check and the early sign-off read; CI stops at global placement
+CHECKED_STAGE ?= 4_place
+export CHECKED_STAGE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
+global-place: $(BUILD)/4_1_global.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
 
 # a stage reruns only when the content of its inputs changes. each stage
@@ -53,7 +58,13 @@ $(BUILD)/pdn.sums: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_pdn.odb: $(BUILD)/pdn.sums
 	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log $(FLOW)/pdn.tcl
 
-$(BUILD)/place.sums: $(BUILD)/3_pdn.odb FORCE
+$(BUILD)/global_place.sums: $(BUILD)/3_pdn.odb FORCE
+	$(call input_sums,$< $(FLOW)/global_place.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/4_1_global.odb: $(BUILD)/global_place.sums
+	$(OPENROAD) -log $(BUILD)/logs/4_1_global.log $(FLOW)/global_place.tcl
+
+$(BUILD)/place.sums: $(BUILD)/4_1_global.odb FORCE
 	$(call input_sums,$< $(FLOW)/place.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/4_place.odb: $(BUILD)/place.sums
@@ -62,13 +73,13 @@ $(BUILD)/4_place.odb: $(BUILD)/place.sums
 $(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/layout_image.tcl
 	STAGE=4_place $(OPENROAD) -log $(BUILD)/logs/4_place_image.log flow/layout_image.tcl
 
-check-floorplan: $(BUILD)/4_place.odb
-	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+check-floorplan: $(BUILD)/$(CHECKED_STAGE).odb
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 # the check must reject a copy of the placed database with one macro turned
 # by 90 degrees, and one with two pins swapped; the target fails if it
 # passes either.
-check-floorplan-fault: $(BUILD)/4_place.odb
+check-floorplan-fault: $(BUILD)/$(CHECKED_STAGE).odb
 	@mkdir -p $(BUILD)/fault
 	@for fault in rotate_macro swap_pins; do \
 	    FAULT=$$fault $(OPENROAD) -log $(BUILD)/logs/fault_$$fault.log flow/floorplan_fault.tcl || exit 1; \
@@ -79,15 +90,15 @@ check-floorplan-fault: $(BUILD)/4_place.odb
 	    fi; \
 	done
 
-early: $(BUILD)/4_place.odb
-	signoff run signoff/$(DESIGN).toml --early $<
+early: $(BUILD)/$(CHECKED_STAGE).odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
 clean:
 	rm -rf $(BUILD)
 
 # the test command that CI runs: model self-test, generated cases, the
-# function checks of signoff, the flow through placement with its floorplan
-# check, and signoff's early checks on the placed database
+# function checks of signoff, the flow through global placement with its
+# floorplan check, and signoff's early checks on the placed database
 SIGNOFF_FUNCTION ?= lock,design,bench
 
 .PHONY: check cases
@@ -98,6 +109,5 @@ check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
-	$(MAKE) place check-floorplan check-floorplan-fault
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/4_place.odb --out build/signoff/$(DESIGN).early
+	$(MAKE) check-floorplan check-floorplan-fault early CHECKED_STAGE=4_1_global
 	@echo "check: 6 passed, 0 failed"

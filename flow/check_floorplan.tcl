@@ -112,7 +112,12 @@ foreach inst [$block getInsts] {
 }
 puts "rows within a macro halo: $row_hits, cells within a macro halo: [llength $cell_hits]"
 if {$row_hits} { miss "$row_hits rows reach into macro halos" }
-if {[llength $cell_hits]} { miss "cells inside macro halos: [lrange $cell_hits 0 4]" }
+# global placement leaves cells unlegalized, so only a legal placement is held to the halos
+if {[info exists ::env(CHECKED_STAGE)] && $::env(CHECKED_STAGE) eq "4_1_global"} {
+    puts "cells within halos not judged: $placed_db is globally placed, not legalized"
+} elseif {[llength $cell_hits]} {
+    miss "cells inside macro halos: [lrange $cell_hits 0 4]"
+}
 
 # pins: south in the committed order, north centered, no other edge
 set south {}

@@ -1,7 +1,7 @@
 source flow/pspg/setup.tcl
 source flow/pspg/pins.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
-read_db $build_dir/4_place.odb
+read_db $build_dir/$::env(CHECKED_STAGE).odb
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 

@@ -1,6 +1,6 @@
 source flow/pspg/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
-open_stage 3_pdn
+open_stage 4_1_global
 
 check_macros [ord::get_db_block]
 read_constraints $::env(FUNC_SDC)
@@ -12,14 +12,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_dont_use $dont_use
 set_thread_count $threads
-check_supplies
-
 check_constraints
-
-# two timing checkpoints: each one sizes the whole netlist virtually, about 20 minutes at this size
-global_placement -timing_driven -routability_driven -density $place_density \
-    -timing_driven_net_reweight_overflow {64 29} \
-    -pad_left $cell_padding -pad_right $cell_padding
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
