@@ -2,6 +2,7 @@
   "top": "pspg",
   "files": [
     "rtl/pspg_clock_gate.sv",
+    "rtl/pspg_reset_stage.sv",
     "rtl/pspg_sram_64x256.sv",
     "rtl/pspg_regfile_128x64.sv",
     "rtl/pspg_sram_256x128.sv",

@@ -277,14 +277,50 @@ module pspg #(
     .count_records    (count_records)
   );
 
+  // reset tree, one stage per unit
+  // the abort flush resets the units behind the ingest exactly like rst, one cycle later
+  logic             unit_reset;
+  logic [LANES-1:0] lane_reset;
+  logic             manager_reset;
+  logic             strip_reset;
+  logic             merge_reset;
+
+  assign unit_reset = rst | flush;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    pspg_reset_stage u_reset (
+      .clk      (clk),
+      .reset_in (unit_reset),
+      .reset_out(lane_reset[lane])
+    );
+  end
+
+  pspg_reset_stage u_manager_reset (
+    .clk      (clk),
+    .reset_in (unit_reset),
+    .reset_out(manager_reset)
+  );
+
+  pspg_reset_stage u_strip_reset (
+    .clk      (clk),
+    .reset_in (unit_reset),
+    .reset_out(strip_reset)
+  );
+
+  pspg_reset_stage u_merge_reset (
+    .clk      (clk),
+    .reset_in (unit_reset),
+    .reset_out(merge_reset)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pspg_lane #(
       .LANES     (LANES),
       .LANE_INDEX(lane)
     ) u_lane (
       .clk                   (clk),
-      .rst                   (rst),
-      .flush                 (flush),
+      .rst                   (lane_reset[lane]),
+      .flush                 (1'b0),
       .scan_en               (scan_en),
       .set_tolerance         (set_tolerance),
       .set_band_h            (set_band_h),
@@ -315,8 +351,8 @@ module pspg #(
     .LANES(LANES)
   ) u_aem (
     .clk                   (clk),
-    .rst                   (rst),
-    .flush                 (flush),
+    .rst                   (manager_reset),
+    .flush                 (1'b0),
     .scan_en               (scan_en),
     .opening_credit_request(opening_credit_request),
     .opening_credit_grant  (opening_credit_grant),
@@ -358,8 +394,8 @@ module pspg #(
 
   pspg_strip u_strip (
     .clk             (clk),
-    .rst             (rst),
-    .flush           (flush),
+    .rst             (strip_reset),
+    .flush           (1'b0),
     .sweep_valid     (sweep_valid),
     .sweep_ready     (sweep_ready),
     .sweep_edge_valid(sweep_edge_valid),
@@ -389,8 +425,8 @@ module pspg #(
 
   pspg_merge u_merge (
     .clk             (clk),
-    .rst             (rst),
-    .flush           (flush),
+    .rst             (merge_reset),
+    .flush           (1'b0),
     .scan_en         (scan_en),
     .set_max_width   (set_max_width),
     .set_max_height  (set_max_height),

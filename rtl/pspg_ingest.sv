@@ -318,11 +318,19 @@ module pspg_ingest #(
   end
 
   // the pipeline cannot move: a record may go but its lane is full, and nothing else will free a slot
+  // the stall is registered before it is counted, which keeps the slot and band logic off the
+  // stripe control's path; the count already waits 15 cycles
   logic       lane_stuck;
   logic [3:0] stall_count;
   logic       error_lane;
 
-  assign lane_stuck = may_send & !target_free & manager_stalled & (&lane_idle) & !records_in_flight;
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      lane_stuck <= 1'b0;
+    end else begin
+      lane_stuck <= may_send & !target_free & manager_stalled & (&lane_idle) & !records_in_flight;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | flush | !lane_stuck) begin
@@ -338,7 +346,15 @@ module pspg_ingest #(
   logic [2:0] error_event;
   logic       any_error;
 
-  assign error_event = {error_merge, error_lane, error_list};
+  // errors from other units arrive registered, so they never share a cycle with the stripe control
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      error_event <= '0;
+    end else begin
+      error_event <= {error_merge, error_lane, error_list};
+    end
+  end
+
   assign any_error = |error_event;
   assign load_set = (state == IDLE) & cfg_request & !cfg_acknowledge & !regs_in_reset;
 
