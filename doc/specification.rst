@@ -75,7 +75,7 @@ Step rule. In each cycle the lane does exactly one of the following, in this ord
 
 The bound is ``B = max(|d2x| + |d3x|, |d2y| + |d3y|)``, and ``B2`` is the same bound on the doubled differences, ``max(|4*d2x + 4*d3x| + |8*d3x|, |4*d2y + 4*d3y| + |8*d3y|)``. The tolerance is ``T = TOLERANCE << 20``, so the register ``TOLERANCE`` counts sixteenths of a cu. Halving and doubling never alternate without a step between them. After a halving, the doubled differences are exactly the differences before it, whose bound exceeded ``T``, so no doubling follows. After a doubling, the new bound is the ``B2`` that was within ``T``, so no halving follows.
 
-Segments. Each step produces a segment from the point before it to the point after it. The lane rounds both ends to qu, ``xq = p_x >>> 22`` and ``yq = 4*y0 + (p_y >>> 22)`` (y absolute), and works only with these rounded ends from here on. Before the first step of a side the current segment is the single point ``P0`` of its first record. When a record of a chain finishes, the lane continues with the next record, whose first segment starts at the same point.
+Segments. Each step produces a segment from the point before it to the point after it. The lane rounds both ends to qu, ``xq = p_x >>> 22`` and ``yq = 4*y0 + (p_y >>> 22)`` (y absolute), and works only with these rounded ends from here on. Before the first step of a side the current segment is the single point ``P0`` of its first record. When a record of a chain finishes, the lane continues with the next record, whose first segment starts at its own ``P0``. Where a horizontal piece joins the two records, no segment covers it, and since it lies at one y it holds no sample.
 
 The sample of a side at boundary ``j`` is ``S(j) = xp + ((Y(j) - yp) * (xc - xp)) // (yc - yp)``, taken on the first segment ``(xp, yp) -> (xc, yc)`` with ``yc >= Y(j)``. Where ``Y(j) <= yp`` (only at the first point of a side) the sample is ``xp``.
 

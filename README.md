@@ -2,17 +2,46 @@
 
 Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a variable-shaped-beam mask writer's data path ASIC. It takes cubic Bezier figure edges from the pattern decompressor over a 256-bit stream, flattens them by adaptive forward differencing in parallel lanes, sweeps the stripe band by band through an active-edge list in eight two-port banks, pairs the edges of each band into trapezoid strips, joins strips across bands and splits them to the maximum shot size, and sends 128-bit shot records to the shot sequencer. It is one flat ASAP7 block at 1.0625 GHz with an AXI4-Lite register bus at half that clock. The function is defined in [doc/specification.rst](doc/specification.rst) and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed layout](runs/img/4_place.png)
+![placed layout, run C](runs/img/4_place.png)
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are in; the clock tree, routing, GDS and the whole sign-off run are not done yet.
+The placed block at `LANES = 4` (run C): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright east of the center, and the stream pins along the south edge.
+
+The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are in. The clock tree, routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and measured results
 
-FIGURES
+Figures come from the runs recorded in [runs/](runs/index.rst), at the commit each names. Timing is at the SS corner with ideal clocks, 5% derating and the specification's uncertainty, after placement.
+
+| target | requirement | measured | source |
+|---|---|---|---|
+| core clock, setup | 941.176 ps, slack >= 0 | -700.3 ps (TNS -1,304.7 ns); -188.1 ps with timing-driven global placement | run C (9af7e5b); run A (4cfd4c6) |
+| hold, SS and FF | slack >= 0 | -15.6 ps, before any clock tree | run C |
+| register clock | 1,882.352 ps, slack >= 0 | +342 ps or more on every `clk_axi` endpoint | run B |
+| port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival`; signoff's early `sdc` and `constrained` pass | early run on run B's global placement |
+| clock skew, insertion | 80 ps; 350 and 420 ps | not measured, no clock tree yet | |
+| hold buffers | under 10% of cell area | not measured | |
+| SLVT share | at most 25% of cells | 0 (LVT 38,004, RVT the rest of 162,414) | run C synthesis |
+| starting utilization | 54% | 54.03% | run C floorplan |
+| outline | 3:2, long edge south | core 295.38 x 195.48 um, die 299.70 x 199.80 um | run C floorplan |
+| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run B |
+| static IR drop | 2% per rail | not measured | |
+| scan | 12 chains | scan flops placed, chains not stitched | run C |
+| shot rate | at least 0.95 shots a cycle | 0.9492 | bench, workload run at 9af7e5b |
+| size | about 50,000 cells, `LANES` 4 to 8 | 162,428 cells at `LANES = 4` (151,397 without buffers and ties, against sign-off's bar of 150,000) | run C synthesis |
+| testbench | every run passes | 9 of 10 runs pass | `signoff run --only design,bench` at 9af7e5b |
 
 ## Status
 
-STATUS
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with ten runs; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
+
+Open, each listed in [signoff/pending](signoff/pending) with its figure:
+
+- The workload run measures 0.9492 shots a cycle against 0.95, so that run fails and the locked goal has no figure. The loss is the start-up of the first band and a few cycles at each band start.
+- Placed setup slack is -700 ps with the routability-driven placement that CI runs, and -188 ps with timing-driven placement, which takes 47 minutes at this size. The worst paths are the wide register selects inside the lanes and the ingest's control. No `repair_timing` runs yet at placement.
+- The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
+- Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, coverage and mutants (both need every bench run to pass), and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
+
+The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
 ## Using the repository
 
@@ -20,8 +49,8 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench`, the flow through placement, the floorplan check and its fault test, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each; a stage reruns when the content of its inputs changes |
+| `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 20 minutes on 8 threads) |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 model/test_model.py` | the reference model's self-test |
 | `bash .ci/run` | what CI runs: installs what is missing, then `make check` |
