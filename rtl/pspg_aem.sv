@@ -88,7 +88,9 @@ module pspg_aem #(
 
   logic [LANES-1:0] holding_valid;
   logic [63:0] holding_entry [LANES];
-  logic [LANES-1:0] reserved;
+  logic [LANES-1:0] spare_valid;
+  logic [63:0] spare_entry [LANES];
+  logic [1:0] reserved [LANES];
   logic [$clog2(LANES)-1:0] grant_pointer;
 
   logic [63:0] sorter_entry [SORTER_ENTRIES];
@@ -417,6 +419,7 @@ module pspg_aem #(
   logic skip_band;
   logic finish_stripe;
   logic begin_stripe;
+  logic sorter_full_seen;
 
   always_comb begin
     lanes_quiet = !(|opening_busy) && !records_in_flight && !(|opening_valid) && !(|holding_valid);
@@ -426,7 +429,7 @@ module pspg_aem #(
     could_final = state == STATE_WAIT && collected && !list_empty;
     could_finish = state == STATE_WAIT && collected && list_empty && !head_valid;
     start_final = could_final && sweep_free;
-    start_merge = state == STATE_WAIT && !collected && sorter_count == 5'(SORTER_ENTRIES);
+    start_merge = state == STATE_WAIT && !collected && sorter_count == 5'(SORTER_ENTRIES) && sorter_full_seen;
     skip_band = state == STATE_WAIT && collected && list_empty && head_valid;
     begin_stripe = state == STATE_IDLE && head_valid;
     finish_stripe = (could_finish && sweep_free)
@@ -437,11 +440,15 @@ module pspg_aem #(
 
   // The band closure is taken a cycle late. Inputs of one cycle stay consistent with each other, and the
   // manager's own change of collect_band clears it.
+  // A merge pass waits until the sorter has been full for a cycle, so that collected covers the last
+  // opening inserted and a full sorter with nothing more to come starts the final pass instead.
   always_ff @(posedge clk) begin
     if (clear) begin
       collected <= 1'b0;
+      sorter_full_seen <= 1'b0;
     end else begin
       collected <= collected_now && !skip_band && !begin_stripe;
+      sorter_full_seen <= sorter_count == 5'(SORTER_ENTRIES);
     end
   end
 
@@ -782,6 +789,8 @@ module pspg_aem #(
   end
 
   // sorter credits
+  // A lane may hold two credits, so that it can ask for the next one while it computes an opening. Its
+  // second opening can then arrive before the first is inserted, and waits in the spare register.
   logic [LANES-1:0] credit_request_seen;
   logic [5:0] credits_used;
   logic [7:0] grant_eligible;
@@ -791,9 +800,10 @@ module pspg_aem #(
   always_comb begin
     credits_used = 6'(sorter_count) + 6'(head_valid_opening);
     for (int lane = 0; lane < LANES; lane++) begin
-      credits_used = credits_used + 6'(holding_valid[lane]) + 6'(reserved[lane]) + 6'(opening_credit_grant[lane]);
-      grant_eligible[lane] = credit_request_seen[lane] && !reserved[lane] && !holding_valid[lane]
-                             && !opening_credit_grant[lane];
+      credits_used = credits_used + 6'(holding_valid[lane]) + 6'(spare_valid[lane]) + 6'(reserved[lane])
+                   + 6'(opening_credit_grant[lane]);
+      grant_eligible[lane] = credit_request_seen[lane] && !opening_credit_grant[lane]
+                             && 3'(reserved[lane]) + 3'(holding_valid[lane]) + 3'(spare_valid[lane]) < 3'd2;
     end
     for (int lane = LANES; lane < 8; lane++) begin
       grant_eligible[lane] = 1'b0;
@@ -823,22 +833,27 @@ module pspg_aem #(
   logic [3:0] sorter_order [SORTER_ENTRIES];
   logic searching;
   logic [$clog2(LANES)-1:0] search_lane;
-  logic [4:0] search_low;
-  logic [4:0] search_high;
-  logic [4:0] search_middle;
-  logic [4:0] middle_up;
-  logic [4:0] middle_down;
-  logic [3:0] fetch_slot [2];
-  logic middle_greater;
   logic search_fetched;
-  logic [38:0] middle_key;
+  logic [4:0] region_end;
+  logic [SORTER_ENTRIES-1:0] slot_greater;
+  logic [SORTER_ENTRIES-1:0] position_greater;
+  logic [SORTER_ENTRIES-1:0] greater_seen;
   logic [38:0] insert_key;
   logic insert_now;
   logic [$clog2(LANES)-1:0] first_holding;
   logic [3:0] free_slot;
   logic [3:0] head_slot;
   logic [63:0] insert_entry;
-  logic [4:0] region_end;
+  logic [LANES-1:0] opening_arrives;
+  logic [LANES-1:0] holding_taken;
+
+  // dead openings only release their credit
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      opening_arrives[lane] = opening_valid[lane] && opening_entry[lane*64 + 39 +: 6] != 6'd0;
+      holding_taken[lane] = insert_now && search_lane == ($clog2(LANES))'(lane);
+    end
+  end
 
   always_comb begin
     first_holding = '0;
@@ -855,20 +870,24 @@ module pspg_aem #(
     end
     insert_entry = holding_entry[search_lane];
     region_end = pass_active ? sorter_late : sorter_count;
-    middle_up = 5'((6'(search_middle) + 6'd1 + 6'(search_high)) >> 1);
-    middle_down = 5'((6'(search_low) + 6'(search_middle)) >> 1);
-    fetch_slot[0] = sorter_order[search_fetched ? middle_up[3:0] : search_middle[3:0]];
-    fetch_slot[1] = sorter_order[middle_down[3:0]];
-    middle_greater = middle_key > insert_key;
-    insert_now = searching && search_low == search_high;
+    for (int slot = 0; slot < SORTER_ENTRIES; slot++) begin
+      slot_greater[slot] = !slot_free[slot] && merge_key(sorter_entry[slot][38:0]) > insert_key;
+    end
+    for (int index = 0; index < SORTER_ENTRIES; index++) begin
+      position_greater[index] = slot_greater[sorter_order[index]] && 5'(index) < region_end;
+    end
+    insert_now = searching && search_fetched;
     head_slot = sorter_order[4'(sorter_count - 5'd1)];
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       holding_valid <= '0;
+      spare_valid <= '0;
       credit_request_seen <= '0;
-      reserved <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reserved[lane] <= 2'd0;
+      end
       opening_credit_grant <= '0;
       grant_pointer <= '0;
       sorter_count <= '0;
@@ -879,51 +898,43 @@ module pspg_aem #(
       slot_free <= '1;
       searching <= 1'b0;
       search_lane <= '0;
-      search_low <= '0;
-      search_high <= '0;
-      search_middle <= '0;
       search_fetched <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (opening_valid[lane]) begin
-          holding_valid[lane] <= opening_entry[lane*64 + 39 +: 6] != 6'd0;
-        end else if (insert_now && search_lane == ($clog2(LANES))'(lane)) begin
-          holding_valid[lane] <= 1'b0;
+        if (opening_arrives[lane] && holding_valid[lane] && !holding_taken[lane]) begin
+          spare_valid[lane] <= 1'b1;
+        end else if (opening_arrives[lane]) begin
+          holding_valid[lane] <= 1'b1;
+        end else if (holding_taken[lane]) begin
+          holding_valid[lane] <= spare_valid[lane];
+          spare_valid[lane] <= 1'b0;
         end
         // the entry is reserved only if the lane still asks while the grant is shown
         opening_credit_grant[lane] <= grant_found && grant_lane == ($clog2(LANES))'(lane);
-        if (opening_credit_grant[lane] && opening_credit_request[lane]) begin
-          reserved[lane] <= 1'b1;
-        end else if (opening_valid[lane]) begin
-          reserved[lane] <= 1'b0;
-        end
+        reserved[lane] <= reserved[lane] + 2'(opening_credit_grant[lane] && opening_credit_request[lane])
+                        - 2'(opening_valid[lane]);
       end
-      credit_request_seen <= opening_credit_request;
+      credit_request_seen <= opening_credit_request & ~opening_credit_grant;
       if (grant_found) begin
         grant_pointer <= (grant_lane == ($clog2(LANES))'(LANES - 1)) ? '0 : grant_lane + 1'b1;
       end
 
-      // binary search for the insertion point
-      // The keys of both possible next middles are fetched while the current middle is compared.
+      // insertion point: every position of the region is compared in one cycle, and the next inserts
+      // The region is sorted, so its greater keys are a run from position 0 and the new entry goes
+      // after it. The region is the whole sorter outside a pass and the late entries during one. A pass
+      // starts only with no opening held, and its head loads never touch the late entries, so the
+      // compare holds until the insertion.
       if (!searching) begin
         search_fetched <= 1'b0;
         if (|holding_valid) begin
           searching <= 1'b1;
           search_lane <= first_holding;
-          search_low <= '0;
-          search_high <= region_end;
-          search_middle <= region_end >> 1;
         end
       end else if (insert_now) begin
         searching <= 1'b0;
-      end else if (!search_fetched) begin
-        search_fetched <= 1'b1;
-      end else if (middle_greater) begin
-        search_low <= search_middle + 5'd1;
-        search_middle <= middle_up;
       end else begin
-        search_high <= search_middle;
-        search_middle <= middle_down;
+        greater_seen <= position_greater;
+        search_fetched <= 1'b1;
       end
 
       for (int slot = 0; slot < SORTER_ENTRIES; slot++) begin
@@ -958,27 +969,26 @@ module pspg_aem #(
 
   always_ff @(posedge sweep_clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (opening_valid[lane]) begin
+      if (opening_arrives[lane] && holding_valid[lane] && !holding_taken[lane]) begin
+        spare_entry[lane] <= opening_entry[lane*64 +: 64];
+      end else if (opening_arrives[lane]) begin
         holding_entry[lane] <= opening_entry[lane*64 +: 64];
+      end else if (holding_taken[lane]) begin
+        holding_entry[lane] <= spare_entry[lane];
       end
     end
     if (insert_now) begin
       sorter_entry[free_slot] <= insert_entry;
       for (int index = 0; index < SORTER_ENTRIES; index++) begin
-        if (5'(index) == search_low) begin
+        if (!greater_seen[index] && (index == 0 || greater_seen[index == 0 ? 0 : index - 1])) begin
           sorter_order[index] <= free_slot;
-        end else if (5'(index) > search_low) begin
+        end else if (index > 0 && !greater_seen[index == 0 ? 0 : index - 1]) begin
           sorter_order[index] <= sorter_order[index == 0 ? 0 : index - 1];
         end
       end
     end
     if (!searching) begin
       insert_key <= merge_key(holding_entry[first_holding][38:0]);
-    end
-    if (!search_fetched || middle_greater) begin
-      middle_key <= merge_key(sorter_entry[fetch_slot[0]][38:0]);
-    end else begin
-      middle_key <= merge_key(sorter_entry[fetch_slot[1]][38:0]);
     end
     if (head_load) begin
       head_entry <= next_head_entry;

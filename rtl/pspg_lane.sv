@@ -137,6 +137,7 @@ module pspg_lane #(
   logic        following;
   logic        phase_first;
   logic        credit_held;
+  logic        head_prefetch;
   logic [4:0]  job_slot;
   logic [9:0]  job_position;
 
@@ -226,6 +227,8 @@ module pspg_lane #(
   logic signed [47:0] y_third;
   logic               x_over;
   logic               y_over;
+  logic               x_over_now;
+  logic               y_over_now;
   logic               x_double_over;
   logic               y_double_over;
 
@@ -376,6 +379,7 @@ module pspg_lane #(
     .second(x_second),
     .third(x_third),
     .over(x_over),
+    .over_now(x_over_now),
     .double_over(x_double_over)
   );
 
@@ -403,6 +407,7 @@ module pspg_lane #(
     .second(y_second),
     .third(y_third),
     .over(y_over),
+    .over_now(y_over_now),
     .double_over(y_double_over)
   );
 
@@ -445,6 +450,12 @@ module pspg_lane #(
   assign op_halve = change_halve;
   assign op_double = change_double;
   assign op_fix = fixing;
+
+  // a halving that leaves the bound over T is followed at once by the next, decided on the bounds that
+  // its finishing cycle recomputes
+  logic halve_again;
+
+  assign halve_again = change_halve_finish && (x_over_now || y_over_now) && (level < 4'd8);
 
   // run length, a power of two up to 16 bands
   logic               run;
@@ -620,7 +631,10 @@ module pspg_lane #(
       S_CAPTURE_B: begin
         load_row_b = 1'b1;
       end
+      // the next head is read while the record loads, so that its credit is asked for during the opening
       S_LOAD: begin
+        lane_read = head_count != 6'd0 && !head_known;
+        lane_address = {head_slot, 1'b0};
         load_record = 1'b1;
       end
       S_SUBTRACT: begin
@@ -698,9 +712,11 @@ module pspg_lane #(
       queue_write <= 3'd0;
       queue_count <= 4'd0;
       credit_held <= 1'b0;
+      head_prefetch <= 1'b0;
       slot_freed_q <= 1'b0;
     end else begin
       slot_freed_q <= free_valid;
+      head_prefetch <= state == S_LOAD && lane_read;
       if (free_valid) begin
         free_mask[free_slot] <= 1'b1;
       end
@@ -727,7 +743,7 @@ module pspg_lane #(
         head_read <= head_read + 5'd1;
         head_known <= 1'b0;
       end
-      if (state == S_FETCH_CAPTURE) begin
+      if (state == S_FETCH_CAPTURE || head_prefetch) begin
         head_known <= 1'b1;
         head_y0 <= read_y0;
       end
@@ -783,10 +799,11 @@ module pspg_lane #(
       change_double <= 1'b0;
       bounds_valid <= 1'b0;
     end else begin
+      // the bounds of a halving are recomputed in its finishing cycle, which no longer changes them
       bounds_valid <= !(load_record || load_difference || load_combine || load_setup || load_row_a || load_row_b ||
-                        op_fix || changing);
+                        op_fix || change_halve || change_double);
       opening_valid_q <= 1'b0;
-      change_halve <= decide_halve;
+      change_halve <= decide_halve || halve_again;
       change_halve_finish <= change_halve;
       change_double <= decide_double;
       divider_start <= state == S_OPERANDS;
@@ -841,6 +858,10 @@ module pspg_lane #(
           state <= S_SUBTRACT;
         end
         S_SUBTRACT: begin
+          // a side that starts on a boundary takes its first sample at P0 here
+          if (!following && first_boundary == 10'd0) begin
+            phase_first <= 1'b0;
+          end
           state <= S_COMBINE;
         end
         S_COMBINE: begin
@@ -907,7 +928,7 @@ module pspg_lane #(
             end
             if (!more || lane_write) begin
               job_open <= 1'b0;
-              state <= S_IDLE;
+              state <= (queue_count == 4'd0 && credit_held && head_ready) ? S_OPEN : S_IDLE;
             end else begin
               state <= row_a_saved ? S_PARK_B : S_PARK_A;
             end
@@ -969,6 +990,7 @@ module pspg_lane #(
           segment_x <= {origin_offset[16:0], 2'b00};
           segment_y <= 22'd0;
           boundary <= {10'd0, first_boundary, 2'b00};
+          start_x <= {origin_offset[16:0], 2'b00};
         end
       end
       S_CAPTURE_A: begin

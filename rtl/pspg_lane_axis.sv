@@ -22,6 +22,7 @@ module pspg_lane_axis (
   output logic signed [47:0] second,
   output logic signed [47:0] third,
   output logic               over,
+  output logic               over_now,
   output logic               double_over
 );
 
@@ -66,8 +67,9 @@ module pspg_lane_axis (
   logic signed [41:0] second_eighth;
   logic signed [41:0] third_sixteenth;
 
+  // third is already shifted when the halving finishes, so its half is d3 / 16
   assign second_eighth = 42'(second >>> 3);
-  assign third_sixteenth = 42'(third >>> 4);
+  assign third_sixteenth = 42'(third >>> 1);
 
   always_comb begin
     first_augend = first_value <<< 1;
@@ -135,6 +137,7 @@ module pspg_lane_axis (
   assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
                                       {4'd0, tolerance, 18'd0}, third[47], third[47]);
   assign bound_over = bound_total[40];
+  assign over_now = bound_large || bound_over;
   assign bound_doubled_over = bound_doubled_total[40];
 
   // low bits of the carry tricks, kept only for the carry
@@ -147,7 +150,7 @@ module pspg_lane_axis (
       ahead <= ahead_next;
     end
     if (recompute || op_step) begin
-      over <= bound_large || bound_over;
+      over <= over_now;
       double_over <= bound_doubled_large || bound_doubled_over;
     end
   end
@@ -180,7 +183,7 @@ module pspg_lane_axis (
 
     if (load_third) begin
       third <= load_third_value;
-    end else if (op_halve_finish) begin
+    end else if (op_halve) begin
       third <= third >>> 3;
     end else if (op_double) begin
       third <= third <<< 3;

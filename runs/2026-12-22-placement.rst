@@ -64,15 +64,33 @@ The reset chain is gone. The worst paths are now the selects of the lane's 48-bi
 .. image:: img/4_place.png
    :width: 480
 
+Run D: timing repair after placement
+------------------------------------
+
+Run C's placed database with ``repair_timing -setup -setup_margin 0 -max_passes 3`` and detailed placement, from a scratch script on 4 threads (7 min 58 s). flow/pspg/place.tcl now holds the same step.
+
+::
+
+   worst slack max -320.7
+   tns max -130916.8
+   Startpoint: u_ingest.set_band_h[0]$_SDFFE_PP0P_
+   Endpoint: u_aem.sweep_edge_valid[1]$_SDFFE_PP0P_
+   ^ u_ingest.set_band_h[0]$_SDFFE_PP0P_/QN   122.3
+   ^ _167545_/Y (AND2x6_ASAP7_75t_L)          320.1
+   ^ _294645_/Y (AOI211x1_ASAP7_75t_L)       1197.5
+
+The lane selects are repaired. The worst path now runs from the band-height setting through a lane's first-band test of its queued side and its ``opening_busy`` output into the manager's decision to start a final pass and on to the sweep's output register, about 25 gates across three units. The next RTL change registers ``opening_busy`` in the lane and lengthens the ingest's ``records_in_flight`` by the same cycle, so that the manager's start condition stays exact.
+
 Summary
 -------
 
-=====  ========  ============  =========  =========  =========  ===========  =========
-run    RTL       placement     WNS (ps)   TNS (ns)   hold (ps)  util. (%)    time
-=====  ========  ============  =========  =========  =========  ===========  =========
-A      4cfd4c6   timing        -188.1     -41.6      -15.7      55.07        47 min
-B      4cfd4c6   routability   -758.6     -1716.8    -15.7      54.99        13 min
-C      9af7e5b   routability   -700.3     -1304.7    -15.6      54.94        17 min
-=====  ========  ============  =========  =========  =========  ===========  =========
+===  =======  ============  ========  ========  =========  =========  ==========
+run  RTL      placement     WNS (ps)  TNS (ns)  hold (ps)  util. (%)  time
+===  =======  ============  ========  ========  =========  =========  ==========
+A    4cfd4c6  timing        -188.1    -41.6     -15.7      55.07      47 min
+B    4cfd4c6  routability   -758.6    -1716.8   -15.7      54.99      13 min
+C    9af7e5b  routability   -700.3    -1304.7   -15.6      54.94      17 min
+D    9af7e5b  C and repair  -320.7    -130.9    not read              8 min more
+===  =======  ============  ========  ========  =========  =========  ==========
 
 Not checked in these runs: the clock tree, routing, parasitics and every sign-off check but the early one (lock, taps, constraints and exceptions passed on the global placement of run B).

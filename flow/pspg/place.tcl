@@ -18,6 +18,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
+
+# three passes took run C from -700 to -321 ps in 8 minutes; the rest needs RTL work
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 3
+detailed_placement
 check_placement -verbose
 global_connect
 check_supplies

@@ -14,7 +14,7 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | -700.3 ps (TNS -1,304.7 ns); -188.1 ps with timing-driven global placement | run C (9af7e5b); run A (4cfd4c6) |
+| core clock, setup | 941.176 ps, slack >= 0 | -320.7 ps (TNS -130.9 ns) after timing repair at placement; -188.1 ps with timing-driven global placement and no repair | run D (9af7e5b); run A (4cfd4c6) |
 | hold, SS and FF | slack >= 0 | -15.6 ps, before any clock tree | run C |
 | register clock | 1,882.352 ps, slack >= 0 | +342 ps or more on every `clk_axi` endpoint | run B |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival`; signoff's early `sdc` and `constrained` pass | early run on run B's global placement |
@@ -26,9 +26,9 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run B |
 | static IR drop | 2% per rail | not measured | |
 | scan | 12 chains | scan flops placed, chains not stitched | run C |
-| shot rate | at least 0.95 shots a cycle | 0.9492 | bench, workload run at 9af7e5b |
+| shot rate | at least 0.95 shots a cycle | 0.9514 (segments 0.2107 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8 | 162,428 cells at `LANES = 4` (151,397 without buffers and ties, against sign-off's bar of 150,000) | run C synthesis |
-| testbench | every run passes | 9 of 10 runs pass | `signoff run --only design,bench` at 9af7e5b |
+| testbench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench,goals`, commit of this README |
 
 ## Status
 
@@ -36,10 +36,10 @@ Closed: the specification, interface and design review; the reference model (25 
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- The workload run measures 0.9492 shots a cycle against 0.95, so that run fails and the locked goal has no figure. The loss is the start-up of the first band and a few cycles at each band start.
-- Placed setup slack is -700 ps with the routability-driven placement that CI runs, and -188 ps with timing-driven placement, which takes 47 minutes at this size. The worst paths are the wide register selects inside the lanes and the ingest's control. No `repair_timing` runs yet at placement.
+- Placed setup slack is -320.7 ps after timing repair (run D), against the -47 ps that the trial netlist aims at. The worst path runs from the band-height setting through a lane's `opening_busy` into the manager's pass start. Timing-driven global placement gave -188.1 ps before repair but takes 47 minutes at this size, so the flow uses routability-driven global placement.
+- The workload passes at 0.9514 shots a cycle, 24 cycles inside the 0.95 bound over 16,818 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
-- Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, coverage and mutants (both need every bench run to pass), and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
+- Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, coverage, and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
