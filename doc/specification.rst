@@ -230,7 +230,7 @@ The design cannot stop without an error. The sweep of band ``b`` waits only on p
 Resets
 ------
 
-Both resets are synchronous and active low. ``rst_n`` resets the core, which is everything on ``clk``. ``axi_rst_n`` resets the register file on ``clk_axi``. Each reset is registered once at its pin and then passes two more register stages before it reaches the logic. The ready and valid registers of the ports are held low from the pin register on and released only after the last stage. Every clock gate's enable is ORed with its reset, so gated registers see the reset.
+Both resets are synchronous and active low. ``rst_n`` resets the core, which is everything on ``clk``. ``axi_rst_n`` resets the register file on ``clk_axi``. Each reset is registered once at its pin and then passes two more register stages before it reaches the logic. Each lane, the manager, the strip generator and the merger take the core reset, ORed with the abort flush, through one more register of their own, so their reset and flush arrive one cycle later than the ingest's. The ready and valid registers of the ports are held low from the pin register on and released only after the last stage. Every clock gate's enable is ORed with its reset, so gated registers see the reset.
 
 =============  ============================  ====================================================================
 reset          minimum length                what it clears
@@ -255,7 +255,7 @@ Floorplan
 
 The block is a 3:2 rectangle with its long edge south. All 500 signal pins of the three streams sit on the south edge in the order of the interface document, and the 31 clock, reset, interrupt and test pins on the north edge. The outline is sized so that standard cells, taps and macros fill 54% of the core at the start of placement. The six lane SRAMs (33.25 by 46.8 um) stand upright in two columns of three, on the west and east edges, with their pins facing the center. The eight banks (8.36 by 33.6 um) stand in facing pairs in the upper middle with the manager between them. The two merger SRAMs (16.72 by 84.0 um) stand upright east of the center, near the shot pins, with their pins facing each other. No macro is rotated by 90 degrees, because the fin direction of the cells inside must stay that of the die. A strip along the south edge holds the ingest, the register file and the formatter under their pins.
 
-The outline follows from trial synthesis. At ``LANES = 4`` the netlist has 160,939 cells (16,055 flip-flops) with 19,525 um2 of cell area, the taps take 208 um2 and the twelve macros 11,280 um2. At 54% this needs a core of 57,430 um2, which at 3:2 and on the row and track grid is 294.57 by 194.94 um, inside a die of 298.89 by 199.26 um. The design is about three times the 50,000 cells of the plan's estimate (197,519 cells at six lanes), so ``LANES`` is set to 4, the value within 4 to 8 that comes nearest 50,000. The lanes are about 25,700 cells each, mostly the two 48-bit difference engines, the record register and the divider.
+The outline follows from synthesis. In run C (runs/2026-12-22-placement.rst) at ``LANES = 4`` the netlist has 162,428 cells (16,286 flip-flops) with 19,710 um2 of cell area, the taps take 209 um2 and the twelve macros 11,280 um2. At 54% this needs a core of 57,780 um2, which at 3:2 and on the row and track grid is 295.38 by 195.48 um, inside a die of 299.70 by 199.80 um. The floorplan script derives it again from every synthesis. The design is about three times the 50,000 cells of the plan's estimate (197,519 cells at six lanes), so ``LANES`` is set to 4, the value within 4 to 8 that comes nearest 50,000. The lanes are about 25,700 cells each, mostly the two 48-bit difference engines, the record register and the divider.
 
 Timing budgets
 --------------
