@@ -99,7 +99,7 @@ clean:
 # the test command that CI runs: model self-test, generated cases, the
 # function checks of signoff, the flow through global placement with its
 # floorplan check, and signoff's early checks on the placed database
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: check cases
 cases:

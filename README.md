@@ -49,7 +49,7 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 20 minutes on 8 threads) |
+| `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 25 minutes on 8 threads) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 model/test_model.py` | the reference model's self-test |
