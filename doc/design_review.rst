@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME`` in design.json) or flow check that covers it. Whether a run passes is recorded in tb/pending and in the README.
+The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME`` in design.json) or flow check that covers it. Whether a run passes is recorded in signoff/pending and in the README.
 
 .. list-table::
    :header-rows: 1

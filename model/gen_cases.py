@@ -368,6 +368,13 @@ def lane_stripe(tall_on_lane):
     return sides
 
 
+def continuing_stripe(count=40, bands=48):
+    """Tall rectangles side by side: every side continues twice, at list positions up to 2 * count."""
+    top = 16 * 10
+    return [Figure(rectangle(100 + i * 300, top, 160 + i * 300, top + 16 * bands), tag=i % 256)
+            for i in range(count)]
+
+
 def small_stripe(case, seed):
     generator = random.Random(seed)
     settings = stripe_settings(tolerance=generator.choice([8, 16, 32]), band=generator.choice([1, 2, 3]),
@@ -395,6 +402,7 @@ def case_capacity():
     case.add(settings, list_stripe_final())
     case.add(settings, records=records_from_sides(lane_stripe(31), settings))
     case.add(settings, one_band_rectangles(256, 10))
+    case.add(settings, continuing_stripe())
     case.add(settings, list_stripe_merge(498), expect=model.ERR_LIST)
     small_stripe(case, 11)
     case.add(settings, records=records_from_sides(lane_stripe(32), settings), expect=model.ERR_LANE)
