@@ -29,6 +29,7 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | shot rate | at least 0.95 shots a cycle | 0.9514 (segments 0.2107 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8 | 162,428 cells at `LANES = 4` (151,397 without buffers and ties, against sign-off's bar of 150,000) | run C synthesis |
 | testbench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench,goals`, commit of this README |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 95% (19 of 20) | `signoff run --only mutants`, commit of this README |
 
 ## Status
 
@@ -39,6 +40,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 - Placed setup slack is -320.7 ps after timing repair (run D), against the -47 ps that the trial netlist aims at. The worst path runs from the band-height setting through a lane's `opening_busy` into the manager's pass start. Timing-driven global placement gave -188.1 ps before repair but takes 47 minutes at this size, so the flow uses routability-driven global placement.
 - The workload passes at 0.9514 shots a cycle, 24 cycles inside the 0.95 bound over 16,818 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
+- Four mutants survive. Two (`pspg_lane.sv`, the `S_LOAD` read enable stuck at 1, and a held bit of the continuation position) change only SRAM reads or held values that no output uses in any reachable sequence; two (the lane's queue-empty test and the manager's bank-conflict compare) change only cycle counts, which the specification bounds from above alone, so no check of the bench can see them yet.
 - Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, coverage, and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
