@@ -35,9 +35,9 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with ten runs; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
 
-Open, each listed in [signoff/pending](signoff/pending) with its figure:
+Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- Placed setup slack is -320.7 ps after timing repair (run D), against the -47 ps that the trial netlist aims at. The worst path runs from the band-height setting through a lane's `opening_busy` into the manager's pass start. Timing-driven global placement gave -188.1 ps before repair but takes 47 minutes at this size, so the flow uses routability-driven global placement.
+- Placed setup slack is -320.7 ps after timing repair (run D), against the -47 ps that the trial netlist aims at. The worst path runs from the band-height setting through a lane's `opening_busy` into the manager's pass start. Hold, -15.6 ps, is read before any clock tree. Timing-driven global placement gave -188.1 ps before repair but takes 47 minutes at this size, so the flow uses routability-driven global placement.
 - The workload passes at 0.9514 shots a cycle, 24 cycles inside the 0.95 bound over 16,818 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
 - Four mutants survive. Two (`pspg_lane.sv`, the `S_LOAD` read enable stuck at 1, and a held bit of the continuation position) change only SRAM reads or held values that no output uses in any reachable sequence; two (the lane's queue-empty test and the manager's bank-conflict compare) change only cycle counts, which the specification bounds from above alone, so no check of the bench can see them yet.
