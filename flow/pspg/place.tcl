@@ -3,6 +3,9 @@ foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 open_stage 4_1_global
 
 check_macros [ord::get_db_block]
+
+# scan chains by location, ahead of the repairs so that they see the links
+stitch_chains [ord::get_db_block] $build_dir/reports/scan_chains.txt
 read_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 dict for {layer resistance} $top_supply_resistance {
@@ -28,6 +31,7 @@ global_connect
 check_supplies
 
 save_stage 4_place
+write_verilog $build_dir/4_place.v
 
 # reports at the slow corner for setup and at both corners for hold
 estimate_parasitics -placement
