@@ -13,10 +13,11 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 export LANES THREADS
 export FUNC_SDC := $(SDC)
+PYTHON_EXE ?= $(shell command -v python3)
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn global-place place check-floorplan check-floorplan-fault early clean FORCE
+.PHONY: all synth floorplan pdn global-place place cts global-route route final gds views signoff check-floorplan check-floorplan-fault early clean FORCE
 
 all: place
 
@@ -29,6 +30,12 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global-place: $(BUILD)/4_1_global.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
+cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib $(BUILD)/views/$(DESIGN).gds
 
 # a stage reruns only when the content of its inputs changes. each stage
 # depends on a list of sha256 sums that is rewritten only when a sum differs,
@@ -73,6 +80,66 @@ $(BUILD)/4_place.odb: $(BUILD)/place.sums
 $(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/layout_image.tcl
 	STAGE=4_place $(OPENROAD) -log $(BUILD)/logs/4_place_image.log flow/layout_image.tcl
 
+$(BUILD)/tree.sums: $(BUILD)/4_place.odb FORCE
+	$(call input_sums,$< $(FLOW)/cts_tree.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/5_1_tree.odb: $(BUILD)/tree.sums
+	$(OPENROAD) -log $(BUILD)/logs/5_1_tree.log $(FLOW)/cts_tree.tcl
+
+$(BUILD)/cts.sums: $(BUILD)/5_1_tree.odb FORCE
+	$(call input_sums,$< $(BUILD)/5_1_tree.macro_clocks $(FLOW)/cts.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.sums
+	$(OPENROAD) -log $(BUILD)/logs/5_cts.log $(FLOW)/cts.tcl
+
+$(BUILD)/global_route.sums: $(BUILD)/5_cts.odb FORCE
+	$(call input_sums,$< $(FLOW)/route_global.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.sums
+	$(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log $(FLOW)/route_global.tcl
+
+$(BUILD)/route.sums: $(BUILD)/5_1_global_route.odb FORCE
+	$(call input_sums,$< $(FLOW)/route.tcl $(SETTINGS))
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sums
+	$(OPENROAD) -log $(BUILD)/logs/5_route.log $(FLOW)/route.tcl
+
+$(BUILD)/final.sums: $(BUILD)/5_route.odb FORCE
+	$(call input_sums,$< $(FLOW)/final.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sums
+	$(OPENROAD) -log $(BUILD)/logs/6_final.log $(FLOW)/final.tcl
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/layout_image.tcl
+	STAGE=6_final $(OPENROAD) -log $(BUILD)/logs/6_final_image.log flow/layout_image.tcl
+
+# the stream: cell layouts from the kit; the fakeram macros have no layout,
+# so their cells stay empty
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach master,fakeram7_64x256 fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(master).lef)
+CELL_GDS = $(foreach flavor,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) --map-files
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_final_gds.log 2>&1
+	mv $@.tmp $@
+
+# hand-off views: GDS, abstract, timing models by corner, netlist, parasitics and constraints
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/$(DESIGN)/views.tcl $(SDC)
+	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/$(DESIGN)/views.tcl
+
+$(BUILD)/views/$(DESIGN).gds: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN)_slow.lib
+	cp $< $@
+	cp $(BUILD)/6_final.v $(BUILD)/views/$(DESIGN).v
+	cp $(BUILD)/6_final.spef $(BUILD)/views/$(DESIGN).spef
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_scan_shift.sdc $(BUILD)/views/
+
 check-floorplan: $(BUILD)/$(CHECKED_STAGE).odb
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
@@ -92,6 +159,16 @@ check-floorplan-fault: $(BUILD)/$(CHECKED_STAGE).odb
 
 early: $(BUILD)/$(CHECKED_STAGE).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
+
+# the whole level from a clean checkout: layout, views, sign-off and the
+# project's own checks of what sign-off does not measure. every step runs
+# even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS ?= check-floorplan
+signoff: views
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECKED_STAGE=6_final || failed=1; done; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)

@@ -75,9 +75,28 @@ set top_supply_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # routing
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 set max_signal_layer M7
+set global_route_adjustment 0.25
+set fill_cells [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $primary}]
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # placement
 set place_density 0.62
 set cell_padding 1
+
+# clock tree
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_$primary
+set clock_buffers [list BUFx4_ASAP7_75t_$primary BUFx8_ASAP7_75t_$primary BUFx12f_ASAP7_75t_$primary]
+set clock_delay_buffer BUFx4_ASAP7_75t_$primary
+set clock_gate_cell ICGx4_ASAP7_75t_$primary
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_early 30
+set macro_neighbors 64
+set macro_tap_lead 60
+set hold_margin 5
+set hold_buffer_percent 8
+set cts_setup_passes 2
+set route_setup_passes 2
+set router_iterations 64

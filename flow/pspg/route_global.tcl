@@ -1,0 +1,36 @@
+source flow/pspg/setup.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+open_stage 5_cts
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+dict for {layer resistance} $top_supply_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+}
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjustment
+set_dont_use $dont_use
+set_thread_count $threads
+
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+
+# the first timing with routed wire lengths
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin 0 -max_passes $route_setup_passes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 5_1_global_route
+
+estimate_parasitics -global_routing
+stage_reports 5_1_global_route
