@@ -150,9 +150,10 @@ module xprop_tb;
     if (failures == 0) begin
       $display("XPROP PASS: %0d control outputs known in each of %0d cycles after reset", CONTROLS, checks);
       $finish;
+    end else begin
+      $display("XPROP FAIL: %0d failed checks in %0d cycles after reset", failures, checks);
+      $fatal(1, "control outputs unknown or wrong after reset");
     end
-    $display("XPROP FAIL: %0d failed checks in %0d cycles after reset", failures, checks);
-    $fatal(1, "control outputs unknown or wrong after reset");
   end
 
 endmodule
