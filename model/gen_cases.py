@@ -279,7 +279,47 @@ def case_geometry():
     # a side 10 cu from the top corner of a rectangle whose top rounds down into the next band
     settings = stripe_settings(tolerance=16, band=6, width=1024, height=16, origin=0)
     case.add(settings, inward_rounding_figures())
+
+    # a stripe with no figure, then one whose figures all lie inside one band
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=300)
+    case.add(settings, records=[model.last_record()])
+    case.add(settings, inside_band_figures(40))
+
+    # figures inside one band among tall ones, and tall rectangles beside shorter ones
+    settings = stripe_settings(tolerance=16, band=0, width=64, height=16, origin=0)
+    figures = inside_band_figures(40)
+    figures += [Figure(rectangle(5000 + i * 100, 163, 5050 + i * 100, 480), tag=40 + i) for i in range(8)]
+    case.add(settings, figures)
+    case.add(settings, [Figure(rectangle(100 + i * 300, 160, 200 + i * 300, 16 * (30 if i % 3 else 13 + i)), tag=i)
+                        for i in range(10)])
+
+    # figures that open one band apart while the ones above them continue in every band
+    case.add(settings, staircase_figures(24))
     return case
+
+
+def inside_band_figures(count):
+    return [Figure(rectangle(100 + i * 100, 163, 150 + i * 100, 172), tag=i) for i in range(count)]
+
+
+def stepped_polygon(x, top, steps):
+    """Right side that starts with steps records 2 cu tall, and a left side of two records."""
+    right = [(x + 100 + 3 * (k % 2), top + 2 * k) for k in range(1, steps + 1)]
+    return polygon([(x, top), (x + 100, top)] + right
+                   + [(x + 160, top + 300), (x + 120, top + 500), (x + 20, top + 500), (x - 10, top + 250),
+                      (x + 2, top + 5)])
+
+
+def staircase_figures(count):
+    figures = []
+    for index in range(count):
+        top = 16 * (4 + index) + 5
+        x = 200 + index * 400
+        if index % 3 == 0:
+            figures.append(Figure(s_band(x, top, 120, 520, 40), tag=index))
+        else:
+            figures.append(Figure(stepped_polygon(x, top, 24 if index % 3 == 2 else 3), tag=index))
+    return figures
 
 
 def inward_rounding_figures():
