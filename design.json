@@ -58,6 +58,7 @@
       "+test=geometry",
       "+test=long_records",
       "+test=capacity",
+      "+test=capacity_stalls +seed=4",
       "+test=workload",
       "+test=reset_core +seed=5",
       "+test=reset_axi +seed=6",

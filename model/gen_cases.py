@@ -408,6 +408,17 @@ def lane_stripe(tall_on_lane):
     return sides
 
 
+def lane_stripe_chained(joints):
+    """Lane 0 at 31 sides, the last of which opens with a chain of records that end joints cu below its top."""
+    sides = lane_stripe(31)
+    last_tall = max((side for side in sides if side["tag"] == 1 and side["order"] % LANES == 0),
+                    key=lambda side: side["order"])
+    (x, top), _, _, (_, bottom) = last_tall["pieces"][0]
+    rows = [top] + [top + joint for joint in joints] + [bottom]
+    last_tall["pieces"] = [line((x, upper), (x, lower)) for upper, lower in zip(rows, rows[1:])]
+    return sides
+
+
 def continuing_stripe(count=40, bands=48):
     """Tall rectangles side by side: every side continues twice, at list positions up to 2 * count."""
     top = 16 * 10
@@ -441,6 +452,7 @@ def case_capacity():
     settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
     case.add(settings, list_stripe_final())
     case.add(settings, records=records_from_sides(lane_stripe(31), settings))
+    case.add(settings, records=records_from_sides(lane_stripe_chained([2, 4, 6, 8, 10, 20]), settings))
     case.add(settings, one_band_rectangles(256, 10))
     case.add(settings, continuing_stripe())
     case.add(settings, list_stripe_merge(498), expect=model.ERR_LIST)
@@ -449,6 +461,13 @@ def case_capacity():
     small_stripe(case, 12)
     case.add(settings, one_band_rectangles(257, 10), expect=model.ERR_MERGE)
     small_stripe(case, 13)
+
+    # the merger overflows while the shots of a wide rectangle above are still being sent
+    settings = stripe_settings(tolerance=16, band=0, width=4, height=16, origin=0)
+    figures = [Figure(rectangle(100, 0, 2100, 160), tag=1)]
+    figures += one_band_rectangles(257, 10, pitch=300, width=20, start=2500)
+    case.add(settings, figures, expect=model.ERR_MERGE)
+    small_stripe(case, 14)
     return case
 
 

@@ -1468,6 +1468,13 @@ module pspg_tb;
         load_case("capacity");
         run_one_at_a_time(2'b10);
       end
+      "capacity_stalls": begin
+        load_case("capacity");
+        set_stalls(2);
+        // a slow sequencer, so that the end record of an aborted stripe is often held at the port
+        shot_ready_percent = 30;
+        run_one_at_a_time(2'b11);
+      end
       "workload": begin
         load_case("workload");
         run_workload();
