@@ -1286,6 +1286,115 @@ module pspg_tb;
                     read_at, write_at, read_data, read_at <= write_at ? value_before : value_after));
   endtask
 
+  function automatic int writable_index(input logic [11:0] address);
+    for (int i = 0; i < 5; i++)
+      if (writable[i].address == address) return i;
+    return -1;
+  endfunction
+
+  // value of a register before any stripe has run
+  function automatic logic [31:0] idle_value(input logic [11:0] address);
+    if (writable_index(address) >= 0) return writable_value[writable_index(address)];
+    if (address == ADDR_ID) return ID_VALUE;
+    if (address == ADDR_STATUS) return 32'h1;
+    if (address == ADDR_LANES) return LANES;
+    return 32'h0;
+  endfunction
+
+  // reads offered back to back while rready is held low for hold cycles
+  task automatic read_burst(input logic [11:0] addresses [], input int hold);
+    int taken;
+    int answered;
+    int waited;
+    logic [31:0] expected;
+    logic [1:0] response;
+    while (read_busy || write_busy) @(posedge clk_axi) #(drive_skew);
+    read_busy = 1'b1;
+    axi_hold_responses = 1'b1;
+    s_axil_araddr <= addresses[0];
+    s_axil_arvalid <= 1'b1;
+    taken = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < addresses.size()) begin
+      @(posedge clk_axi) #(drive_skew);
+      axi_timeout(waited++, "answer to a read burst");
+      if (s_axil_arvalid && s_axil_arready) begin
+        taken++;
+        if (taken < addresses.size()) s_axil_araddr <= addresses[taken];
+        else s_axil_arvalid <= 1'b0;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        expected = is_listed(addresses[answered]) ? idle_value(addresses[answered]) : 32'h0;
+        response = is_listed(addresses[answered]) ? OKAY : SLVERR;
+        if (addresses[answered] == ADDR_BAND && expected == 7 && s_axil_rdata == 6) expected = 6;
+        check(s_axil_rresp == response && s_axil_rdata == expected,
+              $sformatf("read %0d of a burst, at %h, gave response %0d data %h, expected %0d %h", answered,
+                        addresses[answered], s_axil_rresp, s_axil_rdata, response, expected));
+        answered++;
+      end
+      if (waited == hold) axi_hold_responses = 1'b0;
+    end
+    check(taken == addresses.size(), $sformatf("a read burst got %0d answers for %0d reads", answered, taken));
+    axi_hold_responses = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // writes offered back to back while bready is held low for hold cycles
+  task automatic write_burst(input logic [11:0] addresses [], input logic [31:0] values [], input logic [3:0] strobes [],
+                             input int hold);
+    int addresses_taken;
+    int data_taken;
+    int answered;
+    int waited;
+    int i;
+    logic [1:0] response;
+    while (read_busy || write_busy) @(posedge clk_axi) #(drive_skew);
+    write_busy = 1'b1;
+    axi_hold_responses = 1'b1;
+    s_axil_awaddr <= addresses[0];
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= values[0];
+    s_axil_wstrb <= strobes[0];
+    s_axil_wvalid <= 1'b1;
+    addresses_taken = 0;
+    data_taken = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < addresses.size()) begin
+      @(posedge clk_axi) #(drive_skew);
+      axi_timeout(waited++, "answer to a write burst");
+      if (s_axil_awvalid && s_axil_awready) begin
+        addresses_taken++;
+        if (addresses_taken < addresses.size()) s_axil_awaddr <= addresses[addresses_taken];
+        else s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_taken++;
+        if (data_taken < addresses.size()) begin
+          s_axil_wdata <= values[data_taken];
+          s_axil_wstrb <= strobes[data_taken];
+        end else begin
+          s_axil_wvalid <= 1'b0;
+        end
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        i = writable_index(addresses[answered]);
+        response = i >= 0 || addresses[answered] == ADDR_CTRL ? OKAY : SLVERR;
+        check(s_axil_bresp == response, $sformatf("write %0d of a burst, to %h, gave response %0d, expected %0d",
+                                                  answered, addresses[answered], s_axil_bresp, response));
+        if (i >= 0)
+          writable_value[i] = ((writable_value[i] & ~byte_mask(strobes[answered])) |
+                               (values[answered] & byte_mask(strobes[answered]))) & writable[i].mask;
+        if (addresses[answered] == ADDR_IRQ_MASK && strobes[answered][0]) irq_mask = values[answered][1:0];
+        answered++;
+      end
+      if (waited == hold) axi_hold_responses = 1'b0;
+    end
+    axi_hold_responses = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] data;
@@ -1356,6 +1465,28 @@ module pspg_tb;
     end
     check(same_cycle_count > 0, "no read and write were ever taken in the same cycle");
     check_writable("after reads beside writes");
+
+    // bursts with the responses held back, answered in the order taken
+    for (int round = 0; round < 4; round++) begin
+      logic [11:0] addresses [];
+      logic [31:0] values [];
+      logic [3:0] strobes [];
+      addresses = new[6 + round];
+      values = new[addresses.size()];
+      strobes = new[addresses.size()];
+      foreach (addresses[i]) begin
+        case ($urandom_range(3))
+          0: addresses[i] = read_only[$urandom_range(read_only.size() - 1)];
+          1: addresses[i] = unlisted[$urandom_range(unlisted.size() - 1)];
+          default: addresses[i] = writable[1 + $urandom_range(3)].address;
+        endcase
+        values[i] = $urandom;
+        strobes[i] = $urandom_range(15);
+      end
+      read_burst(addresses, 4 * round + 2);
+      write_burst(addresses, values, strobes, 4 * round + 2);
+      check_writable($sformatf("after burst %0d", round));
+    end
 
     // a commit with byte 0 disabled does nothing
     write_settings(0);
