@@ -34,3 +34,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, and the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "pspg_ingest"
+text = ["default: begin"]
+reason = "the stripe state has five named codes in three bits and is only ever loaded with a named code, reset included, so no input sequence leads to the other three"
