@@ -28,12 +28,13 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | scan | 12 chains | scan flops placed, chains not stitched | run C |
 | shot rate | at least 0.95 shots a cycle | 0.9514 (segments 0.2107 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8 | 162,428 cells at `LANES = 4` (151,397 without buffers and ties, against sign-off's bar of 150,000) | run C synthesis |
-| testbench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench,goals`, commit of this README |
+| testbench | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench,goals`, commit of this README |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 95% (19 of 20) | `signoff run --only mutants`, commit of this README |
+| coverage | 90% of lines and of branches over all runs | 98.9% of lines, 98.4% of branches | `signoff run --only coverage`, commit of this README |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with ten runs; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with eleven runs, which reach 98.9% of the RTL's lines and 98.4% of its branches; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
@@ -41,7 +42,7 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 - The workload passes at 0.9514 shots a cycle, 24 cycles inside the 0.95 bound over 16,818 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
 - Four mutants survive. Two (`pspg_lane.sv`, the `S_LOAD` read enable stuck at 1, and a held bit of the continuation position) change only SRAM reads or held values that no output uses in any reachable sequence; two (the lane's queue-empty test and the manager's bank-conflict compare) change only cycle counts, which the specification bounds from above alone, so no check of the bench can see them yet.
-- Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, coverage, and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
+- Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
