@@ -279,7 +279,47 @@ def case_geometry():
     # a side 10 cu from the top corner of a rectangle whose top rounds down into the next band
     settings = stripe_settings(tolerance=16, band=6, width=1024, height=16, origin=0)
     case.add(settings, inward_rounding_figures())
+
+    # a stripe with no figure, then one whose figures all lie inside one band
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=300)
+    case.add(settings, records=[model.last_record()])
+    case.add(settings, inside_band_figures(40))
+
+    # figures inside one band among tall ones, and tall rectangles beside shorter ones
+    settings = stripe_settings(tolerance=16, band=0, width=64, height=16, origin=0)
+    figures = inside_band_figures(40)
+    figures += [Figure(rectangle(5000 + i * 100, 163, 5050 + i * 100, 480), tag=40 + i) for i in range(8)]
+    case.add(settings, figures)
+    case.add(settings, [Figure(rectangle(100 + i * 300, 160, 200 + i * 300, 16 * (30 if i % 3 else 13 + i)), tag=i)
+                        for i in range(10)])
+
+    # figures that open one band apart while the ones above them continue in every band
+    case.add(settings, staircase_figures(24))
     return case
+
+
+def inside_band_figures(count):
+    return [Figure(rectangle(100 + i * 100, 163, 150 + i * 100, 172), tag=i) for i in range(count)]
+
+
+def stepped_polygon(x, top, steps):
+    """Right side that starts with steps records 2 cu tall, and a left side of two records."""
+    right = [(x + 100 + 3 * (k % 2), top + 2 * k) for k in range(1, steps + 1)]
+    return polygon([(x, top), (x + 100, top)] + right
+                   + [(x + 160, top + 300), (x + 120, top + 500), (x + 20, top + 500), (x - 10, top + 250),
+                      (x + 2, top + 5)])
+
+
+def staircase_figures(count):
+    figures = []
+    for index in range(count):
+        top = 16 * (4 + index) + 5
+        x = 200 + index * 400
+        if index % 3 == 0:
+            figures.append(Figure(s_band(x, top, 120, 520, 40), tag=index))
+        else:
+            figures.append(Figure(stepped_polygon(x, top, 24 if index % 3 == 2 else 3), tag=index))
+    return figures
 
 
 def inward_rounding_figures():
@@ -368,6 +408,17 @@ def lane_stripe(tall_on_lane):
     return sides
 
 
+def lane_stripe_chained(joints):
+    """Lane 0 at 31 sides, the last of which opens with a chain of records that end joints cu below its top."""
+    sides = lane_stripe(31)
+    last_tall = max((side for side in sides if side["tag"] == 1 and side["order"] % LANES == 0),
+                    key=lambda side: side["order"])
+    (x, top), _, _, (_, bottom) = last_tall["pieces"][0]
+    rows = [top] + [top + joint for joint in joints] + [bottom]
+    last_tall["pieces"] = [line((x, upper), (x, lower)) for upper, lower in zip(rows, rows[1:])]
+    return sides
+
+
 def continuing_stripe(count=40, bands=48):
     """Tall rectangles side by side: every side continues twice, at list positions up to 2 * count."""
     top = 16 * 10
@@ -401,6 +452,7 @@ def case_capacity():
     settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
     case.add(settings, list_stripe_final())
     case.add(settings, records=records_from_sides(lane_stripe(31), settings))
+    case.add(settings, records=records_from_sides(lane_stripe_chained([2, 4, 6, 8, 10, 20]), settings))
     case.add(settings, one_band_rectangles(256, 10))
     case.add(settings, continuing_stripe())
     case.add(settings, list_stripe_merge(498), expect=model.ERR_LIST)
@@ -409,6 +461,13 @@ def case_capacity():
     small_stripe(case, 12)
     case.add(settings, one_band_rectangles(257, 10), expect=model.ERR_MERGE)
     small_stripe(case, 13)
+
+    # the merger overflows while the shots of a wide rectangle above are still being sent
+    settings = stripe_settings(tolerance=16, band=0, width=4, height=16, origin=0)
+    figures = [Figure(rectangle(100, 0, 2100, 160), tag=1)]
+    figures += one_band_rectangles(257, 10, pitch=300, width=20, start=2500)
+    case.add(settings, figures, expect=model.ERR_MERGE)
+    small_stripe(case, 14)
     return case
 
 
