@@ -111,3 +111,5 @@ check:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
 	$(MAKE) check-floorplan check-floorplan-fault early CHECKED_STAGE=4_1_global
 	@echo "check: 6 passed, 0 failed"
+
+include flow/check/checks.mk
