@@ -53,6 +53,24 @@ if {$spef eq ""} {
 } else {
     read_spef $spef
     set parasitics "read from $spef"
+
+    # a SPEF of another database leaves clock nets without parasitics;
+    # the outputs of CTS dummy loads drive nothing and are passed over
+    tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+    set bare {}
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$name in {clk clk_axi}} {
+            lappend bare $name
+        } elseif {$pin ne "" && [sta::is_clock $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend bare $name }
+        }
+    }
+    if {[llength $bare]} {
+        refuse "[llength $bare] clock drivers have no parasitics in $spef, such as [lindex $bare 0]"
+    }
 }
 
 say "clock report, $corner corner"
