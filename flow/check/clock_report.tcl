@@ -165,9 +165,9 @@ dict for {name clock} $sinks {
 # neighbors of each SRAM clock pin: flops that its outputs reach, or that
 # reach its inputs, through combinational logic alone
 say ""
-say "SRAM clock pins; neighbors are the flops that the pin's outputs drive or that drive its inputs"
-say "through combinational logic, and skew is the neighbors' arrival minus the pin's"
-say [format "%-44s %-20s %-6s %9s %9s %9s %9s" instance master pin "arrival" neighbors "earliest" "latest"]
+say "Neighbors are the flops that a pin's outputs drive, or that drive its inputs, through combinational"
+say "logic alone. Earliest and latest are their arrivals less the pin's, and skew is the larger of the two."
+say [format "%-44s %-20s %-6s %9s %9s %9s %9s %9s" instance master pin arrival neighbors earliest latest skew]
 foreach sram $srams {
     set master [get_property [get_cells $sram] ref_name]
     foreach name [lsort [dict get $macro_pins $sram]] {
@@ -209,8 +209,10 @@ foreach sram $srams {
             miss "$name has no timed neighboring flop"
             continue
         }
-        say [format "%-44s %-20s %-6s %9.1f %9d %+9.1f %+9.1f" $sram $master [lindex [split $name /] end] $arrival \
-            [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        set earliest [tcl::mathfunc::min {*}$offsets]
+        set latest [tcl::mathfunc::max {*}$offsets]
+        say [format "%-44s %-20s %-6s %9.1f %9d %+9.1f %+9.1f %9.1f" $sram $master [lindex [split $name /] end] $arrival \
+            [llength $offsets] $earliest $latest [expr {max(abs($earliest), abs($latest))}]]
     }
 }
 

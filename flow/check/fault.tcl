@@ -31,10 +31,11 @@ switch $fault {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|ICG)} $master]} {
-                    if {[string match BUF* $master]} { lappend buffers $inst }
-                    lappend queue [[output_iterm $inst] getNet]
-                }
+                if {![regexp {^(BUF|ICG)} $master]} continue
+                set output [[output_iterm $inst] getNet]
+                if {$output eq "NULL"} continue
+                if {[string match BUF* $master]} { lappend buffers $inst }
+                lappend queue $output
             }
         }
         foreach inst $buffers {
