@@ -37,7 +37,18 @@ set start_core [$start_block getCoreArea]
 if {[$start_core xMin] != [$core xMin] || [$start_core yMin] != [$core yMin] || [$start_core xMax] != [$core xMax] || [$start_core yMax] != [$core yMax]} {
     miss "the placed core differs from the one that placement started with"
 }
-puts [format "utilization after placement: %.2f%%" [expr {100 * [utilization $block]}]]
+
+# fill and decap cells of the last stages take whatever room is left, so
+# they are left out of the utilization after placement
+set fill_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        set fill_area [expr {$fill_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+puts [format "utilization after placement: %.2f%% without %.1f um2 of fill and decap cells" \
+    [expr {100 * ([utilization $block] - $fill_area / [core_area $block])}] $fill_area]
 
 # outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
