@@ -32,9 +32,9 @@ if {![llength $loads] || [llength [lsearch -all -inline -not -regexp [lmap maste
     refuse "no clock tree: the net of port clk drives more than root buffers"
 }
 
-# repair_timing names the buffers that it inserts for hold hold1, hold2 and so
-# on. Fill, decap and tap cells are left out of the standard-cell area,
-# because they only fill rows and their area follows the free space.
+# repair_timing names its hold buffers hold1, hold2 and so on. Fill, decap
+# and tap cells are left out of the standard-cell area, because they only
+# fill rows and their area follows the free space.
 set cell_area 0.0
 set hold_area 0.0
 set hold_masters {}
