@@ -52,7 +52,7 @@ switch $fault {
         puts "[llength $buffers] clock buffers removed"
     }
     slow_sram_clock {
-        # four delay cells ahead of one SRAM clock pin add some 200 ps at
+        # four delay cells ahead of one SRAM clock pin add about 300 ps at
         # the fast corner, well over the skew limit
         set sram [lindex [find_macros fakeram7_64x256] 0]
         set pin [$sram findITerm clk]
@@ -99,7 +99,7 @@ switch $fault {
         puts "$added hold buffers added"
     }
     slvt_cells {
-        # every cell with an SLVT twin swapped, up to 30% of the standard cells
+        # cells with an SLVT twin swapped until they make 30% of the standard cells
         read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
         set cells [standard_cells $block]
         set wanted [expr {int(ceil(0.30 * [llength $cells]))}]
