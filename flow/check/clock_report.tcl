@@ -129,7 +129,7 @@ dict for {name clock} $sinks {
         }
     }
     if {$driver ne "" && [regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
-        dict set leaf_drivers [$driver getName] 1
+        dict set leaf_drivers [$driver getName] $driver
     } else {
         lappend unbuffered $name
     }
@@ -140,6 +140,28 @@ if {![dict size $leaf_drivers]} {
 }
 if {[llength $unbuffered]} {
     miss "[llength $unbuffered] sinks hang on nets without a clock buffer, such as [lindex $unbuffered 0]"
+}
+
+# the arrivals below are those of a rising edge at the pin, which is the
+# active edge only where no inverter lies between port and sink
+set tree_cells {}
+set queue [dict values $leaf_drivers]
+while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $tree_cells [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    dict set tree_cells [$inst getName] $master
+    set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst getFirstInput]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend queue [$iterm getInst] }
+    }
+}
+set masters [dict values $tree_cells]
+set inverters [llength [lsearch -all -regexp $masters {INV}]]
+say "clock tree: [llength [lsearch -all $masters BUF*]] buffers, [llength [lsearch -all $masters ICG*]] clock gates, $inverters inverters"
+if {$inverters} {
+    refuse "the clock tree contains inverters"
 }
 
 # arrivals
