@@ -102,7 +102,7 @@ foreach sram $srams {
 # not list it among the register clock pins and it is added here
 set sinks {}
 set unclocked {}
-foreach name [concat [lmap pin [all_registers -clock_pins] {get_full_name $pin}] {*}[dict values $macro_pins]] {
+foreach name [lsort -unique [concat [lmap pin [all_registers -clock_pins] {get_full_name $pin}] {*}[dict values $macro_pins]]] {
     set clocks [lmap clock [get_property [get_pins $name] clocks] {get_name $clock}]
     if {[llength $clocks] == 1 && [lindex $clocks 0] in {clk clk_axi}} {
         dict set sinks $name [lindex $clocks 0]
