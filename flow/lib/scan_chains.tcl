@@ -1,4 +1,6 @@
-# scan inputs and output ports reached from a net through buffers and inverters
+# scan inputs and scan outputs reached from a net through buffers and
+# inverters. Hold repair can put dozens of buffers on a scan path, and a
+# chain flop may also drive a functional output port, which ends no chain.
 proc scan_sinks {net {depth 0}} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -7,7 +9,7 @@ proc scan_sinks {net {depth 0}} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend sinks $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 256} {
             set output [$inst getFirstOutput]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend sinks {*}[scan_sinks [$output getNet] [expr {$depth + 1}]]
@@ -15,7 +17,7 @@ proc scan_sinks {net {depth 0}} {
         }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend sinks [$bterm getName] }
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend sinks [$bterm getName] }
     }
     return $sinks
 }
