@@ -64,6 +64,25 @@ module pspg_lane #(
 
   assign clear = rst | flush;
 
+  // stripe settings in the forms that the lane uses
+  // The settings change only between stripes, so these copies may follow them a cycle late. They sit on the
+  // lane's own clock, which also keeps synthesis from merging the copies of different lanes.
+  logic [15:0] tolerance;
+  logic [3:0]  band_shift;
+  logic [9:0]  band_mask;
+  logic [12:0] band_quarters;
+  logic [21:0] run_mask [4];
+
+  always_ff @(posedge gated_clk) begin
+    tolerance <= set_tolerance;
+    band_shift <= {1'b0, set_band_h} + 4'd4;
+    band_mask <= ~(10'h3ff << ({1'b0, set_band_h} + 4'd4));
+    band_quarters <= 13'd64 << set_band_h;
+    for (int k = 0; k < 4; k++) begin
+      run_mask[k] <= 22'h3fffff << ({2'b00, set_band_h} + 5'(k + 7));
+    end
+  end
+
   // input register
   logic         record_valid_q;
   logic [233:0] record_q;
@@ -80,16 +99,25 @@ module pspg_lane #(
   end
 
   // free slots
+  // The slot for the next record is chosen a cycle ahead from the slots that stay free, and a slot freed in
+  // the same cycle is left out. A record never needs that slot, because the ingest learns of a freed slot
+  // several cycles before its record can arrive.
   logic [31:0] free_mask;
+  logic [31:0] free_after;
   logic [4:0]  alloc_slot;
+  logic [4:0]  alloc_next;
   logic        free_valid;
   logic [4:0]  free_slot;
 
   always_comb begin
-    alloc_slot = 5'd0;
+    free_after = free_mask;
+    if (record_valid_q) begin
+      free_after[alloc_slot] = 1'b0;
+    end
+    alloc_next = 5'd0;
     for (int i = 31; i >= 0; i--) begin
-      if (free_mask[i]) begin
-        alloc_slot = 5'(i);
+      if (free_after[i]) begin
+        alloc_next = 5'(i);
       end
     end
   end
@@ -104,14 +132,19 @@ module pspg_lane #(
   logic [4:0] head_slot;
   logic       head_push;
   logic       head_pop;
-  logic [33:0] collect_top;
+  logic [24:0] head_band;
+  logic       head_band_valid;
   logic       head_due;
   logic       head_ready;
 
+  // first band of the head side, a cycle after its y0
+  always_ff @(posedge gated_clk) begin
+    head_band <= 25'(({1'b0, head_y0} + {19'd0, band_mask}) >> band_shift);
+  end
+
   assign head_slot = head_fifo[head_read];
-  assign collect_top = {10'd0, collect_band} << ({1'b0, set_band_h} + 4'd4);
-  assign head_due = collect_valid && ({6'd0, head_y0} <= collect_top);
-  assign head_ready = (head_count != 6'd0) && head_known && head_due;
+  assign head_due = collect_valid && ({1'b0, collect_band} >= head_band);
+  assign head_ready = (head_count != 6'd0) && head_band_valid && head_due;
 
   // chain links
   logic        chain_pending;
@@ -208,9 +241,11 @@ module pspg_lane #(
   logic               change_halve;
   logic               change_halve_finish;
   logic               op_step;
-  logic               op_halve;
-  logic               op_double;
-  logic               op_fix;
+  logic               halve_next;
+  logic               halve_finish_next;
+  logic               double_next;
+  logic               fix_next;
+  logic               recompute_next;
   logic               load_record;
   logic               load_difference;
   logic               load_combine;
@@ -258,10 +293,8 @@ module pspg_lane #(
   assign y_outer = y_first[23:0] - y_third[23:0];
 
   // distance from y0 down to the first boundary, ceil rounding in cu
-  logic [9:0] band_mask;
   logic [9:0] first_boundary;
 
-  assign band_mask = ~(10'h3ff << ({1'b0, set_band_h} + 4'd4));
   assign first_boundary = (10'd0 - record_y0) & band_mask;
 
   // setup, second and third cycles: d2 = 6 (e12 + e32), d3 = 6 (e30 + 3 e12),
@@ -358,11 +391,11 @@ module pspg_lane #(
   pspg_lane_axis u_axis_x (
     .clk(gated_clk),
     .op_step(op_step),
-    .op_halve(op_halve),
-    .op_halve_finish(change_halve_finish),
-    .op_double(op_double),
-    .op_fix(op_fix),
-    .recompute(!bounds_valid),
+    .halve_next(halve_next),
+    .halve_finish_next(halve_finish_next),
+    .double_next(double_next),
+    .fix_next(fix_next),
+    .recompute_next(recompute_next),
     .load_point(load_record || load_difference || load_row_b),
     .load_first(load_record || load_difference || load_row_a),
     .load_second(load_record || load_difference || load_combine || load_setup || load_row_a),
@@ -373,7 +406,7 @@ module pspg_lane #(
     .load_second_value(x_load_second),
     .load_third_value(x_load_third),
     .load_sum_value(x_load_sum),
-    .tolerance(set_tolerance),
+    .tolerance(tolerance),
     .point(x_point),
     .first(x_first),
     .second(x_second),
@@ -386,11 +419,11 @@ module pspg_lane #(
   pspg_lane_axis u_axis_y (
     .clk(gated_clk),
     .op_step(op_step),
-    .op_halve(op_halve),
-    .op_halve_finish(change_halve_finish),
-    .op_double(op_double),
-    .op_fix(op_fix),
-    .recompute(!bounds_valid),
+    .halve_next(halve_next),
+    .halve_finish_next(halve_finish_next),
+    .double_next(double_next),
+    .fix_next(fix_next),
+    .recompute_next(recompute_next),
     .load_point(load_record || load_difference || load_row_b),
     .load_first(load_record || load_difference || load_row_b),
     .load_second(load_record || load_difference || load_combine || load_setup || load_row_a),
@@ -401,7 +434,7 @@ module pspg_lane #(
     .load_second_value(y_load_second),
     .load_third_value(y_load_third),
     .load_sum_value(y_load_sum),
-    .tolerance(set_tolerance),
+    .tolerance(tolerance),
     .point(y_point),
     .first(y_first),
     .second(y_second),
@@ -414,7 +447,6 @@ module pspg_lane #(
   // current point in qu and the step decision
   logic        [18:0] current_x;
   logic        [18:0] current_y;
-  logic        [12:0] band_quarters;
   logic               reached;
   logic               record_done;
   logic               may_halve;
@@ -431,14 +463,36 @@ module pspg_lane #(
 
   assign current_x = x_point[40:22];
   assign current_y = y_point[40:22];
-  assign band_quarters = 13'd64 << set_band_h;
-  assign reached = $signed({3'd0, current_y}) >= target;
 
   // the boundary to reach is kept in a register, one cycle behind the
   // boundary, and the seek waits for it after a change
+  logic signed [21:0] target_next;
+
+  assign target_next = phase_first ? boundary : boundary + $signed({9'd0, band_quarters});
+
   always_ff @(posedge gated_clk) begin
-    target <= phase_first ? boundary : boundary + $signed({9'd0, band_quarters});
+    target <= target_next;
     target_ready <= state == S_SEEK && !(settled && reached && phase_first);
+  end
+
+  // reached is decided a cycle ahead, for the point that a step makes and for the point held, so that the
+  // step decision starts from flops. The point is in the stripe and y never falls, so comparing the whole
+  // point with the target moved up by 22 bits matches comparing its qu.
+  // After a load of the point the bounds are recomputed first, which hides the cycle that misses the load.
+  logic [45:0] reach_target;
+  logic [45:0] reach_hold;
+  logic [45:0] reach_sum;
+  logic [45:0] reach_carry;
+  logic [45:0] reach_step;
+
+  assign reach_target = ~{{2{target_next[21]}}, target_next, 22'd0};
+  assign reach_hold = 46'(y_point) + reach_target + 46'd1;
+  assign reach_sum = 46'(y_point) ^ 46'(y_first) ^ reach_target;
+  assign reach_carry = (46'(y_point) & 46'(y_first)) | (46'(y_point) & reach_target) | (46'(y_first) & reach_target);
+  assign reach_step = reach_sum + {reach_carry[44:0], 1'b1};
+
+  always_ff @(posedge gated_clk) begin
+    reached <= op_step ? !reach_step[45] : !reach_hold[45];
   end
   assign record_done = index == (9'd1 << level);
   assign may_halve = (x_over || y_over) && (level < 4'd8);
@@ -447,9 +501,6 @@ module pspg_lane #(
   assign decide_halve = seeking && may_halve;
   assign decide_double = seeking && !may_halve && may_double;
   assign op_step = seeking && !may_halve && !may_double;
-  assign op_halve = change_halve;
-  assign op_double = change_double;
-  assign op_fix = fixing;
 
   // a halving that leaves the bound over T is followed at once by the next, decided on the bounds that
   // its finishing cycle recomputes
@@ -457,24 +508,37 @@ module pspg_lane #(
 
   assign halve_again = change_halve_finish && (x_over_now || y_over_now) && (level < 4'd8);
 
+  // step controls of the next cycle, registered here and in each axis
+  // the bounds of a halving are recomputed in its finishing cycle, which no longer changes them
+  assign halve_next = !clear && (decide_halve || halve_again);
+  assign halve_finish_next = !clear && change_halve;
+  assign double_next = !clear && decide_double;
+  assign recompute_next = clear || load_record || load_difference || load_combine || load_setup || load_row_a ||
+                          load_row_b || fixing || change_halve || change_double;
+
+  // the fix cycles are S_FIX and S_CAPTURE_B, decoded a cycle early for the wide sum adder
+  assign fix_next = !clear && (state == S_SETUP || ((state == S_CAPTURE_A || state == S_RESTORE_B) && lane_read));
+
   // run length, a power of two up to 16 bands
   logic               run;
   logic        [21:0] run_span;
-  logic        [21:0] run_bands;
+  logic        [3:0]  run_at_least;
   logic        [2:0]  run_shift;
 
   assign run = segment_y <= boundary;
   assign run_span = 22'($signed({3'd0, current_y}) - boundary);
-  assign run_bands = run_span >> ({1'b0, set_band_h} + 4'd6);
 
   always_comb begin
-    if (run_bands >= 22'd16) begin
+    for (int k = 0; k < 4; k++) begin
+      run_at_least[k] = (run_span & run_mask[k]) != 22'd0;
+    end
+    if (run_at_least[3]) begin
       run_shift = 3'd4;
-    end else if (run_bands >= 22'd8) begin
+    end else if (run_at_least[2]) begin
       run_shift = 3'd3;
-    end else if (run_bands >= 22'd4) begin
+    end else if (run_at_least[1]) begin
       run_shift = 3'd2;
-    end else if (run_bands >= 22'd2) begin
+    end else if (run_at_least[0]) begin
       run_shift = 3'd1;
     end else begin
       run_shift = 3'd0;
@@ -492,7 +556,7 @@ module pspg_lane #(
   logic               divide_negative;
   logic signed [19:0] divide_base;
 
-  assign edge_span = {13'd0, edge_count} << ({1'b0, set_band_h} + 4'd6);
+  assign edge_span = {6'd0, band_quarters} << edge_shift;
   assign sample_y = phase_first ? boundary : boundary + $signed({3'd0, edge_span});
   assign delta_x = $signed({1'b0, current_x}) - $signed({1'b0, segment_x});
   assign delta_x_negated = segment_x - current_x;
@@ -554,13 +618,18 @@ module pspg_lane #(
   logic        [63:0] edge_entry;
   logic        [63:0] dead_entry;
   logic        [2:0]  lane_number;
-  logic        [6:0]  more_bands;
   logic        [18:0] more_span;
 
   assign lane_number = 3'(LANE_INDEX);
-  assign more_bands = {1'b0, edge_count} + 7'd1;
-  assign more_span = {12'd0, more_bands} << ({1'b0, set_band_h} + 4'd6);
-  assign more_limit = 23'(boundary) + $signed({4'd0, more_span});
+  assign more_span = edge_span + {6'd0, band_quarters};
+
+  // the limit is taken with the operands, and the divider gives the compare its own cycle
+  always_ff @(posedge gated_clk) begin
+    if (state == S_OPERANDS) begin
+      more_limit <= 23'(boundary) + $signed({4'd0, more_span});
+    end
+  end
+
   assign more_hint = record_chain || ($signed({4'd0, record_height, 2'b00}) >= more_limit);
   assign edge_step = 20'(difference >>> edge_shift);
   assign edge_advance = difference[18:0] & (19'h7ffff << edge_shift);
@@ -701,10 +770,12 @@ module pspg_lane #(
   always_ff @(posedge gated_clk) begin
     if (clear) begin
       free_mask <= '1;
+      alloc_slot <= 5'd0;
       head_read <= 5'd0;
       head_write <= 5'd0;
       head_count <= 6'd0;
       head_known <= 1'b0;
+      head_band_valid <= 1'b0;
       chain_pending <= 1'b0;
       chain_tail <= 5'd0;
       link_valid <= '0;
@@ -716,6 +787,8 @@ module pspg_lane #(
       slot_freed_q <= 1'b0;
     end else begin
       slot_freed_q <= free_valid;
+      alloc_slot <= alloc_next;
+      head_band_valid <= head_known && !head_pop;
       head_prefetch <= state == S_LOAD && lane_read;
       if (free_valid) begin
         free_mask[free_slot] <= 1'b1;
@@ -799,13 +872,11 @@ module pspg_lane #(
       change_double <= 1'b0;
       bounds_valid <= 1'b0;
     end else begin
-      // the bounds of a halving are recomputed in its finishing cycle, which no longer changes them
-      bounds_valid <= !(load_record || load_difference || load_combine || load_setup || load_row_a || load_row_b ||
-                        op_fix || change_halve || change_double);
+      bounds_valid <= !recompute_next;
       opening_valid_q <= 1'b0;
-      change_halve <= decide_halve || halve_again;
-      change_halve_finish <= change_halve;
-      change_double <= decide_double;
+      change_halve <= halve_next;
+      change_halve_finish <= halve_finish_next;
+      change_double <= double_next;
       divider_start <= state == S_OPERANDS;
       if (continuation_taken) begin
         continuation_valid_q <= 1'b0;
@@ -817,8 +888,7 @@ module pspg_lane #(
       if ((state == S_OPERANDS || state == S_DIVIDE || state == S_PARK_A) && lane_write) begin
         row_a_saved <= 1'b1;
       end
-      // the fix cycles are S_FIX and S_CAPTURE_B, decoded a cycle early for the wide sum adder
-      fixing <= state == S_SETUP || ((state == S_CAPTURE_A || state == S_RESTORE_B) && lane_read);
+      fixing <= fix_next;
       row_b_select <= (state == S_DIVIDE && divider_done && !phase_first) ||
                       (state == S_EMIT && (!emit_ready || row_a_saved)) ||
                       (state == S_PARK_A && lane_write) ||
@@ -1063,9 +1133,20 @@ module pspg_lane #(
   logic stalled_on_chain;
 
   assign opening_active = job_open || state == S_OPEN;
-  assign head_waiting = (head_count != 6'd0) && (!head_known || head_due);
+  assign head_waiting = (head_count != 6'd0) && (!head_band_valid || head_due);
   assign stalled_on_chain = state == S_FOLLOW && !link_valid[job_slot];
-  assign opening_busy = opening_active || head_waiting || (record_valid_q && !chain_pending);
+
+  // opening_busy is registered to keep the head compare off the manager's pass start. A new record shows a
+  // cycle late, while the ingest still counts it in flight, and a band change by the manager shows a cycle
+  // late inside the pass that follows it, which lasts at least two cycles. It runs on the free clock, so
+  // that it falls when the lane's clock stops.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      opening_busy <= 1'b0;
+    end else begin
+      opening_busy <= opening_active || head_waiting || (record_valid_q && !chain_pending);
+    end
+  end
 
   // a lane that waits for the next record of a chain cannot go on by itself,
   // so it reports idle and leaves the decision to the ingest

@@ -1,11 +1,11 @@
 module pspg_lane_axis (
   input  logic               clk,
   input  logic               op_step,
-  input  logic               op_halve,
-  input  logic               op_halve_finish,
-  input  logic               op_double,
-  input  logic               op_fix,
-  input  logic               recompute,
+  input  logic               halve_next,
+  input  logic               halve_finish_next,
+  input  logic               double_next,
+  input  logic               fix_next,
+  input  logic               recompute_next,
   input  logic               load_point,
   input  logic               load_first,
   input  logic               load_second,
@@ -25,6 +25,52 @@ module pspg_lane_axis (
   output logic               over_now,
   output logic               double_over
 );
+
+  // step controls
+  // Kit flops, because synthesis merges equal registers and would drive the wide multiplexers of both axes
+  // from the lane's one copy. The recompute flag has two copies, one for the bounds and one for the adder.
+  logic op_halve;
+  logic op_halve_finish;
+  logic op_double;
+  logic op_fix;
+  logic recompute;
+  logic recompute_ahead;
+
+  DFFHQNx1_ASAP7_75t_R u_halve (
+    .CLK(clk),
+    .D  (!halve_next),
+    .QN (op_halve)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_halve_finish (
+    .CLK(clk),
+    .D  (!halve_finish_next),
+    .QN (op_halve_finish)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_double (
+    .CLK(clk),
+    .D  (!double_next),
+    .QN (op_double)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_fix (
+    .CLK(clk),
+    .D  (!fix_next),
+    .QN (op_fix)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_recompute (
+    .CLK(clk),
+    .D  (!recompute_next),
+    .QN (recompute)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_recompute_ahead (
+    .CLK(clk),
+    .D  (!recompute_next),
+    .QN (recompute_ahead)
+  );
 
   // sum holds second + third, the second difference after the next step,
   // and ahead holds sum + third, the one after the step after it
@@ -48,7 +94,7 @@ module pspg_lane_axis (
 
   assign step_point = point_value + first_value;
   assign step_first = first_value + second[41:0];
-  assign ahead_base = (recompute || op_fix) ? sum : ahead;
+  assign ahead_base = (recompute_ahead || op_fix) ? sum : ahead;
   assign ahead_next = ahead_base + third;
 
   // halve and double share two adders, because the change of step is
