@@ -174,22 +174,31 @@ module pspg_ingest #(
   end
 
   // band being collected, one cycle old
-  // j0 <= collect_band is y0 <= collect_band * 2**(h+4), which needs no rounding
+  // j0 <= collect_band is y0 <= collect_band * 2**(h+4), which needs no rounding. The compare is made for
+  // the record that the head register will hold, so that the send decision starts from a flop.
   logic [33:0] collect_limit;
+  logic [27:0] candidate_y0;
   logic        collect_valid_q;
+  logic        head_within;
   logic        opening_allowed;
+
+  assign collect_limit = {collect_band, 10'd0} >> (3'd6 - set_band_h);
+  assign candidate_y0 = candidate_data[BIT_Y0 +: 28];
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      collect_limit <= '0;
       collect_valid_q <= 1'b0;
     end else begin
-      collect_limit <= {collect_band, 10'd0} >> (3'd6 - set_band_h);
       collect_valid_q <= collect_valid;
+    end
+    if (head_load) begin
+      head_within <= {6'd0, candidate_y0} <= collect_limit;
+    end else begin
+      head_within <= {6'd0, head_y0} <= collect_limit;
     end
   end
 
-  assign opening_allowed = collect_valid_q & collect_valid & ({6'd0, head_y0} <= collect_limit);
+  assign opening_allowed = collect_valid_q & collect_valid & head_within;
 
   // lane choice and slot credits
   logic [LANE_BITS-1:0] next_lane;

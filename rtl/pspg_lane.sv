@@ -68,18 +68,31 @@ module pspg_lane #(
   // The settings change only between stripes, so these copies may follow them a cycle late. They sit on the
   // lane's own clock, which also keeps synthesis from merging the copies of different lanes.
   logic [15:0] tolerance;
-  logic [3:0]  band_shift;
+  logic [17:0] origin;
+  logic [2:0]  band_h;
+  logic [6:0]  band_select;
   logic [9:0]  band_mask;
   logic [12:0] band_quarters;
   logic [21:0] run_mask [4];
 
   always_ff @(posedge gated_clk) begin
     tolerance <= set_tolerance;
-    band_shift <= {1'b0, set_band_h} + 4'd4;
-    band_mask <= ~(10'h3ff << ({1'b0, set_band_h} + 4'd4));
-    band_quarters <= 13'd64 << set_band_h;
+    origin <= set_origin_x[17:0];
+    band_h <= set_band_h;
+    band_select <= 7'd1 << set_band_h;
+  end
+
+  // masks of the band height from its one-hot form
+  assign band_quarters = {band_select, 6'd0};
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      band_mask[i] = (i < 4) || (band_select >> (i < 4 ? 0 : i - 3)) != 7'd0;
+    end
     for (int k = 0; k < 4; k++) begin
-      run_mask[k] <= 22'h3fffff << ({2'b00, set_band_h} + 5'(k + 7));
+      for (int i = 0; i < 22; i++) begin
+        run_mask[k][i] = (i >= k + 7) && (band_select & ~(7'h7f << (i >= k + 7 ? i - k - 6 : 0))) != 7'd0;
+      end
     end
   end
 
@@ -132,19 +145,26 @@ module pspg_lane #(
   logic [4:0] head_slot;
   logic       head_push;
   logic       head_pop;
+  logic [24:0] head_band_next;
   logic [24:0] head_band;
   logic       head_band_valid;
   logic       head_due;
+  logic       head_due_seen;
   logic       head_ready;
 
   // first band of the head side, a cycle after its y0
+  // An opening starts from the compare with the band of the cycle before, which keeps the manager's band
+  // register off the job sequence. opening_busy and idle take the compare with the current band.
+  assign head_band_next = 25'(({1'b0, head_y0} + {19'd0, band_mask}) >> 4 >> band_h);
+
   always_ff @(posedge gated_clk) begin
-    head_band <= 25'(({1'b0, head_y0} + {19'd0, band_mask}) >> band_shift);
+    head_band <= head_band_next;
+    head_due_seen <= collect_valid && ({1'b0, collect_band} >= head_band_next);
   end
 
   assign head_slot = head_fifo[head_read];
   assign head_due = collect_valid && ({1'b0, collect_band} >= head_band);
-  assign head_ready = (head_count != 6'd0) && head_band_valid && head_due;
+  assign head_ready = (head_count != 6'd0) && head_band_valid && head_due_seen;
 
   // chain links
   logic        chain_pending;
@@ -241,6 +261,8 @@ module pspg_lane #(
   logic               change_halve;
   logic               change_halve_finish;
   logic               op_step;
+  logic               op_step_x;
+  logic               op_step_y;
   logic               halve_next;
   logic               halve_finish_next;
   logic               double_next;
@@ -262,8 +284,8 @@ module pspg_lane #(
   logic signed [47:0] y_third;
   logic               x_over;
   logic               y_over;
-  logic               x_over_now;
-  logic               y_over_now;
+  logic               x_over_held;
+  logic               y_over_held;
   logic               x_double_over;
   logic               y_double_over;
 
@@ -284,7 +306,7 @@ module pspg_lane #(
   logic [23:0] y_inner;
   logic [23:0] y_outer;
 
-  assign origin_offset = x_point[17:0] - set_origin_x[17:0];
+  assign origin_offset = x_point[17:0] - origin;
   assign x_span = x_first[17:0] - x_point[17:0];
   assign x_inner = x_second[23:0] - x_third[23:0];
   assign x_outer = x_first[23:0] - x_third[23:0];
@@ -390,7 +412,7 @@ module pspg_lane #(
 
   pspg_lane_axis u_axis_x (
     .clk(gated_clk),
-    .op_step(op_step),
+    .op_step(op_step_x),
     .halve_next(halve_next),
     .halve_finish_next(halve_finish_next),
     .double_next(double_next),
@@ -412,13 +434,13 @@ module pspg_lane #(
     .second(x_second),
     .third(x_third),
     .over(x_over),
-    .over_now(x_over_now),
+    .over_held(x_over_held),
     .double_over(x_double_over)
   );
 
   pspg_lane_axis u_axis_y (
     .clk(gated_clk),
-    .op_step(op_step),
+    .op_step(op_step_y),
     .halve_next(halve_next),
     .halve_finish_next(halve_finish_next),
     .double_next(double_next),
@@ -440,7 +462,7 @@ module pspg_lane #(
     .second(y_second),
     .third(y_third),
     .over(y_over),
-    .over_now(y_over_now),
+    .over_held(y_over_held),
     .double_over(y_double_over)
   );
 
@@ -452,6 +474,7 @@ module pspg_lane #(
   logic               may_halve;
   logic               may_double;
   logic               seeking;
+  logic               step_ready;
   logic               decide_halve;
   logic               decide_double;
   logic               change_double;
@@ -479,34 +502,57 @@ module pspg_lane #(
   // step decision starts from flops. The point is in the stripe and y never falls, so comparing the whole
   // point with the target moved up by 22 bits matches comparing its qu.
   // After a load of the point the bounds are recomputed first, which hides the cycle that misses the load.
+  logic        reach_hold;
   logic [45:0] reach_target;
-  logic [45:0] reach_hold;
   logic [45:0] reach_sum;
   logic [45:0] reach_carry;
   logic [45:0] reach_step;
 
+  assign reach_hold = $signed({3'd0, current_y}) >= target_next;
   assign reach_target = ~{{2{target_next[21]}}, target_next, 22'd0};
-  assign reach_hold = 46'(y_point) + reach_target + 46'd1;
   assign reach_sum = 46'(y_point) ^ 46'(y_first) ^ reach_target;
   assign reach_carry = (46'(y_point) & 46'(y_first)) | (46'(y_point) & reach_target) | (46'(y_first) & reach_target);
   assign reach_step = reach_sum + {reach_carry[44:0], 1'b1};
 
+  logic reach_next;
+  logic reached_x;
+  logic reached_y;
+
+  assign reach_next = op_step ? !reach_step[45] : reach_hold;
+
   always_ff @(posedge gated_clk) begin
-    reached <= op_step ? !reach_step[45] : !reach_hold[45];
+    reached <= reach_next;
   end
+
+  // each axis takes its step from its own copy of reached, so that it has its own buffer tree; kit flops,
+  // because synthesis merges equal registers
+  DFFHQNx1_ASAP7_75t_R u_reached_x (
+    .CLK(gated_clk),
+    .D  (!reach_next),
+    .QN (reached_x)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_reached_y (
+    .CLK(gated_clk),
+    .D  (!reach_next),
+    .QN (reached_y)
+  );
   assign record_done = index == (9'd1 << level);
   assign may_halve = (x_over || y_over) && (level < 4'd8);
   assign may_double = (level != 4'd0) && !index[0] && !x_double_over && !y_double_over;
   assign seeking = settled && !reached && !record_done;
   assign decide_halve = seeking && may_halve;
   assign decide_double = seeking && !may_halve && may_double;
-  assign op_step = seeking && !may_halve && !may_double;
+  assign step_ready = settled && !record_done && !may_halve && !may_double;
+  assign op_step = step_ready && !reached;
+  assign op_step_x = step_ready && !reached_x;
+  assign op_step_y = step_ready && !reached_y;
 
   // a halving that leaves the bound over T is followed at once by the next, decided on the bounds that
   // its finishing cycle recomputes
   logic halve_again;
 
-  assign halve_again = change_halve_finish && (x_over_now || y_over_now) && (level < 4'd8);
+  assign halve_again = change_halve_finish && (x_over_held || y_over_held) && (level < 4'd8);
 
   // step controls of the next cycle, registered here and in each axis
   // the bounds of a halving are recomputed in its finishing cycle, which no longer changes them
@@ -744,7 +790,25 @@ module pspg_lane #(
   assign sram_enable = record_valid_q || lane_read || lane_write;
   assign sram_write = record_valid_q || lane_write;
   assign sram_address = record_valid_q ? {alloc_slot, 1'b0} : lane_address;
-  assign sram_write_data = record_valid_q ? {22'd0, record_q} : (write_row_b ? row_b : row_a);
+
+  // the record select of the write data comes from four copies of record_valid_q, one for each quarter of
+  // the word; kit flops, because synthesis merges equal registers
+  logic [3:0]   record_write;
+  logic [255:0] record_word;
+  logic [255:0] lane_word;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_record_write
+    DFFHQNx1_ASAP7_75t_R u_record_write (
+      .CLK(gated_clk),
+      .D  (clear || !record_valid),
+      .QN (record_write[copy])
+    );
+
+    assign sram_write_data[copy*64 +: 64] = record_write[copy] ? record_word[copy*64 +: 64] : lane_word[copy*64 +: 64];
+  end
+
+  assign record_word = {22'd0, record_q};
+  assign lane_word = write_row_b ? row_b : row_a;
 
   // slot release
   always_comb begin
@@ -1096,16 +1160,15 @@ module pspg_lane #(
           level <= level - 4'd1;
           index <= index >> 1;
         end
-        if (settled && reached) begin
-          if (phase_first && boundary <= segment_y) begin
-            start_x <= segment_x;
-          end
-          edge_count <= 6'd1 << run_shift;
-          edge_shift <= run_shift;
-          if (phase_first || !run) begin
-            edge_count <= 6'd1;
-            edge_shift <= 3'd0;
-          end
+        if (settled && reached && phase_first && boundary <= segment_y) begin
+          start_x <= segment_x;
+        end
+        // the run is taken in every seek cycle, so that the last one holds the run of the exit
+        edge_count <= 6'd1 << run_shift;
+        edge_shift <= run_shift;
+        if (phase_first || !run) begin
+          edge_count <= 6'd1;
+          edge_shift <= 3'd0;
         end
       end
       S_DIVIDE: begin
@@ -1150,8 +1213,17 @@ module pspg_lane #(
 
   // a lane that waits for the next record of a chain cannot go on by itself,
   // so it reports idle and leaves the decision to the ingest
-  assign idle = stalled_on_chain ||
-                (state == S_IDLE && queue_count == 4'd0 && !continuation_valid_q && !record_valid_q && !head_waiting);
+  // idle is registered on the free clock like opening_busy. The ingest counts a stall for 15 cycles before
+  // it reports one, and a lane leaves idle only on a record in flight or a pass of the manager, which
+  // already clear the stall in that cycle.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= stalled_on_chain ||
+              (state == S_IDLE && queue_count == 4'd0 && !continuation_valid_q && !record_valid_q && !head_waiting);
+    end
+  end
 
   // fields that the lane receives or stores but never reads
   logic unused_bits;

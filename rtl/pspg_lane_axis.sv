@@ -22,19 +22,21 @@ module pspg_lane_axis (
   output logic signed [47:0] second,
   output logic signed [47:0] third,
   output logic               over,
-  output logic               over_now,
+  output logic               over_held,
   output logic               double_over
 );
 
   // step controls
   // Kit flops, because synthesis merges equal registers and would drive the wide multiplexers of both axes
-  // from the lane's one copy. The recompute flag has two copies, one for the bounds and one for the adder.
-  logic op_halve;
-  logic op_halve_finish;
-  logic op_double;
-  logic op_fix;
-  logic recompute;
-  logic recompute_ahead;
+  // from the lane's one copy. The recompute flag has a copy for each half of each bound operand and one for
+  // the adder.
+  logic       op_halve;
+  logic       op_halve_finish;
+  logic       op_double;
+  logic       op_fix;
+  logic [3:0] recompute_select;
+  logic       recompute;
+  logic       recompute_ahead;
 
   DFFHQNx1_ASAP7_75t_R u_halve (
     .CLK(clk),
@@ -60,11 +62,15 @@ module pspg_lane_axis (
     .QN (op_fix)
   );
 
-  DFFHQNx1_ASAP7_75t_R u_recompute (
-    .CLK(clk),
-    .D  (!recompute_next),
-    .QN (recompute)
-  );
+  for (genvar copy = 0; copy < 4; copy++) begin : g_recompute
+    DFFHQNx1_ASAP7_75t_R u_recompute (
+      .CLK(clk),
+      .D  (!recompute_next),
+      .QN (recompute_select[copy])
+    );
+  end
+
+  assign recompute = recompute_select[0];
 
   DFFHQNx1_ASAP7_75t_R u_recompute_ahead (
     .CLK(clk),
@@ -150,8 +156,10 @@ module pspg_lane_axis (
   logic        bound_over;
   logic        bound_doubled_over;
 
-  assign bound_second = recompute ? second : sum;
-  assign bound_sum = recompute ? sum : ahead;
+  assign bound_second[47:24] = recompute_select[0] ? second[47:24] : sum[47:24];
+  assign bound_second[23:0] = recompute_select[1] ? second[23:0] : sum[23:0];
+  assign bound_sum[47:24] = recompute_select[2] ? sum[47:24] : ahead[47:24];
+  assign bound_sum[23:0] = recompute_select[3] ? sum[23:0] : ahead[23:0];
 
   // a magnitude at or above the threshold's width is over at once; below it
   // each magnitude is the one's complement plus the sign bit
@@ -176,6 +184,7 @@ module pspg_lane_axis (
 
   logic [40:0] bound_total;
   logic [40:0] bound_doubled_total;
+  logic        bound_now;
 
   // the doubled bound is compared at a quarter scale, |s| + 2 |t| > t / 4
   assign bound_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
@@ -183,20 +192,31 @@ module pspg_lane_axis (
   assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
                                       {4'd0, tolerance, 18'd0}, third[47], third[47]);
   assign bound_over = bound_total[40];
-  assign over_now = bound_large || bound_over;
+  assign bound_now = bound_large || bound_over;
   assign bound_doubled_over = bound_doubled_total[40];
+
+  // bound of the differences as held, for a halving that follows at once; it has its own adder so that
+  // the recompute selection stays off the decision
+  logic [47:0] second_held_ones;
+  logic [40:0] held_total;
+
+  assign second_held_ones = second ^ {48{second[47]}};
+  assign held_total = exceeds({2'b00, second_held_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
+                              second[47], third[47]);
+  assign over_held = (second_held_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || held_total[40];
 
   // low bits of the carry tricks, kept only for the carry
   logic unused_bits;
 
-  assign unused_bits = ^{change_first_low, change_other_low, bound_total[39:0], bound_doubled_total[39:0]};
+  assign unused_bits = ^{change_first_low, change_other_low, bound_total[39:0], bound_doubled_total[39:0],
+                         held_total[39:0]};
 
   always_ff @(posedge clk) begin
     if (recompute || op_step) begin
       ahead <= ahead_next;
     end
     if (recompute || op_step) begin
-      over <= over_now;
+      over <= bound_now;
       double_over <= bound_doubled_large || bound_doubled_over;
     end
   end
