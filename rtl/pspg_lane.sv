@@ -141,30 +141,31 @@ module pspg_lane #(
   logic [4:0] head_write;
   logic [5:0] head_count;
   logic       head_known;
-  logic [27:0] head_y0;
   logic [4:0] head_slot;
   logic       head_push;
   logic       head_pop;
-  logic [24:0] head_band_next;
-  logic [24:0] head_band;
-  logic       head_band_valid;
+  logic [23:0] head_floor;
+  logic       head_fraction;
+  logic       head_seen;
   logic       head_due;
   logic       head_due_seen;
   logic       head_ready;
 
-  // first band of the head side, a cycle after its y0
-  // An opening starts from the compare with the band of the cycle before, which keeps the manager's band
-  // register off the job sequence. opening_busy and idle take the compare with the current band.
-  assign head_band_next = 25'(({1'b0, head_y0} + {19'd0, band_mask}) >> 4 >> band_h);
+  // the head's y0 is kept as its band below and whether it lies inside a band, so that its first band
+  // j0 <= collect_band is one compare
+  function automatic logic [23:0] band_floor(input logic [27:0] y0, input logic [2:0] height);
+    return 24'(y0 >> 4 >> height);
+  endfunction
 
+  // An opening starts from the compare of the cycle before, which keeps the manager's band register off the
+  // job sequence. opening_busy and idle take the compare of the current cycle.
   always_ff @(posedge gated_clk) begin
-    head_band <= head_band_next;
-    head_due_seen <= collect_valid && ({1'b0, collect_band} >= head_band_next);
+    head_due_seen <= head_due;
   end
 
   assign head_slot = head_fifo[head_read];
-  assign head_due = collect_valid && ({1'b0, collect_band} >= head_band);
-  assign head_ready = (head_count != 6'd0) && head_band_valid && head_due_seen;
+  assign head_due = collect_valid && ({collect_band, 1'b1} > {head_floor, head_fraction});
+  assign head_ready = (head_count != 6'd0) && head_seen && head_due_seen;
 
   // chain links
   logic        chain_pending;
@@ -559,8 +560,8 @@ module pspg_lane #(
   assign halve_next = !clear && (decide_halve || halve_again);
   assign halve_finish_next = !clear && change_halve;
   assign double_next = !clear && decide_double;
-  assign recompute_next = clear || load_record || load_difference || load_combine || load_setup || load_row_a ||
-                          load_row_b || fixing || change_halve || change_double;
+  // every load ends in a fix cycle, so the fix alone marks the bounds for a recompute
+  assign recompute_next = clear || fixing || change_halve || change_double;
 
   // the fix cycles are S_FIX and S_CAPTURE_B, decoded a cycle early for the wide sum adder
   assign fix_next = !clear && (state == S_SETUP || ((state == S_CAPTURE_A || state == S_RESTORE_B) && lane_read));
@@ -764,8 +765,10 @@ module pspg_lane #(
       S_OPERANDS, S_DIVIDE: begin
         lane_write = !row_a_saved && !phase_first;
       end
+      // a continuation taken in this cycle lets the edge go, but its row is then written in S_PARK_B, which
+      // keeps the manager's handshake off the SRAM enable
       S_EMIT: begin
-        lane_write = emit_ready && more && row_a_saved;
+        lane_write = (job_open || !continuation_valid_q) && more && row_a_saved;
         lane_address = {job_slot, 1'b1};
       end
       S_PARK_A: begin
@@ -839,7 +842,7 @@ module pspg_lane #(
       head_write <= 5'd0;
       head_count <= 6'd0;
       head_known <= 1'b0;
-      head_band_valid <= 1'b0;
+      head_seen <= 1'b0;
       chain_pending <= 1'b0;
       chain_tail <= 5'd0;
       link_valid <= '0;
@@ -852,7 +855,7 @@ module pspg_lane #(
     end else begin
       slot_freed_q <= free_valid;
       alloc_slot <= alloc_next;
-      head_band_valid <= head_known && !head_pop;
+      head_seen <= head_known && !head_pop;
       head_prefetch <= state == S_LOAD && lane_read;
       if (free_valid) begin
         free_mask[free_slot] <= 1'b1;
@@ -873,7 +876,8 @@ module pspg_lane #(
         head_write <= head_write + 5'd1;
         if (head_count == 6'd0) begin
           head_known <= 1'b1;
-          head_y0 <= record_q[55:28];
+          head_floor <= band_floor(record_q[55:28], band_h);
+          head_fraction <= (record_q[37:28] & band_mask) != 10'd0;
         end
       end
       if (head_pop) begin
@@ -882,7 +886,8 @@ module pspg_lane #(
       end
       if (state == S_FETCH_CAPTURE || head_prefetch) begin
         head_known <= 1'b1;
-        head_y0 <= read_y0;
+        head_floor <= band_floor(read_y0, band_h);
+        head_fraction <= (read_y0[9:0] & band_mask) != 10'd0;
       end
       head_count <= head_count + {5'd0, head_push} - {5'd0, head_pop};
 
@@ -1196,7 +1201,7 @@ module pspg_lane #(
   logic stalled_on_chain;
 
   assign opening_active = job_open || state == S_OPEN;
-  assign head_waiting = (head_count != 6'd0) && (!head_band_valid || head_due);
+  assign head_waiting = (head_count != 6'd0) && (!head_known || head_due);
   assign stalled_on_chain = state == S_FOLLOW && !link_valid[job_slot];
 
   // opening_busy is registered to keep the head compare off the manager's pass start. A new record shows a
