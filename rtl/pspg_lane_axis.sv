@@ -28,13 +28,13 @@ module pspg_lane_axis (
 
   // step controls
   // Kit flops, because synthesis merges equal registers and would drive the wide multiplexers of both axes
-  // from the lane's one copy. The recompute flag has a copy for each half of each bound operand and one for
-  // the adder.
+  // from the lane's one copy. The recompute flag has a copy for each half of the doubled bound's operand,
+  // one for the enables and one for the adder.
   logic       op_halve;
   logic       op_halve_finish;
   logic       op_double;
   logic       op_fix;
-  logic [3:0] recompute_select;
+  logic [1:0] recompute_select;
   logic       recompute;
   logic       recompute_ahead;
 
@@ -62,7 +62,7 @@ module pspg_lane_axis (
     .QN (op_fix)
   );
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_recompute
+  for (genvar copy = 0; copy < 2; copy++) begin : g_recompute
     DFFHQNx1_ASAP7_75t_R u_recompute (
       .CLK(clk),
       .D  (!recompute_next),
@@ -70,7 +70,11 @@ module pspg_lane_axis (
     );
   end
 
-  assign recompute = recompute_select[0];
+  DFFHQNx1_ASAP7_75t_R u_recompute (
+    .CLK(clk),
+    .D  (!recompute_next),
+    .QN (recompute)
+  );
 
   DFFHQNx1_ASAP7_75t_R u_recompute_ahead (
     .CLK(clk),
@@ -146,27 +150,23 @@ module pspg_lane_axis (
   // error bounds, kept in flops so that the step decision starts from them
   // a step moves sum into second and ahead into sum, so its bounds come from
   // flops; after any other change one cycle recomputes them and ahead
-  logic signed [47:0] bound_second;
   logic signed [47:0] bound_sum;
   logic [47:0] second_ones;
   logic [47:0] third_ones;
+  logic [47:0] sum_plain_ones;
   logic [47:0] sum_ones;
-  logic        bound_large;
   logic        bound_doubled_large;
-  logic        bound_over;
   logic        bound_doubled_over;
 
-  assign bound_second[47:24] = recompute_select[0] ? second[47:24] : sum[47:24];
-  assign bound_second[23:0] = recompute_select[1] ? second[23:0] : sum[23:0];
-  assign bound_sum[47:24] = recompute_select[2] ? sum[47:24] : ahead[47:24];
-  assign bound_sum[23:0] = recompute_select[3] ? sum[23:0] : ahead[23:0];
+  assign bound_sum[47:24] = recompute_select[0] ? sum[47:24] : ahead[47:24];
+  assign bound_sum[23:0] = recompute_select[1] ? sum[23:0] : ahead[23:0];
 
   // a magnitude at or above the threshold's width is over at once; below it
   // each magnitude is the one's complement plus the sign bit
-  assign second_ones = bound_second ^ {48{bound_second[47]}};
+  assign second_ones = second ^ {48{second[47]}};
   assign third_ones = third ^ {48{third[47]}};
+  assign sum_plain_ones = sum ^ {48{sum[47]}};
   assign sum_ones = bound_sum ^ {48{bound_sum[47]}};
-  assign bound_large = (second_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0);
   assign bound_doubled_large = (sum_ones[47:34] != 14'd0) || (third_ones[47:33] != 15'd0);
 
   // |a| + |b| > t when (a ^ sa) + (b ^ sb) + ~t + sa + sb >= 0; the three
@@ -182,41 +182,36 @@ module pspg_lane_axis (
     return {1'b0, save_sum, 1'b1} + {save_carry, low_carry, extra_carry};
   endfunction
 
-  logic [40:0] bound_total;
+  // the bound is compared twice, on the differences as held and on those after a step, and the recompute
+  // flag selects the result; a halving that follows at once takes the held one. The doubled bound is
+  // compared at a quarter scale, |s| + 2 |t| > t / 4.
+  logic [40:0] held_total;
+  logic [40:0] step_total;
   logic [40:0] bound_doubled_total;
-  logic        bound_now;
+  logic        over_step;
 
-  // the doubled bound is compared at a quarter scale, |s| + 2 |t| > t / 4
-  assign bound_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
-                              bound_second[47], third[47]);
+  assign held_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
+                              second[47], third[47]);
+  assign step_total = exceeds({2'b00, sum_plain_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
+                              sum[47], third[47]);
+  assign over_held = (second_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || held_total[40];
+  assign over_step = (sum_plain_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || step_total[40];
   assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
                                       {4'd0, tolerance, 18'd0}, third[47], third[47]);
-  assign bound_over = bound_total[40];
-  assign bound_now = bound_large || bound_over;
   assign bound_doubled_over = bound_doubled_total[40];
-
-  // bound of the differences as held, for a halving that follows at once; it has its own adder so that
-  // the recompute selection stays off the decision
-  logic [47:0] second_held_ones;
-  logic [40:0] held_total;
-
-  assign second_held_ones = second ^ {48{second[47]}};
-  assign held_total = exceeds({2'b00, second_held_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
-                              second[47], third[47]);
-  assign over_held = (second_held_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || held_total[40];
 
   // low bits of the carry tricks, kept only for the carry
   logic unused_bits;
 
-  assign unused_bits = ^{change_first_low, change_other_low, bound_total[39:0], bound_doubled_total[39:0],
-                         held_total[39:0]};
+  assign unused_bits = ^{change_first_low, change_other_low, held_total[39:0], step_total[39:0],
+                         bound_doubled_total[39:0]};
 
   always_ff @(posedge clk) begin
     if (recompute || op_step) begin
       ahead <= ahead_next;
     end
     if (recompute || op_step) begin
-      over <= bound_now;
+      over <= recompute ? over_held : over_step;
       double_over <= bound_doubled_large || bound_doubled_over;
     end
   end
