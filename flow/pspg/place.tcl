@@ -17,9 +17,13 @@ set_dont_use $dont_use
 set_thread_count $threads
 check_constraints
 
+# scan_en is held by case analysis, and the port buffers and design repair
+# leave a constant net alone; lifted here, its 16,000 loads get a buffer tree
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 
 # three passes took run C from -700 to -321 ps in 8 minutes; the rest needs RTL work

@@ -15,14 +15,19 @@ set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjust
 set_dont_use $dont_use
 set_thread_count $threads
 
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+# the router may leave some overflow for detailed routing to clear, so that
+# one pass of the whole level finishes in a working day
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 # the first timing with routed wire lengths
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup -setup_margin 0 -max_passes $route_setup_passes
+if {$route_setup_passes > 0} {
+    repair_timing -setup -setup_margin 0 -max_passes $route_setup_passes
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt

@@ -77,7 +77,8 @@ set top_supply_resistance {M8 8.4e-3 M9 8.9e-3}
 set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 set max_signal_layer M7
-set global_route_adjustment 0.25
+set global_route_adjustment 0.15
+set global_route_iterations 20
 set fill_cells [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $primary}]
 set rcx_rules $platform_dir/rcx_patterns.rules
 
@@ -98,5 +99,5 @@ set macro_tap_lead 60
 set hold_margin 5
 set hold_buffer_percent 8
 set cts_setup_passes 2
-set route_setup_passes 2
+set route_setup_passes 0
 set router_iterations 64
