@@ -75,11 +75,14 @@ module pspg_merge (
   end
 
   // strip buffer
-  // the head always sits in entry 0, so the walk compares straight from registers.
+  // a ring of two entries. the walk compares both entries with every queued trapezoid, so a pop moves
+  // only the read pointer and no wide register waits on the walk's decision.
   strip_t     strip_buffer [2];
   strip_t     strip_incoming;
   strip_t     strip_head;
   logic [1:0] strip_filled;
+  logic       strip_write_slot;
+  logic       strip_read_slot;
   logic       strip_push;
   logic       strip_pop;
 
@@ -96,30 +99,30 @@ module pspg_merge (
 
   assign strip_ready = strip_filled != 2'd2;
   assign strip_push = strip_valid & strip_ready;
-  assign strip_head = strip_buffer[0];
+  assign strip_head = strip_buffer[strip_read_slot];
 
   always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (strip_push & (2'(slot) == strip_filled - 2'(strip_pop))) begin
-        strip_buffer[slot] <= strip_incoming;
-      end else if (strip_pop & (slot == 0)) begin
-        strip_buffer[slot] <= strip_buffer[1];
-      end
+    if (strip_push) begin
+      strip_buffer[strip_write_slot] <= strip_incoming;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
       strip_filled <= '0;
+      strip_write_slot <= 1'b0;
+      strip_read_slot <= 1'b0;
     end else begin
       strip_filled <= strip_filled + 2'(strip_push) - 2'(strip_pop);
+      strip_write_slot <= strip_write_slot ^ strip_push;
+      strip_read_slot <= strip_read_slot ^ strip_pop;
     end
   end
 
   // previous band's list: reads and prefetch queue
   // a read reaches the queue two cycles after it is issued (SRAM input register, then the macro),
-  // so four entries let the walk take one trapezoid a cycle with two more to look at. the head is
-  // entry 0, and entries taken in this cycle count as free.
+  // so four entries let the walk take one trapezoid a cycle with two more to look at. the queue is a
+  // ring, and entries taken in this cycle count as free.
   logic [127:0] ram_read_data [2];
   logic [1:0]   ram_enable;
   logic [1:0]   ram_write;
@@ -136,25 +139,25 @@ module pspg_merge (
 
   trapezoid_t   queue [4];
   trapezoid_t   queue_head;
+  trapezoid_t   queue_next;
   trapezoid_t   returned;
   logic [2:0]   queue_filled;
+  logic [1:0]   queue_write_slot;
+  logic [1:0]   queue_read_slot;
+  logic [1:0]   queue_next_slot;
   logic [1:0]   queue_taken;
   logic [2:0]   queue_claimed;
 
   assign queue_claimed = queue_filled + 3'(read_stage[0]) + 3'(read_stage[1]);
   assign read_issue = !overflowed & (read_address != previous_count) & (queue_claimed < 3'd4 + 3'(queue_taken));
   assign returned = trapezoid_t'(ram_read_data[previous_select][$bits(trapezoid_t)-1:0]);
-  assign queue_head = queue[0];
+  assign queue_next_slot = queue_read_slot + 2'd1;
+  assign queue_head = queue[queue_read_slot];
+  assign queue_next = queue[queue_next_slot];
 
   always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      if (read_stage[1] & (3'(slot) == queue_filled - 3'(queue_taken))) begin
-        queue[slot] <= returned;
-      end else if ((queue_taken == 2'd1) & (slot < 3)) begin
-        queue[slot] <= queue[(slot + 1) % 4];
-      end else if ((queue_taken == 2'd2) & (slot < 2)) begin
-        queue[slot] <= queue[(slot + 2) % 4];
-      end
+    if (read_stage[1]) begin
+      queue[queue_write_slot] <= returned;
     end
   end
 
@@ -162,9 +165,33 @@ module pspg_merge (
     if (clear) begin
       read_stage <= '0;
       queue_filled <= '0;
+      queue_write_slot <= '0;
+      queue_read_slot <= '0;
     end else begin
       read_stage <= {read_stage[0], read_issue};
       queue_filled <= queue_filled + 3'(read_stage[1]) - 3'(queue_taken);
+      queue_write_slot <= queue_write_slot + 2'(read_stage[1]);
+      queue_read_slot <= queue_read_slot + queue_taken;
+    end
+  end
+
+  // strip against trapezoid, for every pair of entries
+  logic [3:0] pair_continues [2];
+  logic [3:0] pair_closes [2];
+  logic [3:0] height_room;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      height_room[slot] = queue[slot].height < height_limit;
+      for (int entry = 0; entry < 2; entry++) begin
+        pair_continues[entry][slot] = (queue[slot].xl_bot == strip_buffer[entry].xl_top)
+                                    & (queue[slot].xr_bot == strip_buffer[entry].xr_top)
+                                    & (queue[slot].left_step == strip_buffer[entry].left_step)
+                                    & (queue[slot].right_step == strip_buffer[entry].right_step)
+                                    & (queue[slot].tag == strip_buffer[entry].tag)
+                                    & height_room[slot];
+        pair_closes[entry][slot] = queue[slot].xl_bot <= strip_buffer[entry].xl_top;
+      end
     end
   end
 
@@ -189,14 +216,8 @@ module pspg_merge (
   assign head_is_marker = (strip_filled != 2'd0) & (strip_head.band_start | strip_head.stripe_end);
   assign closed_room = closed_filled != 2'd2;
 
-  assign continues = adjacent
-                   & (queue_head.xl_bot == strip_head.xl_top)
-                   & (queue_head.xr_bot == strip_head.xr_top)
-                   & (queue_head.left_step == strip_head.left_step)
-                   & (queue_head.right_step == strip_head.right_step)
-                   & (queue_head.tag == strip_head.tag)
-                   & (queue_head.height < height_limit);
-  assign closes_first = queue_head.xl_bot <= strip_head.xl_top;
+  assign continues = adjacent & pair_continues[strip_read_slot][queue_read_slot];
+  assign closes_first = pair_closes[strip_read_slot][queue_read_slot];
 
   // second trapezoid, for a close followed by an extension or an opening in the same cycle
   logic next_ready;
@@ -206,14 +227,8 @@ module pspg_merge (
 
   assign next_ready = queue_filled >= 3'd2;
   assign next_absent = (queue_filled == 3'd1) & (read_stage == 2'd0) & (read_address == previous_count);
-  assign next_continues = adjacent
-                        & (queue[1].xl_bot == strip_head.xl_top)
-                        & (queue[1].xr_bot == strip_head.xr_top)
-                        & (queue[1].left_step == strip_head.left_step)
-                        & (queue[1].right_step == strip_head.right_step)
-                        & (queue[1].tag == strip_head.tag)
-                        & (queue[1].height < height_limit);
-  assign next_closes_first = queue[1].xl_bot <= strip_head.xl_top;
+  assign next_continues = adjacent & pair_continues[strip_read_slot][queue_next_slot];
+  assign next_closes_first = pair_closes[strip_read_slot][queue_next_slot];
 
   logic do_extend;
   logic do_extend_next;
@@ -317,12 +332,17 @@ module pspg_merge (
 
   // list writes and SRAM inputs
   // every SRAM input comes straight from a register, and the write data register is shared because
-  // only one macro writes in a cycle.
+  // only one macro writes in a cycle. the write data is loaded in every cycle and used only in the
+  // cycle after a write, so the wide register does not wait on the walk's decision.
   trapezoid_t written;
+  logic [6:0] head_height;
+  logic [6:0] next_height;
 
-  assign written.band = do_extend_next ? queue[1].band : (do_extend ? queue_head.band : current_band);
+  assign head_height = queue_head.height + 7'd1;
+  assign next_height = queue_next.height + 7'd1;
+  assign written.band = do_extend_next ? queue_next.band : (do_extend ? queue_head.band : current_band);
   assign written.tag = strip_head.tag;
-  assign written.height = do_extend_next ? queue[1].height + 7'd1 : (do_extend ? queue_head.height + 7'd1 : 7'd1);
+  assign written.height = do_extend_next ? next_height : (do_extend ? head_height : 7'd1);
   assign written.right_step = strip_head.right_step;
   assign written.left_step = strip_head.left_step;
   assign written.xr_bot = strip_head.xr_bot;
@@ -357,9 +377,7 @@ module pspg_merge (
         end
       end
     end
-    if (write_go) begin
-      ram_write_data <= 128'(written);
-    end
+    ram_write_data <= 128'(written);
   end
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_list
@@ -374,6 +392,8 @@ module pspg_merge (
   end
 
   // closed trapezoid buffer
+  // the trapezoid at the walk's head is copied into the free entry in every cycle, and only the fill
+  // count waits on the decision to close it.
   closed_t    closing;
   closed_t    closed_buffer [2];
   closed_t    closed_head;
@@ -387,7 +407,7 @@ module pspg_merge (
 
   always_ff @(posedge gated_clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (closed_push & (2'(slot) == closed_filled - 2'(closed_pop))) begin
+      if (2'(slot) == closed_filled - 2'(closed_pop)) begin
         closed_buffer[slot] <= closing;
       end else if (closed_pop & (slot == 0)) begin
         closed_buffer[slot] <= closed_buffer[1];
