@@ -75,13 +75,15 @@ module pspg_format (
   // shot_out_ready is only a load enable here, because it arrives late from the pin.
   logic load;
   logic load_abort;
+  logic abort_offered;
   logic out_normal_end;
   logic out_abort_end;
   logic accepted;
 
+  assign abort_offered = abort_state == ABORT_WAIT;
   assign load = !port_hold & (!shot_out_valid | shot_out_ready);
   assign pop = load & (filled != 2'd0);
-  assign load_abort = load & (filled == 2'd0) & (abort_state == ABORT_WAIT);
+  assign load_abort = load & (filled == 2'd0) & abort_offered;
   assign accepted = shot_out_valid & shot_out_ready;
 
   always_ff @(posedge clk) begin
@@ -92,15 +94,19 @@ module pspg_format (
     end
   end
 
+  // the data register loads in every free cycle, zero when there is nothing to send, so the pin's
+  // ready selects nothing but the load.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      shot_out_data <= {6'd0, buffer_head.stripe_end, buffer_head.fields};
-      out_normal_end <= buffer_head.stripe_end;
-      out_abort_end <= 1'b0;
-    end else if (load_abort) begin
-      shot_out_data <= {5'd0, end_error, 1'b1, 121'd0};
-      out_normal_end <= 1'b0;
-      out_abort_end <= 1'b1;
+    if (load) begin
+      if (filled != 2'd0) begin
+        shot_out_data <= {6'd0, buffer_head.stripe_end, buffer_head.fields};
+        out_normal_end <= buffer_head.stripe_end;
+        out_abort_end <= 1'b0;
+      end else begin
+        shot_out_data <= {5'd0, end_error & abort_offered, abort_offered, 121'd0};
+        out_normal_end <= 1'b0;
+        out_abort_end <= abort_offered;
+      end
     end
   end
 
