@@ -71,6 +71,15 @@ module pspg_aem #(
     return {fields[18:0], ~fields[38], fields[37:19]};
   endfunction
 
+  // entry as written back, advanced by one band in a final pass
+  function automatic logic [63:0] written_entry(input logic [63:0] entry, input logic [18:0] next_x,
+                                                input logic final_pass);
+    if (final_pass) begin
+      return {1'b0, entry[62:45], entry[44:39] - 6'd1, entry[38:19], next_x};
+    end
+    return {1'b0, entry[62:0]};
+  endfunction
+
   logic clear;
   assign clear = rst | flush;
 
@@ -100,7 +109,8 @@ module pspg_aem #(
   logic head_valid_opening;
   logic head_fresh;
   logic head_stale;
-  logic [3:0] next_head_slot;
+  logic [SORTER_ENTRIES-1:0] next_head_onehot;
+  logic [SORTER_ENTRIES-1:0] head_position;
   logic [63:0] next_head_entry;
   logic head_writes;
   logic head_request;
@@ -112,11 +122,13 @@ module pspg_aem #(
   logic [1:0] stage_valid;
   logic [1:0] stage_writes;
   logic [1:0] stage_request;
-  logic stage_final;
   logic stage_array;
   logic [1:0] stage_pass;
   logic [9:0] stage_position;
   logic [63:0] stage_entry [2];
+  logic [63:0] stage_slot_entry [2];
+  logic [63:0] stage_head_entry;
+  logic [1:0] stage_from_head;
 
   assign pass_active = state == STATE_PASS;
 
@@ -141,13 +153,16 @@ module pspg_aem #(
   logic [7:0] read_enable;
   logic [6:0] read_row [8];
   logic [63:0] bank_read_data [8];
+  logic signed [10:0] committed_ahead;
+
+  assign committed_ahead = $signed({1'b0, source_committed}) - $signed({1'b0, consume});
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_read
     logic [2:0] offset;
     logic [9:0] position;
     assign offset = 3'(bank) - consume[2:0];
     assign position = consume + 10'(offset);
-    assign read_enable[bank] = pass_active && offset < 3'(WINDOW) && position < source_committed;
+    assign read_enable[bank] = pass_active && offset < 3'(WINDOW) && $signed({8'd0, offset}) < committed_ahead;
     assign read_row[bank] = {current_array, position[8:3]};
   end
 
@@ -259,7 +274,6 @@ module pspg_aem #(
 
   assign sweep_free = !sweep_valid || sweep_ready;
   assign merge_enable = pass_active && (!pass_final || sweep_free);
-  assign pass_region = sorter_count > sorter_late;
   assign head_ready = head_valid_opening;
   assign head_none = !head_valid_opening && !pass_region;
   assign request_space = 2'd2 - request_pending;
@@ -319,18 +333,12 @@ module pspg_aem #(
 
   logic [18:0] slot_next_x [2];
   logic [18:0] head_next_x;
-  logic [63:0] out_entry [2];
-  logic [18:0] out_next_x [2];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       slot_next_x[slot] = slot_entry[slot][18:0] + slot_entry[slot][37:19];
     end
     head_next_x = head_entry[18:0] + head_entry[37:19];
-    out_entry[0] = out_head[0] ? head_entry : slot_entry[0];
-    out_next_x[0] = out_head[0] ? head_next_x : slot_next_x[0];
-    out_entry[1] = out_head[1] ? head_entry : slot_entry[1];
-    out_next_x[1] = out_head[1] ? head_next_x : slot_next_x[1];
   end
 
   // write stage, one cycle after the merge
@@ -348,22 +356,40 @@ module pspg_aem #(
     end
   end
 
-  // banks of the two write positions, decoded ahead
-  logic [7:0] stage_bank [2];
+  // banks that the write stage fills, decoded ahead
+  logic [7:0] sweep_hit [2];
 
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sweep_hit[0] <= '0;
+      sweep_hit[1] <= '0;
+    end else begin
+      sweep_hit[0] <= (|out_writes) ? 8'd1 << write_count[2:0] : 8'd0;
+      sweep_hit[1] <= (&out_writes) ? 8'd1 << 3'(write_count[2:0] + 3'd1) : 8'd0;
+    end
+  end
+
+  // Both candidates of each slot are registered already advanced, with the choice between them, so
+  // the wide registers do not wait on the merge decision and the write stage has no adder.
   always_ff @(posedge sweep_clock) begin
-    stage_bank[0] <= 8'd1 << write_count[2:0];
-    stage_bank[1] <= 8'd1 << 3'(write_count[2:0] + 3'd1);
-    stage_final <= pass_final;
     stage_array <= !current_array;
     stage_position <= write_count;
-    stage_entry <= out_entry;
+    for (int slot = 0; slot < 2; slot++) begin
+      stage_slot_entry[slot] <= written_entry(slot_entry[slot], slot_next_x[slot], pass_final);
+    end
+    stage_head_entry <= written_entry(head_entry, head_next_x, pass_final);
+    stage_from_head <= out_head;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      stage_entry[slot] = stage_from_head[slot] ? stage_head_entry : stage_slot_entry[slot];
+    end
   end
 
   logic [1:0] stage_total;
   logic first_writes;
   logic first_request;
-  logic [63:0] written [2];
   logic [63:0] write_slot [2];
   logic [9:0] write_position [2];
 
@@ -371,16 +397,8 @@ module pspg_aem #(
     first_writes = stage_writes[0];
     first_request = stage_request[0];
     stage_total = 2'(stage_writes[0]) + 2'(stage_writes[1]);
-    for (int slot = 0; slot < 2; slot++) begin
-      if (stage_final) begin
-        written[slot] = {1'b0, stage_entry[slot][62:45], stage_entry[slot][44:39] - 6'd1, stage_entry[slot][38:19],
-                         19'(stage_entry[slot][18:0] + stage_entry[slot][37:19])};
-      end else begin
-        written[slot] = {1'b0, stage_entry[slot][62:0]};
-      end
-    end
-    write_slot[0] = first_writes ? written[0] : written[1];
-    write_slot[1] = written[1];
+    write_slot[0] = first_writes ? stage_entry[0] : stage_entry[1];
+    write_slot[1] = stage_entry[1];
     write_position[0] = stage_position;
     write_position[1] = stage_position + 10'd1;
   end
@@ -395,11 +413,18 @@ module pspg_aem #(
   assign list_left_covered = list_left == 10'd0 || (list_left == 10'd1 && list_consumed != 2'd0)
                            || (list_left == 10'd2 && list_consumed == 2'd2);
 
+  logic [9:0] write_count_next;
+
   always_comb begin
     case (list_consumed)
       2'd1: consume_next = consume + 10'd1;
       2'd2: consume_next = consume + 10'd2;
       default: consume_next = consume;
+    endcase
+    case (write_total)
+      2'd1: write_count_next = write_count + 10'd1;
+      2'd2: write_count_next = write_count + 10'd2;
+      default: write_count_next = write_count;
     endcase
   end
   assign openings_after = (head_valid_opening && !take_opening) || pass_region;
@@ -508,11 +533,7 @@ module pspg_aem #(
             2'd2: list_left <= list_left - 10'd2;
             default: list_left <= list_left;
           endcase
-          case (write_total)
-            2'd1: write_count <= write_count + 10'd1;
-            2'd2: write_count <= write_count + 10'd2;
-            default: write_count <= write_count;
-          endcase
+          write_count <= write_count_next;
           if (merge_overflow) begin
             state <= STATE_HALT;
             collect_valid <= 1'b0;
@@ -520,7 +541,7 @@ module pspg_aem #(
           end else if (pass_done) begin
             state <= STATE_WAIT;
             current_array <= !current_array;
-            source_length <= write_count + 10'(write_total);
+            source_length <= write_count_next;
           end
         end
         STATE_DONE: begin
@@ -561,20 +582,37 @@ module pspg_aem #(
     end
   end
 
+  // The sides are loaded whenever the output is free, because only a beat with edges reads them.
+  logic [46:0] sweep_slot_side [2];
+  logic [46:0] sweep_head_side;
+  logic [1:0] sweep_from_head;
+  logic [46:0] sweep_side [2];
+
   always_ff @(posedge clk) begin
     if (start_final) begin
       sweep_band <= collect_band;
     end
-    if (pass_final && out_valid[0]) begin
-      sweep_x_top0 <= out_entry[0][18:0];
-      sweep_x_bot0 <= out_next_x[0];
-      sweep_dir0 <= out_entry[0][46];
-      sweep_tag0 <= out_entry[0][54:47];
-      sweep_x_top1 <= out_entry[1][18:0];
-      sweep_x_bot1 <= out_next_x[1];
-      sweep_dir1 <= out_entry[1][46];
-      sweep_tag1 <= out_entry[1][54:47];
+    if (sweep_free) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        sweep_slot_side[slot] <= {slot_entry[slot][54:46], slot_next_x[slot], slot_entry[slot][18:0]};
+      end
+      sweep_head_side <= {head_entry[54:46], head_next_x, head_entry[18:0]};
+      sweep_from_head <= out_head;
     end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      sweep_side[slot] = sweep_from_head[slot] ? sweep_head_side : sweep_slot_side[slot];
+    end
+    sweep_x_top0 = sweep_side[0][18:0];
+    sweep_x_bot0 = sweep_side[0][37:19];
+    sweep_dir0 = sweep_side[0][38];
+    sweep_tag0 = sweep_side[0][46:39];
+    sweep_x_top1 = sweep_side[1][18:0];
+    sweep_x_bot1 = sweep_side[1][37:19];
+    sweep_dir1 = sweep_side[1][38];
+    sweep_tag1 = sweep_side[1][46:39];
   end
 
   // committed positions of the current array
@@ -598,7 +636,7 @@ module pspg_aem #(
     end
     commit_pass_next = bank_pass;
     pass_number_next = pass_number + 2'(pass_start);
-    source_length_next = (pass_active && pass_done) ? write_count + 10'(write_total) : source_length;
+    source_length_next = (pass_active && pass_done) ? write_count_next : source_length;
   end
 
   always_ff @(posedge clk) begin
@@ -683,10 +721,9 @@ module pspg_aem #(
   // bank writes
   // Only the banks that the write stage fills in this cycle are closed to the lanes, so a pass that waits
   // at a placeholder leaves every port free.
-  logic [7:0] sweep_hit [2];
   logic [7:0] sweep_reserved;
-  logic [2:0] lane_bank [LANES];
-  logic [LANES-1:0] lane_first;
+  logic [LANES-1:0] lane_asks [8];
+  logic [LANES-1:0] lane_grant [8];
   logic [LANES-1:0] lane_taken;
   logic [7:0] lane_hit;
   logic [63:0] lane_data [8];
@@ -696,33 +733,28 @@ module pspg_aem #(
   logic [63:0] bank_write_data [8];
 
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      sweep_hit[0][bank] = (|stage_writes) && stage_bank[0][bank];
-      sweep_hit[1][bank] = (&stage_writes) && stage_bank[1][bank];
-    end
     sweep_reserved = sweep_hit[0] | sweep_hit[1];
 
     // lowest lane of each bank, chosen without the sweep so that the lane data does not wait on it
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_bank[lane] = continuation_position[lane*10 +: 3];
-      lane_first[lane] = continuation_valid[lane];
-      for (int other = 0; other < lane; other++) begin
-        if (continuation_valid[other] && lane_bank[other] == lane_bank[lane]) begin
-          lane_first[lane] = 1'b0;
-        end
-      end
-      lane_taken[lane] = lane_first[lane] && !sweep_reserved[lane_bank[lane]];
-    end
     for (int bank = 0; bank < 8; bank++) begin
-      lane_hit[bank] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_asks[bank][lane] = continuation_valid[lane] && continuation_position[lane*10 +: 3] == 3'(bank);
+      end
+      lane_grant[bank] = lane_asks[bank] & ~(lane_asks[bank] - 1'b1);
+      lane_hit[bank] = (|lane_asks[bank]) && !sweep_reserved[bank];
       lane_data[bank] = '0;
       lane_row[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_first[lane] && lane_bank[lane] == 3'(bank)) begin
-          lane_hit[bank] = !sweep_reserved[bank];
+        if (lane_grant[bank][lane]) begin
           lane_data[bank] = lane_data[bank] | continuation_entry[lane*64 +: 64];
           lane_row[bank] = lane_row[bank] | {continuation_position[lane*10 + 9], continuation_position[lane*10 + 3 +: 6]};
         end
+      end
+    end
+    lane_taken = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (!sweep_reserved[bank]) begin
+        lane_taken = lane_taken | lane_grant[bank];
       end
     end
   end
@@ -836,13 +868,18 @@ module pspg_aem #(
   logic search_fetched;
   logic [4:0] region_end;
   logic [SORTER_ENTRIES-1:0] slot_greater;
-  logic [SORTER_ENTRIES-1:0] position_greater;
+  logic [SORTER_ENTRIES-1:0] slot_greater_seen;
   logic [SORTER_ENTRIES-1:0] greater_seen;
   logic [38:0] insert_key;
   logic insert_now;
   logic [$clog2(LANES)-1:0] first_holding;
   logic [3:0] free_slot;
-  logic [3:0] head_slot;
+  logic [SORTER_ENTRIES-1:0] free_onehot;
+  logic [SORTER_ENTRIES-1:0] head_onehot;
+  logic [SORTER_ENTRIES-1:0] second_position;
+  logic [3:0] second_slot;
+  logic insert_at_head;
+  logic insert_at_second;
   logic [63:0] insert_entry;
   logic [LANES-1:0] opening_arrives;
   logic [LANES-1:0] holding_taken;
@@ -868,16 +905,60 @@ module pspg_aem #(
         free_slot = 4'(slot);
       end
     end
+    free_onehot = slot_free & ~(slot_free - 1'b1);
     insert_entry = holding_entry[search_lane];
     region_end = pass_active ? sorter_late : sorter_count;
     for (int slot = 0; slot < SORTER_ENTRIES; slot++) begin
       slot_greater[slot] = !slot_free[slot] && merge_key(sorter_entry[slot][38:0]) > insert_key;
     end
     for (int index = 0; index < SORTER_ENTRIES; index++) begin
-      position_greater[index] = slot_greater[sorter_order[index]] && 5'(index) < region_end;
+      greater_seen[index] = slot_greater_seen[sorter_order[index]] && 5'(index) < region_end;
     end
     insert_now = searching && search_fetched;
-    head_slot = sorter_order[4'(sorter_count - 5'd1)];
+  end
+
+  // head slot of the sorter
+  // The slot of the last list position is kept as a one-hot register, so the head fetch selects straight
+  // from it. A head load moves it to the position before, and an insertion at the new last position
+  // moves it to the inserted slot. head_position is sorter_count - 1 as a one-hot rotation.
+  always_comb begin
+    second_position = {head_position[0], head_position[SORTER_ENTRIES-1:1]};
+    second_slot = '0;
+    for (int index = 0; index < SORTER_ENTRIES; index++) begin
+      if (second_position[index]) begin
+        second_slot = second_slot | sorter_order[index];
+      end
+    end
+    insert_at_head = sorter_count == 5'd0 || (|(greater_seen & head_position));
+    insert_at_second = !(|(greater_seen & head_position))
+                     && (sorter_count == 5'd1 || (|(greater_seen & second_position)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      head_onehot <= '0;
+    end else if (insert_now && (insert_at_head || (head_load && insert_at_second))) begin
+      head_onehot <= free_onehot;
+    end else if (head_load) begin
+      head_onehot <= SORTER_ENTRIES'(1) << second_slot;
+    end
+  end
+
+  // pass region, sorter_count > sorter_late, registered
+  // Every compare is made on the counts after an insertion, and the late head load and pass end
+  // only choose among them.
+  logic [4:0] count_inserted;
+  logic [4:0] late_inserted;
+  logic region_next;
+
+  always_comb begin
+    count_inserted = sorter_count + 5'(insert_now);
+    late_inserted = sorter_late + 5'(pass_active && insert_now);
+    if (pass_done) begin
+      region_next = head_load ? count_inserted > 5'd1 : count_inserted != 5'd0;
+    end else begin
+      region_next = head_load ? count_inserted > late_inserted + 5'd1 : count_inserted > late_inserted;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -891,7 +972,9 @@ module pspg_aem #(
       opening_credit_grant <= '0;
       grant_pointer <= '0;
       sorter_count <= '0;
+      head_position <= SORTER_ENTRIES'(1) << (SORTER_ENTRIES - 1);
       sorter_late <= '0;
+      pass_region <= 1'b0;
       head_valid_opening <= 1'b0;
       head_fresh <= 1'b0;
       head_stale <= 1'b0;
@@ -919,7 +1002,8 @@ module pspg_aem #(
         grant_pointer <= (grant_lane == ($clog2(LANES))'(LANES - 1)) ? '0 : grant_lane + 1'b1;
       end
 
-      // insertion point: every position of the region is compared in one cycle, and the next inserts
+      // insertion point: every slot is compared in one cycle, and the next maps the slots to positions
+      // and inserts
       // The region is sorted, so its greater keys are a run from position 0 and the new entry goes
       // after it. The region is the whole sorter outside a pass and the late entries during one. A pass
       // starts only with no opening held, and its head loads never touch the late entries, so the
@@ -933,23 +1017,29 @@ module pspg_aem #(
       end else if (insert_now) begin
         searching <= 1'b0;
       end else begin
-        greater_seen <= position_greater;
+        slot_greater_seen <= slot_greater;
         search_fetched <= 1'b1;
       end
 
       for (int slot = 0; slot < SORTER_ENTRIES; slot++) begin
-        if (insert_now && free_slot == 4'(slot)) begin
+        if (insert_now && free_onehot[slot]) begin
           slot_free[slot] <= 1'b0;
-        end else if (head_load && next_head_slot == 4'(slot)) begin
+        end else if (head_load && next_head_onehot[slot]) begin
           slot_free[slot] <= 1'b1;
         end
       end
       sorter_count <= sorter_count + 5'(insert_now) - 5'(head_load);
+      if (insert_now && !head_load) begin
+        head_position <= {head_position[SORTER_ENTRIES-2:0], head_position[SORTER_ENTRIES-1]};
+      end else if (head_load && !insert_now) begin
+        head_position <= {head_position[0], head_position[SORTER_ENTRIES-1:1]};
+      end
       if (pass_done) begin
         sorter_late <= '0;
       end else if (pass_active && insert_now) begin
         sorter_late <= sorter_late + 5'd1;
       end
+      pass_region <= region_next;
       head_fresh <= head_load;
       head_stale <= head_load || (insert_now && !pass_active);
       if (head_load) begin
@@ -963,8 +1053,15 @@ module pspg_aem #(
   // The head is fetched a cycle ahead, so it is stale for one cycle after a head load or an insertion
   // (head_stale), and a head load waits out that cycle.
   always_ff @(posedge clk) begin
-    next_head_slot <= head_slot;
-    next_head_entry <= sorter_entry[head_slot];
+    logic [63:0] entry;
+    entry = '0;
+    for (int slot = 0; slot < SORTER_ENTRIES; slot++) begin
+      if (head_onehot[slot]) begin
+        entry = entry | sorter_entry[slot];
+      end
+    end
+    next_head_onehot <= head_onehot;
+    next_head_entry <= entry;
   end
 
   always_ff @(posedge sweep_clock) begin
@@ -977,8 +1074,12 @@ module pspg_aem #(
         holding_entry[lane] <= spare_entry[lane];
       end
     end
+    for (int slot = 0; slot < SORTER_ENTRIES; slot++) begin
+      if (insert_now && free_onehot[slot]) begin
+        sorter_entry[slot] <= insert_entry;
+      end
+    end
     if (insert_now) begin
-      sorter_entry[free_slot] <= insert_entry;
       for (int index = 0; index < SORTER_ENTRIES; index++) begin
         if (!greater_seen[index] && (index == 0 || greater_seen[index == 0 ? 0 : index - 1])) begin
           sorter_order[index] <= free_slot;
