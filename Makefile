@@ -176,7 +176,7 @@ clean:
 # the test command that CI runs: model self-test, generated cases, the
 # function checks of signoff, the flow through global placement with its
 # floorplan check, and signoff's early checks on the placed database
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: check cases
 cases:

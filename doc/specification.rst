@@ -250,6 +250,20 @@ Clocks
 
 In scan shift mode both clock ports carry the 100 MHz shift clock, ``scan_mode`` and ``scan_en`` are 1, and 12 chains shift, split by clock domain.
 
+Clock trees
+-----------
+
+The ``clk`` pin sits at the center of the north edge, and the tree's root buffer and first trunk run from there to the center of the core on the root non-default rule (double spacing), on M5 to M7. Clock wires are estimated at M5's resistance before routing. The six clock gates (one for each lane, the manager's sweep and the merger) are upsized to x4 before the tree is built, because each drives a tree of 2,000 to 3,200 registers. Ungated registers (the ingest, formatter and reset pipelines) have their own branch.
+
+The SRAM clock pins are taken off the clock net while the register tree is built, so that the tree builder does not give them a tree of their own. Each SRAM is then hung back on its own ungated clock through the nearest tree buffer whose output arrives at least 90 ps before the SRAM's neighbors, and through a chain of delay buffers beside the SRAM. The chain is sized so that the SRAM's clock pin sees the edge about 30 ps before the mean of the 64 nearest registers of the same unit. The early edge gives the SRAM read path, the longest macro path, its time back, and costs the write path, which has more slack.
+
+``clk_axi`` has its own tree, which is delayed at its root by buffers until its mean register arrival reaches that of ``clk`` at the slow corner, so that paths between the clocks see little skew. The constraints are read again after the tree, so that the port budgets count from the built tree's mean arrival.
+
+Scan
+----
+
+Every register is a scan flip-flop (SDFH, whose only output is inverted, so each stage inverts the shifted data). After global placement the flops of each clock domain are cut west to east into stripes of equal count, 11 for ``clk`` and 1 for ``clk_axi``, and each chain runs down the west half of its stripe and back up the east half, from ``scan_in[i]`` to ``scan_out[i]`` on the north edge. No chain ends on a reset pipeline stage. The clock gates take ``scan_en`` on their test pin, so every register shifts. Hold on the shift paths is repaired together with the functional paths, with ``scan_en`` left free in the flow.
+
 Floorplan
 ---------
 

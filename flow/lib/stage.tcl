@@ -260,7 +260,6 @@ proc stage_reports {stage} {
         {report_tns -min -digits 1}
         {report_design_area}
         {report_clock_skew -digits 1}
-        {report_clock_min_period}
         {report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end}
         {report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end}
         {report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1}
