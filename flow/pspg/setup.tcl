@@ -79,7 +79,8 @@ set clock_layers {M5 M7}
 set max_signal_layer M7
 set global_route_adjustment 0.15
 set global_route_iterations 20
-set fill_cells [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $primary}]
+# plain fill only: decap cells placed after routing can break spacing to the wires
+set fill_cells [lmap name {FILLERxp5 FILLER} {string cat ${name}_ASAP7_75t_ $primary}]
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # placement
