@@ -163,11 +163,11 @@ early: $(BUILD)/$(CHECKED_STAGE).odb
 # the whole level from a clean checkout: layout, views, sign-off and the
 # project's own checks of what sign-off does not measure. every step runs
 # even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS ?= check-floorplan own-checks xprop scan-shift
+SIGNOFF_SCRIPTS ?= check-floorplan check-floorplan-fault own-checks own-checks-fault xprop xprop-fault scan-shift scan-shift-fault
 signoff: views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check CHECKED_STAGE=6_final XPROP_NETLIST=$(BUILD)/6_final.v || failed=1; done; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check CHECKED_STAGE=6_final XPROP_NETLIST=$(BUILD)/6_final.v || failed=1; done; \
 	exit $$failed
 
 clean:
