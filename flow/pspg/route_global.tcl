@@ -20,15 +20,19 @@ set_thread_count $threads
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
-# the first timing with routed wire lengths
+# the first timing with routed wire lengths: routed detours leave small
+# drivers on long wires, so slew and capacitance are repaired first. scan_en
+# is free here, so that its net, which the detailed router must hold whole
+# in every region it crosses, gets a buffer tree if placement left it whole.
 estimate_parasitics -global_routing
+global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
+repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 if {$route_setup_passes > 0} {
     repair_timing -setup -setup_margin 0 -max_passes $route_setup_passes
 }
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 check_placement -verbose
