@@ -82,6 +82,18 @@ module pspg_lane_axis (
     .QN (recompute_ahead)
   );
 
+  // tolerance as the inverted limit, in kit flops of this axis so that the
+  // bound compares take it from a flop beside them
+  logic [15:0] limit_inverse;
+
+  for (genvar i = 0; i < 16; i++) begin : g_limit
+    DFFHQNx1_ASAP7_75t_R u_limit (
+      .CLK(clk),
+      .D  (tolerance[i]),
+      .QN (limit_inverse[i])
+    );
+  end
+
   // sum holds second + third, the second difference after the next step,
   // and ahead holds sum + third, the one after the step after it
   logic signed [47:0] sum;
@@ -107,19 +119,17 @@ module pspg_lane_axis (
   assign ahead_base = (recompute_ahead || op_fix) ? sum : ahead;
   assign ahead_next = ahead_base + third;
 
-  // halve and double share two adders, because the change of step is
+  // halve and double share the d1 adder, because the change of step is
   // applied in the cycles after the decision and its kind comes from a flop;
   // a halving adds the d3 term of d1 in a second cycle to keep one adder.
   // A subtraction enters as the inverted operand and a carry below bit 0,
   // so that each sum is one carry chain.
   logic signed [41:0] first_augend;
   logic signed [41:0] first_addend;
-  logic signed [47:0] other_augend;
-  logic signed [47:0] other_addend;
   logic signed [41:0] change_first;
-  logic signed [47:0] change_other;
+  logic signed [47:0] halved_second;
   logic               change_first_low;
-  logic               change_other_low;
+  logic               halved_second_low;
   logic signed [41:0] second_eighth;
   logic signed [41:0] third_sixteenth;
 
@@ -130,13 +140,9 @@ module pspg_lane_axis (
   always_comb begin
     first_augend = first_value <<< 1;
     first_addend = second[41:0];
-    other_augend = sum <<< 2;
-    other_addend = third <<< 3;
     if (op_halve) begin
       first_augend = first_value >>> 1;
       first_addend = ~second_eighth;
-      other_augend = second >>> 2;
-      other_addend = ~(third >>> 3);
     end
     if (op_halve_finish) begin
       first_augend = first_value;
@@ -145,7 +151,13 @@ module pspg_lane_axis (
   end
 
   assign {change_first, change_first_low} = {first_augend, 1'b1} + {first_addend, op_halve};
-  assign {change_other, change_other_low} = {other_augend, 1'b1} + {other_addend, op_halve};
+  assign {halved_second, halved_second_low} = {second >>> 2, 1'b1} + {~(third >>> 3), 1'b1};
+
+  // a doubling is decided on valid bounds, so ahead + third is sum + 2 * third
+  // and the doubled sum 4 * sum + 8 * third comes from the ahead adder
+  logic signed [47:0] doubled_sum;
+
+  assign doubled_sum = ahead_next <<< 2;
 
   // error bounds, kept in flops so that the step decision starts from them
   // a step moves sum into second and ahead into sum, so its bounds come from
@@ -173,12 +185,12 @@ module pspg_lane_axis (
   // words are added in carry-save form and the single bits ride in the free
   // low positions, so the comparison is one carry chain
   function automatic logic [40:0] exceeds(input logic [37:0] first_term, input logic [37:0] second_term,
-                                          input logic [37:0] limit, input logic low_carry, input logic extra_carry);
+                                          input logic [38:0] limit_not, input logic low_carry, input logic extra_carry);
     logic [38:0] save_sum;
     logic [38:0] save_carry;
-    save_sum = {1'b0, first_term} ^ {1'b0, second_term} ^ ~{1'b0, limit};
-    save_carry = ({1'b0, first_term} & {1'b0, second_term}) | ({1'b0, first_term} & ~{1'b0, limit}) |
-                 ({1'b0, second_term} & ~{1'b0, limit});
+    save_sum = {1'b0, first_term} ^ {1'b0, second_term} ^ limit_not;
+    save_carry = ({1'b0, first_term} & {1'b0, second_term}) | ({1'b0, first_term} & limit_not) |
+                 ({1'b0, second_term} & limit_not);
     return {1'b0, save_sum, 1'b1} + {save_carry, low_carry, extra_carry};
   endfunction
 
@@ -190,20 +202,20 @@ module pspg_lane_axis (
   logic [40:0] bound_doubled_total;
   logic        over_step;
 
-  assign held_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
+  assign held_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {3'b111, limit_inverse, 20'hfffff},
                               second[47], third[47]);
-  assign step_total = exceeds({2'b00, sum_plain_ones[35:0]}, {2'b00, third_ones[35:0]}, {2'b00, tolerance, 20'd0},
-                              sum[47], third[47]);
+  assign step_total = exceeds({2'b00, sum_plain_ones[35:0]}, {2'b00, third_ones[35:0]},
+                              {3'b111, limit_inverse, 20'hfffff}, sum[47], third[47]);
   assign over_held = (second_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || held_total[40];
   assign over_step = (sum_plain_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || step_total[40];
   assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
-                                      {4'd0, tolerance, 18'd0}, third[47], third[47]);
+                                      {5'b11111, limit_inverse, 18'h3ffff}, third[47], third[47]);
   assign bound_doubled_over = bound_doubled_total[40];
 
   // low bits of the carry tricks, kept only for the carry
   logic unused_bits;
 
-  assign unused_bits = ^{change_first_low, change_other_low, held_total[39:0], step_total[39:0],
+  assign unused_bits = ^{change_first_low, halved_second_low, held_total[39:0], step_total[39:0],
                          bound_doubled_total[39:0]};
 
   always_ff @(posedge clk) begin
@@ -237,7 +249,7 @@ module pspg_lane_axis (
     end else if (op_step) begin
       second <= sum;
     end else if (op_halve) begin
-      second <= change_other;
+      second <= halved_second;
     end else if (op_double) begin
       second <= sum <<< 2;
     end
@@ -259,7 +271,7 @@ module pspg_lane_axis (
     end else if (op_halve) begin
       sum <= second >>> 2;
     end else if (op_double) begin
-      sum <= change_other;
+      sum <= doubled_sum;
     end
   end
 
