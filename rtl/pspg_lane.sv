@@ -67,7 +67,6 @@ module pspg_lane #(
   // stripe settings in the forms that the lane uses
   // The settings change only between stripes, so these copies may follow them a cycle late. They sit on the
   // lane's own clock, which also keeps synthesis from merging the copies of different lanes.
-  logic [15:0] tolerance;
   logic [17:0] origin;
   logic [2:0]  band_h;
   logic [6:0]  band_select;
@@ -76,7 +75,6 @@ module pspg_lane #(
   logic [21:0] run_mask [4];
 
   always_ff @(posedge gated_clk) begin
-    tolerance <= set_tolerance;
     origin <= set_origin_x[17:0];
     band_h <= set_band_h;
     band_select <= 7'd1 << set_band_h;
@@ -121,10 +119,18 @@ module pspg_lane #(
   logic [4:0]  alloc_next;
   logic        free_valid;
   logic [4:0]  free_slot;
+  logic        record_taken;
+
+  // a kit flop copy of record_valid_q for the slot search, because synthesis merges equal registers
+  DFFHQNx1_ASAP7_75t_R u_record_taken (
+    .CLK(gated_clk),
+    .D  (clear || !record_valid),
+    .QN (record_taken)
+  );
 
   always_comb begin
     free_after = free_mask;
-    if (record_valid_q) begin
+    if (record_taken) begin
       free_after[alloc_slot] = 1'b0;
     end
     alloc_next = 5'd0;
@@ -429,7 +435,7 @@ module pspg_lane #(
     .load_second_value(x_load_second),
     .load_third_value(x_load_third),
     .load_sum_value(x_load_sum),
-    .tolerance(tolerance),
+    .tolerance(set_tolerance),
     .point(x_point),
     .first(x_first),
     .second(x_second),
@@ -457,7 +463,7 @@ module pspg_lane #(
     .load_second_value(y_load_second),
     .load_third_value(y_load_third),
     .load_sum_value(y_load_sum),
-    .tolerance(tolerance),
+    .tolerance(set_tolerance),
     .point(y_point),
     .first(y_first),
     .second(y_second),
@@ -608,12 +614,16 @@ module pspg_lane #(
   assign delta_x = $signed({1'b0, current_x}) - $signed({1'b0, segment_x});
   assign delta_x_negated = segment_x - current_x;
 
+  // The segment is taken in every seek cycle. The seek leaves for S_OPERANDS only in a cycle without a
+  // step, so the last copy is the segment that the operands use, and the subtractions get a cycle of their own.
   always_ff @(posedge gated_clk) begin
-    if (state == S_OPERANDS) begin
-      divide_offset <= 19'(sample_y - segment_y);
+    if (state == S_SEEK) begin
       divide_span <= 19'($signed({3'd0, current_y}) - segment_y);
       divide_negative <= delta_x[19];
       divide_magnitude <= delta_x[19] ? delta_x_negated : delta_x[18:0];
+    end
+    if (state == S_OPERANDS) begin
+      divide_offset <= 19'(sample_y - segment_y);
       divide_base <= phase_first ? $signed({1'b0, segment_x}) : $signed({1'b0, segment_x}) - $signed({1'b0, start_x});
     end
   end
@@ -1201,13 +1211,15 @@ module pspg_lane #(
   logic stalled_on_chain;
 
   assign opening_active = job_open || state == S_OPEN;
-  assign head_waiting = (head_count != 6'd0) && (!head_known || head_due);
+  assign head_waiting = (head_count != 6'd0) && (!head_seen || head_due_seen);
   assign stalled_on_chain = state == S_FOLLOW && !link_valid[job_slot];
 
   // opening_busy is registered to keep the head compare off the manager's pass start. A new record shows a
-  // cycle late, while the ingest still counts it in flight, and a band change by the manager shows a cycle
-  // late inside the pass that follows it, which lasts at least two cycles. It runs on the free clock, so
-  // that it falls when the lane's clock stops.
+  // cycle late, while the ingest still counts it in flight. The head counts as waiting from its arrival until
+  // its own compare is registered, so the manager's band reaches opening_busy only through head_due_seen.
+  // That is safe because the ingest sends an opening only once its first band is collected, and the band
+  // never falls, so a queued head is due in every cycle of the stripe. It runs on the free clock, so that
+  // it falls when the lane's clock stops.
   always_ff @(posedge clk) begin
     if (clear) begin
       opening_busy <= 1'b0;
