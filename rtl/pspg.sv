@@ -89,6 +89,7 @@ module pspg #(
   logic         regs_in_reset;
   logic [15:0]  set_tolerance;
   logic [2:0]   set_band_h;
+  logic [2:0]   merge_band_h;
   logic [15:0]  set_max_width;
   logic [6:0]   set_max_height;
   logic [27:0]  set_origin_x;
@@ -250,6 +251,7 @@ module pspg #(
     .regs_in_reset    (regs_in_reset),
     .set_tolerance    (set_tolerance),
     .set_band_h       (set_band_h),
+    .merge_band_h     (merge_band_h),
     .set_max_width    (set_max_width),
     .set_max_height   (set_max_height),
     .set_origin_x     (set_origin_x),
@@ -430,7 +432,7 @@ module pspg #(
     .scan_en         (scan_en),
     .set_max_width   (set_max_width),
     .set_max_height  (set_max_height),
-    .set_band_h      (set_band_h),
+    .set_band_h      (merge_band_h),
     .strip_valid     (strip_valid),
     .strip_ready     (strip_ready),
     .strip_xl_top    (strip_xl_top),

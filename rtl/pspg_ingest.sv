@@ -16,6 +16,7 @@ module pspg_ingest #(
 
   output logic [15:0]        set_tolerance,
   output logic [2:0]         set_band_h,
+  output logic [2:0]         merge_band_h,
   output logic [15:0]        set_max_width,
   output logic [6:0]         set_max_height,
   output logic [27:0]        set_origin_x,
@@ -463,6 +464,28 @@ module pspg_ingest #(
       set_max_height <= cfg_set[41:35];
       set_origin_x <= cfg_set[69:42];
     end
+  end
+
+  // band height for the merger
+  // The merger gets kit flops of its own, because synthesis merges equal registers and set_band_h drives
+  // the band logic of the ingest and every lane.
+  logic [2:0] band_h_next;
+
+  always_comb begin
+    band_h_next = set_band_h;
+    if (rst) begin
+      band_h_next = 3'd4;
+    end else if (load_set) begin
+      band_h_next = (cfg_set[18:16] > 3'd6) ? 3'd6 : cfg_set[18:16];
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_merge_band_h
+    DFFHQNx1_ASAP7_75t_R u_flop (
+      .CLK(clk),
+      .D  (!band_h_next[i]),
+      .QN (merge_band_h[i])
+    );
   end
 
 endmodule
