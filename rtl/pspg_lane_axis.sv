@@ -159,6 +159,51 @@ module pspg_lane_axis (
 
   assign doubled_sum = ahead_next <<< 2;
 
+  // second and third differences
+  logic signed [47:0] second_next;
+  logic signed [47:0] third_next;
+
+  always_comb begin
+    second_next = second;
+    if (load_second) begin
+      second_next = load_second_value;
+    end else if (op_step) begin
+      second_next = sum;
+    end else if (op_halve) begin
+      second_next = halved_second;
+    end else if (op_double) begin
+      second_next = sum <<< 2;
+    end
+  end
+
+  always_comb begin
+    third_next = third;
+    if (load_third) begin
+      third_next = load_third_value;
+    end else if (op_halve) begin
+      third_next = third >>> 3;
+    end else if (op_double) begin
+      third_next = third <<< 3;
+    end
+  end
+
+  // The bound compares take the signs of second and third from kit flop copies, because each sign spreads
+  // over a whole word of the compare and synthesis merges equal registers.
+  logic second_sign;
+  logic third_sign;
+
+  DFFHQNx1_ASAP7_75t_R u_second_sign (
+    .CLK(clk),
+    .D  (!second_next[47]),
+    .QN (second_sign)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_third_sign (
+    .CLK(clk),
+    .D  (!third_next[47]),
+    .QN (third_sign)
+  );
+
   // error bounds, kept in flops so that the step decision starts from them
   // a step moves sum into second and ahead into sum, so its bounds come from
   // flops; after any other change one cycle recomputes them and ahead
@@ -175,8 +220,8 @@ module pspg_lane_axis (
 
   // a magnitude at or above the threshold's width is over at once; below it
   // each magnitude is the one's complement plus the sign bit
-  assign second_ones = second ^ {48{second[47]}};
-  assign third_ones = third ^ {48{third[47]}};
+  assign second_ones = second ^ {48{second_sign}};
+  assign third_ones = third ^ {48{third_sign}};
   assign sum_plain_ones = sum ^ {48{sum[47]}};
   assign sum_ones = bound_sum ^ {48{bound_sum[47]}};
   assign bound_doubled_large = (sum_ones[47:34] != 14'd0) || (third_ones[47:33] != 15'd0);
@@ -203,13 +248,13 @@ module pspg_lane_axis (
   logic        over_step;
 
   assign held_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {3'b111, limit_inverse, 20'hfffff},
-                              second[47], third[47]);
+                              second_sign, third_sign);
   assign step_total = exceeds({2'b00, sum_plain_ones[35:0]}, {2'b00, third_ones[35:0]},
-                              {3'b111, limit_inverse, 20'hfffff}, sum[47], third[47]);
+                              {3'b111, limit_inverse, 20'hfffff}, sum[47], third_sign);
   assign over_held = (second_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || held_total[40];
   assign over_step = (sum_plain_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || step_total[40];
   assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
-                                      {5'b11111, limit_inverse, 18'h3ffff}, third[47], third[47]);
+                                      {5'b11111, limit_inverse, 18'h3ffff}, third_sign, third_sign);
   assign bound_doubled_over = bound_doubled_total[40];
 
   // low bits of the carry tricks, kept only for the carry
@@ -244,23 +289,8 @@ module pspg_lane_axis (
       first_value <= change_first;
     end
 
-    if (load_second) begin
-      second <= load_second_value;
-    end else if (op_step) begin
-      second <= sum;
-    end else if (op_halve) begin
-      second <= halved_second;
-    end else if (op_double) begin
-      second <= sum <<< 2;
-    end
-
-    if (load_third) begin
-      third <= load_third_value;
-    end else if (op_halve) begin
-      third <= third >>> 3;
-    end else if (op_double) begin
-      third <= third <<< 3;
-    end
+    second <= second_next;
+    third <= third_next;
 
     if (load_sum) begin
       sum <= load_sum_value;
