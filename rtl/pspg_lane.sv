@@ -222,7 +222,6 @@ module pspg_lane #(
   logic               fixing;
   logic               row_b_select;
   logic               advance_pending;
-  logic signed [21:0] target;
   logic               target_ready;
   logic               more;
   logic        [18:0] next_boundary;
@@ -494,14 +493,8 @@ module pspg_lane #(
   assign current_x = x_point[40:22];
   assign current_y = y_point[40:22];
 
-  // the boundary to reach is kept in a register, one cycle behind the
-  // boundary, and the seek waits for it after a change
-  logic signed [21:0] target_next;
-
-  assign target_next = phase_first ? boundary : boundary + $signed({9'd0, band_quarters});
-
+  // the seek waits a cycle after a change of the boundary
   always_ff @(posedge gated_clk) begin
-    target <= target_next;
     target_ready <= state == S_SEEK && !(settled && reached && phase_first);
   end
 
@@ -509,17 +502,43 @@ module pspg_lane #(
   // step decision starts from flops. The point is in the stripe and y never falls, so comparing the whole
   // point with the target moved up by 22 bits matches comparing its qu.
   // After a load of the point the bounds are recomputed first, which hides the cycle that misses the load.
+  // The target is the boundary, plus a band unless the first sample is due, and both terms enter the
+  // compares as inverted words in carry-save form, so that each compare is one carry chain.
+  logic [12:0] target_band;
   logic        reach_hold;
-  logic [45:0] reach_target;
+  logic [23:0] hold_boundary;
+  logic [23:0] hold_band;
+  logic [23:0] hold_sum;
+  logic [23:0] hold_carry;
+  logic [23:0] hold_total;
+  logic        hold_low;
+  logic [45:0] reach_boundary;
+  logic [45:0] reach_band;
   logic [45:0] reach_sum;
   logic [45:0] reach_carry;
+  logic [45:0] reach_merged;
+  logic [45:0] reach_merged_carry;
   logic [45:0] reach_step;
 
-  assign reach_hold = $signed({3'd0, current_y}) >= target_next;
-  assign reach_target = ~{{2{target_next[21]}}, target_next, 22'd0};
-  assign reach_sum = 46'(y_point) ^ 46'(y_first) ^ reach_target;
-  assign reach_carry = (46'(y_point) & 46'(y_first)) | (46'(y_point) & reach_target) | (46'(y_first) & reach_target);
-  assign reach_step = reach_sum + {reach_carry[44:0], 1'b1};
+  assign target_band = phase_first ? 13'd0 : band_quarters;
+
+  assign hold_boundary = ~{{2{boundary[21]}}, boundary};
+  assign hold_band = ~{11'd0, target_band};
+  assign hold_sum = {5'd0, current_y} ^ hold_boundary ^ hold_band;
+  assign hold_carry = ({5'd0, current_y} & hold_boundary) | ({5'd0, current_y} & hold_band) |
+                      (hold_boundary & hold_band);
+  assign {hold_total, hold_low} = {hold_sum, 1'b1} + {hold_carry[22:0], 1'b1, 1'b1};
+  assign reach_hold = !hold_total[23];
+
+  assign reach_boundary = ~{{2{boundary[21]}}, boundary, 22'd0};
+  assign reach_band = ~{11'd0, target_band, 22'd0};
+  assign reach_sum = 46'(y_point) ^ 46'(y_first) ^ reach_boundary;
+  assign reach_carry = (46'(y_point) & 46'(y_first)) | (46'(y_point) & reach_boundary) |
+                       (46'(y_first) & reach_boundary);
+  assign reach_merged = reach_sum ^ {reach_carry[44:0], 1'b1} ^ reach_band;
+  assign reach_merged_carry = (reach_sum & {reach_carry[44:0], 1'b1}) | (reach_sum & reach_band) |
+                              ({reach_carry[44:0], 1'b1} & reach_band);
+  assign reach_step = reach_merged + {reach_merged_carry[44:0], 1'b1};
 
   logic reach_next;
   logic reached_x;
@@ -600,7 +619,10 @@ module pspg_lane #(
 
   // sample operands, taken on the current segment
   logic        [18:0] edge_span;
-  logic signed [21:0] sample_y;
+  logic        [18:0] offset_band;
+  logic        [18:0] offset_segment;
+  logic        [18:0] offset_sum;
+  logic        [18:0] offset_carry;
   logic signed [19:0] delta_x;
   logic        [18:0] delta_x_negated;
   logic        [18:0] divide_offset;
@@ -610,7 +632,15 @@ module pspg_lane #(
   logic signed [19:0] divide_base;
 
   assign edge_span = {6'd0, band_quarters} << edge_shift;
-  assign sample_y = phase_first ? boundary : boundary + $signed({3'd0, edge_span});
+
+  // the sample lies at the boundary, or an edge span below it, and its offset into the segment is kept to
+  // 19 bits, so the three terms are added in carry-save form modulo 2**19
+  assign offset_band = phase_first ? 19'd0 : edge_span;
+  assign offset_segment = ~segment_y[18:0];
+  assign offset_sum = boundary[18:0] ^ offset_band ^ offset_segment;
+  assign offset_carry = (boundary[18:0] & offset_band) | (boundary[18:0] & offset_segment) |
+                        (offset_band & offset_segment);
+
   assign delta_x = $signed({1'b0, current_x}) - $signed({1'b0, segment_x});
   assign delta_x_negated = segment_x - current_x;
 
@@ -623,7 +653,7 @@ module pspg_lane #(
       divide_magnitude <= delta_x[19] ? delta_x_negated : delta_x[18:0];
     end
     if (state == S_OPERANDS) begin
-      divide_offset <= 19'(sample_y - segment_y);
+      divide_offset <= offset_sum + {offset_carry[17:0], 1'b1};
       divide_base <= phase_first ? $signed({1'b0, segment_x}) : $signed({1'b0, segment_x}) - $signed({1'b0, start_x});
     end
   end
@@ -1246,7 +1276,7 @@ module pspg_lane #(
   logic unused_bits;
 
   assign unused_bits = ^{set_origin_x[27:18], record_data[255:234], sram_read_data[255:253], x_point[47:41],
-                         y_point[47:41], sample_low};
+                         y_point[47:41], sample_low, hold_low};
 
   // clock gate
   assign clock_enable = clear || record_valid || record_valid_q || request_valid || opening_credit_grant ||
