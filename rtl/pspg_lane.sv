@@ -290,8 +290,8 @@ module pspg_lane #(
   logic signed [47:0] y_third;
   logic               x_over;
   logic               y_over;
-  logic               x_over_held;
-  logic               y_over_held;
+  logic               x_over_halved;
+  logic               y_over_halved;
   logic               x_double_over;
   logic               y_double_over;
 
@@ -440,7 +440,7 @@ module pspg_lane #(
     .second(x_second),
     .third(x_third),
     .over(x_over),
-    .over_held(x_over_held),
+    .over_halved(x_over_halved),
     .double_over(x_double_over)
   );
 
@@ -468,7 +468,7 @@ module pspg_lane #(
     .second(y_second),
     .third(y_third),
     .over(y_over),
-    .over_held(y_over_held),
+    .over_halved(y_over_halved),
     .double_over(y_double_over)
   );
 
@@ -574,11 +574,11 @@ module pspg_lane #(
   assign op_step_x = step_ready && !reached_x;
   assign op_step_y = step_ready && !reached_y;
 
-  // a halving that leaves the bound over T is followed at once by the next, decided on the bounds that
-  // its finishing cycle recomputes
+  // a halving that leaves the bound over T is followed at once by the next, decided on the bound of the
+  // halved differences that each axis registers in the halving's first cycle
   logic halve_again;
 
-  assign halve_again = change_halve_finish && (x_over_held || y_over_held) && (level < 4'd8);
+  assign halve_again = change_halve_finish && (x_over_halved || y_over_halved) && (level < 4'd8);
 
   // step controls of the next cycle, registered here and in each axis
   // the bounds of a halving are recomputed in its finishing cycle, which no longer changes them

@@ -22,7 +22,7 @@ module pspg_lane_axis (
   output logic signed [47:0] second,
   output logic signed [47:0] third,
   output logic               over,
-  output logic               over_held,
+  output logic               over_halved,
   output logic               double_over
 );
 
@@ -240,11 +240,11 @@ module pspg_lane_axis (
   endfunction
 
   // the bound is compared twice, on the differences as held and on those after a step, and the recompute
-  // flag selects the result; a halving that follows at once takes the held one. The doubled bound is
-  // compared at a quarter scale, |s| + 2 |t| > t / 4.
+  // flag selects the result. The doubled bound is compared at a quarter scale, |s| + 2 |t| > t / 4.
   logic [40:0] held_total;
   logic [40:0] step_total;
   logic [40:0] bound_doubled_total;
+  logic        over_held;
   logic        over_step;
 
   assign held_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {3'b111, limit_inverse, 20'hfffff},
@@ -257,11 +257,59 @@ module pspg_lane_axis (
                                       {5'b11111, limit_inverse, 18'h3ffff}, third_sign, third_sign);
   assign bound_doubled_over = bound_doubled_total[40];
 
+  // bound after a halving
+  // A halving that follows at once is decided on this bound, which the halving's first cycle compares and
+  // registers, so that the decision starts from flops. With x = d2 >>> 2 and y = d3 >>> 3 the halved
+  // differences are x - y and y, and |x - y| + |y| = max(|x|, |x - 2 y|), which the held differences give
+  // with one carry chain per compare. Where x or y does not fit in 37 bits the bound is over at once,
+  // because T is below 2**36, and otherwise x - 2 y fits in 40 bits.
+  logic signed [47:0] quarter_second;
+  logic signed [47:0] eighth_third;
+  logic [47:0] quarter_ones;
+  logic        halved_wide;
+  logic [40:0] quarter_total;
+  logic [39:0] limit_wide_not;
+  logic [39:0] quarter_term;
+  logic [39:0] eighth_term;
+  logic [39:0] below_sum;
+  logic [39:0] below_carry;
+  logic [39:0] below_total;
+  logic [39:0] above_sum;
+  logic [39:0] above_carry;
+  logic [39:0] above_total;
+  logic        halved_over;
+
+  assign quarter_second = second >>> 2;
+  assign eighth_third = third >>> 3;
+  assign quarter_ones = quarter_second ^ {48{second_sign}};
+  assign halved_wide = (quarter_second[47:36] != {12{second_sign}}) || (eighth_third[47:36] != {12{third_sign}});
+  assign quarter_total = exceeds({1'b0, quarter_ones[36:0]}, 38'd0, {3'b111, limit_inverse, 20'hfffff},
+                                 second_sign, 1'b0);
+
+  // x - 2 y - T - 1 and 2 y - x - T - 1, each at or above zero when |x - 2 y| > T
+  assign limit_wide_not = {4'hf, limit_inverse, 20'hfffff};
+  assign quarter_term = {{3{quarter_second[36]}}, quarter_second[36:0]};
+  assign eighth_term = {{2{eighth_third[36]}}, eighth_third[36:0], 1'b0};
+  assign below_sum = quarter_term ^ ~eighth_term ^ limit_wide_not;
+  assign below_carry = (quarter_term & ~eighth_term) | (quarter_term & limit_wide_not) | (~eighth_term & limit_wide_not);
+  assign below_total = below_sum + {below_carry[38:0], 1'b1};
+  assign above_sum = ~quarter_term ^ eighth_term ^ limit_wide_not;
+  assign above_carry = (~quarter_term & eighth_term) | (~quarter_term & limit_wide_not) | (eighth_term & limit_wide_not);
+  assign above_total = above_sum + {above_carry[38:0], 1'b1};
+
+  assign halved_over = halved_wide || quarter_total[40] || !below_total[39] || !above_total[39];
+
+  always_ff @(posedge clk) begin
+    if (op_halve) begin
+      over_halved <= halved_over;
+    end
+  end
+
   // low bits of the carry tricks, kept only for the carry
   logic unused_bits;
 
   assign unused_bits = ^{change_first_low, halved_second_low, held_total[39:0], step_total[39:0],
-                         bound_doubled_total[39:0]};
+                         bound_doubled_total[39:0], quarter_total[39:0], quarter_ones[47:37]};
 
   always_ff @(posedge clk) begin
     if (recompute || op_step) begin
