@@ -748,7 +748,6 @@ module pspg_lane #(
   always_comb begin
     lane_read = 1'b0;
     lane_write = 1'b0;
-    lane_address = {job_slot, 1'b0};
     load_record = 1'b0;
     load_difference = 1'b0;
     load_combine = 1'b0;
@@ -758,31 +757,25 @@ module pspg_lane #(
     case (state)
       S_IDLE: begin
         lane_read = queue_count != 4'd0;
-        lane_address = {queue_slot[queue_read], 1'b0};
       end
       S_FETCH: begin
         lane_read = 1'b1;
-        lane_address = {head_slot, 1'b0};
       end
       S_OPEN: begin
         lane_read = 1'b1;
-        lane_address = {head_slot, 1'b0};
       end
       S_FOLLOW: begin
         lane_read = link_valid[job_slot];
-        lane_address = {link_slot[job_slot], 1'b0};
       end
       S_RESTORE_A: begin
         lane_read = 1'b1;
       end
       S_CAPTURE_A: begin
         lane_read = 1'b1;
-        lane_address = {job_slot, 1'b1};
         load_row_a = 1'b1;
       end
       S_RESTORE_B: begin
         lane_read = 1'b1;
-        lane_address = {job_slot, 1'b1};
       end
       S_CAPTURE_B: begin
         load_row_b = 1'b1;
@@ -790,7 +783,6 @@ module pspg_lane #(
       // the next head is read while the record loads, so that its credit is asked for during the opening
       S_LOAD: begin
         lane_read = head_count != 6'd0 && !head_known;
-        lane_address = {head_slot, 1'b0};
         load_record = 1'b1;
       end
       S_SUBTRACT: begin
@@ -809,14 +801,12 @@ module pspg_lane #(
       // keeps the manager's handshake off the SRAM enable
       S_EMIT: begin
         lane_write = (job_open || !continuation_valid_q) && more && row_a_saved;
-        lane_address = {job_slot, 1'b1};
       end
       S_PARK_A: begin
         lane_write = 1'b1;
       end
       S_PARK_B: begin
         lane_write = 1'b1;
-        lane_address = {job_slot, 1'b1};
       end
       default: begin
       end
@@ -963,9 +953,161 @@ module pspg_lane #(
   assign opening_credit_request = head_ready && !credit_held;
 
   // job sequence
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      S_IDLE: begin
+        if (queue_count != 4'd0) begin
+          state_next = lane_read ? S_CAPTURE_A : S_RESTORE_A;
+        end else if (credit_held && head_ready) begin
+          state_next = S_OPEN;
+        end else if (head_count != 6'd0 && !head_known) begin
+          state_next = S_FETCH;
+        end
+      end
+      S_FETCH: begin
+        if (lane_read) begin
+          state_next = S_FETCH_CAPTURE;
+        end
+      end
+      S_FETCH_CAPTURE: begin
+        state_next = S_IDLE;
+      end
+      S_OPEN: begin
+        if (lane_read) begin
+          state_next = S_LOAD;
+        end
+      end
+      S_LOAD: begin
+        state_next = S_SUBTRACT;
+      end
+      S_SUBTRACT: begin
+        state_next = S_COMBINE;
+      end
+      S_COMBINE: begin
+        state_next = S_SETUP;
+      end
+      S_SETUP: begin
+        state_next = S_FIX;
+      end
+      S_RESTORE_A: begin
+        if (lane_read) begin
+          state_next = S_CAPTURE_A;
+        end
+      end
+      S_CAPTURE_A: begin
+        state_next = lane_read ? S_CAPTURE_B : S_RESTORE_B;
+      end
+      S_RESTORE_B: begin
+        if (lane_read) begin
+          state_next = S_CAPTURE_B;
+        end
+      end
+      S_CAPTURE_B: begin
+        state_next = S_SEEK;
+      end
+      S_FIX: begin
+        state_next = S_SEEK;
+      end
+      S_SEEK: begin
+        if (!settled) begin
+        end else if (reached) begin
+          if (!(phase_first && boundary <= segment_y)) begin
+            state_next = S_OPERANDS;
+          end
+        end else if (record_done) begin
+          state_next = record_chain ? S_FOLLOW : S_DEAD;
+        end
+      end
+      S_OPERANDS: begin
+        state_next = S_DIVIDE;
+      end
+      S_DIVIDE: begin
+        if (divider_done) begin
+          state_next = phase_first ? S_SEEK : S_EMIT;
+        end
+      end
+      S_EMIT: begin
+        if (emit_ready) begin
+          if (!more || lane_write) begin
+            state_next = (queue_count == 4'd0 && credit_held && head_ready) ? S_OPEN : S_IDLE;
+          end else begin
+            state_next = row_a_saved ? S_PARK_B : S_PARK_A;
+          end
+        end
+      end
+      S_DEAD: begin
+        if (emit_ready) begin
+          state_next = S_IDLE;
+        end
+      end
+      S_PARK_A: begin
+        if (lane_write) begin
+          state_next = S_PARK_B;
+        end
+      end
+      S_PARK_B: begin
+        if (lane_write) begin
+          state_next = S_IDLE;
+        end
+      end
+      S_FOLLOW: begin
+        if (lane_read) begin
+          state_next = S_LOAD;
+        end
+      end
+      default: begin
+        state_next = S_IDLE;
+      end
+    endcase
+    if (clear) begin
+      state_next = S_IDLE;
+    end
+  end
+
+  // the SRAM address decodes a kit flop copy of the state, because the state's own decode drives the whole
+  // lane and synthesis merges equal registers
+  logic [4:0] address_state_bits;
+  state_t     address_state;
+
+  for (genvar i = 0; i < 5; i++) begin : g_address_state
+    DFFHQNx1_ASAP7_75t_R u_flop (
+      .CLK(gated_clk),
+      .D  (!state_next[i]),
+      .QN (address_state_bits[i])
+    );
+  end
+
+  assign address_state = state_t'(address_state_bits);
+
+  always_comb begin
+    case (address_state)
+      S_IDLE: begin
+        lane_address = {queue_slot[queue_read], 1'b0};
+      end
+      S_FETCH, S_OPEN, S_LOAD: begin
+        lane_address = {head_slot, 1'b0};
+      end
+      S_FOLLOW: begin
+        lane_address = {link_slot[job_slot], 1'b0};
+      end
+      S_CAPTURE_A, S_RESTORE_B, S_EMIT, S_PARK_B: begin
+        lane_address = {job_slot, 1'b1};
+      end
+      default: begin
+        lane_address = {job_slot, 1'b0};
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    state <= state_next;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (clear) begin
-      state <= S_IDLE;
       job_open <= 1'b0;
       following <= 1'b0;
       phase_first <= 1'b0;
@@ -1009,20 +1151,7 @@ module pspg_lane #(
             job_slot <= queue_slot[queue_read];
             job_position <= queue_position[queue_read];
             job_open <= 1'b0;
-            state <= lane_read ? S_CAPTURE_A : S_RESTORE_A;
-          end else if (credit_held && head_ready) begin
-            state <= S_OPEN;
-          end else if (head_count != 6'd0 && !head_known) begin
-            state <= S_FETCH;
           end
-        end
-        S_FETCH: begin
-          if (lane_read) begin
-            state <= S_FETCH_CAPTURE;
-          end
-        end
-        S_FETCH_CAPTURE: begin
-          state <= S_IDLE;
         end
         S_OPEN: begin
           if (lane_read) begin
@@ -1030,69 +1159,26 @@ module pspg_lane #(
             job_open <= 1'b1;
             following <= 1'b0;
             phase_first <= 1'b1;
-            state <= S_LOAD;
           end
-        end
-        S_LOAD: begin
-          state <= S_SUBTRACT;
         end
         S_SUBTRACT: begin
           // a side that starts on a boundary takes its first sample at P0 here
           if (!following && first_boundary == 10'd0) begin
             phase_first <= 1'b0;
           end
-          state <= S_COMBINE;
-        end
-        S_COMBINE: begin
-          state <= S_SETUP;
-        end
-        S_SETUP: begin
-          state <= S_FIX;
-        end
-        S_RESTORE_A: begin
-          if (lane_read) begin
-            state <= S_CAPTURE_A;
-          end
-        end
-        S_CAPTURE_A: begin
-          state <= lane_read ? S_CAPTURE_B : S_RESTORE_B;
-        end
-        S_RESTORE_B: begin
-          if (lane_read) begin
-            state <= S_CAPTURE_B;
-          end
         end
         S_CAPTURE_B: begin
           phase_first <= 1'b0;
           advance_pending <= 1'b1;
-          state <= S_SEEK;
-        end
-        S_FIX: begin
-          state <= S_SEEK;
         end
         S_SEEK: begin
-          if (!settled) begin
-          end else if (reached) begin
-            if (phase_first && boundary <= segment_y) begin
-              phase_first <= 1'b0;
-            end else begin
-              state <= S_OPERANDS;
-            end
-          end else if (record_done) begin
-            state <= record_chain ? S_FOLLOW : S_DEAD;
+          if (settled && reached && phase_first && boundary <= segment_y) begin
+            phase_first <= 1'b0;
           end
-        end
-        S_OPERANDS: begin
-          state <= S_DIVIDE;
         end
         S_DIVIDE: begin
           if (divider_done) begin
-            if (phase_first) begin
-              phase_first <= 1'b0;
-              state <= S_SEEK;
-            end else begin
-              state <= S_EMIT;
-            end
+            phase_first <= 1'b0;
           end
         end
         S_EMIT: begin
@@ -1107,9 +1193,6 @@ module pspg_lane #(
             end
             if (!more || lane_write) begin
               job_open <= 1'b0;
-              state <= (queue_count == 4'd0 && credit_held && head_ready) ? S_OPEN : S_IDLE;
-            end else begin
-              state <= row_a_saved ? S_PARK_B : S_PARK_A;
             end
           end
         end
@@ -1124,29 +1207,23 @@ module pspg_lane #(
               continuation_entry_q <= dead_entry;
             end
             job_open <= 1'b0;
-            state <= S_IDLE;
-          end
-        end
-        S_PARK_A: begin
-          if (lane_write) begin
-            state <= S_PARK_B;
           end
         end
         S_PARK_B: begin
           if (lane_write) begin
             job_open <= 1'b0;
-            state <= S_IDLE;
           end
         end
         S_FOLLOW: begin
           if (lane_read) begin
             following <= 1'b1;
-            state <= S_LOAD;
           end
+        end
+        S_FETCH, S_FETCH_CAPTURE, S_LOAD, S_COMBINE, S_SETUP, S_RESTORE_A, S_CAPTURE_A, S_RESTORE_B, S_FIX,
+        S_OPERANDS, S_PARK_A: begin
         end
         default: begin
           job_open <= 1'b0;
-          state <= S_IDLE;
         end
       endcase
     end
