@@ -29,7 +29,7 @@ module pspg_lane_axis (
   // step controls
   // Kit flops, because synthesis merges equal registers and would drive the wide multiplexers of both axes
   // from the lane's one copy. The recompute flag has a copy for each half of the doubled bound's operand,
-  // one for the enables and one for the adder.
+  // one for the enables, one for the adder and one for the bound's operand.
   logic       op_halve;
   logic       op_halve_finish;
   logic       op_double;
@@ -37,6 +37,7 @@ module pspg_lane_axis (
   logic [1:0] recompute_select;
   logic       recompute;
   logic       recompute_ahead;
+  logic       recompute_bound;
 
   DFFHQNx1_ASAP7_75t_R u_halve (
     .CLK(clk),
@@ -80,6 +81,12 @@ module pspg_lane_axis (
     .CLK(clk),
     .D  (!recompute_next),
     .QN (recompute_ahead)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_recompute_bound (
+    .CLK(clk),
+    .D  (!recompute_next),
+    .QN (recompute_bound)
   );
 
   // tolerance as the inverted limit, in kit flops of this axis so that the
@@ -208,9 +215,10 @@ module pspg_lane_axis (
   // a step moves sum into second and ahead into sum, so its bounds come from
   // flops; after any other change one cycle recomputes them and ahead
   logic signed [47:0] bound_sum;
-  logic [47:0] second_ones;
+  logic signed [47:0] bound_first;
+  logic        bound_first_sign;
+  logic [47:0] bound_first_ones;
   logic [47:0] third_ones;
-  logic [47:0] sum_plain_ones;
   logic [47:0] sum_ones;
   logic        bound_doubled_large;
   logic        bound_doubled_over;
@@ -220,9 +228,10 @@ module pspg_lane_axis (
 
   // a magnitude at or above the threshold's width is over at once; below it
   // each magnitude is the one's complement plus the sign bit
-  assign second_ones = second ^ {48{second_sign}};
+  assign bound_first = recompute_bound ? second : sum;
+  assign bound_first_sign = recompute_bound ? second_sign : sum[47];
+  assign bound_first_ones = bound_first ^ {48{bound_first_sign}};
   assign third_ones = third ^ {48{third_sign}};
-  assign sum_plain_ones = sum ^ {48{sum[47]}};
   assign sum_ones = bound_sum ^ {48{bound_sum[47]}};
   assign bound_doubled_large = (sum_ones[47:34] != 14'd0) || (third_ones[47:33] != 15'd0);
 
@@ -239,20 +248,15 @@ module pspg_lane_axis (
     return {1'b0, save_sum, 1'b1} + {save_carry, low_carry, extra_carry};
   endfunction
 
-  // the bound is compared twice, on the differences as held and on those after a step, and the recompute
-  // flag selects the result. The doubled bound is compared at a quarter scale, |s| + 2 |t| > t / 4.
-  logic [40:0] held_total;
-  logic [40:0] step_total;
+  // the bound is compared on the differences as held in a recompute and on those after a step otherwise.
+  // The doubled bound is compared at a quarter scale, |s| + 2 |t| > t / 4.
+  logic [40:0] bound_total;
   logic [40:0] bound_doubled_total;
-  logic        over_held;
-  logic        over_step;
+  logic        over_bound;
 
-  assign held_total = exceeds({2'b00, second_ones[35:0]}, {2'b00, third_ones[35:0]}, {3'b111, limit_inverse, 20'hfffff},
-                              second_sign, third_sign);
-  assign step_total = exceeds({2'b00, sum_plain_ones[35:0]}, {2'b00, third_ones[35:0]},
-                              {3'b111, limit_inverse, 20'hfffff}, sum[47], third_sign);
-  assign over_held = (second_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || held_total[40];
-  assign over_step = (sum_plain_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || step_total[40];
+  assign bound_total = exceeds({2'b00, bound_first_ones[35:0]}, {2'b00, third_ones[35:0]},
+                               {3'b111, limit_inverse, 20'hfffff}, bound_first_sign, third_sign);
+  assign over_bound = (bound_first_ones[47:36] != 12'd0) || (third_ones[47:36] != 12'd0) || bound_total[40];
   assign bound_doubled_total = exceeds({4'd0, sum_ones[33:0]}, {4'd0, third_ones[32:0], bound_sum[47]},
                                       {5'b11111, limit_inverse, 18'h3ffff}, third_sign, third_sign);
   assign bound_doubled_over = bound_doubled_total[40];
@@ -308,7 +312,7 @@ module pspg_lane_axis (
   // low bits of the carry tricks, kept only for the carry
   logic unused_bits;
 
-  assign unused_bits = ^{change_first_low, halved_second_low, held_total[39:0], step_total[39:0],
+  assign unused_bits = ^{change_first_low, halved_second_low, bound_total[39:0],
                          bound_doubled_total[39:0], quarter_total[39:0], quarter_ones[47:37]};
 
   always_ff @(posedge clk) begin
@@ -316,7 +320,7 @@ module pspg_lane_axis (
       ahead <= ahead_next;
     end
     if (recompute || op_step) begin
-      over <= recompute ? over_held : over_step;
+      over <= over_bound;
       double_over <= bound_doubled_large || bound_doubled_over;
     end
   end
