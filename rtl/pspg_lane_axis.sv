@@ -112,7 +112,6 @@ module pspg_lane_axis (
   logic signed [41:0] first_value;
 
   assign point = 48'(point_value);
-  assign first = 48'(first_value);
 
   // step; while the bounds are valid ahead equals sum + third, so a step
   // moves it into sum and one adder serves the fix, the recompute and ahead
@@ -165,6 +164,33 @@ module pspg_lane_axis (
   logic signed [47:0] doubled_sum;
 
   assign doubled_sum = ahead_next <<< 2;
+
+  // first difference
+  // The lane reads it from kit flop copies, which keep the lane's setup, reach and parking loads off the
+  // axis's own adders.
+  logic signed [41:0] first_next;
+  logic signed [41:0] first_copy;
+
+  always_comb begin
+    first_next = first_value;
+    if (load_first) begin
+      first_next = load_first_value;
+    end else if (op_step) begin
+      first_next = step_first;
+    end else if (op_halve || op_halve_finish || op_double) begin
+      first_next = change_first;
+    end
+  end
+
+  for (genvar i = 0; i < 42; i++) begin : g_first_copy
+    DFFHQNx1_ASAP7_75t_R u_flop (
+      .CLK(clk),
+      .D  (!first_next[i]),
+      .QN (first_copy[i])
+    );
+  end
+
+  assign first = 48'(first_copy);
 
   // second and third differences
   logic signed [47:0] second_next;
@@ -333,13 +359,7 @@ module pspg_lane_axis (
       point_value <= step_point;
     end
 
-    if (load_first) begin
-      first_value <= load_first_value;
-    end else if (op_step) begin
-      first_value <= step_first;
-    end else if (op_halve || op_halve_finish || op_double) begin
-      first_value <= change_first;
-    end
+    first_value <= first_next;
 
     second <= second_next;
     third <= third_next;
