@@ -67,7 +67,6 @@ module pspg_lane #(
   // stripe settings in the forms that the lane uses
   // The settings change only between stripes, so these copies may follow them a cycle late. They sit on the
   // lane's own clock, which also keeps synthesis from merging the copies of different lanes.
-  logic [15:0] tolerance;
   logic [17:0] origin;
   logic [2:0]  band_h;
   logic [6:0]  band_select;
@@ -76,7 +75,6 @@ module pspg_lane #(
   logic [21:0] run_mask [4];
 
   always_ff @(posedge gated_clk) begin
-    tolerance <= set_tolerance;
     origin <= set_origin_x[17:0];
     band_h <= set_band_h;
     band_select <= 7'd1 << set_band_h;
@@ -121,10 +119,18 @@ module pspg_lane #(
   logic [4:0]  alloc_next;
   logic        free_valid;
   logic [4:0]  free_slot;
+  logic        record_taken;
+
+  // a kit flop copy of record_valid_q for the slot search, because synthesis merges equal registers
+  DFFHQNx1_ASAP7_75t_R u_record_taken (
+    .CLK(gated_clk),
+    .D  (clear || !record_valid),
+    .QN (record_taken)
+  );
 
   always_comb begin
     free_after = free_mask;
-    if (record_valid_q) begin
+    if (record_taken) begin
       free_after[alloc_slot] = 1'b0;
     end
     alloc_next = 5'd0;
@@ -216,7 +222,6 @@ module pspg_lane #(
   logic               fixing;
   logic               row_b_select;
   logic               advance_pending;
-  logic signed [21:0] target;
   logic               target_ready;
   logic               more;
   logic        [18:0] next_boundary;
@@ -285,8 +290,8 @@ module pspg_lane #(
   logic signed [47:0] y_third;
   logic               x_over;
   logic               y_over;
-  logic               x_over_held;
-  logic               y_over_held;
+  logic               x_over_halved;
+  logic               y_over_halved;
   logic               x_double_over;
   logic               y_double_over;
 
@@ -429,13 +434,13 @@ module pspg_lane #(
     .load_second_value(x_load_second),
     .load_third_value(x_load_third),
     .load_sum_value(x_load_sum),
-    .tolerance(tolerance),
+    .tolerance(set_tolerance),
     .point(x_point),
     .first(x_first),
     .second(x_second),
     .third(x_third),
     .over(x_over),
-    .over_held(x_over_held),
+    .over_halved(x_over_halved),
     .double_over(x_double_over)
   );
 
@@ -457,13 +462,13 @@ module pspg_lane #(
     .load_second_value(y_load_second),
     .load_third_value(y_load_third),
     .load_sum_value(y_load_sum),
-    .tolerance(tolerance),
+    .tolerance(set_tolerance),
     .point(y_point),
     .first(y_first),
     .second(y_second),
     .third(y_third),
     .over(y_over),
-    .over_held(y_over_held),
+    .over_halved(y_over_halved),
     .double_over(y_double_over)
   );
 
@@ -488,14 +493,8 @@ module pspg_lane #(
   assign current_x = x_point[40:22];
   assign current_y = y_point[40:22];
 
-  // the boundary to reach is kept in a register, one cycle behind the
-  // boundary, and the seek waits for it after a change
-  logic signed [21:0] target_next;
-
-  assign target_next = phase_first ? boundary : boundary + $signed({9'd0, band_quarters});
-
+  // the seek waits a cycle after a change of the boundary
   always_ff @(posedge gated_clk) begin
-    target <= target_next;
     target_ready <= state == S_SEEK && !(settled && reached && phase_first);
   end
 
@@ -503,17 +502,43 @@ module pspg_lane #(
   // step decision starts from flops. The point is in the stripe and y never falls, so comparing the whole
   // point with the target moved up by 22 bits matches comparing its qu.
   // After a load of the point the bounds are recomputed first, which hides the cycle that misses the load.
+  // The target is the boundary, plus a band unless the first sample is due, and both terms enter the
+  // compares as inverted words in carry-save form, so that each compare is one carry chain.
+  logic [12:0] target_band;
   logic        reach_hold;
-  logic [45:0] reach_target;
+  logic [23:0] hold_boundary;
+  logic [23:0] hold_band;
+  logic [23:0] hold_sum;
+  logic [23:0] hold_carry;
+  logic [23:0] hold_total;
+  logic        hold_low;
+  logic [45:0] reach_boundary;
+  logic [45:0] reach_band;
   logic [45:0] reach_sum;
   logic [45:0] reach_carry;
+  logic [45:0] reach_merged;
+  logic [45:0] reach_merged_carry;
   logic [45:0] reach_step;
 
-  assign reach_hold = $signed({3'd0, current_y}) >= target_next;
-  assign reach_target = ~{{2{target_next[21]}}, target_next, 22'd0};
-  assign reach_sum = 46'(y_point) ^ 46'(y_first) ^ reach_target;
-  assign reach_carry = (46'(y_point) & 46'(y_first)) | (46'(y_point) & reach_target) | (46'(y_first) & reach_target);
-  assign reach_step = reach_sum + {reach_carry[44:0], 1'b1};
+  assign target_band = phase_first ? 13'd0 : band_quarters;
+
+  assign hold_boundary = ~{{2{boundary[21]}}, boundary};
+  assign hold_band = ~{11'd0, target_band};
+  assign hold_sum = {5'd0, current_y} ^ hold_boundary ^ hold_band;
+  assign hold_carry = ({5'd0, current_y} & hold_boundary) | ({5'd0, current_y} & hold_band) |
+                      (hold_boundary & hold_band);
+  assign {hold_total, hold_low} = {hold_sum, 1'b1} + {hold_carry[22:0], 1'b1, 1'b1};
+  assign reach_hold = !hold_total[23];
+
+  assign reach_boundary = ~{{2{boundary[21]}}, boundary, 22'd0};
+  assign reach_band = ~{11'd0, target_band, 22'd0};
+  assign reach_sum = 46'(y_point) ^ 46'(y_first) ^ reach_boundary;
+  assign reach_carry = (46'(y_point) & 46'(y_first)) | (46'(y_point) & reach_boundary) |
+                       (46'(y_first) & reach_boundary);
+  assign reach_merged = reach_sum ^ {reach_carry[44:0], 1'b1} ^ reach_band;
+  assign reach_merged_carry = (reach_sum & {reach_carry[44:0], 1'b1}) | (reach_sum & reach_band) |
+                              ({reach_carry[44:0], 1'b1} & reach_band);
+  assign reach_step = reach_merged + {reach_merged_carry[44:0], 1'b1};
 
   logic reach_next;
   logic reached_x;
@@ -549,11 +574,11 @@ module pspg_lane #(
   assign op_step_x = step_ready && !reached_x;
   assign op_step_y = step_ready && !reached_y;
 
-  // a halving that leaves the bound over T is followed at once by the next, decided on the bounds that
-  // its finishing cycle recomputes
+  // a halving that leaves the bound over T is followed at once by the next, decided on the bound of the
+  // halved differences that each axis registers in the halving's first cycle
   logic halve_again;
 
-  assign halve_again = change_halve_finish && (x_over_held || y_over_held) && (level < 4'd8);
+  assign halve_again = change_halve_finish && (x_over_halved || y_over_halved) && (level < 4'd8);
 
   // step controls of the next cycle, registered here and in each axis
   // the bounds of a halving are recomputed in its finishing cycle, which no longer changes them
@@ -594,7 +619,10 @@ module pspg_lane #(
 
   // sample operands, taken on the current segment
   logic        [18:0] edge_span;
-  logic signed [21:0] sample_y;
+  logic        [18:0] offset_band;
+  logic        [18:0] offset_segment;
+  logic        [18:0] offset_sum;
+  logic        [18:0] offset_carry;
   logic signed [19:0] delta_x;
   logic        [18:0] delta_x_negated;
   logic        [18:0] divide_offset;
@@ -604,16 +632,28 @@ module pspg_lane #(
   logic signed [19:0] divide_base;
 
   assign edge_span = {6'd0, band_quarters} << edge_shift;
-  assign sample_y = phase_first ? boundary : boundary + $signed({3'd0, edge_span});
+
+  // the sample lies at the boundary, or an edge span below it, and its offset into the segment is kept to
+  // 19 bits, so the three terms are added in carry-save form modulo 2**19
+  assign offset_band = phase_first ? 19'd0 : edge_span;
+  assign offset_segment = ~segment_y[18:0];
+  assign offset_sum = boundary[18:0] ^ offset_band ^ offset_segment;
+  assign offset_carry = (boundary[18:0] & offset_band) | (boundary[18:0] & offset_segment) |
+                        (offset_band & offset_segment);
+
   assign delta_x = $signed({1'b0, current_x}) - $signed({1'b0, segment_x});
   assign delta_x_negated = segment_x - current_x;
 
+  // The segment is taken in every seek cycle. The seek leaves for S_OPERANDS only in a cycle without a
+  // step, so the last copy is the segment that the operands use, and the subtractions get a cycle of their own.
   always_ff @(posedge gated_clk) begin
-    if (state == S_OPERANDS) begin
-      divide_offset <= 19'(sample_y - segment_y);
+    if (state == S_SEEK) begin
       divide_span <= 19'($signed({3'd0, current_y}) - segment_y);
       divide_negative <= delta_x[19];
       divide_magnitude <= delta_x[19] ? delta_x_negated : delta_x[18:0];
+    end
+    if (state == S_OPERANDS) begin
+      divide_offset <= offset_sum + {offset_carry[17:0], 1'b1};
       divide_base <= phase_first ? $signed({1'b0, segment_x}) : $signed({1'b0, segment_x}) - $signed({1'b0, start_x});
     end
   end
@@ -708,7 +748,6 @@ module pspg_lane #(
   always_comb begin
     lane_read = 1'b0;
     lane_write = 1'b0;
-    lane_address = {job_slot, 1'b0};
     load_record = 1'b0;
     load_difference = 1'b0;
     load_combine = 1'b0;
@@ -718,31 +757,25 @@ module pspg_lane #(
     case (state)
       S_IDLE: begin
         lane_read = queue_count != 4'd0;
-        lane_address = {queue_slot[queue_read], 1'b0};
       end
       S_FETCH: begin
         lane_read = 1'b1;
-        lane_address = {head_slot, 1'b0};
       end
       S_OPEN: begin
         lane_read = 1'b1;
-        lane_address = {head_slot, 1'b0};
       end
       S_FOLLOW: begin
         lane_read = link_valid[job_slot];
-        lane_address = {link_slot[job_slot], 1'b0};
       end
       S_RESTORE_A: begin
         lane_read = 1'b1;
       end
       S_CAPTURE_A: begin
         lane_read = 1'b1;
-        lane_address = {job_slot, 1'b1};
         load_row_a = 1'b1;
       end
       S_RESTORE_B: begin
         lane_read = 1'b1;
-        lane_address = {job_slot, 1'b1};
       end
       S_CAPTURE_B: begin
         load_row_b = 1'b1;
@@ -750,7 +783,6 @@ module pspg_lane #(
       // the next head is read while the record loads, so that its credit is asked for during the opening
       S_LOAD: begin
         lane_read = head_count != 6'd0 && !head_known;
-        lane_address = {head_slot, 1'b0};
         load_record = 1'b1;
       end
       S_SUBTRACT: begin
@@ -769,14 +801,12 @@ module pspg_lane #(
       // keeps the manager's handshake off the SRAM enable
       S_EMIT: begin
         lane_write = (job_open || !continuation_valid_q) && more && row_a_saved;
-        lane_address = {job_slot, 1'b1};
       end
       S_PARK_A: begin
         lane_write = 1'b1;
       end
       S_PARK_B: begin
         lane_write = 1'b1;
-        lane_address = {job_slot, 1'b1};
       end
       default: begin
       end
@@ -923,9 +953,161 @@ module pspg_lane #(
   assign opening_credit_request = head_ready && !credit_held;
 
   // job sequence
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      S_IDLE: begin
+        if (queue_count != 4'd0) begin
+          state_next = lane_read ? S_CAPTURE_A : S_RESTORE_A;
+        end else if (credit_held && head_ready) begin
+          state_next = S_OPEN;
+        end else if (head_count != 6'd0 && !head_known) begin
+          state_next = S_FETCH;
+        end
+      end
+      S_FETCH: begin
+        if (lane_read) begin
+          state_next = S_FETCH_CAPTURE;
+        end
+      end
+      S_FETCH_CAPTURE: begin
+        state_next = S_IDLE;
+      end
+      S_OPEN: begin
+        if (lane_read) begin
+          state_next = S_LOAD;
+        end
+      end
+      S_LOAD: begin
+        state_next = S_SUBTRACT;
+      end
+      S_SUBTRACT: begin
+        state_next = S_COMBINE;
+      end
+      S_COMBINE: begin
+        state_next = S_SETUP;
+      end
+      S_SETUP: begin
+        state_next = S_FIX;
+      end
+      S_RESTORE_A: begin
+        if (lane_read) begin
+          state_next = S_CAPTURE_A;
+        end
+      end
+      S_CAPTURE_A: begin
+        state_next = lane_read ? S_CAPTURE_B : S_RESTORE_B;
+      end
+      S_RESTORE_B: begin
+        if (lane_read) begin
+          state_next = S_CAPTURE_B;
+        end
+      end
+      S_CAPTURE_B: begin
+        state_next = S_SEEK;
+      end
+      S_FIX: begin
+        state_next = S_SEEK;
+      end
+      S_SEEK: begin
+        if (!settled) begin
+        end else if (reached) begin
+          if (!(phase_first && boundary <= segment_y)) begin
+            state_next = S_OPERANDS;
+          end
+        end else if (record_done) begin
+          state_next = record_chain ? S_FOLLOW : S_DEAD;
+        end
+      end
+      S_OPERANDS: begin
+        state_next = S_DIVIDE;
+      end
+      S_DIVIDE: begin
+        if (divider_done) begin
+          state_next = phase_first ? S_SEEK : S_EMIT;
+        end
+      end
+      S_EMIT: begin
+        if (emit_ready) begin
+          if (!more || lane_write) begin
+            state_next = (queue_count == 4'd0 && credit_held && head_ready) ? S_OPEN : S_IDLE;
+          end else begin
+            state_next = row_a_saved ? S_PARK_B : S_PARK_A;
+          end
+        end
+      end
+      S_DEAD: begin
+        if (emit_ready) begin
+          state_next = S_IDLE;
+        end
+      end
+      S_PARK_A: begin
+        if (lane_write) begin
+          state_next = S_PARK_B;
+        end
+      end
+      S_PARK_B: begin
+        if (lane_write) begin
+          state_next = S_IDLE;
+        end
+      end
+      S_FOLLOW: begin
+        if (lane_read) begin
+          state_next = S_LOAD;
+        end
+      end
+      default: begin
+        state_next = S_IDLE;
+      end
+    endcase
+    if (clear) begin
+      state_next = S_IDLE;
+    end
+  end
+
+  // the SRAM address decodes a kit flop copy of the state, because the state's own decode drives the whole
+  // lane and synthesis merges equal registers
+  logic [4:0] address_state_bits;
+  state_t     address_state;
+
+  for (genvar i = 0; i < 5; i++) begin : g_address_state
+    DFFHQNx1_ASAP7_75t_R u_flop (
+      .CLK(gated_clk),
+      .D  (!state_next[i]),
+      .QN (address_state_bits[i])
+    );
+  end
+
+  assign address_state = state_t'(address_state_bits);
+
+  always_comb begin
+    case (address_state)
+      S_IDLE: begin
+        lane_address = {queue_slot[queue_read], 1'b0};
+      end
+      S_FETCH, S_OPEN, S_LOAD: begin
+        lane_address = {head_slot, 1'b0};
+      end
+      S_FOLLOW: begin
+        lane_address = {link_slot[job_slot], 1'b0};
+      end
+      S_CAPTURE_A, S_RESTORE_B, S_EMIT, S_PARK_B: begin
+        lane_address = {job_slot, 1'b1};
+      end
+      default: begin
+        lane_address = {job_slot, 1'b0};
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    state <= state_next;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (clear) begin
-      state <= S_IDLE;
       job_open <= 1'b0;
       following <= 1'b0;
       phase_first <= 1'b0;
@@ -969,20 +1151,7 @@ module pspg_lane #(
             job_slot <= queue_slot[queue_read];
             job_position <= queue_position[queue_read];
             job_open <= 1'b0;
-            state <= lane_read ? S_CAPTURE_A : S_RESTORE_A;
-          end else if (credit_held && head_ready) begin
-            state <= S_OPEN;
-          end else if (head_count != 6'd0 && !head_known) begin
-            state <= S_FETCH;
           end
-        end
-        S_FETCH: begin
-          if (lane_read) begin
-            state <= S_FETCH_CAPTURE;
-          end
-        end
-        S_FETCH_CAPTURE: begin
-          state <= S_IDLE;
         end
         S_OPEN: begin
           if (lane_read) begin
@@ -990,69 +1159,26 @@ module pspg_lane #(
             job_open <= 1'b1;
             following <= 1'b0;
             phase_first <= 1'b1;
-            state <= S_LOAD;
           end
-        end
-        S_LOAD: begin
-          state <= S_SUBTRACT;
         end
         S_SUBTRACT: begin
           // a side that starts on a boundary takes its first sample at P0 here
           if (!following && first_boundary == 10'd0) begin
             phase_first <= 1'b0;
           end
-          state <= S_COMBINE;
-        end
-        S_COMBINE: begin
-          state <= S_SETUP;
-        end
-        S_SETUP: begin
-          state <= S_FIX;
-        end
-        S_RESTORE_A: begin
-          if (lane_read) begin
-            state <= S_CAPTURE_A;
-          end
-        end
-        S_CAPTURE_A: begin
-          state <= lane_read ? S_CAPTURE_B : S_RESTORE_B;
-        end
-        S_RESTORE_B: begin
-          if (lane_read) begin
-            state <= S_CAPTURE_B;
-          end
         end
         S_CAPTURE_B: begin
           phase_first <= 1'b0;
           advance_pending <= 1'b1;
-          state <= S_SEEK;
-        end
-        S_FIX: begin
-          state <= S_SEEK;
         end
         S_SEEK: begin
-          if (!settled) begin
-          end else if (reached) begin
-            if (phase_first && boundary <= segment_y) begin
-              phase_first <= 1'b0;
-            end else begin
-              state <= S_OPERANDS;
-            end
-          end else if (record_done) begin
-            state <= record_chain ? S_FOLLOW : S_DEAD;
+          if (settled && reached && phase_first && boundary <= segment_y) begin
+            phase_first <= 1'b0;
           end
-        end
-        S_OPERANDS: begin
-          state <= S_DIVIDE;
         end
         S_DIVIDE: begin
           if (divider_done) begin
-            if (phase_first) begin
-              phase_first <= 1'b0;
-              state <= S_SEEK;
-            end else begin
-              state <= S_EMIT;
-            end
+            phase_first <= 1'b0;
           end
         end
         S_EMIT: begin
@@ -1067,9 +1193,6 @@ module pspg_lane #(
             end
             if (!more || lane_write) begin
               job_open <= 1'b0;
-              state <= (queue_count == 4'd0 && credit_held && head_ready) ? S_OPEN : S_IDLE;
-            end else begin
-              state <= row_a_saved ? S_PARK_B : S_PARK_A;
             end
           end
         end
@@ -1084,29 +1207,23 @@ module pspg_lane #(
               continuation_entry_q <= dead_entry;
             end
             job_open <= 1'b0;
-            state <= S_IDLE;
-          end
-        end
-        S_PARK_A: begin
-          if (lane_write) begin
-            state <= S_PARK_B;
           end
         end
         S_PARK_B: begin
           if (lane_write) begin
             job_open <= 1'b0;
-            state <= S_IDLE;
           end
         end
         S_FOLLOW: begin
           if (lane_read) begin
             following <= 1'b1;
-            state <= S_LOAD;
           end
+        end
+        S_FETCH, S_FETCH_CAPTURE, S_LOAD, S_COMBINE, S_SETUP, S_RESTORE_A, S_CAPTURE_A, S_RESTORE_B, S_FIX,
+        S_OPERANDS, S_PARK_A: begin
         end
         default: begin
           job_open <= 1'b0;
-          state <= S_IDLE;
         end
       endcase
     end
@@ -1201,13 +1318,15 @@ module pspg_lane #(
   logic stalled_on_chain;
 
   assign opening_active = job_open || state == S_OPEN;
-  assign head_waiting = (head_count != 6'd0) && (!head_known || head_due);
+  assign head_waiting = (head_count != 6'd0) && (!head_seen || head_due_seen);
   assign stalled_on_chain = state == S_FOLLOW && !link_valid[job_slot];
 
   // opening_busy is registered to keep the head compare off the manager's pass start. A new record shows a
-  // cycle late, while the ingest still counts it in flight, and a band change by the manager shows a cycle
-  // late inside the pass that follows it, which lasts at least two cycles. It runs on the free clock, so
-  // that it falls when the lane's clock stops.
+  // cycle late, while the ingest still counts it in flight. The head counts as waiting from its arrival until
+  // its own compare is registered, so the manager's band reaches opening_busy only through head_due_seen.
+  // That is safe because the ingest sends an opening only once its first band is collected, and the band
+  // never falls, so a queued head is due in every cycle of the stripe. It runs on the free clock, so that
+  // it falls when the lane's clock stops.
   always_ff @(posedge clk) begin
     if (clear) begin
       opening_busy <= 1'b0;
@@ -1234,7 +1353,7 @@ module pspg_lane #(
   logic unused_bits;
 
   assign unused_bits = ^{set_origin_x[27:18], record_data[255:234], sram_read_data[255:253], x_point[47:41],
-                         y_point[47:41], sample_low};
+                         y_point[47:41], sample_low, hold_low};
 
   // clock gate
   assign clock_enable = clear || record_valid || record_valid_q || request_valid || opening_credit_grant ||
