@@ -365,16 +365,13 @@ module pspg_merge (
     end
   end
 
+  // the addresses load in every cycle as well, because a macro reads its address only when enabled
   always_ff @(posedge gated_clk) begin
     for (int unit = 0; unit < 2; unit++) begin
       if (unit == int'(previous_select)) begin
-        if (read_issue) begin
-          ram_address[unit] <= read_address[7:0];
-        end
+        ram_address[unit] <= read_address[7:0];
       end else begin
-        if (write_go) begin
-          ram_address[unit] <= current_count[7:0];
-        end
+        ram_address[unit] <= current_count[7:0];
       end
     end
     ram_write_data <= 128'(written);
@@ -460,6 +457,8 @@ module pspg_merge (
 
   logic        terms_valid;
   logic        terms_take;
+  logic        terms_take_now;
+  logic        terms_take_ready;
   logic        terms_end;
   logic [23:0] terms_band;
   logic [6:0]  terms_height;
@@ -469,7 +468,7 @@ module pspg_merge (
   logic [43:0] terms_left;
   logic [43:0] terms_right;
 
-  assign closed_pop = (closed_filled != 2'd0) & (!terms_valid | terms_take);
+  assign closed_pop = (closed_filled != 2'd0) & (!terms_valid | terms_take_now | (terms_take_ready & shot_ready));
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
@@ -514,7 +513,7 @@ module pspg_merge (
 
   assign width_extended = 22'(width_step);
   assign first_top_terms = compress(terms_left[43:22], terms_left[21:0], width_extended);
-  assign terms_take = terms_valid & (!tops_valid | tops_take);
+  assign terms_take = terms_valid & (terms_take_now | (terms_take_ready & shot_ready));
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
@@ -577,6 +576,15 @@ module pspg_merge (
   assign cut_step = cut_active & (output_free | cut_empty);
   assign emit = cut_active & output_free & !cut_empty;
   assign tops_take = tops_valid & (!cut_active | (cut_step & cut_last));
+
+  // stage pops, shot_ready last
+  // the pops are split into a term without shot_ready and one with it, because shot_ready arrives late
+  // from the formatter and the pops load the wide stage registers.
+  logic cut_frees;
+
+  assign cut_frees = !cut_active | (cut_last & (cut_empty | !shot_valid));
+  assign terms_take_now = !tops_valid | cut_frees;
+  assign terms_take_ready = tops_valid & cut_active & cut_last;
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
