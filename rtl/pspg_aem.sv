@@ -90,7 +90,6 @@ module pspg_aem #(
   logic [1:0] pass_number;
   logic current_array;
   logic [9:0] source_length;
-  logic [9:0] source_committed;
   logic [9:0] consume;
   logic [9:0] list_left;
   logic [9:0] write_count;
@@ -149,20 +148,40 @@ module pspg_aem #(
   // read window
   // Six positions from the consume pointer are read again every cycle. The merge, two cycles later, has
   // consumed at most four of them, so its two slots were always read exactly two cycles before and a stall
-  // needs no replay. source_committed counts the positions of the current array that are already written.
+  // needs no replay. Only positions of the current array that are already written are read.
+  // The bank enables are registered a cycle ahead. They are worked out for each of the three steps that
+  // the merge can take and for a pass start, so the merge decision only chooses among them.
   logic [7:0] read_enable;
+  logic [7:0] window_enable;
   logic [6:0] read_row [8];
   logic [63:0] bank_read_data [8];
-  logic signed [10:0] committed_ahead;
+  logic [9:0] committed_in_pass;
+  logic [9:0] committed_at_start;
+  logic signed [10:0] ahead_in_pass;
+  logic [7:0] window_step [3];
+  logic [7:0] window_start;
 
-  assign committed_ahead = $signed({1'b0, source_committed}) - $signed({1'b0, consume});
+  assign ahead_in_pass = $signed({1'b0, committed_in_pass}) - $signed({1'b0, consume});
+
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [2:0] offset;
+        offset = 3'(bank) - 3'(consume[2:0] + 3'(step));
+        window_step[step][bank] = offset < 3'(WINDOW) && $signed(11'(offset) + 11'(step)) < ahead_in_pass;
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      window_start[bank] = bank < WINDOW && 10'(bank) < committed_at_start;
+    end
+  end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_read
     logic [2:0] offset;
     logic [9:0] position;
     assign offset = 3'(bank) - consume[2:0];
     assign position = consume + 10'(offset);
-    assign read_enable[bank] = pass_active && offset < 3'(WINDOW) && $signed({8'd0, offset}) < committed_ahead;
+    assign read_enable[bank] = pass_active && window_enable[bank];
     assign read_row[bank] = {current_array, position[8:3]};
   end
 
@@ -205,14 +224,29 @@ module pspg_aem #(
 
   // list slots at the consume position
   // slot_select is consume[2:0] as a one-hot register, so the wide slot select does not load consume.
+  // It sets the slot flags. Each half of each slot's entry is selected by its own copy, held in kit flops
+  // because synthesis merges equal registers and one select would again drive all 128 bits. The copies
+  // hold the inverted select, so the flops' inverting outputs give it directly.
   logic [7:0] slot_select;
   logic [7:0] slot_select_next;
+  logic [7:0] slot_select_load;
+  logic [7:0] entry_select [4];
   logic [63:0] slot_entry [2];
   logic [2:0] slot_kind [2];
   logic [1:0] slot_edge;
   logic [1:0] slot_writes;
   logic [1:0] slot_request;
   logic [1:0] slot_less;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_entry_select
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bit
+      DFFHQNx1_ASAP7_75t_R u_flop (
+        .CLK (clk),
+        .D   (!slot_select_load[copy < 2 ? bank : (bank + 7) % 8]),
+        .QN  (entry_select[copy][bank])
+      );
+    end
+  end
 
   always_comb begin
     logic [7:0] select;
@@ -222,8 +256,13 @@ module pspg_aem #(
       slot_entry[slot] = '0;
       flags = '0;
       for (int bank = 0; bank < 8; bank++) begin
+        if (entry_select[2 * slot][bank]) begin
+          slot_entry[slot][37:0] = slot_entry[slot][37:0] | read_entry[bank][37:0];
+        end
+        if (entry_select[2 * slot + 1][bank]) begin
+          slot_entry[slot][63:38] = slot_entry[slot][63:38] | read_entry[bank][63:38];
+        end
         if (select[bank]) begin
-          slot_entry[slot] = slot_entry[slot] | read_entry[bank];
           flags = flags | {read_valid[bank], read_edge[bank], read_hold[bank], read_request[bank]};
         end
       end
@@ -403,6 +442,34 @@ module pspg_aem #(
     write_position[1] = stage_position + 10'd1;
   end
 
+  always_comb begin
+    slot_select_load = slot_select;
+    if (clear || pass_start) begin
+      slot_select_load = 8'd1;
+    end else if (pass_active) begin
+      slot_select_load = slot_select_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_select <= slot_select_load;
+  end
+
+  // bank enables of the next cycle's window
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      window_enable <= '0;
+    end else if (pass_start) begin
+      window_enable <= window_start;
+    end else begin
+      case (list_consumed)
+        2'd1: window_enable <= window_step[1];
+        2'd2: window_enable <= window_step[2];
+        default: window_enable <= window_step[0];
+      endcase
+    end
+  end
+
   // pass end
   logic [9:0] consume_next;
   logic openings_after;
@@ -487,7 +554,6 @@ module pspg_aem #(
       consume <= '0;
       list_left <= '0;
       write_count <= '0;
-      slot_select <= 8'd1;
       collect_band <= '0;
       collect_valid <= 1'b0;
       error_list <= 1'b0;
@@ -514,7 +580,6 @@ module pspg_aem #(
             consume <= '0;
             list_left <= source_length;
             write_count <= '0;
-            slot_select <= 8'd1;
             if (start_final) begin
               collect_band <= collect_band + 24'd1;
             end
@@ -527,7 +592,6 @@ module pspg_aem #(
         end
         STATE_PASS: begin
           consume <= consume_next;
-          slot_select <= slot_select_next;
           case (list_consumed)
             2'd1: list_left <= list_left - 10'd1;
             2'd2: list_left <= list_left - 10'd2;
@@ -618,15 +682,23 @@ module pspg_aem #(
   // committed positions of the current array
   // Every write-stage cycle carries the number of the pass that it belongs to. The current pass may read
   // only what the previous pass has presented to the banks in an earlier cycle, and all of it once the
-  // banks have seen a cycle of the current pass.
+  // banks have seen a cycle of the current pass. The count is wanted for the next cycle, within the pass
+  // or at its start. A pass that ends in this cycle reads nothing in the next.
   logic [1:0] bank_sweep_count;
   logic [1:0] bank_pass;
   logic [9:0] commit_count;
   logic [1:0] commit_pass;
   logic [9:0] commit_count_next;
-  logic [1:0] commit_pass_next;
-  logic [1:0] pass_number_next;
-  logic [9:0] source_length_next;
+
+  function automatic logic [9:0] committed_for(input logic [1:0] pass, input logic [1:0] written_pass,
+                                               input logic [9:0] written_count, input logic [9:0] length);
+    if (written_pass == pass) begin
+      return length;
+    end else if (written_pass == pass - 2'd1) begin
+      return written_count;
+    end
+    return '0;
+  endfunction
 
   always_comb begin
     if (bank_pass != commit_pass) begin
@@ -634,9 +706,8 @@ module pspg_aem #(
     end else begin
       commit_count_next = commit_count + 10'(bank_sweep_count);
     end
-    commit_pass_next = bank_pass;
-    pass_number_next = pass_number + 2'(pass_start);
-    source_length_next = (pass_active && pass_done) ? write_count_next : source_length;
+    committed_in_pass = committed_for(pass_number, bank_pass, commit_count_next, source_length);
+    committed_at_start = committed_for(pass_number + 2'd1, bank_pass, commit_count_next, source_length);
   end
 
   always_ff @(posedge clk) begin
@@ -645,19 +716,11 @@ module pspg_aem #(
       bank_pass <= '0;
       commit_count <= '0;
       commit_pass <= '0;
-      source_committed <= '0;
     end else begin
       bank_sweep_count <= stage_total;
       bank_pass <= stage_pass;
       commit_count <= commit_count_next;
-      commit_pass <= commit_pass_next;
-      if (commit_pass_next == pass_number_next) begin
-        source_committed <= source_length_next;
-      end else if (commit_pass_next == pass_number_next - 2'd1) begin
-        source_committed <= commit_count_next;
-      end else begin
-        source_committed <= '0;
-      end
+      commit_pass <= bank_pass;
     end
   end
 
