@@ -52,12 +52,13 @@ module pspg_strip (
   assign clear = rst | flush;
 
   // input buffer
-  // two entries with a registered fill count keep sweep_ready off the merger's ready path.
-  // the head always sits in entry 0.
+  // two entries keep sweep_ready off the merger's ready path, and sweep_ready is a flop of its own
+  // because it enters the manager's merge decision. the head always sits in entry 0.
   beat_t      buffer [2];
   beat_t      incoming;
   beat_t      head;
   logic [1:0] filled;
+  logic [1:0] filled_next;
   logic       push;
   logic       pop;
 
@@ -74,7 +75,7 @@ module pspg_strip (
   assign incoming.band = sweep_band;
   assign incoming.stripe_end = sweep_stripe_end;
 
-  assign sweep_ready = filled != 2'd2;
+  assign filled_next = filled + 2'(push) - 2'(pop);
   assign push = sweep_valid & sweep_ready;
   assign head = buffer[0];
 
@@ -91,8 +92,10 @@ module pspg_strip (
   always_ff @(posedge clk) begin
     if (clear) begin
       filled <= '0;
+      sweep_ready <= 1'b1;
     end else begin
-      filled <= filled + 2'(push) - 2'(pop);
+      filled <= filled_next;
+      sweep_ready <= filled_next != 2'd2;
     end
   end
 
