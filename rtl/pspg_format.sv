@@ -74,6 +74,7 @@ module pspg_format (
   // output register
   // shot_out_ready is only a load enable here, because it arrives late from the pin.
   logic load;
+  logic data_load;
   logic load_abort;
   logic abort_offered;
   logic out_normal_end;
@@ -82,6 +83,7 @@ module pspg_format (
 
   assign abort_offered = abort_state == ABORT_WAIT;
   assign load = !port_hold & (!shot_out_valid | shot_out_ready);
+  assign data_load = !shot_out_valid | shot_out_ready;
   assign pop = load & (filled != 2'd0);
   assign load_abort = load & (filled == 2'd0) & abort_offered;
   assign accepted = shot_out_valid & shot_out_ready;
@@ -95,9 +97,10 @@ module pspg_format (
   end
 
   // the data register loads in every free cycle, zero when there is nothing to send, so the pin's
-  // ready selects nothing but the load.
+  // ready selects nothing but the load. it loads under port_hold as well, which saves a gate on
+  // the pin's path, because shot_out_valid stays low then.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (data_load) begin
       if (filled != 2'd0) begin
         shot_out_data <= {6'd0, buffer_head.stripe_end, buffer_head.fields};
         out_normal_end <= buffer_head.stripe_end;
