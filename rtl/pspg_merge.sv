@@ -176,21 +176,53 @@ module pspg_merge (
   end
 
   // strip against trapezoid, for every pair of entries
+  // each pair is compared when one of its entries loads, against the other's value after the same
+  // edge, so the walk starts from flops. the height limit may change while the gate is closed, so its
+  // compare stays behind the flops.
+  function automatic logic same_edges(input trapezoid_t trapezoid, input strip_t strip);
+    return (trapezoid.xl_bot == strip.xl_top) & (trapezoid.xr_bot == strip.xr_top)
+         & (trapezoid.left_step == strip.left_step) & (trapezoid.right_step == strip.right_step)
+         & (trapezoid.tag == strip.tag);
+  endfunction
+
+  logic [3:0] pair_matches [2];
   logic [3:0] pair_continues [2];
   logic [3:0] pair_closes [2];
   logic [3:0] height_room;
+  logic [1:0] strip_loads;
+  logic [3:0] queue_loads;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      strip_loads[entry] = strip_push & (strip_write_slot == 1'(entry));
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_loads[slot] = read_stage[1] & (queue_write_slot == 2'(slot));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (strip_loads[entry] & queue_loads[slot]) begin
+          pair_matches[entry][slot] <= same_edges(returned, strip_incoming);
+          pair_closes[entry][slot] <= returned.xl_bot <= strip_incoming.xl_top;
+        end else if (strip_loads[entry]) begin
+          pair_matches[entry][slot] <= same_edges(queue[slot], strip_incoming);
+          pair_closes[entry][slot] <= queue[slot].xl_bot <= strip_incoming.xl_top;
+        end else if (queue_loads[slot]) begin
+          pair_matches[entry][slot] <= same_edges(returned, strip_buffer[entry]);
+          pair_closes[entry][slot] <= returned.xl_bot <= strip_buffer[entry].xl_top;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       height_room[slot] = queue[slot].height < height_limit;
       for (int entry = 0; entry < 2; entry++) begin
-        pair_continues[entry][slot] = (queue[slot].xl_bot == strip_buffer[entry].xl_top)
-                                    & (queue[slot].xr_bot == strip_buffer[entry].xr_top)
-                                    & (queue[slot].left_step == strip_buffer[entry].left_step)
-                                    & (queue[slot].right_step == strip_buffer[entry].right_step)
-                                    & (queue[slot].tag == strip_buffer[entry].tag)
-                                    & height_room[slot];
-        pair_closes[entry][slot] = queue[slot].xl_bot <= strip_buffer[entry].xl_top;
+        pair_continues[entry][slot] = pair_matches[entry][slot] & height_room[slot];
       end
     end
   end
