@@ -150,7 +150,6 @@ module pspg_merge (
 
   assign queue_claimed = queue_filled + 3'(read_stage[0]) + 3'(read_stage[1]);
   assign read_issue = !overflowed & (read_address != previous_count) & (queue_claimed < 3'd4 + 3'(queue_taken));
-  assign returned = trapezoid_t'(ram_read_data[previous_select][$bits(trapezoid_t)-1:0]);
   assign queue_next_slot = queue_read_slot + 2'd1;
   assign queue_head = queue[queue_read_slot];
   assign queue_next = queue[queue_next_slot];
@@ -312,6 +311,33 @@ module pspg_merge (
   assign swap = do_band | do_last_pass;
   assign queue_taken = 2'(do_extend | do_close) + 2'(do_extend_next);
   assign strip_pop = do_extend | do_extend_next | do_open | do_band | do_finish;
+
+  // the read data is selected by copies of previous_select in kit flops, because synthesis merges
+  // equal registers and one select would drive every returned bit
+  localparam int RETURN_COPIES = 4;
+  localparam int RETURN_BITS = $bits(trapezoid_t);
+
+  logic                     previous_select_load;
+  logic [RETURN_COPIES-1:0] return_select;
+  logic [RETURN_BITS-1:0]   returned_bits;
+
+  assign previous_select_load = !clear & (previous_select ^ swap);
+
+  for (genvar copy = 0; copy < RETURN_COPIES; copy++) begin : g_return_select
+    DFFHQNx1_ASAP7_75t_R u_flop (
+      .CLK (clk),
+      .D   (!previous_select_load),
+      .QN  (return_select[copy])
+    );
+  end
+
+  always_comb begin
+    for (int index = 0; index < RETURN_BITS; index++) begin
+      returned_bits[index] = ram_read_data[return_select[index * RETURN_COPIES / RETURN_BITS]][index];
+    end
+  end
+
+  assign returned = trapezoid_t'(returned_bits);
 
   // list state
   always_ff @(posedge gated_clk) begin
