@@ -176,6 +176,8 @@ module pspg_aem #(
     end
   end
 
+  logic [9:0] consume_load;
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_read
     logic [2:0] offset;
     logic [9:0] position;
@@ -224,13 +226,17 @@ module pspg_aem #(
 
   // list slots at the consume position
   // slot_select is consume[2:0] as a one-hot register, so the wide slot select does not load consume.
-  // It sets the slot flags. Each half of each slot's entry is selected by its own copy, held in kit flops
-  // because synthesis merges equal registers and one select would again drive all 128 bits. The copies
-  // hold the inverted select, so the flops' inverting outputs give it directly.
+  // It sets the flags of slot 0. The flags of slot 1 and the x, step and other fields of each slot are
+  // selected by copies of it in kit flops, because synthesis merges equal registers and one select
+  // would drive every bit of both slots. The copies hold the inverted select for the flops' inverting
+  // outputs, and those of slot 1 are rotated by one bank.
+  localparam int FIELD_COPIES = 3;
+  localparam int SELECT_COPIES = 7;
+
   logic [7:0] slot_select;
   logic [7:0] slot_select_next;
   logic [7:0] slot_select_load;
-  logic [7:0] entry_select [4];
+  logic [7:0] entry_select [SELECT_COPIES];
   logic [63:0] slot_entry [2];
   logic [2:0] slot_kind [2];
   logic [1:0] slot_edge;
@@ -238,11 +244,12 @@ module pspg_aem #(
   logic [1:0] slot_request;
   logic [1:0] slot_less;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_entry_select
+  // copies 0 to 2 select the fields of slot 0, 3 to 5 those of slot 1, and copy 6 the flags of slot 1
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_entry_select
     for (genvar bank = 0; bank < 8; bank++) begin : g_bit
       DFFHQNx1_ASAP7_75t_R u_flop (
         .CLK (clk),
-        .D   (!slot_select_load[copy < 2 ? bank : (bank + 7) % 8]),
+        .D   (!slot_select_load[copy < FIELD_COPIES ? bank : (bank + 7) % 8]),
         .QN  (entry_select[copy][bank])
       );
     end
@@ -252,14 +259,17 @@ module pspg_aem #(
     logic [7:0] select;
     logic [3:0] flags;
     for (int slot = 0; slot < 2; slot++) begin
-      select = slot == 0 ? slot_select : {slot_select[6:0], slot_select[7]};
+      select = slot == 0 ? slot_select : entry_select[SELECT_COPIES - 1];
       slot_entry[slot] = '0;
       flags = '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if (entry_select[2 * slot][bank]) begin
-          slot_entry[slot][37:0] = slot_entry[slot][37:0] | read_entry[bank][37:0];
+        if (entry_select[FIELD_COPIES * slot][bank]) begin
+          slot_entry[slot][18:0] = slot_entry[slot][18:0] | read_entry[bank][18:0];
         end
-        if (entry_select[2 * slot + 1][bank]) begin
+        if (entry_select[FIELD_COPIES * slot + 1][bank]) begin
+          slot_entry[slot][37:19] = slot_entry[slot][37:19] | read_entry[bank][37:19];
+        end
+        if (entry_select[FIELD_COPIES * slot + 2][bank]) begin
           slot_entry[slot][63:38] = slot_entry[slot][63:38] | read_entry[bank][63:38];
         end
         if (select[bank]) begin
@@ -494,9 +504,29 @@ module pspg_aem #(
       default: write_count_next = write_count;
     endcase
   end
+
+  always_comb begin
+    consume_load = consume;
+    if (clear || pass_start) begin
+      consume_load = '0;
+    end else if (pass_active) begin
+      consume_load = consume_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    consume <= consume_load;
+  end
+
   assign openings_after = (head_valid_opening && !take_opening) || pass_region;
   assign pass_done = pass_active && !merge_overflow && list_left_covered && !openings_after;
   assign head_load = pass_active && pass_region && !head_stale && (!head_valid_opening || take_opening);
+
+  // The head register also loads while the fetch is stale or no opening is left, because the head is not
+  // valid after such an edge. Its load then needs fewer terms than the sorter state.
+  logic head_entry_load;
+
+  assign head_entry_load = pass_active && (!head_valid_opening || take_opening);
 
   // pass scheduling
   logic lanes_quiet;
@@ -513,9 +543,13 @@ module pspg_aem #(
   logic begin_stripe;
   logic sorter_full_seen;
 
+  // collect_band + 1, kept as its own register so that the band compare does not load the port and
+  // the pass start needs no adder
+  logic [23:0] collect_after;
+
   always_comb begin
     lanes_quiet = !(|opening_busy) && !records_in_flight && !(|opening_valid) && !(|holding_valid);
-    band_closed = head_valid ? head_band > collect_band : last_taken;
+    band_closed = head_valid ? head_band >= collect_after : last_taken;
     collected_now = lanes_quiet && band_closed;
     list_empty = source_length == 10'd0 && sorter_count == 5'd0;
     could_final = state == STATE_WAIT && collected && !list_empty;
@@ -551,10 +585,10 @@ module pspg_aem #(
       current_array <= 1'b0;
       source_length <= '0;
       pass_number <= '0;
-      consume <= '0;
       list_left <= '0;
       write_count <= '0;
       collect_band <= '0;
+      collect_after <= 24'd1;
       collect_valid <= 1'b0;
       error_list <= 1'b0;
       manager_stalled <= 1'b0;
@@ -567,6 +601,7 @@ module pspg_aem #(
           if (begin_stripe) begin
             state <= STATE_WAIT;
             collect_band <= head_band;
+            collect_after <= head_band + 24'd1;
             collect_valid <= 1'b1;
           end else if (finish_stripe) begin
             state <= STATE_DONE;
@@ -577,21 +612,21 @@ module pspg_aem #(
             state <= STATE_PASS;
             pass_final <= start_final;
             pass_number <= pass_number + 2'd1;
-            consume <= '0;
             list_left <= source_length;
             write_count <= '0;
             if (start_final) begin
-              collect_band <= collect_band + 24'd1;
+              collect_band <= collect_after;
+              collect_after <= collect_after + 24'd1;
             end
           end else if (skip_band) begin
             collect_band <= head_band;
+            collect_after <= head_band + 24'd1;
           end else if (finish_stripe) begin
             state <= STATE_DONE;
             collect_valid <= 1'b0;
           end
         end
         STATE_PASS: begin
-          consume <= consume_next;
           case (list_consumed)
             2'd1: list_left <= list_left - 10'd1;
             2'd2: list_left <= list_left - 10'd2;
@@ -1154,11 +1189,24 @@ module pspg_aem #(
     if (!searching) begin
       insert_key <= merge_key(holding_entry[first_holding][38:0]);
     end
-    if (head_load) begin
-      head_entry <= next_head_entry;
-      head_writes <= !pass_final || next_head_entry[44:39] != 6'd1 || next_head_entry[45];
-      head_request <= pass_final && next_head_entry[44:39] == 6'd1 && next_head_entry[45];
-    end
+  end
+
+  // head register
+  // The head has a clock gate of its own, because its load comes at the end of the merge decision and
+  // would otherwise select in every one of its flops.
+  logic head_clock;
+
+  pspg_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (clear | head_entry_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_entry <= next_head_entry;
+    head_writes <= !pass_final || next_head_entry[44:39] != 6'd1 || next_head_entry[45];
+    head_request <= pass_final && next_head_entry[44:39] == 6'd1 && next_head_entry[45];
   end
 
 endmodule
