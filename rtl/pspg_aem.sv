@@ -90,7 +90,6 @@ module pspg_aem #(
   logic [1:0] pass_number;
   logic current_array;
   logic [9:0] source_length;
-  logic [9:0] source_committed;
   logic [9:0] consume;
   logic [9:0] list_left;
   logic [9:0] write_count;
@@ -149,20 +148,42 @@ module pspg_aem #(
   // read window
   // Six positions from the consume pointer are read again every cycle. The merge, two cycles later, has
   // consumed at most four of them, so its two slots were always read exactly two cycles before and a stall
-  // needs no replay. source_committed counts the positions of the current array that are already written.
+  // needs no replay. Only positions of the current array that are already written are read.
+  // The bank enables are registered a cycle ahead. They are worked out for each of the three steps that
+  // the merge can take and for a pass start, so the merge decision only chooses among them.
   logic [7:0] read_enable;
+  logic [7:0] window_enable;
   logic [6:0] read_row [8];
   logic [63:0] bank_read_data [8];
-  logic signed [10:0] committed_ahead;
+  logic [9:0] committed_in_pass;
+  logic [9:0] committed_at_start;
+  logic signed [10:0] ahead_in_pass;
+  logic [7:0] window_step [3];
+  logic [7:0] window_start;
 
-  assign committed_ahead = $signed({1'b0, source_committed}) - $signed({1'b0, consume});
+  assign ahead_in_pass = $signed({1'b0, committed_in_pass}) - $signed({1'b0, consume});
+
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [2:0] offset;
+        offset = 3'(bank) - 3'(consume[2:0] + 3'(step));
+        window_step[step][bank] = offset < 3'(WINDOW) && $signed(11'(offset) + 11'(step)) < ahead_in_pass;
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      window_start[bank] = bank < WINDOW && 10'(bank) < committed_at_start;
+    end
+  end
+
+  logic [9:0] consume_load;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_read
     logic [2:0] offset;
     logic [9:0] position;
     assign offset = 3'(bank) - consume[2:0];
     assign position = consume + 10'(offset);
-    assign read_enable[bank] = pass_active && offset < 3'(WINDOW) && $signed({8'd0, offset}) < committed_ahead;
+    assign read_enable[bank] = pass_active && window_enable[bank];
     assign read_row[bank] = {current_array, position[8:3]};
   end
 
@@ -205,8 +226,17 @@ module pspg_aem #(
 
   // list slots at the consume position
   // slot_select is consume[2:0] as a one-hot register, so the wide slot select does not load consume.
+  // It sets the flags of slot 0. The flags of slot 1 and the x, step and other fields of each slot are
+  // selected by copies of it in kit flops, because synthesis merges equal registers and one select
+  // would drive every bit of both slots. The copies hold the inverted select for the flops' inverting
+  // outputs, and those of slot 1 are rotated by one bank.
+  localparam int FIELD_COPIES = 3;
+  localparam int SELECT_COPIES = 7;
+
   logic [7:0] slot_select;
   logic [7:0] slot_select_next;
+  logic [7:0] slot_select_load;
+  logic [7:0] entry_select [SELECT_COPIES];
   logic [63:0] slot_entry [2];
   logic [2:0] slot_kind [2];
   logic [1:0] slot_edge;
@@ -214,16 +244,35 @@ module pspg_aem #(
   logic [1:0] slot_request;
   logic [1:0] slot_less;
 
+  // copies 0 to 2 select the fields of slot 0, 3 to 5 those of slot 1, and copy 6 the flags of slot 1
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_entry_select
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bit
+      DFFHQNx1_ASAP7_75t_R u_flop (
+        .CLK (clk),
+        .D   (!slot_select_load[copy < FIELD_COPIES ? bank : (bank + 7) % 8]),
+        .QN  (entry_select[copy][bank])
+      );
+    end
+  end
+
   always_comb begin
     logic [7:0] select;
     logic [3:0] flags;
     for (int slot = 0; slot < 2; slot++) begin
-      select = slot == 0 ? slot_select : {slot_select[6:0], slot_select[7]};
+      select = slot == 0 ? slot_select : entry_select[SELECT_COPIES - 1];
       slot_entry[slot] = '0;
       flags = '0;
       for (int bank = 0; bank < 8; bank++) begin
+        if (entry_select[FIELD_COPIES * slot][bank]) begin
+          slot_entry[slot][18:0] = slot_entry[slot][18:0] | read_entry[bank][18:0];
+        end
+        if (entry_select[FIELD_COPIES * slot + 1][bank]) begin
+          slot_entry[slot][37:19] = slot_entry[slot][37:19] | read_entry[bank][37:19];
+        end
+        if (entry_select[FIELD_COPIES * slot + 2][bank]) begin
+          slot_entry[slot][63:38] = slot_entry[slot][63:38] | read_entry[bank][63:38];
+        end
         if (select[bank]) begin
-          slot_entry[slot] = slot_entry[slot] | read_entry[bank];
           flags = flags | {read_valid[bank], read_edge[bank], read_hold[bank], read_request[bank]};
         end
       end
@@ -403,6 +452,34 @@ module pspg_aem #(
     write_position[1] = stage_position + 10'd1;
   end
 
+  always_comb begin
+    slot_select_load = slot_select;
+    if (clear || pass_start) begin
+      slot_select_load = 8'd1;
+    end else if (pass_active) begin
+      slot_select_load = slot_select_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_select <= slot_select_load;
+  end
+
+  // bank enables of the next cycle's window
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      window_enable <= '0;
+    end else if (pass_start) begin
+      window_enable <= window_start;
+    end else begin
+      case (list_consumed)
+        2'd1: window_enable <= window_step[1];
+        2'd2: window_enable <= window_step[2];
+        default: window_enable <= window_step[0];
+      endcase
+    end
+  end
+
   // pass end
   logic [9:0] consume_next;
   logic openings_after;
@@ -427,9 +504,29 @@ module pspg_aem #(
       default: write_count_next = write_count;
     endcase
   end
+
+  always_comb begin
+    consume_load = consume;
+    if (clear || pass_start) begin
+      consume_load = '0;
+    end else if (pass_active) begin
+      consume_load = consume_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    consume <= consume_load;
+  end
+
   assign openings_after = (head_valid_opening && !take_opening) || pass_region;
   assign pass_done = pass_active && !merge_overflow && list_left_covered && !openings_after;
   assign head_load = pass_active && pass_region && !head_stale && (!head_valid_opening || take_opening);
+
+  // The head register also loads while the fetch is stale or no opening is left, because the head is not
+  // valid after such an edge. Its load then needs fewer terms than the sorter state.
+  logic head_entry_load;
+
+  assign head_entry_load = pass_active && (!head_valid_opening || take_opening);
 
   // pass scheduling
   logic lanes_quiet;
@@ -446,9 +543,13 @@ module pspg_aem #(
   logic begin_stripe;
   logic sorter_full_seen;
 
+  // collect_band + 1, kept as its own register so that the band compare does not load the port and
+  // the pass start needs no adder
+  logic [23:0] collect_after;
+
   always_comb begin
     lanes_quiet = !(|opening_busy) && !records_in_flight && !(|opening_valid) && !(|holding_valid);
-    band_closed = head_valid ? head_band > collect_band : last_taken;
+    band_closed = head_valid ? head_band >= collect_after : last_taken;
     collected_now = lanes_quiet && band_closed;
     list_empty = source_length == 10'd0 && sorter_count == 5'd0;
     could_final = state == STATE_WAIT && collected && !list_empty;
@@ -484,11 +585,10 @@ module pspg_aem #(
       current_array <= 1'b0;
       source_length <= '0;
       pass_number <= '0;
-      consume <= '0;
       list_left <= '0;
       write_count <= '0;
-      slot_select <= 8'd1;
       collect_band <= '0;
+      collect_after <= 24'd1;
       collect_valid <= 1'b0;
       error_list <= 1'b0;
       manager_stalled <= 1'b0;
@@ -501,6 +601,7 @@ module pspg_aem #(
           if (begin_stripe) begin
             state <= STATE_WAIT;
             collect_band <= head_band;
+            collect_after <= head_band + 24'd1;
             collect_valid <= 1'b1;
           end else if (finish_stripe) begin
             state <= STATE_DONE;
@@ -511,23 +612,21 @@ module pspg_aem #(
             state <= STATE_PASS;
             pass_final <= start_final;
             pass_number <= pass_number + 2'd1;
-            consume <= '0;
             list_left <= source_length;
             write_count <= '0;
-            slot_select <= 8'd1;
             if (start_final) begin
-              collect_band <= collect_band + 24'd1;
+              collect_band <= collect_after;
+              collect_after <= collect_after + 24'd1;
             end
           end else if (skip_band) begin
             collect_band <= head_band;
+            collect_after <= head_band + 24'd1;
           end else if (finish_stripe) begin
             state <= STATE_DONE;
             collect_valid <= 1'b0;
           end
         end
         STATE_PASS: begin
-          consume <= consume_next;
-          slot_select <= slot_select_next;
           case (list_consumed)
             2'd1: list_left <= list_left - 10'd1;
             2'd2: list_left <= list_left - 10'd2;
@@ -618,15 +717,23 @@ module pspg_aem #(
   // committed positions of the current array
   // Every write-stage cycle carries the number of the pass that it belongs to. The current pass may read
   // only what the previous pass has presented to the banks in an earlier cycle, and all of it once the
-  // banks have seen a cycle of the current pass.
+  // banks have seen a cycle of the current pass. The count is wanted for the next cycle, within the pass
+  // or at its start. A pass that ends in this cycle reads nothing in the next.
   logic [1:0] bank_sweep_count;
   logic [1:0] bank_pass;
   logic [9:0] commit_count;
   logic [1:0] commit_pass;
   logic [9:0] commit_count_next;
-  logic [1:0] commit_pass_next;
-  logic [1:0] pass_number_next;
-  logic [9:0] source_length_next;
+
+  function automatic logic [9:0] committed_for(input logic [1:0] pass, input logic [1:0] written_pass,
+                                               input logic [9:0] written_count, input logic [9:0] length);
+    if (written_pass == pass) begin
+      return length;
+    end else if (written_pass == pass - 2'd1) begin
+      return written_count;
+    end
+    return '0;
+  endfunction
 
   always_comb begin
     if (bank_pass != commit_pass) begin
@@ -634,9 +741,8 @@ module pspg_aem #(
     end else begin
       commit_count_next = commit_count + 10'(bank_sweep_count);
     end
-    commit_pass_next = bank_pass;
-    pass_number_next = pass_number + 2'(pass_start);
-    source_length_next = (pass_active && pass_done) ? write_count_next : source_length;
+    committed_in_pass = committed_for(pass_number, bank_pass, commit_count_next, source_length);
+    committed_at_start = committed_for(pass_number + 2'd1, bank_pass, commit_count_next, source_length);
   end
 
   always_ff @(posedge clk) begin
@@ -645,19 +751,11 @@ module pspg_aem #(
       bank_pass <= '0;
       commit_count <= '0;
       commit_pass <= '0;
-      source_committed <= '0;
     end else begin
       bank_sweep_count <= stage_total;
       bank_pass <= stage_pass;
       commit_count <= commit_count_next;
-      commit_pass <= commit_pass_next;
-      if (commit_pass_next == pass_number_next) begin
-        source_committed <= source_length_next;
-      end else if (commit_pass_next == pass_number_next - 2'd1) begin
-        source_committed <= commit_count_next;
-      end else begin
-        source_committed <= '0;
-      end
+      commit_pass <= bank_pass;
     end
   end
 
@@ -1091,11 +1189,24 @@ module pspg_aem #(
     if (!searching) begin
       insert_key <= merge_key(holding_entry[first_holding][38:0]);
     end
-    if (head_load) begin
-      head_entry <= next_head_entry;
-      head_writes <= !pass_final || next_head_entry[44:39] != 6'd1 || next_head_entry[45];
-      head_request <= pass_final && next_head_entry[44:39] == 6'd1 && next_head_entry[45];
-    end
+  end
+
+  // head register
+  // The head has a clock gate of its own, because its load comes at the end of the merge decision and
+  // would otherwise select in every one of its flops.
+  logic head_clock;
+
+  pspg_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (clear | head_entry_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_entry <= next_head_entry;
+    head_writes <= !pass_final || next_head_entry[44:39] != 6'd1 || next_head_entry[45];
+    head_request <= pass_final && next_head_entry[44:39] == 6'd1 && next_head_entry[45];
   end
 
 endmodule

@@ -150,7 +150,6 @@ module pspg_merge (
 
   assign queue_claimed = queue_filled + 3'(read_stage[0]) + 3'(read_stage[1]);
   assign read_issue = !overflowed & (read_address != previous_count) & (queue_claimed < 3'd4 + 3'(queue_taken));
-  assign returned = trapezoid_t'(ram_read_data[previous_select][$bits(trapezoid_t)-1:0]);
   assign queue_next_slot = queue_read_slot + 2'd1;
   assign queue_head = queue[queue_read_slot];
   assign queue_next = queue[queue_next_slot];
@@ -176,21 +175,53 @@ module pspg_merge (
   end
 
   // strip against trapezoid, for every pair of entries
+  // each pair is compared when one of its entries loads, against the other's value after the same
+  // edge, so the walk starts from flops. the height limit may change while the gate is closed, so its
+  // compare stays behind the flops.
+  function automatic logic same_edges(input trapezoid_t trapezoid, input strip_t strip);
+    return (trapezoid.xl_bot == strip.xl_top) & (trapezoid.xr_bot == strip.xr_top)
+         & (trapezoid.left_step == strip.left_step) & (trapezoid.right_step == strip.right_step)
+         & (trapezoid.tag == strip.tag);
+  endfunction
+
+  logic [3:0] pair_matches [2];
   logic [3:0] pair_continues [2];
   logic [3:0] pair_closes [2];
   logic [3:0] height_room;
+  logic [1:0] strip_loads;
+  logic [3:0] queue_loads;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      strip_loads[entry] = strip_push & (strip_write_slot == 1'(entry));
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_loads[slot] = read_stage[1] & (queue_write_slot == 2'(slot));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (strip_loads[entry] & queue_loads[slot]) begin
+          pair_matches[entry][slot] <= same_edges(returned, strip_incoming);
+          pair_closes[entry][slot] <= returned.xl_bot <= strip_incoming.xl_top;
+        end else if (strip_loads[entry]) begin
+          pair_matches[entry][slot] <= same_edges(queue[slot], strip_incoming);
+          pair_closes[entry][slot] <= queue[slot].xl_bot <= strip_incoming.xl_top;
+        end else if (queue_loads[slot]) begin
+          pair_matches[entry][slot] <= same_edges(returned, strip_buffer[entry]);
+          pair_closes[entry][slot] <= returned.xl_bot <= strip_buffer[entry].xl_top;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       height_room[slot] = queue[slot].height < height_limit;
       for (int entry = 0; entry < 2; entry++) begin
-        pair_continues[entry][slot] = (queue[slot].xl_bot == strip_buffer[entry].xl_top)
-                                    & (queue[slot].xr_bot == strip_buffer[entry].xr_top)
-                                    & (queue[slot].left_step == strip_buffer[entry].left_step)
-                                    & (queue[slot].right_step == strip_buffer[entry].right_step)
-                                    & (queue[slot].tag == strip_buffer[entry].tag)
-                                    & height_room[slot];
-        pair_closes[entry][slot] = queue[slot].xl_bot <= strip_buffer[entry].xl_top;
+        pair_continues[entry][slot] = pair_matches[entry][slot] & height_room[slot];
       end
     end
   end
@@ -281,6 +312,33 @@ module pspg_merge (
   assign queue_taken = 2'(do_extend | do_close) + 2'(do_extend_next);
   assign strip_pop = do_extend | do_extend_next | do_open | do_band | do_finish;
 
+  // the read data is selected by copies of previous_select in kit flops, because synthesis merges
+  // equal registers and one select would drive every returned bit
+  localparam int RETURN_COPIES = 4;
+  localparam int RETURN_BITS = $bits(trapezoid_t);
+
+  logic                     previous_select_load;
+  logic [RETURN_COPIES-1:0] return_select;
+  logic [RETURN_BITS-1:0]   returned_bits;
+
+  assign previous_select_load = !clear & (previous_select ^ swap);
+
+  for (genvar copy = 0; copy < RETURN_COPIES; copy++) begin : g_return_select
+    DFFHQNx1_ASAP7_75t_R u_flop (
+      .CLK (clk),
+      .D   (!previous_select_load),
+      .QN  (return_select[copy])
+    );
+  end
+
+  always_comb begin
+    for (int index = 0; index < RETURN_BITS; index++) begin
+      returned_bits[index] = ram_read_data[return_select[index * RETURN_COPIES / RETURN_BITS]][index];
+    end
+  end
+
+  assign returned = trapezoid_t'(returned_bits);
+
   // list state
   always_ff @(posedge gated_clk) begin
     if (clear) begin
@@ -365,16 +423,13 @@ module pspg_merge (
     end
   end
 
+  // the addresses load in every cycle as well, because a macro reads its address only when enabled
   always_ff @(posedge gated_clk) begin
     for (int unit = 0; unit < 2; unit++) begin
       if (unit == int'(previous_select)) begin
-        if (read_issue) begin
-          ram_address[unit] <= read_address[7:0];
-        end
+        ram_address[unit] <= read_address[7:0];
       end else begin
-        if (write_go) begin
-          ram_address[unit] <= current_count[7:0];
-        end
+        ram_address[unit] <= current_count[7:0];
       end
     end
     ram_write_data <= 128'(written);
@@ -460,6 +515,8 @@ module pspg_merge (
 
   logic        terms_valid;
   logic        terms_take;
+  logic        terms_take_now;
+  logic        terms_take_ready;
   logic        terms_end;
   logic [23:0] terms_band;
   logic [6:0]  terms_height;
@@ -469,7 +526,7 @@ module pspg_merge (
   logic [43:0] terms_left;
   logic [43:0] terms_right;
 
-  assign closed_pop = (closed_filled != 2'd0) & (!terms_valid | terms_take);
+  assign closed_pop = (closed_filled != 2'd0) & (!terms_valid | terms_take_now | (terms_take_ready & shot_ready));
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
@@ -514,7 +571,7 @@ module pspg_merge (
 
   assign width_extended = 22'(width_step);
   assign first_top_terms = compress(terms_left[43:22], terms_left[21:0], width_extended);
-  assign terms_take = terms_valid & (!tops_valid | tops_take);
+  assign terms_take = terms_valid & (terms_take_now | (terms_take_ready & shot_ready));
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
@@ -577,6 +634,15 @@ module pspg_merge (
   assign cut_step = cut_active & (output_free | cut_empty);
   assign emit = cut_active & output_free & !cut_empty;
   assign tops_take = tops_valid & (!cut_active | (cut_step & cut_last));
+
+  // stage pops, shot_ready last
+  // the pops are split into a term without shot_ready and one with it, because shot_ready arrives late
+  // from the formatter and the pops load the wide stage registers.
+  logic cut_frees;
+
+  assign cut_frees = !cut_active | (cut_last & (cut_empty | !shot_valid));
+  assign terms_take_now = !tops_valid | cut_frees;
+  assign terms_take_ready = tops_valid & cut_active & cut_last;
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin
