@@ -253,7 +253,7 @@ In scan shift mode both clock ports carry the 100 MHz shift clock, ``scan_mode``
 Clock trees
 -----------
 
-The ``clk`` pin sits at the center of the north edge, and the tree's root buffer and first trunk run from there to the center of the core on the root non-default rule (double spacing), on M5 to M7. Clock wires are estimated at M5's resistance before routing. The six clock gates (one for each lane, the manager's sweep and the merger) are upsized to x4 before the tree is built, because each drives a tree of 2,000 to 3,200 registers. Ungated registers (the ingest, formatter and reset pipelines) have their own branch.
+The ``clk`` pin sits at the center of the north edge, and the tree's root buffer and first trunk run from there to the center of the core on the root non-default rule (double spacing), on M5 to M7. Clock wires are estimated at M5's resistance before routing. The clock gates (one for each lane, the manager's sweep, the manager's head register and the merger) are upsized to x4 before the tree is built, because all but the head register's drive trees of 2,000 to 3,200 registers. Ungated registers (the ingest, formatter and reset pipelines) have their own branch.
 
 The SRAM clock pins are taken off the clock net while the register tree is built, so that the tree builder does not give them a tree of their own. Each SRAM is then hung back on its own ungated clock through the nearest tree buffer whose output arrives at least 90 ps before the SRAM's neighbors, and through a chain of delay buffers beside the SRAM. The chain is sized so that the SRAM's clock pin sees the edge about 30 ps before the mean of the 64 nearest registers of the same unit. The early edge gives the SRAM read path, the longest macro path, its time back, and costs the write path, which has more slack.
 
