@@ -101,4 +101,6 @@ set hold_margin 5
 set hold_buffer_percent 8
 set cts_setup_passes 2
 set route_setup_passes 0
-set router_iterations 64
+# at 170,000 cells the first iteration takes about 45 minutes on 8 threads and
+# each later one 10 to 20, so the router stops after 12 with what is left
+set router_iterations 12
