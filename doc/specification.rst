@@ -269,7 +269,12 @@ Floorplan
 
 The block is a 3:2 rectangle with its long edge south. All 500 signal pins of the three streams sit on the south edge in the order of the interface document, and the 31 clock, reset, interrupt and test pins on the north edge. The outline is sized so that standard cells, taps and macros fill 54% of the core at the start of placement. The six lane SRAMs (33.25 by 46.8 um) stand upright in two columns of three, on the west and east edges, with their pins facing the center. The eight banks (8.36 by 33.6 um) stand in facing pairs in the upper middle with the manager between them. The two merger SRAMs (16.72 by 84.0 um) stand upright east of the center, near the shot pins, with their pins facing each other. No macro is rotated by 90 degrees, because the fin direction of the cells inside must stay that of the die. A strip along the south edge holds the ingest, the register file and the formatter under their pins.
 
-The outline follows from synthesis. In run C (runs/2026-12-22-placement.rst) at ``LANES = 4`` the netlist has 162,428 cells (16,286 flip-flops) with 19,710 um2 of cell area, the taps take 209 um2 and the twelve macros 11,280 um2. At 54% this needs a core of 57,780 um2, which at 3:2 and on the row and track grid is 295.38 by 195.48 um, inside a die of 299.70 by 199.80 um. The floorplan script derives it again from every synthesis. The design is about three times the 50,000 cells of the plan's estimate (197,519 cells at six lanes), so ``LANES`` is set to 4, the value within 4 to 8 that comes nearest 50,000. The lanes are about 25,700 cells each, mostly the two 48-bit difference engines, the record register and the divider.
+The outline follows from synthesis. In run G (the run record First pass through the clock tree and routing) at ``LANES = 4`` the frozen RTL synthesizes to 170,139 cells (17,269 flip-flops) with 20,729 um2 of cell area, the taps take 217 um2 and the fourteen macros 11,280 um2. At 54% this needs a core of 59,660 um2, which at 3:2 and on the row and track grid is 300.24 by 198.72 um, inside a die of 304.56 by 203.04 um (61,838 um2). The floorplan script derives it again from every synthesis. The design is about three times the 50,000 cells of the plan's estimate (197,519 cells at six lanes in the first trial synthesis), so ``LANES`` is set to 4, the value within 4 to 8 that comes nearest 50,000. The lanes are about 27,000 cells each, mostly the two 48-bit difference engines, the record register and the divider.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 59591f2, which merged the second round of timing fixes and was placed as run G. Its outline is a die of 304.56 by 203.04 um (61,838 um2) with a core of 300.24 by 198.72 um at 54.01% starting utilization. A change to the RTL after freeze needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen design's database.
 
 Timing budgets
 --------------

@@ -75,3 +75,30 @@ The fixes cost 3,700 cells, and the netlist is further over sign-off's size bar 
 
 .. image:: img/4_place_run_f.png
    :width: 480
+
+Run G: placement of the frozen RTL
+----------------------------------
+
+RTL 59591f2, the second round of timing fixes. In the lanes: a doubling takes its sum from the existing ahead adder, the bound after a halving is compared in the halving's first cycle and registered, the reach compares are single carry-save sums, the divider's span and magnitude get a cycle of their own in the seek, and the SRAM address decodes a copy of the state; the merger takes its band height from flops of its own in the ingest. In the manager: bank read enables are registered a cycle ahead for each step the merge can take, the head register has its own clock gate, and the strip generator's ready comes from a flop. In the merger: the SRAM address registers load every cycle and its compares start from flops. The bench passes every run with 0.9516 shots a cycle, coverage is 99.0% of lines and 98.2% of branches, and the mutants pass at 27 of 30 and 19 of 20. ``make place BUILD=build/pspgG THREADS=4``::
+
+   170139 cells (159,649 without buffers and ties), 17,269 flip-flops
+   pass 2: core 300.24 x 198.72 um, utilization 54.01%
+   worst slack max -7.2
+   tns max -39.1
+   worst slack min -11.9
+   g_lane[0].u_lane.u_reached_y/D (SDFHx1_ASAP7_75t_R)  846.16  853.35   -7.19 (VIOLATED)
+   g_lane[2].u_lane.link_slot[22][2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  889.71  892.01   -2.31 (VIOLATED)
+   utilization at placement 55.11%
+
+=========================  ==========  ==========  ==========
+placement                  run E       run F       run G
+=========================  ==========  ==========  ==========
+WNS (ps)                   -320.2      -77.7       -7.2
+TNS (ns)                   -118.7      -14.2       -0.04
+cells after synthesis      166,530     170,228     170,139
+=========================  ==========  ==========  ==========
+
+Run G is within 5% of the period at placement, with ideal clocks. The repair stops near zero, so the figure says little about the margin that the clock tree and routing will need; run E lost 230 ps between placement and global routing, most of it on wires that placement estimated short. Hold (-11.9 ps) is read before any clock tree. The RTL of run G is the frozen RTL, and its outline is the one that the specification states.
+
+.. image:: img/4_place_run_g.png
+   :width: 480

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Timing is at the SS corner with the specification's uncertainty and 5% derating, with ideal clocks until a clock tree exists. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+Each run that decided something has a record in this folder. Timing is at the SS corner with the specification's uncertainty and 5% derating, with ideal clocks until a clock tree exists. Hold is read at both corners; before a clock tree it says little. Overflow comes from global routing and the DRC count from detailed routing.
 
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 run    RTL             stage reached              WNS (ps)     TNS (ns)   hold (ps)  overflow    DRC       LANES  cells        record
@@ -12,6 +12,10 @@ A      4cfd4c6         placement (timing-driven)  -188.1       -41.6      -15.7 
 B      4cfd4c6         placement (routability)    -758.6       -1716.8    -15.7      not run     not run   4      160,939      2026-12-22-placement.rst
 C      9af7e5b         placement (routability)    -700.3       -1304.7    -15.6      not run     not run   4      162,428      2026-12-22-placement.rst
 D      9af7e5b         C and timing repair        -320.7       -130.9                not run     not run   4      162,428      2026-12-22-placement.rst
+E      e691b8c         clock tree                 -310.9       -31.2      +4.9       not run     not run   4      166,530      2026-12-23-first-full-pass.rst
+E      e691b8c         global routing             -542.5       -290.4     +5.0       0           not run   4      166,530      2026-12-23-first-full-pass.rst
+F      74a91f3         placement and repair       -77.7        -14.2      -12.0      not run     not run   4      170,228      2026-12-23-first-full-pass.rst
+G      59591f2         placement and repair       -7.2         -0.04      -11.9      not run     not run   4      170,139      2026-12-23-first-full-pass.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
-Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros.
+Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).
