@@ -2,60 +2,62 @@
 
 Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a variable-shaped-beam mask writer's data path ASIC. It takes cubic Bezier figure edges from the pattern decompressor over a 256-bit stream, flattens them by adaptive forward differencing in parallel lanes, sweeps the stripe band by band through an active-edge list in eight two-port banks, pairs the edges of each band into trapezoid strips, joins strips across bands and splits them to the maximum shot size, and sends 128-bit shot records to the shot sequencer. It is one flat ASAP7 block at 1.0625 GHz with an AXI4-Lite register bus at half that clock. The function is defined in [doc/specification.rst](doc/specification.rst) and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed layout, run C](runs/img/4_place.png)
+![placed layout, run G](runs/img/4_place_run_g.png)
 
-The placed block at `LANES = 4` (run C): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright east of the center, and the stream pins along the south edge.
+The placed block at `LANES = 4` (run G, the frozen RTL): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright east of the center, and the stream pins along the south edge.
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through placement are in. The clock tree, routing, GDS and the whole sign-off run are not done yet.
+The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%), and its placement (run G) meets the trial netlist's timing aim. The first pass through scan, clock trees and routing (run E) was made on the netlist before the last two rounds of timing fixes.
 
 ## Targets and measured results
 
-Figures come from the runs recorded in [runs/](runs/index.rst), at the commit each names. Timing is at the SS corner with ideal clocks, 5% derating and the specification's uncertainty, after placement.
+Figures come from the runs recorded in [runs/](runs/index.rst), at the commit each names. Timing is at the SS corner with 5% derating and the specification's uncertainty, from the stage's own parasitic estimate unless a sign-off run is named.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | -320.7 ps (TNS -130.9 ns) after timing repair at placement; -188.1 ps with timing-driven global placement and no repair | run D (9af7e5b); run A (4cfd4c6) |
-| hold, SS and FF | slack >= 0 | -15.6 ps, before any clock tree | run C |
-| register clock | 1,882.352 ps, slack >= 0 | +342 ps or more on every `clk_axi` endpoint | run B |
-| port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival`; signoff's early `sdc` and `constrained` pass | early run on run B's global placement |
-| clock skew, insertion | 80 ps; 350 and 420 ps | not measured, no clock tree yet | |
-| hold buffers | under 10% of cell area | not measured | |
-| SLVT share | at most 25% of cells | 0 (LVT 38,004, RVT the rest of 162,414) | run C synthesis |
-| starting utilization | 54% | 54.03% | run C floorplan |
-| outline | 3:2, long edge south | core 295.38 x 195.48 um, die 299.70 x 199.80 um | run C floorplan |
-| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run B |
-| static IR drop | 2% per rail | not measured | |
-| scan | 12 chains | scan flops placed, chains not stitched | run C |
+| core clock, setup | 941.176 ps, slack >= 0 | -7.2 ps (TNS -39 ps) after placement with ideal clocks; on the pre-freeze netlist -310.9 ps after the clock tree and -542.5 ps at global routing | run G (59591f2); run E (e691b8c) |
+| hold, SS and FF | slack >= 0 | +4.9 ps after the clock tree, +5.0 ps at global routing | run E |
+| port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
+| clock skew, insertion | 80 ps; 350 and 420 ps | core clock mean register arrival 345 ps at SS, ungated branch up to 419 ps; register clock balanced to 360 ps | run E clock tree stage |
+| SRAM clock pins | about 30 ps ahead of their neighbors | 20 to 40 ps ahead of their 64 nearest registers | run E clock tree stage |
+| hold buffers | under 10% of cell area | 4,386 buffers (0.9% area growth at the clock tree) | run E |
+| SLVT share | at most 25% of cells | 0: the flow maps to LVT and RVT only | every run |
+| starting utilization | 54% | 54.01% | run G floorplan |
+| outline | 3:2, long edge south | die 304.56 x 203.04 um, core 300.24 x 198.72 um | run G floorplan |
+| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check, run E placement and `make check` |
+| scan | 12 chains, split by clock | 11 chains of 1,434 to 1,435 flops on `clk`, 1 of 500 on `clk_axi`; the scan shift simulation passes | run E placement, `make scan-shift` on its netlist |
+| four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles | `make xprop` on run E's placed netlist and on the synthesized netlist |
+| static IR drop | 2% per rail | not measured yet | |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
-| size | about 50,000 cells, `LANES` 4 to 8 | 162,428 cells at `LANES = 4` (151,397 without buffers and ties, against sign-off's bar of 150,000) | run C synthesis |
-| testbench | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench,goals`, commit of this README |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 95% (19 of 20) | `signoff run signoff/pspg.toml --only mutants`, and again with `--only lock,design,bench,mutants,coverage`, commit of this README |
-| coverage | 90% of lines and of branches over all runs | 99.0% of lines, 98.2% of branches | `signoff run signoff/pspg.toml --only lock,design,bench,mutants,coverage`, commit of this README |
+| size | about 50,000 cells, `LANES` 4 to 8 | 170,139 cells at `LANES = 4` (159,649 without buffers and ties, against sign-off's bar of 150,000) | run G synthesis |
+| testbench | every run passes | 11 of 11 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 95% (19 of 20) | the same run |
+| coverage | 90% of lines and of branches over all runs | 99.0% of lines, 98.2% of branches | the same run |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with eleven runs, which reach 99.0% of the RTL's lines and 98.2% of its branches; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with eleven runs; the SDC of both modes; placement of the frozen RTL within 5% of the period (run G); the flow from synthesis to GDS and hand-off views, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and fill; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; coverage and mutants in CI.
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- Placed setup slack is -320.7 ps after timing repair (run D), against the -47 ps that the trial netlist aims at. The worst path runs from the band-height setting through a lane's `opening_busy` into the manager's pass start. Hold, -15.6 ps, is read before any clock tree. Timing-driven global placement gave -188.1 ps before repair but takes 47 minutes at this size, so the flow uses routability-driven global placement.
+- No routed database of the frozen RTL exists yet. Run E, on the netlist before the last two rounds of timing fixes, lost 230 ps between placement and global routing, mostly on small drivers whose routed wires were longer than placement estimated. The flow now repairs slew and capacitance after global routing, which run E did not.
+- The core clock's insertion delay is over 350 ps on the ungated branch (up to 419 ps at SS in run E). Every gated register sits under a clock gate and four to five buffer levels.
+- Run E's detailed routing was ended by the machine's 47 GB memory limit at 40 GB, 60% into its first iteration, with the 16,288-pin `scan_en` net whole. The flow now gives `scan_en` a buffer tree at placement and again after global routing if it is still whole.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
-- The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
-- Four mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. Two add SRAM reads or clear a held bit that nothing reads, and two move cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
-- Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
+- The design is three times the planned 50,000 cells, and the synthesized netlist is 9,649 cells over sign-off's size bar at the lowest lane count.
+- Four mutants survive, all in `pspg_lane.sv`. Three change no port: two add SRAM reads or clear a held bit that nothing reads, and one lets openings start earlier, which no bound of the specification can show. The fourth is in a lane state (`S_PARK_A`) that no bench run reaches, which is a gap of the bench. The reasons are given under Surviving mutants below.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
 ### Surviving mutants
 
-The draw of `signoff run signoff/pspg.toml --only mutants` leaves these four. Each was run again against the bench with the mutant switched on, and the cycle counts below come from those runs.
+The draw of `signoff run signoff/pspg.toml --only mutants` on the frozen RTL leaves these four. The first three were run again against the bench with the mutant switched on, on the RTL before the last round of lane changes, and the cycle counts below come from those runs.
 
 | mutant | change | why no port shows it |
 |---|---|---|
-| 0, line 751, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
-| 20, line 1059, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
-| 17, line 1070, lane 2 | `queue_count == 0` in the exit of `S_EMIT` reads as `queue_count == 2`. With an empty queue the next opening starts from `S_IDLE` a cycle later, and with two requests queued it starts ahead of them. | The opening already holds its sorter entry and finishes without waiting on the sweep, so both orders insert the same edges and give the same shots. Only cycle counts move: 36 more in the geometry run, 4 more in the workload and 58 fewer in the capacity run. The specification bounds no opening time, and the workload, the only run held to a cycle count, keeps 24 of its 28 cycles of margin. |
-| 90, line 877, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
+| 0, line 784, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
+| 23, line 1185, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
+| 90, line 907, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
+| 19, line 806, lane 2 | The case match of `S_PARK_A` compares with a state code whose bit 2 is inverted, so that the parked row's write moves to another state's cycles. | No bench run reaches `S_PARK_A`, which the lane enters only when ingest writes take its SRAM port in its operand and divide cycles. This one is a gap of the bench, not an unobservable change: a run that reaches the state is still to be written. |
 
 ## Using the repository
 
@@ -63,8 +65,10 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 25 minutes on 8 threads) |
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each; a stage reruns when the content of its inputs changes |
+| `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads) |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes |
+| `make signoff` | the whole level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/pspg.toml` and the project's own checks with their fault tests (hours; detailed routing needs more than 40 GB of memory at this size) |
+| `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 model/test_model.py` | the reference model's self-test |
 | `bash .ci/run` | what CI runs: installs what is missing, then `make check` |
