@@ -103,4 +103,4 @@ set cts_setup_passes 2
 set route_setup_passes 0
 # at 170,000 cells the first iteration takes about 45 minutes on 8 threads and
 # each later one 10 to 20, so the router stops after 12 with what is left
-set router_iterations 12
+set router_iterations [expr {[info exists ::env(ROUTER_ITERATIONS)] ? $::env(ROUTER_ITERATIONS) : 12}]
