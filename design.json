@@ -59,6 +59,7 @@
       "+test=long_records",
       "+test=capacity",
       "+test=capacity_stalls +seed=4",
+      "+test=bursts",
       "+test=workload",
       "+test=reset_core +seed=5",
       "+test=reset_axi +seed=6",

@@ -471,6 +471,29 @@ def case_capacity():
     return case
 
 
+def chained_rectangle(left, top, left_records, right_records, tag):
+    """Rectangle 40 bands tall whose sides start with chains of records 2 cu tall."""
+    right = left + 100
+    bottom = top + 16 * 40
+    right_joints = [(right, top + 2 * k) for k in range(1, right_records)]
+    left_joints = [(left, top + 2 * k) for k in range(left_records - 1, 0, -1)]
+    return Figure(polygon([(left, top), (right, top)] + right_joints + [(right, bottom), (left, bottom)] + left_joints),
+                  tag=tag)
+
+
+def case_bursts():
+    case = Case("bursts")
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
+
+    # lane 0 opens a straight side while the 26 records of its next side arrive back to back, 3k + 1 records
+    # after the first, and take its SRAM port away from the opening
+    for records in (2, 3, 4):
+        case.add(settings, [chained_rectangle(100, 160, 1, records, 1),
+                            chained_rectangle(400, 160, records, records, 2),
+                            chained_rectangle(700, 160, 26, 1, 3)])
+    return case
+
+
 def case_workload():
     case = Case("workload")
     settings = stripe_settings(tolerance=16, band=0, width=2, height=1, origin=4000)
@@ -488,7 +511,7 @@ def case_resets():
     return case
 
 
-BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_workload, case_resets]
+BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_bursts, case_workload, case_resets]
 
 
 def build_all():

@@ -1606,6 +1606,10 @@ module pspg_tb;
         shot_ready_percent = 30;
         run_one_at_a_time(2'b11);
       end
+      "bursts": begin
+        load_case("bursts");
+        run_one_at_a_time(2'b01);
+      end
       "workload": begin
         load_case("workload");
         run_workload();
