@@ -472,7 +472,7 @@ def case_capacity():
 
 
 def chained_rectangle(left, top, left_records, right_records, tag):
-    """Rectangle 40 bands tall whose sides start with chains of records 2 cu tall."""
+    """Rectangle 40 bands tall whose sides are chains of the given numbers of records, all but the last 2 cu tall."""
     right = left + 100
     bottom = top + 16 * 40
     right_joints = [(right, top + 2 * k) for k in range(1, right_records)]
@@ -485,12 +485,15 @@ def case_bursts():
     case = Case("bursts")
     settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
 
-    # lane 0 opens a straight side while the 26 records of its next side arrive back to back, 3k + 1 records
-    # after the first, and take its SRAM port away from the opening
-    for records in (2, 3, 4):
-        case.add(settings, [chained_rectangle(100, 160, 1, records, 1),
-                            chained_rectangle(400, 160, records, records, 2),
-                            chained_rectangle(700, 160, 26, 1, 3)])
+    # a lane opens a straight side while its next side, a chain of 26 records, arrives back to back and holds
+    # the lane's SRAM port. the records of the other lanes between the two sides move the burst against the opening
+    for lane in range(LANES):
+        between = lane + 2
+        records = [1] * lane + [1] + [between] * (LANES - 1) + [26]
+        if len(records) % 2:
+            records.append(1)
+        case.add(settings, [chained_rectangle(100 + 300 * i, 160, records[2 * i], records[2 * i + 1], i + 1)
+                            for i in range(len(records) // 2)])
     return case
 
 
