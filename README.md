@@ -28,34 +28,33 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | scan | 12 chains | scan flops placed, chains not stitched | run C |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8 | 162,428 cells at `LANES = 4` (151,397 without buffers and ties, against sign-off's bar of 150,000) | run C synthesis |
-| testbench | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench,goals`, commit of this README |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 95% (19 of 20) | `signoff run signoff/pspg.toml --only mutants`, and again with `--only lock,design,bench,mutants,coverage`, commit of this README |
-| coverage | 90% of lines and of branches over all runs | 99.0% of lines, 98.2% of branches | `signoff run signoff/pspg.toml --only lock,design,bench,mutants,coverage`, commit of this README |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
+| mutants | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), 95% (19 of 20) | `signoff run signoff/pspg.toml --only mutants`, and again with `--only lock,design,bench,coverage,mutants`, commit of this README |
+| coverage | 90% of lines and of branches over all runs | 99.1% of lines, 97.9% of branches | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with eleven runs, which reach 99.0% of the RTL's lines and 98.2% of its branches; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models; the self-checking testbench with twelve runs, which reach 99.1% of the RTL's lines and 97.9% of its branches; the SDC of both modes; the flow through placement with the floorplan designed from the data flow and checked in CI.
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
 - Placed setup slack is -320.7 ps after timing repair (run D), against the -47 ps that the trial netlist aims at. The worst path runs from the band-height setting through a lane's `opening_busy` into the manager's pass start. Hold, -15.6 ps, is read before any clock tree. Timing-driven global placement gave -188.1 ps before repair but takes 47 minutes at this size, so the flow uses routability-driven global placement.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 1,397 cells over sign-off's size bar at the lowest lane count.
-- Four mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. Two add SRAM reads or clear a held bit that nothing reads, and two move cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
+- Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
 - Not started: scan stitching, clock trees, routing, GDS, the whole sign-off run, and the project's own scripts for clock skew, hold-buffer area, SLVT share, the scan shift simulation and the four-state simulation.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
 ### Surviving mutants
 
-The draw of `signoff run signoff/pspg.toml --only mutants` leaves these four. Each was run again against the bench with the mutant switched on, and the cycle counts below come from those runs.
+The draw of `signoff run signoff/pspg.toml --only mutants` leaves these three. Each was run again against the bench with the mutant switched on, and the cycle counts below come from those runs.
 
 | mutant | change | why no port shows it |
 |---|---|---|
-| 0, line 751, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
-| 20, line 1059, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
-| 17, line 1070, lane 2 | `queue_count == 0` in the exit of `S_EMIT` reads as `queue_count == 2`. With an empty queue the next opening starts from `S_IDLE` a cycle later, and with two requests queued it starts ahead of them. | The opening already holds its sorter entry and finishes without waiting on the sweep, so both orders insert the same edges and give the same shots. Only cycle counts move: 36 more in the geometry run, 4 more in the workload and 58 fewer in the capacity run. The specification bounds no opening time, and the workload, the only run held to a cycle count, keeps 24 of its 28 cycles of margin. |
-| 90, line 877, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
+| 0, line 784, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
+| 23, line 1185, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
+| 90, line 907, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
 
 ## Using the repository
 
