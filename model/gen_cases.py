@@ -471,6 +471,32 @@ def case_capacity():
     return case
 
 
+def chained_rectangle(left, top, left_records, right_records, tag):
+    """Rectangle 40 bands tall whose sides are chains of the given numbers of records, all but the last 2 cu tall."""
+    right = left + 100
+    bottom = top + 16 * 40
+    right_joints = [(right, top + 2 * k) for k in range(1, right_records)]
+    left_joints = [(left, top + 2 * k) for k in range(left_records - 1, 0, -1)]
+    return Figure(polygon([(left, top), (right, top)] + right_joints + [(right, bottom), (left, bottom)] + left_joints),
+                  tag=tag)
+
+
+def case_bursts():
+    case = Case("bursts")
+    settings = stripe_settings(tolerance=16, band=0, width=1024, height=16, origin=0)
+
+    # a lane opens a straight side while its next side, a chain of 26 records, arrives back to back and holds
+    # the lane's SRAM port. the records of the other lanes between the two sides move the burst against the opening
+    for lane in range(LANES):
+        between = lane + 2
+        records = [1] * lane + [1] + [between] * (LANES - 1) + [26]
+        if len(records) % 2:
+            records.append(1)
+        case.add(settings, [chained_rectangle(100 + 300 * i, 160, records[2 * i], records[2 * i + 1], i + 1)
+                            for i in range(len(records) // 2)])
+    return case
+
+
 def case_workload():
     case = Case("workload")
     settings = stripe_settings(tolerance=16, band=0, width=2, height=1, origin=4000)
@@ -488,7 +514,7 @@ def case_resets():
     return case
 
 
-BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_workload, case_resets]
+BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_bursts, case_workload, case_resets]
 
 
 def build_all():

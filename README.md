@@ -29,13 +29,13 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | static IR drop | 2% per rail | not measured yet | |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8 | 170,139 cells at `LANES = 4` (159,649 without buffers and ties, against sign-off's bar of 150,000) | run G synthesis |
-| testbench | every run passes | 11 of 11 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 95% (19 of 20) | the same run |
-| coverage | 90% of lines and of branches over all runs | 99.0% of lines, 98.2% of branches | the same run |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
+| mutants | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), 95% (19 of 20) | the same run |
+| coverage | 90% of lines and of branches over all runs | 99.1% of lines, 97.9% of branches | the same run |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with eleven runs; the SDC of both modes; placement of the frozen RTL within 5% of the period (run G); the flow from synthesis to GDS and hand-off views, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and fill; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; coverage and mutants in CI.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; placement of the frozen RTL within 5% of the period (run G); the flow from synthesis to GDS and hand-off views, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and fill; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; coverage and mutants in CI.
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
@@ -44,20 +44,19 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 - Run E's detailed routing was ended by the machine's 47 GB memory limit at 40 GB, 60% into its first iteration, with the 16,288-pin `scan_en` net whole. The flow now gives `scan_en` a buffer tree at placement and again after global routing if it is still whole.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 9,649 cells over sign-off's size bar at the lowest lane count.
-- Four mutants survive, all in `pspg_lane.sv`. Three change no port: two add SRAM reads or clear a held bit that nothing reads, and one lets openings start earlier, which no bound of the specification can show. The fourth is in a lane state (`S_PARK_A`) that no bench run reaches, which is a gap of the bench. The reasons are given under Surviving mutants below.
+- Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
 ### Surviving mutants
 
-The draw of `signoff run signoff/pspg.toml --only mutants` on the frozen RTL leaves these four. The first three were run again against the bench with the mutant switched on, on the RTL before the last round of lane changes, and the cycle counts below come from those runs.
+The draw of `signoff run signoff/pspg.toml --only mutants` leaves these three. Each was run again against the bench with the mutant switched on, and the cycle counts below come from those runs.
 
 | mutant | change | why no port shows it |
 |---|---|---|
 | 0, line 784, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
 | 23, line 1185, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
 | 90, line 907, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
-| 19, line 806, lane 2 | The case match of `S_PARK_A` compares with a state code whose bit 2 is inverted, so that the parked row's write moves to another state's cycles. | No bench run reaches `S_PARK_A`, which the lane enters only when ingest writes take its SRAM port in its operand and divide cycles. This one is a gap of the bench, not an unobservable change: a run that reaches the state is still to be written. |
 
 ## Using the repository
 
