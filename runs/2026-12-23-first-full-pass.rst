@@ -50,6 +50,24 @@ The largest net had 16,288 pins: ``scan_en``, which the port buffering and desig
 
 With global-route parasitics the setup slack fell to -542.5 ps (TNS -290.4 ns). The worst paths are in lane 3, where single x1 inverters drive 40 fF of routed wire with 550 to 660 ps of slew. Design repair was not run after global routing in this run, so these slews reach detailed routing; the next run repairs slew and capacitance on the routed estimate before detailed routing. Hold repair at global routing added 314 buffers and left +5.0 ps.
 
+Run E: detailed routing
+-----------------------
+
+The first detailed routing was ended by the kernel's out-of-memory killer 60% into the router's first iteration, at 40.4 GB of the machine's 47 GB::
+
+   Completing 60% with 35601 violations.
+   elapsed time = 00:22:44, memory = 40394.40 (MB).
+   Out of memory: Killed process 28902 (openroad.bin) total-vm:42284632kB, anon-rss:41592444kB
+
+The memory grows from 4.4 GB after track assignment to 16.6 GB in the first tenth of the iteration, which follows the design's size (a flat 59,000-cell ASAP7 block is known to need about 19 GB). The machine was given 24 GB of swap space for the next try, which is not part of the flow and has to be set up again on a new machine. A rerun of global routing with design repair, which would also have given ``scan_en`` its buffer tree, was stopped after 35 minutes in the repair so that routing could start again in time.
+
+The second try, from the same global routing, finished the first iteration in 38 minutes at 46.5 GB with 10 GB in swap, and left 63,217 violations::
+
+   Completing 100% with 63217 violations.
+   elapsed time = 00:38:19, memory = 46489.59 (MB).
+
+With the later iterations at a similar pace the router would have needed most of a day, so it was stopped, and a third try routes with ``ROUTER_ITERATIONS=1`` so that the pass reaches fill, extraction and the stream: with ``-droute_end_iter 1`` the router ran its iterations 0 and 1. Its result is given at the end of this record.
+
 Run F: placement with the first round of timing fixes
 -----------------------------------------------------
 
