@@ -120,3 +120,21 @@ Run G is within 5% of the period at placement, with ideal clocks. The repair sto
 
 .. image:: img/4_place_run_g.png
    :width: 480
+
+Run E: the routed result
+------------------------
+
+The third try routed in 1 hour 23 minutes on 8 threads (9 hours 47 minutes of CPU), with a peak of 47.8 GB and part of it in swap::
+
+   Completing 100% with 16966 violations.
+   [INFO DRT-0199]   Number of violations = 17768.
+   Total wire length = 1667183 um.
+   Total number of vias = 2201973.
+
+=========================  ===========  ===========
+detailed routing           iteration 0  iteration 1
+=========================  ===========  ===========
+violations                 63,217       17,768
+=========================  ===========  ===========
+
+The 17,768 router violations are what the two iterations left; the stock 64 iterations were out of reach in a session at this size and memory. Fill, extraction, the stream and the whole sign-off run on this database were not reached in the session, so there are no sign-off figures of a routed database yet. The routed netlist is that of e691b8c, before the last two rounds of timing fixes and before RTL freeze.

@@ -35,13 +35,13 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; placement of the frozen RTL within 5% of the period (run G); the flow from synthesis to GDS and hand-off views, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and fill; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; coverage and mutants in CI.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; placement of the frozen RTL within 5% of the period (run G); the flow stages from synthesis to the stream and the hand-off views, with scan chains stitched by location, the clock trees as the specification describes them and routing on M2 to M7 (run E ran them through detailed routing; fill, extraction and the stream have not run on a full-size routed database yet); the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; coverage and mutants in CI.
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
 - No routed database of the frozen RTL exists yet. Run E, on the netlist before the last two rounds of timing fixes, lost 230 ps between placement and global routing, mostly on small drivers whose routed wires were longer than placement estimated. The flow now repairs slew and capacitance after global routing, which run E did not.
 - The core clock's insertion delay is over 350 ps on the ungated branch (up to 419 ps at SS in run E). Every gated register sits under a clock gate and four to five buffer levels.
-- Run E's detailed routing was ended by the machine's 47 GB memory limit at 40 GB, 60% into its first iteration, with the 16,288-pin `scan_en` net whole. The flow now gives `scan_en` a buffer tree at placement and again after global routing if it is still whole.
+- Detailed routing at this size needs more memory than the machine has: run E's first try was ended by the 47 GB limit at 40 GB, and with 24 GB of swap added by hand the router's first iteration took 38 minutes and left 63,217 violations. The last try ran two iterations in 1 hour 23 minutes (peak 47.8 GB) and left 17,768 router violations. Fill, extraction, the stream and the whole sign-off run on a routed database were not reached, so no sign-off figure of a routed layout exists yet. The flow now gives `scan_en` a buffer tree at placement, which run E lacked.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 9,649 cells over sign-off's size bar at the lowest lane count.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
@@ -66,7 +66,7 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 |---|---|
 | `make check` | the test command: model self-test, generated-case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes |
-| `make signoff` | the whole level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/pspg.toml` and the project's own checks with their fault tests (hours; detailed routing needs more than 40 GB of memory at this size) |
+| `make signoff` | the whole level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/pspg.toml` and the project's own checks with their fault tests (hours; detailed routing needs more than 47 GB of memory at this size, and `ROUTER_ITERATIONS` caps its iterations) |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 model/test_model.py` | the reference model's self-test |
