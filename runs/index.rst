@@ -14,6 +14,7 @@ C      9af7e5b         placement (routability)    -700.3       -1304.7    -15.6 
 D      9af7e5b         C and timing repair        -320.7       -130.9                not run     not run   4      162,428      2026-12-22-placement.rst
 E      e691b8c         clock tree                 -310.9       -31.2      +4.9       not run     not run   4      166,530      2026-12-23-first-full-pass.rst
 E      e691b8c         global routing             -542.5       -290.4     +5.0       0           not run   4      166,530      2026-12-23-first-full-pass.rst
+E      e691b8c         detailed routing (2 it.)   not read     not read   not read   0           17,768    4      166,530      2026-12-23-first-full-pass.rst
 F      74a91f3         placement and repair       -77.7        -14.2      -12.0      not run     not run   4      170,228      2026-12-23-first-full-pass.rst
 G      59591f2         placement and repair       -7.2         -0.04      -11.9      not run     not run   4      170,139      2026-12-23-first-full-pass.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
