@@ -135,11 +135,13 @@ proc pin_arrival {name} {
 # each macro's clock pins go back on their own clock, through the nearest
 # buffer of its tree and a local chain of delay buffers, so that they see the
 # edge a set time before the nearest registers of the same unit. the tap
-# leads that time by a margin that the chain's first buffer and wire take up.
-# every macro
-# gets one buffer, then a second, whose step sets how many more follow; each
-# round costs one timing update.
-proc hang_macro_clocks {macro_clocks early neighbors buffer tap_lead halo} {
+# leads that time by a margin that the chain's feed and wire take up.
+# each chain starts with a feed buffer beside its tap, which drives the long
+# wire to the macro, so that the tap sees one input pin and the registers
+# below it keep their arrival. every macro then gets one buffer beside it,
+# then a second, whose step sets how many more follow; each round costs one
+# timing update.
+proc hang_macro_clocks {macro_clocks early neighbors buffer feed tap_lead halo} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set registers {}
@@ -185,6 +187,8 @@ proc hang_macro_clocks {macro_clocks early neighbors buffer tap_lead halo} {
         set net [expr {$tap eq "" ? [lindex $terms 0 1] : [[$tap getFirstOutput] getNet]}]
         set pins [lmap entry $terms {$inst findITerm [lindex $entry 0]}]
         foreach pin $pins { $pin connect $net }
+        lassign [expr {$tap eq "" ? [list $chain_x $pin_y] : [$tap getLocation]}] feed_x feed_y
+        set net [clock_chain_buffer $feed $net $pins macro_clock_[$inst getId]_feed $feed_x $feed_y]
         set net [clock_chain_buffer $buffer $net $pins macro_clock_[$inst getId]_0 $chain_x $pin_y]
         dict set chains $name [dict create pins $pins net $net count 1 x $chain_x y $pin_y id [$inst getId] \
             first "[$inst getName]/[lindex $terms 0 0]" target [expr {$mean - $early}] mean $mean \

@@ -26,7 +26,7 @@ close $file
 
 # SRAM clock pins back on the register tree, a little ahead of their neighbors
 set_propagated_clock [all_clocks]
-hang_macro_clocks $macro_clocks $macro_clock_early $macro_neighbors $clock_delay_buffer $macro_tap_lead $macro_halo
+hang_macro_clocks $macro_clocks $macro_clock_early $macro_neighbors $clock_delay_buffer $clock_feed_buffer $macro_tap_lead $macro_halo
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

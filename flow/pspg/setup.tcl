@@ -92,6 +92,7 @@ set clock_estimate_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_$primary
 set clock_buffers [list BUFx4_ASAP7_75t_$primary BUFx8_ASAP7_75t_$primary BUFx12f_ASAP7_75t_$primary]
 set clock_delay_buffer BUFx4_ASAP7_75t_$primary
+set clock_feed_buffer BUFx8_ASAP7_75t_$primary
 set clock_gate_cell ICGx4_ASAP7_75t_$primary
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_early 30
@@ -100,7 +101,7 @@ set macro_tap_lead 60
 set hold_margin 5
 set hold_buffer_percent 8
 set cts_setup_passes 2
-set route_setup_passes 0
+set route_setup_passes [expr {[info exists ::env(ROUTE_SETUP_PASSES)] ? $::env(ROUTE_SETUP_PASSES) : 2}]
 # at 170,000 cells the first iteration takes about 45 minutes on 8 threads and
 # each later one 10 to 20, so the router stops after 12 with what is left
 set router_iterations [expr {[info exists ::env(ROUTER_ITERATIONS)] ? $::env(ROUTER_ITERATIONS) : 12}]
