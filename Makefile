@@ -17,7 +17,7 @@ PYTHON_EXE ?= $(shell command -v python3)
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn global-place place cts global-route route final gds views signoff check-floorplan check-floorplan-fault early clean FORCE
+.PHONY: all synth floorplan pdn global-place place cts global-route route eco final gds views signoff check-floorplan check-floorplan-fault early clean FORCE
 
 all: place
 
@@ -33,6 +33,7 @@ place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
 cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib $(BUILD)/views/$(DESIGN).gds
@@ -104,7 +105,14 @@ $(BUILD)/route.sums: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.sums
 	$(OPENROAD) -log $(BUILD)/logs/5_route.log $(FLOW)/route.tcl
 
-$(BUILD)/final.sums: $(BUILD)/5_route.odb FORCE
+$(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
+	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/route_eco.tcl $(SDC) $(SETTINGS))
+
+$(BUILD)/5_eco.odb: $(BUILD)/eco.sums
+	STAGE=5_route $(OPENROAD) -log $(BUILD)/logs/5_route_extract.log $(FLOW)/extract.tcl
+	$(OPENROAD) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
+
+$(BUILD)/final.sums: $(BUILD)/5_eco.odb FORCE
 	$(call input_sums,$< $(FLOW)/final.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sums

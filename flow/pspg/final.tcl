@@ -1,6 +1,6 @@
 source flow/pspg/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
-open_stage 5_route
+open_stage 5_eco
 
 set block [ord::get_db_block]
 
@@ -22,5 +22,6 @@ dict for {layer resistance} $top_supply_resistance {
 }
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+# one file for each corner, since the kit has one set of extraction rules
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
 stage_reports 6_final

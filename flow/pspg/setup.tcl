@@ -101,6 +101,7 @@ set macro_tap_lead 60
 set hold_margin 5
 set hold_buffer_percent 8
 set cts_setup_passes 2
+set eco_setup_passes 4
 set route_setup_passes [expr {[info exists ::env(ROUTE_SETUP_PASSES)] ? $::env(ROUTE_SETUP_PASSES) : 2}]
 # at 170,000 cells the first iteration takes about 45 minutes on 8 threads and
 # each later one 10 to 20, so the router stops after 12 with what is left

@@ -1,0 +1,67 @@
+source flow/pspg/setup.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
+open_stage 5_route
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+dict for {layer resistance} $top_supply_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+}
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjustment
+set_dont_use $dont_use
+set_thread_count $threads
+
+# the repair estimates the nets it changes from the guides, which a saved
+# database may lack; every other net keeps its extracted parasitics
+if {![grt::have_routes]} {
+    global_route -congestion_iterations $global_route_iterations -allow_congestion
+}
+estimate_parasitics -global_routing
+
+# timing from the routed wires, extracted in a session of its own
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "eco: routed slack setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+if {$setup_before < 0 || $hold_before < 0} {
+    # what each instance is and where, to find the nets that the repair touches
+    set before [eco_snapshot $block]
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set_case_analysis 0 [get_ports $scan_enable_port]
+
+    # only new and resized cells move while they are legalized
+    set changed [eco_changed_instances $block $before]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+
+    # the detailed router keeps every wire it finds, so the touched nets lose theirs
+    set changed [eco_changed_instances $block $before]
+    set touched [eco_touched_nets $block $before $changed]
+    foreach net $touched { odb::dbWire_destroy [$net getWire] }
+    puts "eco: [dict size $changed] instances changed, [llength $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+
+    detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt \
+        -droute_end_iter $router_iterations -or_seed 1 -verbose 1
+    check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
+}
+global_connect
+check_supplies
+save_stage 5_eco
