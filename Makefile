@@ -105,6 +105,8 @@ $(BUILD)/route.sums: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.sums
 	$(OPENROAD) -log $(BUILD)/logs/5_route.log $(FLOW)/route.tcl
 
+# the timing ECO on the routed database stands apart from the chain, because
+# its repair stops with RSZ-0074 on guides rebuilt after detailed routing
 $(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
 	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/route_eco.tcl $(SDC) $(SETTINGS))
 
@@ -112,7 +114,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/eco.sums
 	STAGE=5_route $(OPENROAD) -log $(BUILD)/logs/5_route_extract.log $(FLOW)/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
 
-$(BUILD)/final.sums: $(BUILD)/5_eco.odb FORCE
+$(BUILD)/final.sums: $(BUILD)/5_route.odb FORCE
 	$(call input_sums,$< $(FLOW)/final.tcl $(SDC) $(SETTINGS))
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sums

@@ -24,8 +24,8 @@ estimate_parasitics -global_routing
 
 # timing from the routed wires, extracted in a session of its own
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed slack setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 if {$setup_before < 0 || $hold_before < 0} {

@@ -80,7 +80,8 @@ set max_signal_layer M7
 set global_route_adjustment 0.15
 set global_route_iterations 20
 # plain fill only: decap cells placed after routing can break spacing to the wires
-set fill_cells [lmap name {FILLERxp5 FILLER} {string cat ${name}_ASAP7_75t_ $primary}]
+# each threshold flavor has its own implant, so each needs its own fill
+set fill_cells [concat {*}[lmap flavor $vt_flavors {lmap name {FILLERxp5 FILLER} {string cat ${name}_ASAP7_75t_ $flavor}}]]
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # placement
