@@ -136,9 +136,9 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_final_gds.log 2>&1
-	mv $@.tmp $@
+	mv $(BUILD)/6_final.tmp.gds $@
 
 # hand-off views: GDS, abstract, timing models by corner, netlist, parasitics and constraints
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/$(DESIGN)/views.tcl $(SDC)

@@ -17,6 +17,9 @@ E      e691b8c         global routing             -542.5       -290.4     +5.0  
 E      e691b8c         detailed routing (2 it.)   not read     not read   not read   0           17,768    4      166,530      2026-12-23-first-full-pass.rst
 F      74a91f3         placement and repair       -77.7        -14.2      -12.0      not run     not run   4      170,228      2026-12-23-first-full-pass.rst
 G      59591f2         placement and repair       -7.2         -0.04      -11.9      not run     not run   4      170,139      2026-12-23-first-full-pass.rst
+H      59591f2         clock tree                 -71.4        -0.07      +4.8       not run     not run   4      170,139      2026-12-23-routed-frozen-rtl.rst
+H      59591f2         global routing             -90.4        -2.08      -5.1       0           not run   4      170,139      2026-12-23-routed-frozen-rtl.rst
+H      59591f2         final (4 router it.)       -126.3       -12.80     -6.2       0           548       4      170,139      2026-12-23-routed-frozen-rtl.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
 Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).

@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run G, the frozen RTL): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright east of the center, and the stream pins along the south edge.
 
-The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%), and its placement (run G) meets the trial netlist's timing aim. The first pass through scan, clock trees and routing (run E) was made on the netlist before the last two rounds of timing fixes.
+The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%), and its placement (run G) meets the trial netlist's timing aim. Run H took the frozen RTL through the clock trees, routing and extraction: setup is -126.3 ps after extraction and the router leaves 548 violations. The whole sign-off run has not been made on it.
 
 ## Targets and measured results
 
@@ -14,12 +14,12 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | -7.2 ps (TNS -39 ps) after placement with ideal clocks; on the pre-freeze netlist -310.9 ps after the clock tree and -542.5 ps at global routing | run G (59591f2); run E (e691b8c) |
-| hold, SS and FF | slack >= 0 | +4.9 ps after the clock tree, +5.0 ps at global routing | run E |
+| core clock, setup | 941.176 ps, slack >= 0 | -126.3 ps (TNS -12.8 ns) routed and extracted; -90.4 ps at global routing; -7.2 ps after placement with ideal clocks | run H (59591f2); run G |
+| hold, SS and FF | slack >= 0 | -6.2 ps (TNS -84 ps) routed and extracted; +4.8 ps after the clock tree | run H |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
-| clock skew, insertion | 80 ps; 350 and 420 ps | core clock mean register arrival 345 ps at SS, ungated branch up to 419 ps; register clock balanced to 360 ps | run E clock tree stage |
+| clock skew, insertion | 80 ps; 350 and 420 ps | core clock latest register 409.3 ps, skew 128.1 ps; register clock 385.8 ps (placement estimate of the clock wires) | run H clock tree stage |
 | SRAM clock pins | about 30 ps ahead of their neighbors | 20 to 40 ps ahead of their 64 nearest registers | run E clock tree stage |
-| hold buffers | under 10% of cell area | 4,386 buffers (0.9% area growth at the clock tree) | run E |
+| hold buffers | under 10% of cell area | 4,270 at the clock tree and 296 at global routing; the own check has not run on run H | run H |
 | SLVT share | at most 25% of cells | 0: the flow maps to LVT and RVT only | every run |
 | starting utilization | 54% | 54.01% | run G floorplan |
 | outline | 3:2, long edge south | die 304.56 x 203.04 um, core 300.24 x 198.72 um | run G floorplan |
@@ -39,9 +39,10 @@ Closed: the specification, interface and design review; the reference model (25 
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- No routed database of the frozen RTL exists yet. Run E, on the netlist before the last two rounds of timing fixes, lost 230 ps between placement and global routing, mostly on small drivers whose routed wires were longer than placement estimated. The flow now repairs slew and capacitance after global routing, which run E did not.
-- The core clock's insertion delay is over 350 ps on the ungated branch (up to 419 ps at SS in run E). Every gated register sits under a clock gate and four to five buffer levels.
-- Detailed routing at this size needs more memory than the machine has: run E's first try was ended by the 47 GB limit at 40 GB, and with 24 GB of swap added by hand the router's first iteration took 38 minutes and left 63,217 violations. The last try ran two iterations in 1 hour 23 minutes (peak 47.8 GB) and left 17,768 router violations. Fill, extraction, the stream and the whole sign-off run on a routed database were not reached, so no sign-off figure of a routed layout exists yet. The flow now gives `scan_en` a buffer tree at placement, which run E lacked.
+- Run H routed the frozen RTL in four detailed-routing iterations (1 hour 32 minutes, 47.8 GB peak with swap) and left 548 router violations. After extraction setup is -126.3 ps and hold -6.2 ps. Every path within 60 ps of the worst is in lane 3's `u_axis_x`, whose registers spread between the merger SRAMs and the east lane SRAMs.
+- The timing ECO on the routed database (`make eco`) stops in its repair with RSZ-0074 on guides rebuilt after detailed routing, so it is not part of the chain and has not changed any result.
+- The whole sign-off run and the project's own scripts (clock report, hold buffers, SLVT share, floorplan check, four-state and scan shift simulations) have not run on run H's database. The GDS of run H was written after the stream rule was corrected.
+- The core clock's latest register is at 409.3 ps with 128.1 ps of skew on run H's clock tree (placement estimate), over 350 and 80 ps. The ungated branch carries the builder's balancing delay buffers and the ingest registers lie at its tail.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 9,649 cells over sign-off's size bar at the lowest lane count.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
