@@ -39,3 +39,23 @@ reason = "scan chains are stitched by the flow after placement, and the RTL ties
 module = "pspg_ingest"
 text = ["default: begin"]
 reason = "the stripe state has five named codes in three bits and is only ever loaded with a named code, reset included, so no input sequence leads to the other three"
+
+[[allow]]
+what = "unread_input"
+names = ["edge_in_data[235]", "edge_in_data[236]", "edge_in_data[237]", "edge_in_data[238]", "edge_in_data[239]", "edge_in_data[240]", "edge_in_data[241]", "edge_in_data[242]", "edge_in_data[243]", "edge_in_data[244]", "edge_in_data[245]", "edge_in_data[246]", "edge_in_data[247]", "edge_in_data[248]", "edge_in_data[249]", "edge_in_data[250]", "edge_in_data[251]", "edge_in_data[252]", "edge_in_data[253]", "edge_in_data[254]", "edge_in_data[255]"]
+reason = "bits 255:235 of the edge record are zero by its format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot", "s_axil_awprot", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word aligned, every access is served whatever its protection attributes, and no writable field lies above bit 27"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the block has no asynchronous reset and no clock mux, and its clock gates take scan_en, so nothing needs the test mode"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "shot_out_data[123]", "shot_out_data[124]", "shot_out_data[125]", "shot_out_data[126]", "shot_out_data[127]"]
+reason = "the block answers OKAY or SLVERR only, and bits 127:123 of the shot record are zero by its format"

@@ -17,10 +17,10 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | core clock, setup | 941.176 ps, slack >= 0 | -126.3 ps (TNS -12.8 ns) routed and extracted; -90.4 ps at global routing; -7.2 ps after placement with ideal clocks | run H (59591f2); run G |
 | hold, SS and FF | slack >= 0 | -6.2 ps (TNS -84 ps) routed and extracted; +4.8 ps after the clock tree | run H |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
-| clock skew, insertion | 80 ps; 350 and 420 ps | core clock latest register 409.3 ps, skew 128.1 ps; register clock 385.8 ps (placement estimate of the clock wires) | run H clock tree stage |
+| clock skew, insertion | 80 ps; 350 and 420 ps | core clock insertion 343.1 ps, skew 86.0 ps at SS (80.0 at FF); register clock 316.2 ps, skew 9.0 ps | clock report on run H's extracted SPEF |
 | SRAM clock pins | about 30 ps ahead of their neighbors | 20 to 40 ps ahead of their 64 nearest registers | run E clock tree stage |
-| hold buffers | under 10% of cell area | 4,270 at the clock tree and 296 at global routing; the own check has not run on run H | run H |
-| SLVT share | at most 25% of cells | 0: the flow maps to LVT and RVT only | every run |
+| hold buffers | under 10% of cell area | 3,490 buffers, 1.14% of the standard-cell area | own check on run H |
+| SLVT share | at most 25% of cells | 0.00% of standard cells | own check on run H |
 | starting utilization | 54% | 54.01% | run G floorplan |
 | outline | 3:2, long edge south | die 304.56 x 203.04 um, core 300.24 x 198.72 um | run G floorplan |
 | south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check, run E placement and `make check` |
@@ -41,8 +41,8 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 
 - Run H routed the frozen RTL in four detailed-routing iterations (1 hour 32 minutes, 47.8 GB peak with swap) and left 548 router violations. After extraction setup is -126.3 ps and hold -6.2 ps. Every path within 60 ps of the worst is in lane 3's `u_axis_x`, whose registers spread between the merger SRAMs and the east lane SRAMs.
 - The timing ECO on the routed database (`make eco`) stops in its repair with RSZ-0074 on guides rebuilt after detailed routing, so it is not part of the chain and has not changed any result.
-- The whole sign-off run and the project's own scripts (clock report, hold buffers, SLVT share, floorplan check, four-state and scan shift simulations) have not run on run H's database. The GDS of run H was written after the stream rule was corrected.
-- The core clock's latest register is at 409.3 ps with 128.1 ps of skew on run H's clock tree (placement estimate), over 350 and 80 ps. The ungated branch carries the builder's balancing delay buffers and the ingest registers lie at its tail.
+- The whole sign-off run on run H's database was started at the end of the session and had not finished when its first results were recorded: lock, design, bench, coverage, equiv, gatesim, mutants and placement pass; size fails (listed); structure failed on 7 constant outputs and 36 unread inputs that the formats leave unused, which are now listed under [[allow]] with their reasons; rtl fails on 2,915 registers and 511 SRAM inputs whose next state differs from the RTL, not yet diagnosed. The timing, layout and deck checks had no result yet. The clock report, hold-buffer and SLVT checks ran on the extracted database; the floorplan check, four-state and scan shift simulations and the fault targets did not. The GDS of run H was written after the stream rule was corrected.
+- On run H's extracted SPEF the core clock's skew is 86.0 ps at SS, over 80 ps, with insertion 343.1 ps. The ungated branch carries the builder's balancing delay buffers and the ingest registers lie at its tail. The clock tree stage's own estimate (409.3 ps, 128.1 ps) uses the platform's clock wire resistance and overstates both.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the planned 50,000 cells, and the synthesized netlist is 9,649 cells over sign-off's size bar at the lowest lane count.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
