@@ -14,6 +14,13 @@ foreach lib $slow_libs {
 read_slang -D SYNTHESIS --ignore-assertions --top $design -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# unpacked arrays become flops word by word before any memory pass can merge
+# their words, so that each flop keeps the name of its RTL element
+# (closed_buffer[1][116] rather than bit 233 of a merged closed_buffer[0])
+yosys proc
+memory_map
+opt_clean
+
 # generic synthesis, flat
 synth -flatten -top $design -run :fine
 synth -top $design -run fine: -noabc -extra-map $adder_map
