@@ -153,15 +153,19 @@ $(BUILD)/views/$(DESIGN).gds: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN)_slow
 check-floorplan: $(BUILD)/$(CHECKED_STAGE).odb
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
-# the check must reject a copy of the placed database with one macro turned
-# by 90 degrees, and one with two pins swapped; the target fails if it
-# passes either.
+# the check must reject a copy of the checked database with one macro turned
+# by 90 degrees, one with two pins swapped and one with a signal wire on M8,
+# each with its own miss in the log; the target fails if it passes any.
+FLOORPLAN_FAULTS := rotate_macro:placed.R90 swap_pins:committed.order wire_above:routed.above
 check-floorplan-fault: $(BUILD)/$(CHECKED_STAGE).odb
 	@mkdir -p $(BUILD)/fault
-	@for fault in rotate_macro swap_pins; do \
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	    fault=$${entry%%:*}; text=$${entry#*:}; \
 	    FAULT=$$fault $(OPENROAD) -log $(BUILD)/logs/fault_$$fault.log flow/floorplan_fault.tcl || exit 1; \
 	    if CHECK_DB=$(BUILD)/fault/$$fault.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_$$fault.log flow/check_floorplan.tcl; then \
 	        echo "check-floorplan passed a database with the fault $$fault"; exit 1; \
+	    elif ! grep -q "MISS: .*$$text" $(BUILD)/logs/check_floorplan_$$fault.log; then \
+	        echo "check-floorplan failed on the fault $$fault, but its log lacks a miss with '$$text'"; exit 1; \
 	    else \
 	        echo "check-floorplan rejected the fault $$fault, as it must"; \
 	    fi; \

@@ -196,18 +196,25 @@ foreach range [list $signal_layers $clock_layers] {
     }
 }
 set wired_above 0
+set wired_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    # the decoder walks the wire's paths, segments and vias; its layer is the
+    # one that the wire stands on after each step
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $max_layer} {
             incr wired_above
             break
         }
     }
+    incr wired_nets
 }
+puts "signal nets with wires: $wired_nets"
 if {$wired_above} { miss "$wired_above signal nets are routed above $max_signal_layer" }
 
 # scan chains

@@ -28,6 +28,21 @@ switch $fault {
         }
         puts "[join $pins { and }] swapped"
     }
+    wire_above {
+        # one signal net gets a wire on M8, above the signal layers
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} break
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath [[$block getTech] findLayer M8] ROUTED
+        $encoder addPoint [dbu 100] [dbu 100]
+        $encoder addPoint [dbu 110] [dbu 100]
+        $encoder end
+        puts "[$net getName] wired on M8"
+    }
     default {
         error "unknown fault $fault"
     }

@@ -90,7 +90,7 @@ proc place_at {inst x y orientation} {
 # the columns, so the columns keep the south strip free.
 proc place_macros {core_width core_height} {
     global lane_srams banks merger_srams lane_width lane_height bank_width bank_height
-    global merger_width merger_height macro_halo bank_gap merger_gap lane_channel south_strip_min
+    global merger_width merger_height macro_halo bank_gap merger_gap lane_channel south_strip_min merger_floor merger_channel
     set column_lanes [expr {min([llength $lane_srams], 6)}]
     set west_count [expr {($column_lanes + 1) / 2}]
     set pitch [expr {$lane_height + 2 * $macro_halo}]
@@ -114,13 +114,19 @@ proc place_macros {core_width core_height} {
         place_at $sram $x [expr {$core_height - $lane_height}] [expr {$side eq "west" ? "MY" : "R0"}]
     }
 
-    # merger SRAMs stand east of the center above the south strip, pins
-    # facing each other across the merger logic, one lane channel away from
-    # the east column.
-    set merger_east [expr {$inner_east - $lane_channel}]
+    # merger SRAMs stand east of the center just above the south strip,
+    # near the formatter and the shot pins, pins facing each other across the
+    # merger logic, a merger channel away from the east column. standing on
+    # the strip rather than level with the columns' lowest SRAM, they leave
+    # the upper east free for the logic of the lanes whose SRAMs stand there.
+    set merger_east [expr {$inner_east - $merger_channel}]
     set merger_west [expr {$merger_east - 2 * $merger_width - $merger_gap}]
-    place_at [lindex $merger_srams 0] $merger_west $strip MY
-    place_at [lindex $merger_srams 1] [expr {$merger_east - $merger_width}] $strip R0
+    set merger_y [expr {max($merger_floor, $south_strip_min + $macro_halo)}]
+    if {$merger_y + $merger_height + $macro_halo > $core_height} {
+        error "merger SRAMs at [format %.1f $merger_y] um reach past the core"
+    }
+    place_at [lindex $merger_srams 0] $merger_west $merger_y MY
+    place_at [lindex $merger_srams 1] [expr {$merger_east - $merger_width}] $merger_y R0
 
     # banks stand in facing pairs, two pairs a row and two rows, with the
     # manager's logic in the channel of each pair. the group is centered

@@ -27,8 +27,11 @@ global_route -congestion_iterations $global_route_iterations -allow_congestion \
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# routed wires ran 20% over these estimates on the longest nets of run H
+# (flops driving 30 fF, 390 ps against the 320 ps limit), so the repair
+# leaves that much slew and capacitance in hand
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 if {$route_setup_passes > 0} {
     repair_timing -setup -setup_margin 0 -max_passes $route_setup_passes

@@ -61,9 +61,18 @@ set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_$primary
 set tap_distance 25
 set south_strip_min 8.0
-set lane_channel 20.0
+# the channel between a lane column and the merger SRAMs (LANE_CHANNEL
+# overrides it for floorplan studies)
+set lane_channel [expr {[info exists ::env(LANE_CHANNEL)] ? $::env(LANE_CHANNEL) : 40.0}]
+# the channel between the east column and the merger SRAMs, where the logic of
+# the east lanes sits (MERGER_CHANNEL overrides it for floorplan studies)
+set merger_channel [expr {[info exists ::env(MERGER_CHANNEL)] ? $::env(MERGER_CHANNEL) : $lane_channel}]
 set bank_gap 14.0
 set merger_gap 16.0
+# the merger SRAMs stand this far above the core's south edge, over the
+# south strip's units, near the formatter and the shot pins (MERGER_FLOOR
+# overrides it for floorplan studies)
+set merger_floor [expr {[info exists ::env(MERGER_FLOOR)] ? $::env(MERGER_FLOOR) : 24.0}]
 set legal_orientations {R0 MX MY R180}
 set pin_layer M5
 set pin_depth 0.3
@@ -100,9 +109,14 @@ set macro_clock_early 30
 set macro_neighbors 64
 set macro_tap_lead 60
 set hold_margin 5
+# hold margin from global routing on: run H lost 11 ps of hold between the
+# global-route estimate and extraction, and sign-off also reads the typical corner
+set route_hold_margin 12
 set hold_buffer_percent 8
 set cts_setup_passes 2
 set eco_setup_passes 4
+# slew and capacitance margin of the design repair at global routing, percent
+set route_slew_margin 20
 set route_setup_passes [expr {[info exists ::env(ROUTE_SETUP_PASSES)] ? $::env(ROUTE_SETUP_PASSES) : 2}]
 # at 170,000 cells the first iteration takes about 45 minutes on 8 threads and
 # each later one 10 to 20, so the router stops after 12 with what is left
