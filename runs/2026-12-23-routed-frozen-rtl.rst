@@ -55,33 +55,51 @@ global routing             -90.4        -2.08        -5.1         no overflow
 final, extracted           -126.3       -12.80       -6.2         548 router violations
 =========================  ===========  ===========  ===========  ===========
 
-Not done in this run
---------------------
+Timing ECO
+----------
 
-- The timing ECO on the routed database (``make eco``) stopped in its repair with RSZ-0074 (``Failed to build tree from global routes``) on guides that were rebuilt after detailed routing, so it stands apart from the chain and the final stage reads the routed database.
-- The whole sign-off run, the project's own scripts, the four-state and scan shift simulations have not run on this database.
+The ECO stage (``make eco``) first stopped in its repair with RSZ-0074 (``Failed to build tree from global routes``) on guides rebuilt after detailed routing. Without any global route the repair's first cell swap crashed in the router's callback. With the guides rebuilt, the changed nets estimated from placement and buffering, buffer removal, cloning and pin swaps left out, the repair ran: 538 cells resized (210 up, 328 to a faster threshold flavor) took the estimate from -126.3 to -95.7 ps. That trial was stopped before its detailed routing, because run I was routing at the same time and both would not fit in memory, so no routed ECO result exists for run H.
 
 Checks on the routed database
 -----------------------------
 
-The project's clock report on the extracted SPEF (``make own-checks``)::
+The project's own scripts on the final database and extracted SPEF (``make check-floorplan check-floorplan-fault own-checks own-checks-fault xprop xprop-fault scan-shift scan-shift-fault CHECKED_STAGE=6_final XPROP_NETLIST=build/pspg/6_final.v``, 53 minutes)::
 
    clock report, slow corner
    clk       16791 sinks, insertion delay  343.1 ps (limit 350), skew   86.0 ps (limit 80)
    clk_axi     500 sinks, insertion delay  316.2 ps (limit 420), skew    9.0 ps
+   MISS: clk skew 86.0 ps is over 80 ps
    clock report, fast corner
-   clk       16791 sinks, insertion delay  221.1 ps (limit 350), skew   80.0 ps (limit 80)
+   MISS: clk skew 80.0 ps is over 80 ps
    hold buffers: 3490, 254.4 um2, 1.14% of the standard-cell area (limit 10%)
    threshold-voltage check: passed, SLVT 0.00% of standard cells (limit 25%)
+   XPROP PASS: 8 control outputs known in each of 400 cycles after reset
+   SCAN SHIFT PASS: 12 chains, 1542-bit pattern, seed 1
+   floorplan check: passed
 
-The whole sign-off run (``signoff run signoff/pspg.toml -j 8``) was started on this database at the end of the session. Its first results::
+Every fault target rejected its faults. The floorplan check first stopped on the routed database, because it asked the wire for its shapes by a method that this OpenROAD lacks. It now walks each wire with the wire decoder, and a third fault (one signal wire on M8) shows that the routed-layer test can fail. The earliest sink of the skew is lane 1's SRAM clock pin (257.1 ps, 30 ps early by design) and the latest a register of lane 3's ``u_axis_x`` (343 ps).
 
-   PASS  lock, design, bench, coverage, equiv, gatesim (24 of 24), mutants, placement
-   OPEN  size         1 of 2 items passed
-   FAIL  structure    7 constant outputs and 36 unread inputs not listed under [[allow]]
-   FAIL  rtl          2915 of 16369 registers' next states differ from the RTL; 511 of 2506 macro inputs differ
+Sign-off
+--------
 
-The constant outputs and unread inputs are fields that the formats leave unused (edge record bits 255:235, shot record bits 127:123, the low response bit, the byte offset and protection of the register bus, register data above bit 27, and ``scan_mode``); they are now listed under [[allow]] with their reasons. The rtl failure is not diagnosed: equiv proves the final netlist equal to the synthesized one, and the bench passes on both netlists. The timing, layout and deck checks had not reported when this record was written, and the floorplan check, the four-state and scan shift simulations and the fault targets were not run.
+``signoff run signoff/pspg.toml -j 7`` on this database took 1 hour 34 minutes (run without ``--record``)::
+
+   PASS  lock, design, structure, bench, coverage, equiv, gatesim, mutants, crossings, power, placement,
+         grid, parasitics, corners, exceptions, constrained, clocks, sdc, macros, goals
+   OPEN  size         159,649 cells against 150,000 (listed)
+   OPEN  rtl          2915 of 16369 registers and 511 of 2506 macro inputs differ from the RTL
+   OPEN  routing      4 of 22 items passed (the router's 548 violations, listed)
+   OPEN  slack        setup -126.3 ps at SS; hold -4.8 ps at FF (46 endpoints) and -0.9 ps at TT
+   FAIL  drc          M4.AUX.3, 2 markers at (51.2, 91.5) in 131 of 651 windows
+   FAIL  lvs          57 shorts
+   FAIL  electrical   547 pins over the 320 ps slew limit at SS, worst 390.1 ps
+   FAIL  ir           VDD 3.50%, VSS 3.84% (limit 2%), at bank 1
+   ERROR record       runs/signoff.csv has no row
+   power_mw=161.46 wire_length_um=1.536e+06 setup_slack_ns=-0.12634 hold_slack_ns=-0.004767
+
+The rtl failure was traced to synthesis. Unpacked arrays were inferred as memories, and Yosys merged their words before mapping them to flops, so the flops of ``u_merge.closed_buffer[1]`` were named as bits 117 to 233 of ``closed_buffer[0]``. 974 registers of the RTL had no partner, and the registers that they feed failed with them. Synthesis now maps arrays to flops word by word before any memory pass, so that each flop keeps its element's name, which took cell area up by 0.13%.
+
+The slew misses are flops (SDFHx1) that drive about 30 fF across lane 3, 55 um wide, which the design repair at global routing had judged within the limit. The shorts and routing misses are the router's 548 unresolved violations. The IR drop is highest around the banks and the manager's logic between them (fillers at (147.6, 157.4) read 0.6789 V), and the cause has not been analyzed. No earlier run reached the ir check.
 
 .. image:: img/6_final_run_h.png
    :width: 480
