@@ -10,17 +10,16 @@ dict for {layer resistance} $top_supply_resistance {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
 }
 set_wire_rc -clock -layer $clock_estimate_layer
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjustment
 set_dont_use $dont_use
 set_thread_count $threads
 
-# the repair estimates the nets it changes from the guides, which a saved
-# database may lack; every other net keeps its extracted parasitics
-if {![grt::have_routes]} {
-    global_route -congestion_iterations $global_route_iterations -allow_congestion
-}
-estimate_parasitics -global_routing
+# the repair estimates the nets it changes from their placement; every other
+# net keeps its extracted parasitics. the global router must hold routes,
+# since without them the first cell swap crashes in its callback
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjustment
+global_route -congestion_iterations $global_route_iterations -allow_congestion
+estimate_parasitics -placement
 
 # timing from the routed wires, extracted in a session of its own
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
@@ -32,10 +31,11 @@ if {$setup_before < 0 || $hold_before < 0} {
     # what each instance is and where, to find the nets that the repair touches
     set before [eco_snapshot $block]
 
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes
+    # sizing and threshold swaps only: buffering, buffer removal and cloning
+    # build their nets from the rebuilt guides, whose trees miss pins (RSZ-0074)
+    repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
     unset_case_analysis [get_ports $scan_enable_port]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
     set_case_analysis 0 [get_ports $scan_enable_port]
 
     # only new and resized cells move while they are legalized
@@ -56,7 +56,10 @@ if {$setup_before < 0 || $hold_before < 0} {
     set touched [eco_touched_nets $block $before $changed]
     foreach net $touched { odb::dbWire_destroy [$net getWire] }
     puts "eco: [dict size $changed] instances changed, [llength $touched] nets to route again"
-    global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+    # guides for every net, since the saved database keeps none; the detailed
+    # router keeps the wires that it finds and routes only the nets without
+    global_route -congestion_iterations $global_route_iterations -allow_congestion \
+        -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 
     detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt \
         -droute_end_iter $router_iterations -or_seed 1 -verbose 1
