@@ -1,0 +1,34 @@
+Run I: merger SRAMs on the south strip
+=====================================
+
+RTL 59591f2 (frozen), flow 92fa11d and later, 4 threads to global placement and the clock tree, 6 at global routing and 8 in detailed routing. Timing is at the SS corner with 5% derating, from the stage's own parasitics; the final figures use the extracted SPEF.
+
+Cause
+-----
+
+In run H the merger SRAMs stood level with the lowest lane SRAMs (y 103 to 187 um), which is where the column layout puts them for six lanes. At four lanes that left the lower east empty and squeezed lane 3's logic into a 24 um channel between the merger SRAMs and its SRAM, so its ``u_axis_x`` registers spread over 72 by 50 um. That lane set the worst setup path at every stage after placement and the latest clock arrival of the skew.
+
+The merger SRAMs now stand on the south strip (``merger_floor``, 24 um above the core edge), near the formatter and the shot pins as the specification places them, which frees the upper east for the logic of lanes 2 and 3. Three floorplans were taken to the clock tree from the same synthesis:
+
+=========  ===================================  ===============  ===============
+variant    merger SRAMs                         placed WNS (ps)  clock tree (ps)
+=========  ===================================  ===============  ===============
+run H      level with the columns, 20 um        -7.2             -67.6
+I1         on the strip, 20 um from the column  -25.9            -17.5
+I2         on the strip, 40 um from the column  -33.0            -1.9
+I3         on the strip, 55 um from the column  -209.7           -103.5
+=========  ===================================  ===============  ===============
+
+In I1 lane 3 became compact (``u_axis_x`` 36 by 25 um) and lane 2 spread around the merger SRAMs instead. In I2 every lane sits beside its SRAM (lane 2's ``u_axis_x`` 30 by 33 um, lane 3's 33 by 27 um). I3, whose merger SRAMs stand next to the manager's logic, missed by 210 ps at placement, and its paths were not read. I2 is the new default (``lane_channel`` 40 um) and is run I. The outline does not change (die 304.56 by 203.04 um, core 300.24 by 198.72 um, 54.07%).
+
+Synthesis now maps unpacked arrays to flops word by word before the memory passes, so that every flop keeps its RTL element's name, which run H's rtl check needs. It gave 171,042 cells (run G 170,139) and 0.13% more cell area.
+
+Global routing
+--------------
+
+Design repair at global routing now keeps 20% margin on slew and capacitance, because routed wires in run H ran that much over the estimate on the longest nets, and hold repair from global routing on uses a 12 ps margin, because run H lost 11 ps of hold between the estimate and extraction. Global routing left no overflow (M2 51.6%, M3 44.7%, 1,760,410 um). Design repair inserted 572 buffers and resized 240 cells, hold repair 31 buffers, and two passes of setup repair took WNS from -98.9 to -20.4 ps::
+
+   worst slack max -20.4
+   tns max -42.6
+   worst slack min 9.4
+   Design area 34031 um^2 57% utilization.
