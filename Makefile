@@ -105,8 +105,8 @@ $(BUILD)/route.sums: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.sums
 	$(OPENROAD) -log $(BUILD)/logs/5_route.log $(FLOW)/route.tcl
 
-# the timing ECO on the routed database stands apart from the chain, because
-# its repair stops with RSZ-0074 on guides rebuilt after detailed routing
+# the timing ECO on the routed database stands apart from the chain until its
+# detailed routing has run to the end once; the final stage reads 5_route
 $(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
 	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/route_eco.tcl $(SDC) $(SETTINGS))
 

@@ -32,3 +32,37 @@ Design repair at global routing now keeps 20% margin on slew and capacitance, be
    tns max -42.6
    worst slack min 9.4
    Design area 34031 um^2 57% utilization.
+
+Detailed routing
+----------------
+
+Nine iterations on 8 threads took 1 hour 51 minutes (1 hour 58 minutes for the stage) and ended with no violation, with a peak of 47.8 GB, partly in swap::
+
+   violations by iteration  70,026  14,260  11,691  758  110  11  9  9  0
+   Total number of vias = 2172983.
+   [INFO ANT-0002] Found 0 net violations.
+
+Final stage
+-----------
+
+Fill placed 801,963 cells. With the extracted SPEF read for each corner::
+
+   worst slack max -47.1
+   tns max -4991.3
+   worst slack min -2.5
+   tns min -7.7
+   Design area 34031 um^2 57% utilization.
+
+The worst paths no longer gather in one lane. They end at the manager's ``bank_write_data[5]`` (-47.1 ps), in lane 0's ``u_axis_x`` and ``u_axis_y`` and in lane 2's ``u_axis_x``. Setup lost 27 ps between the global-route estimate and extraction, where the sign-off tool's closing notes (asap7, at 20,000 cells and more) report gains of 20 to 45 ps, and the timing ECO (sizing only, which gained 30.6 ps on run H's database) was not run on this one for lack of time.
+
+=========================  ===========  ===========  ===========  ===========
+stage                      WNS (ps)     TNS (ns)     hold (ps)    other
+=========================  ===========  ===========  ===========  ===========
+placement                  -33.0        -3.70        -11.7
+clock tree                 -1.9         -0.003       +2.6
+global routing             -20.4        -0.04        +9.4         no overflow
+final, extracted           -47.1        -4.99        -2.5         0 router violations
+=========================  ===========  ===========  ===========  ===========
+
+.. image:: img/6_final_run_i.png
+   :width: 480
