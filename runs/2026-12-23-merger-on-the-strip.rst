@@ -64,5 +64,36 @@ global routing             -20.4        -0.04        +9.4         no overflow
 final, extracted           -47.1        -4.99        -2.5         0 router violations
 =========================  ===========  ===========  ===========  ===========
 
+Checks on the routed database
+-----------------------------
+
+The project's own scripts on the final database and extracted SPEF (``make check-floorplan check-floorplan-fault own-checks own-checks-fault xprop xprop-fault scan-shift scan-shift-fault CHECKED_STAGE=6_final XPROP_NETLIST=build/pspg/6_final.v``)::
+
+   clock report, slow corner
+   clk       16736 sinks, insertion delay  326.8 ps (limit 350), skew   84.2 ps (limit 80)
+            earliest g_lane[1].u_lane.u_sram.u_ram/clk, latest u_aem.bank_write_enable[7]$_SDFF_PN0_/CLK
+   MISS: clk skew 84.2 ps is over 80 ps
+   clk_axi     497 sinks, insertion delay  318.8 ps (limit 420), skew   10.6 ps
+   clock report, fast corner
+   clk       16736 sinks, insertion delay  205.8 ps (limit 350), skew   62.9 ps (limit 80)
+   hold buffers: 5191, 378.5 um2, 1.68% of the standard-cell area (limit 10%)
+   threshold-voltage check: passed, SLVT 0.00% of standard cells (limit 25%)
+   XPROP PASS: 8 control outputs known in each of 400 cycles after reset
+   SCAN SHIFT PASS: 12 chains, 1537-bit pattern, seed 1
+   floorplan check: passed
+
+Every fault target rejected its faults, the new routed-layer fault included. Lane 1's SRAM clock pin is 42 to 68 ps ahead of its neighbors, and bank 1's is level with them (-3.4 to +6.8 ps), where the plan puts every SRAM about 30 ps ahead.
+
+Sign-off
+--------
+
+``signoff run signoff/pspg.toml -j 8 --record``::
+
+{SIGNOFF}
+
+The rtl check now fails only on 16 bits of the lane field (bits 57:55) in the entries that lanes 1 to 3 open or continue. Each only ever loads a constant 1 and has no reset, so synthesis replaced it by the constant, and 48 registers fed by them differed from the all-zero start. With those bits listed under [[retimed]], ``signoff run --only rtl`` passes (7 of 8 items, the eighth being the pending row that it then made stale). Its notes: 90 of 54,335 compare points rest on 20,000 random cycles, and 18 registers behind the listed bits never changed in those cycles.
+
+The clock slew miss is at ``g_lane[2].u_lane.idle`` (80.2 ps at TT, 2 pins), and the slew misses of the signals are 9 pins at most 4.6 ps over. The IR drop is that of run H within 0.03 points, so the floorplan change did not move it. It has not been analyzed.
+
 .. image:: img/6_final_run_i.png
    :width: 480

@@ -35,6 +35,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, and the RTL ties scan_out low"
 
+[[retimed]]
+registers = ["u_aem.holding_entry[3][56]", "u_aem.holding_entry[3][55]", "u_aem.holding_entry[2][56]", "u_aem.holding_entry[1][55]", "u_aem.spare_entry[3][56]", "u_aem.spare_entry[3][55]", "u_aem.spare_entry[2][56]", "u_aem.spare_entry[1][55]", "continuation_entry[248]", "continuation_entry[247]", "g_lane[3].u_lane.opening_entry[56]", "g_lane[3].u_lane.opening_entry[55]", "continuation_entry[184]", "g_lane[2].u_lane.opening_entry[56]", "continuation_entry[119]", "g_lane[1].u_lane.opening_entry[55]"]
+reason = "the lane field (bits 57:55) of an entry that a lane opens or continues is that lane's number, so these bits of lanes 1 to 3 only ever load a constant 1; they have no reset, and synthesis replaces them by the constant"
+
 [[coverage.exclude]]
 module = "pspg_ingest"
 text = ["default: begin"]

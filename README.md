@@ -2,11 +2,11 @@
 
 Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a variable-shaped-beam mask writer's data path ASIC. It takes cubic Bezier figure edges from the pattern decompressor over a 256-bit stream, flattens them by adaptive forward differencing in parallel lanes, sweeps the stripe band by band through an active-edge list in eight two-port banks, pairs the edges of each band into trapezoid strips, joins strips across bands and splits them to the maximum shot size, and sends 128-bit shot records to the shot sequencer. It is one flat ASAP7 block at 1.0625 GHz with an AXI4-Lite register bus at half that clock. The function is defined in [doc/specification.rst](doc/specification.rst) and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed layout, run G](runs/img/4_place_run_g.png)
+![routed layout, run I](runs/img/6_final_run_i.png)
 
-The placed block at `LANES = 4` (run G, the frozen RTL): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright east of the center, and the stream pins along the south edge.
+The routed block at `LANES = 4` (run I, the frozen RTL): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright on the south strip east of the center, and the stream pins along the south edge.
 
-The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%), and its placement (run G) meets the trial netlist's timing aim. Run H took the frozen RTL through the clock trees, routing and extraction: setup is -126.3 ps after extraction and the router leaves 548 violations. The whole sign-off run has not been made on it.
+The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%), Run I took it through the clock trees, routing, extraction and the stream, and the router left no violation. The whole sign-off run on run I passes drc, lvs and 20 other checks. Setup (-47.1 ps), hold (-2.5 ps at FF), 9 slew pins, static IR drop (3.8%), clock slew at TT (2 pins), the core clock's skew at SS (84.2 ps) and the cell count miss their targets and are listed as open.
 
 ## Targets and measured results
 
@@ -14,38 +14,42 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | -126.3 ps (TNS -12.8 ns) routed and extracted; -90.4 ps at global routing; -7.2 ps after placement with ideal clocks | run H (59591f2); run G |
-| hold, SS and FF | slack >= 0 | -6.2 ps (TNS -84 ps) routed and extracted; +4.8 ps after the clock tree | run H |
+| core clock, setup | 941.176 ps, slack >= 0 | -47.1 ps (TNS -4.99 ns, 539 endpoints) routed and extracted, the same in sign-off; -20.4 ps at global routing; -1.9 ps after the clock tree | run I (59591f2), sign-off run on it |
+| hold, SS, TT and FF | slack >= 0 | -2.5 ps at FF (8 endpoints, SRAM write data of bank 1), met at SS and TT | sign-off run on run I |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
-| clock skew, insertion | 80 ps; 350 and 420 ps | core clock insertion 343.1 ps, skew 86.0 ps at SS (80.0 at FF); register clock 316.2 ps, skew 9.0 ps | clock report on run H's extracted SPEF |
-| SRAM clock pins | about 30 ps ahead of their neighbors | 20 to 40 ps ahead of their 64 nearest registers | run E clock tree stage |
-| hold buffers | under 10% of cell area | 3,490 buffers, 1.14% of the standard-cell area | own check on run H |
-| SLVT share | at most 25% of cells | 0.00% of standard cells | own check on run H |
-| starting utilization | 54% | 54.01% | run G floorplan |
-| outline | 3:2, long edge south | die 304.56 x 203.04 um, core 300.24 x 198.72 um | run G floorplan |
-| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check, run E placement and `make check` |
-| scan | 12 chains, split by clock | 11 chains of 1,434 to 1,435 flops on `clk`, 1 of 500 on `clk_axi`; the scan shift simulation passes | run E placement, `make scan-shift` on its netlist |
-| four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles | `make xprop` on run E's placed netlist and on the synthesized netlist |
-| static IR drop | 2% per rail | not measured yet | |
+| clock skew, insertion | 80 ps; 350 and 420 ps | core clock insertion 326.8 ps, skew 84.2 ps at SS (62.9 ps at FF); register clock 318.8 ps, skew 10.6 ps | clock report on run I's extracted SPEF |
+| SRAM clock pins | about 30 ps ahead of their neighbors | banks 0 and 2 to 7 and lanes 2 and 3 lead their neighbors by 8 to 49 ps, lane 0 by -3 to +27 ps and lane 1 by 42 to 68 ps; bank 1 is level with its neighbors (-3.4 to +6.8 ps), and its write data carry the hold misses | clock report on run I's extracted SPEF |
+| hold buffers | under 10% of cell area | 5,191 buffers, 1.68% of the standard-cell area | own check on run I |
+| SLVT share | at most 25% of cells | 0.00% of standard cells | own check on run I |
+| starting utilization | 54% | 54.07% | run I floorplan (run G 54.01%) |
+| outline | 3:2, long edge south | die 304.56 x 203.04 um, core 300.24 x 198.72 um | runs G and I floorplan |
+| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run I's routed database and in `make check` |
+| scan | 12 chains, split by clock | 11 chains of 1,519 to 1,520 flops on `clk`, 1 of 497 on `clk_axi`; the scan shift simulation passes | run I, `make scan-shift` on its routed netlist |
+| four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles | `make xprop` on run I's routed netlist |
+| static IR drop | 2% per rail | VDD 3.48%, VSS 3.81%, both at bank 1 (119.4, 180.2 um), with the 15 M9 supply pin shapes as ideal sources | sign-off run on run I |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
-| size | about 50,000 cells, `LANES` 4 to 8 | 170,139 cells at `LANES = 4` (159,649 without buffers and ties, against sign-off's bar of 150,000) | run G synthesis |
+| size | about 50,000 cells, `LANES` 4 to 8 | 171,042 cells at `LANES = 4` (160,390 without buffers and ties, against sign-off's bar of 150,000) | run I synthesis |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
 | mutants | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), 95% (19 of 20) | the same run |
 | coverage | 90% of lines and of branches over all runs | 99.1% of lines, 97.9% of branches | the same run |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; placement of the frozen RTL within 5% of the period (run G); the flow stages from synthesis to the stream and the hand-off views, with scan chains stitched by location, the clock trees as the specification describes them and routing on M2 to M7 (run E ran them through detailed routing; fill, extraction and the stream have not run on a full-size routed database yet); the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; coverage and mutants in CI.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; the flow from synthesis to the stream and the hand-off views, with scan chains stitched by location, the clock trees as the specification describes them and routing on M2 to M7; run I routed with no router violation, and its GDS passes signoff's drc and lvs; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test, all run on run I's routed database; coverage and mutants in CI.
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- Run H routed the frozen RTL in four detailed-routing iterations (1 hour 32 minutes, 47.8 GB peak with swap) and left 548 router violations. After extraction setup is -126.3 ps and hold -6.2 ps. Every path within 60 ps of the worst is in lane 3's `u_axis_x`, whose registers spread between the merger SRAMs and the east lane SRAMs.
-- The timing ECO on the routed database (`make eco`) stops in its repair with RSZ-0074 on guides rebuilt after detailed routing, so it is not part of the chain and has not changed any result.
-- The whole sign-off run on run H's database was started at the end of the session and had not finished when its first results were recorded: lock, design, bench, coverage, equiv, gatesim, mutants and placement pass; size fails (listed); structure failed on 7 constant outputs and 36 unread inputs that the formats leave unused, which are now listed under [[allow]] with their reasons; rtl fails on 2,915 registers and 511 SRAM inputs whose next state differs from the RTL, not yet diagnosed. The timing, layout and deck checks had no result yet. The clock report, hold-buffer and SLVT checks ran on the extracted database; the floorplan check, four-state and scan shift simulations and the fault targets did not. The GDS of run H was written after the stream rule was corrected.
-- On run H's extracted SPEF the core clock's skew is 86.0 ps at SS, over 80 ps, with insertion 343.1 ps. The ungated branch carries the builder's balancing delay buffers and the ingest registers lie at its tail. The clock tree stage's own estimate (409.3 ps, 128.1 ps) uses the platform's clock wire resistance and overstates both.
+- Setup misses by 47.1 ps after extraction (539 endpoints, TNS -4.99 ns), at the manager's bank write data and in lanes 0 and 2. Setup lost 27 ps between global routing and extraction. The timing ECO (`make eco`, sizing and threshold swaps on the routed database) took run H from -126.3 to -95.7 ps in its repair, but its detailed routing has not run to the end, so it is not part of the chain and has not run on run I.
+- Hold misses by 2.5 ps at FF on 8 write-data pins of bank 1, whose clock pin is level with its neighboring flops instead of about 30 ps ahead of them.
+- Nine pins exceed the 320 ps slew limit at SS, by at most 4.6 ps.
+- The core clock's skew is 84.2 ps at SS (62.9 ps at FF), over 80 ps, between lane 1's SRAM clock pin (242.6 ps, 42 to 68 ps ahead of its neighbors) and the manager's bank write enables. Insertion delay meets its limits.
+- Static IR drop is 3.48% on VDD and 3.81% on VSS, over 2%, highest at bank 1 in the upper middle, as in run H (3.50% and 3.84%). The cause has not been analyzed yet. Power in sign-off is 161.5 mW against the plan's 100 mW.
+- Two clock pins (lane 2's `idle` register) have 80.2 ps of clock slew at TT, over 60 ps.
+- The rtl check failed on run H because unpacked arrays were inferred as memories and their flops renamed. With arrays mapped word by word it fails on run I only on 16 lane-field bits that synthesis replaced by constants, which are now listed under [[retimed]], and `signoff run --only rtl` then passes. 90 of 54,335 compare points rest on 20,000 random cycles rather than a proof, and 18 registers behind the listed ones never changed in those cycles.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
-- The design is three times the planned 50,000 cells, and the synthesized netlist is 9,649 cells over sign-off's size bar at the lowest lane count.
-- Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below.
+- The design is three times the planned 50,000 cells, and the synthesized netlist is 10,390 cells over sign-off's size bar at the lowest lane count.
+- Detailed routing at this size takes nearly two hours on 8 threads and all of the machine's memory (47.8 GB peak with 24 GB of swap added by hand).
+- Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below. A probe bound into the lanes on all twelve bench runs showed that no lane emits a continuation while its previous one waits (the shortest gap between one lane's emits is 10 cycles, the longest wait 1 cycle), so mutant 23 cannot be reached from the ports.
 
 The abort flush still reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
