@@ -89,7 +89,19 @@ Sign-off
 
 ``signoff run signoff/pspg.toml -j 8 --record``::
 
-{SIGNOFF}
+   PASS  lock, design, structure, bench, coverage, equiv, crossings, placement, gatesim, mutants, grid,
+         drc, lvs, power, parasitics, corners, macros, exceptions, constrained, sdc, goals
+   OPEN  size         160,390 cells against 150,000 (listed)
+   OPEN  rtl          48 of 17329 registers differ, through 16 registers without a partner (listed then)
+   OPEN  slack        setup -47.1 ps at SS (539 endpoints); hold -2.5 ps at FF (8 endpoints)
+   FAIL  electrical   9 pins over the 320 ps slew limit at SS, worst 324.6 ps
+   FAIL  clocks       2 clock pins at 80.2 ps slew at TT (limit 60)
+   FAIL  ir           VDD 3.48%, VSS 3.81% (limit 2%), at bank 1
+   FAIL  routing      6 of 7 items passed; the seventh is the pending row of run H's router violations, now stale
+   power_mw=161.6 wire_length_um=1.47e+06 setup_slack_ns=-0.047138 hold_slack_ns=-0.00247
+   SIGNOFF FAIL pspg (not signed off): 21 passed
+
+The run took 1 hour 28 minutes. It read the pending rows of run H, so the rows for the electrical, clocks and ir misses were added after it, and those for routing and rtl were removed.
 
 The rtl check now fails only on 16 bits of the lane field (bits 57:55) in the entries that lanes 1 to 3 open or continue. Each only ever loads a constant 1 and has no reset, so synthesis replaced it by the constant, and 48 registers fed by them differed from the all-zero start. With those bits listed under [[retimed]], ``signoff run --only rtl`` passes (7 of 8 items, the eighth being the pending row that it then made stale). Its notes: 90 of 54,335 compare points rest on 20,000 random cycles, and 18 registers behind the listed bits never changed in those cycles.
 

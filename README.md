@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block at `LANES = 4` (run I, the frozen RTL): lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle, the merger SRAMs upright on the south strip east of the center, and the stream pins along the south edge.
 
-The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%), Run I took it through the clock trees, routing, extraction and the stream, and the router left no violation. The whole sign-off run on run I passes drc, lvs and 20 other checks. Setup (-47.1 ps), hold (-2.5 ps at FF), 9 slew pins, static IR drop (3.8%), clock slew at TT (2 pins), the core clock's skew at SS (84.2 ps) and the cell count miss their targets and are listed as open.
+The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.01%). Run I took it through the clock trees, routing, extraction and the stream, and the router left no violation. The whole sign-off run on run I passes 21 checks, drc and lvs among them, and its routing check failed only on a pending row left from run H, since removed. Setup (-47.1 ps), hold (-2.5 ps at FF), 9 slew pins, static IR drop (3.8%), clock slew at TT (2 pins), the core clock's skew at SS (84.2 ps) and the cell count miss their targets and are listed as open.
 
 ## Targets and measured results
 
@@ -43,7 +43,7 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 - Hold misses by 2.5 ps at FF on 8 write-data pins of bank 1, whose clock pin is level with its neighboring flops instead of about 30 ps ahead of them.
 - Nine pins exceed the 320 ps slew limit at SS, by at most 4.6 ps.
 - The core clock's skew is 84.2 ps at SS (62.9 ps at FF), over 80 ps, between lane 1's SRAM clock pin (242.6 ps, 42 to 68 ps ahead of its neighbors) and the manager's bank write enables. Insertion delay meets its limits.
-- Static IR drop is 3.48% on VDD and 3.81% on VSS, over 2%, highest at bank 1 in the upper middle, as in run H (3.50% and 3.84%). The cause has not been analyzed yet. Power in sign-off is 161.5 mW against the plan's 100 mW.
+- Static IR drop is 3.48% on VDD and 3.81% on VSS, over 2%, highest at bank 1 in the upper middle, as in run H (3.50% and 3.84%). The cause has not been analyzed yet. Power in sign-off is 161.6 mW against the plan's 100 mW.
 - Two clock pins (lane 2's `idle` register) have 80.2 ps of clock slew at TT, over 60 ps.
 - The rtl check failed on run H because unpacked arrays were inferred as memories and their flops renamed. With arrays mapped word by word it fails on run I only on 16 lane-field bits that synthesis replaced by constants, which are now listed under [[retimed]], and `signoff run --only rtl` then passes. 90 of 54,335 compare points rest on 20,000 random cycles rather than a proof, and 18 registers behind the listed ones never changed in those cycles.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
