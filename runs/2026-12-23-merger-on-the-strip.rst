@@ -107,5 +107,10 @@ The rtl check now fails only on 16 bits of the lane field (bits 57:55) in the en
 
 The clock slew miss is at ``g_lane[2].u_lane.idle`` (80.2 ps at TT, 2 pins), and the slew misses of the signals are 9 pins at most 4.6 ps over. The IR drop is that of run H within 0.03 points, so the floorplan change did not move it. It has not been analyzed.
 
+Timing ECO trial
+----------------
+
+The ECO stage's repair ran on this routed database after the sign-off run (5_route extracted in its own session, then ``flow/pspg/route_eco.tcl``). On its own estimate (changed nets from placement, the rest from the SPEF), 321 cells resized (140 up, 181 to a faster flavor) took setup from -47.1 to +0.07 ps, and 139 hold buffers took hold from -2.5 to +12.0 ps. 1,549 instances changed and 2,222 nets lost their wires for routing again. The trial was stopped there, before its detailed routing, so no routed or extracted figure exists for it.
+
 .. image:: img/6_final_run_i.png
    :width: 480
