@@ -39,7 +39,7 @@ Closed: the specification, interface and design review; the reference model (25 
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- Setup misses by 47.1 ps after extraction (539 endpoints, TNS -4.99 ns), at the manager's bank write data and in lanes 0 and 2. Setup lost 27 ps between global routing and extraction. The timing ECO (`make eco`, sizing and threshold swaps on the routed database) took run H from -126.3 to -95.7 ps in its repair, but its detailed routing has not run to the end, so it is not part of the chain and has not run on run I.
+- Setup misses by 47.1 ps after extraction (539 endpoints, TNS -4.99 ns), at the manager's bank write data and in lanes 0 and 2. Setup lost 27 ps between global routing and extraction. The timing ECO (`make eco`, sizing and threshold swaps on the routed database) took run H from -126.3 to -95.7 ps in its repair, and on run I's database to +0.07 ps setup and +12.0 ps hold, both on its own estimate. Its detailed routing has not run to the end, so it is not part of the chain and no routed figure exists for it.
 - Hold misses by 2.5 ps at FF on 8 write-data pins of bank 1, whose clock pin is level with its neighboring flops instead of about 30 ps ahead of them.
 - Nine pins exceed the 320 ps slew limit at SS, by at most 4.6 ps.
 - The core clock's skew is 84.2 ps at SS (62.9 ps at FF), over 80 ps, between lane 1's SRAM clock pin (242.6 ps, 42 to 68 ps ahead of its neighbors) and the manager's bank write enables. Insertion delay meets its limits.
