@@ -49,3 +49,29 @@ proc eco_touched_nets {block before changed} {
     }
     return $nets
 }
+
+# the violations in a detailed router's report and the signal nets that its
+# markers name; a report that cannot be read, or a marker net that the
+# database lacks, stops the stage
+proc drc_report_nets {block report} {
+    if {![file readable $report]} { stop "no router report $report" }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set violations [regexp -all -line {^violation type: } $text]
+    set nets {}
+    foreach {line names} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        foreach source [split [string trim $names]] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { stop "router report $report names a net $name that the database lacks" }
+            if {[$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    if {$violations != [regexp -all -line {^\s*bbox = } $text]} {
+        stop "router report $report: [regexp -all -line {^\s*bbox = } $text] places for $violations violations"
+    }
+    return [list $violations [dict values $nets]]
+}

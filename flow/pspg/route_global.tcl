@@ -25,13 +25,24 @@ global_route -congestion_iterations $global_route_iterations -allow_congestion \
 
 estimate_parasitics -global_routing
 
-# the SRAM clock leads on the routed estimate, for the record only: in run J
-# it put six SRAMs 13 to 90 ps late where the tree stage had them 19 to 42 ps
-# early, and with the chains shortened from it, hold repair found 2,482
-# endpoints and had not ended after 40 minutes. the ECO sets the leads from
-# the extracted wires instead.
-report_macro_clock_leads $macro_neighbors
 global_route -start_incremental
+
+# the SRAM clock leads on the routed estimate, set before the repairs. in run
+# J, without repeaters on the feeds, this estimate was up to 90 ps off the
+# extraction; in run L, with them, every lead was within 7.3 ps of it, and
+# the leads that the ECO stage had to correct (lane 0 at -4.3 ps, bank 0 at
+# 20.5 ps here) were already at or outside the window's edge. the ECO stage
+# reads them again from the extracted wires. since the extraction put every
+# SRAM 0 to 7.3 ps later than this estimate, a lead here must be 7 ps above
+# the window's low edge, and a retuned one is aimed 5 ps above its middle.
+# the nets of removed buffers stay on the estimator's list of stale nets
+# until a placement estimate clears it
+lassign $macro_clock_window window_low window_high
+if {[retune_macro_clocks $macro_neighbors [expr {$macro_clock_early + 5}] [expr {$window_low + 7}] $window_high $clock_delay_buffer]} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    report_macro_clock_leads $macro_neighbors
+}
 
 # the first timing with routed wire lengths: routed detours leave small
 # drivers on long wires, so slew and capacitance are repaired first. scan_en
@@ -45,7 +56,7 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 if {$route_setup_passes > 0} {
-    repair_timing -setup -setup_margin 0 -max_passes $route_setup_passes
+    repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_setup_passes
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt

@@ -1,6 +1,6 @@
 set design pspg
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pspg"}]
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 6}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -131,8 +131,16 @@ set route_hold_margin 12
 set hold_buffer_percent 8
 set cts_setup_passes 2
 set eco_setup_passes 4
+# routing attempts of the ECO stage before it stops
+set eco_route_attempts 4
 # slew and capacitance margin of the design repair at global routing, percent
 set route_slew_margin 20
+# setup margin of the repair at global routing, ps: on run L's routed
+# database the estimate with the fitted layer values read the worst setup
+# slack 5.6 ps better than the extraction, with a spread of 11.4 ps over the
+# worst endpoints, so that repair to zero left the routed block about 6 ps
+# short
+set route_setup_margin 10
 set route_setup_passes [expr {[info exists ::env(ROUTE_SETUP_PASSES)] ? $::env(ROUTE_SETUP_PASSES) : 4}]
 # at 170,000 cells the first iteration takes about 45 minutes on 8 threads and
 # each later one 10 to 20, so the router stops after 12 with what is left
