@@ -280,7 +280,7 @@ The tree stage sizes the delay chains on the placement estimate in three timing 
 
 After routing and extraction every SRAM clock pin must lead the mean arrival of its neighbors by 15 to 45 ps at SS and by 5 to 45 ps at FF, with each arrival taken midway between early and late. The flow holds the SS window (``macro_clock_window``), and the clock report of the hand-off checks both corners. The SRAM clock pins are meant to be the earliest sinks of the core clock (lane 1's was the earliest in run I), so with a lead of 45 ps the core clock's skew stays within 80 ps as long as no register arrives more than 35 ps after the mean of an SRAM's neighbors. The lower bound keeps hold on the write data. In run I, whose chains were sized on the placement estimate alone, lane 1's SRAM clock pin came out 42 to 68 ps ahead of its neighboring flops after extraction, and bank 1's level with them (-3.4 to +6.8 ps), where eight of its write-data pins missed hold at FF by up to 2.5 ps.
 
-Global routing reports the leads on its own estimate, before and after its repairs, and changes no chain. In run J that estimate put six SRAMs 13 to 90 ps late where the tree stage had them 19 to 42 ps early, and with the chains shortened from it, hold repair found 2,482 endpoints under its 12 ps margin. The chains are therefore retuned in the ECO stage, on the extracted wires. The stage reads each SRAM's lead at SS, and a chain whose lead lies outside 15 to 45 ps gains or loses ``round((lead - 30) / d)`` delay buffers ahead of its driver, where ``d`` is the delay of the chain's last delay buffer read off the extracted arrivals (at least 5 ps, and 18 ps for a chain without a delay buffer). Only delay buffers are removed, and the feed and its repeaters stay. The new buffers are legalized and routed with the stage's other changes, and the leads are next measured by the clock report.
+Global routing sets the leads on its own estimate, before its repairs, and reports them after. In run J, before the feeds had repeaters, that estimate put six SRAMs 13 to 90 ps late where the tree stage had them 19 to 42 ps early, and with the chains shortened from it, hold repair found 2,482 endpoints under its 12 ps margin. With the repeaters (run L, the run record Run L: the grid's rail vias, the router's memory and the ECO stage) every lead on the global-route estimate was within 7.3 ps of the extraction, and the extraction put every SRAM 0 to 7.3 ps later. The global-route stage therefore retunes a chain whose lead lies below 22 ps (the window's 15 ps plus 7 ps for that shift) or above 45 ps, aiming at 35 ps, and the ECO stage reads the leads again from the extracted wires with the window itself and an aim of 30 ps. A chain that is retuned gains or loses ``round((lead - aim) / d)`` delay buffers ahead of its driver, where ``d`` is the delay of the chain's last delay buffer read off the arrivals (at least 5 ps, and 18 ps for a chain without a delay buffer). Only delay buffers are removed, and the feed and its repeaters stay. New buffers are legalized and routed with the stage's other changes, and the leads are next measured by the clock report. Run M is the first run with the retune at global routing.
 
 ``clk_axi`` has its own tree. BUFx4 delay buffers are inserted at its root until its mean register arrival at SS is no more than 5 ps below that of ``clk``, so that the paths between the clocks see little skew. The first buffer also takes the wire to the root, so the delay of the second sets how many follow. In run E (the run record First pass through the clock tree and routing) six buffers brought the mean arrival to 359.6 ps against 344.8 ps for ``clk``, and in run I the clock report read an insertion delay of 318.8 ps and a skew of 10.6 ps on ``clk_axi``, against 326.8 ps of insertion delay on ``clk``. The constraints are read again after the tree is built, so that the port budgets count from the built tree's mean arrival.
 
