@@ -1,11 +1,19 @@
-# each instance's master, place and signal nets, by name
+# each instance's layout, place and signal nets, by name. the kit's three
+# threshold flavors of a cell differ in the implant layers of their
+# obstructions only (pins, sizes and metal obstructions are equal in the
+# LEFs), so a cell that changes flavor keeps its place and its wires and
+# counts as unchanged here
+proc eco_layout_name {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t}]
+}
+
 proc eco_signature {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
     }
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    return [list [eco_layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient] $nets]
 }
 
 proc eco_snapshot {block} {

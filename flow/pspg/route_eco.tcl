@@ -47,6 +47,10 @@ if {[retune_macro_clocks $macro_neighbors $macro_clock_early {*}$macro_clock_win
 # strongest of its kind, in at most three rounds. the nets of every edited
 # cell are routed again with the other edits
 set extracted_spef [list slow $build_dir/5_route.spef fast $build_dir/5_route.spef]
+# the limit is Liberty's 320 ps. after run L's ECO, sign-off found three pins
+# at 324.9 to 328.1 ps that this check had not seen (its own extraction and
+# the ECO's new wires), so the stage holds slew to 3% less
+set_max_transition $eco_slew_limit [current_design]
 set slew_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
     tee -quiet -variable slew_report {report_check_types -max_slew -violators -no_line_splits}
@@ -110,14 +114,30 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 }
 
-if {$setup_before < 0 || $hold_before < 0} {
-    # sizing and threshold swaps only: buffering, buffer removal and cloning
-    # build their nets from the rebuilt guides, whose trees miss pins (RSZ-0074)
-    repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-    unset_case_analysis [get_ports $scan_enable_port]
-    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-    set_case_analysis 0 [get_ports $scan_enable_port]
+# setup by threshold swaps first, since a cell that changes flavor keeps
+# its wires: on run L's routed database 22 swaps took setup from -19.9 to
+# +0.2 ps. sizing follows only where swaps leave a miss; buffering, buffer
+# removal and cloning would build their nets from the rebuilt guides, whose
+# trees miss pins (RSZ-0074)
+if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -sequence vt_swap
 }
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+}
+# hold buffers need new wires, so hold is repaired only where it misses,
+# to a margin for the sign-off's own extraction and its typical corner. with
+# the global-route stage's 12 ps, run L's routed database took 536 buffers.
+# the buffers can cost setup, which threshold swaps then win back.
+if {[sta::worst_slack_cmd min] < 0} {
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -sequence vt_swap
+    }
+}
+puts [format "eco: repaired slack setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set changed [eco_changed_instances $block $before]
 if {[dict size $changed]} {

@@ -131,6 +131,13 @@ set route_hold_margin 12
 set hold_buffer_percent 8
 set cts_setup_passes 2
 set eco_setup_passes 4
+# setup margin of the ECO's threshold swaps on the extracted wires, ps:
+# sign-off read run L's ECO result 2.4 ps worse than the ECO's own estimate
+set eco_setup_margin 5
+# slew limit of the ECO stage, ps
+set eco_slew_limit 310
+# hold margin of the ECO on the extracted wires, ps
+set eco_hold_margin 5
 # routing attempts of the ECO stage before it stops
 set eco_route_attempts 4
 # slew and capacitance margin of the design repair at global routing, percent
