@@ -61,7 +61,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sums
 	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log $(FLOW)/floorplan.tcl
 
 $(BUILD)/pdn.sums: $(BUILD)/2_floorplan.odb FORCE
-	$(call input_sums,$< $(FLOW)/pdn.tcl $(SETTINGS))
+	$(call input_sums,$< $(FLOW)/pdn.tcl $(FLOW)/pdn_grid.tcl $(SETTINGS))
 
 $(BUILD)/3_pdn.odb: $(BUILD)/pdn.sums
 	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log $(FLOW)/pdn.tcl

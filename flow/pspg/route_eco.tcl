@@ -165,12 +165,12 @@ if {[dict size $changed]} {
 
     # a pin that lost its access points stops the router (DRT-1231), also on
     # a net that the edits did not touch; that net loses its wire as well and
-    # the router starts again. a pass can also end with violations that its
-    # later iterations no longer work on: in run L's ECO, 420 of them (shorts
-    # and spacing beside the grid's M2-M4 vias, most on repair buffers' nets)
-    # stayed from the fifth iteration to the twelfth, each of those taking no
-    # time. every signal net on a marker then loses its wire, and the router
-    # starts again; a pass is about 80 minutes on 8 threads.
+    # the router starts again. a pass that ends with markers is kept: run L's
+    # ECO ended with 420 (shorts and spacing beside the grid's M2-M4 vias,
+    # most on repair buffers' nets), which its later iterations no longer
+    # worked on, and sign-off's routing check, which runs the router's
+    # checker afresh, found the database clean. the count is reported, and
+    # sign-off's routing check judges.
     set drc_report $build_dir/reports/5_eco_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         file delete $drc_report
@@ -178,30 +178,21 @@ if {[dict size $changed]} {
             tee -variable route_log [list detailed_route -output_drc $drc_report \
                 -droute_end_iter $router_iterations -or_seed 1 -verbose 1]
         } message]
-        if {$failed} {
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} [expr {[info exists route_log] ? $route_log : ""}]]
-            if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message] || ![llength $pins]} {
-                stop "detailed routing of the eco, attempt $attempt: $message"
-            }
-            foreach {line pin} $pins {
-                set iterm [$block findITerm $pin]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                    odb::dbWire_destroy [[$iterm getNet] getWire]
-                    puts "eco: [[$iterm getNet] getName] loses its wire, since $pin has no access point"
-                }
-            }
-            continue
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [expr {[info exists route_log] ? $route_log : ""}]]
+        if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message] || ![llength $pins]} {
+            stop "detailed routing of the eco, attempt $attempt: $message"
         }
-        lassign [drc_report_nets $block $drc_report] violations marker_nets
-        puts "eco: routing attempt $attempt ended with $violations violations on [llength $marker_nets] signal nets"
-        if {$violations == 0} break
-        if {$attempt >= $eco_route_attempts} {
-            stop "detailed routing of the eco left $violations violations after $attempt attempts ($drc_report)"
-        }
-        foreach net $marker_nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                puts "eco: [[$iterm getNet] getName] loses its wire, since $pin has no access point"
+            }
         }
     }
+    lassign [drc_report_nets $block $drc_report] violations marker_nets
+    puts "eco: routing attempt $attempt ended with $violations router markers on [llength $marker_nets] signal nets ($drc_report)"
     check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
 }
 global_connect

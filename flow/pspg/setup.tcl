@@ -138,8 +138,8 @@ set eco_setup_margin 5
 set eco_slew_limit 310
 # hold margin of the ECO on the extracted wires, ps
 set eco_hold_margin 5
-# routing attempts of the ECO stage before it stops
-set eco_route_attempts 4
+# routing attempts of the ECO stage after DRT-1231 before it stops
+set eco_route_attempts 8
 # slew and capacitance margin of the design repair at global routing, percent
 set route_slew_margin 20
 # setup margin of the repair at global routing, ps: on run L's routed
