@@ -146,12 +146,46 @@ The ECO stage read the extracted SPEF, set the SRAM leads (lane 0 lost two delay
 
 Its first try then stopped at ``[ERROR STA-0574] -droute_end_iter '$router_iterations' is not a positive integer``: the router's command was passed to ``tee`` in braces, so the iteration count was never substituted. It is now built as a list. The second try repeated the repair exactly. Its pin access on the routed database took the process from 8.4 to 41.4 GB, the highest peak of the flow, and its first iteration held 35.9 GB at 20%, since every clip now holds the routed wires around it.
 
+ECO routing, final stage and sign-off of the ECO result
+-------------------------------------------------------
+
+The third routing attempt of the ECO stage (after two DRT-1231 stops, on ``u_merge.queue[3][36]``'s scan enable and on a lane 1 scan input, whose nets lost their wires) ran its first two iterations in 34 and 37 minutes, since iterations 0 to 2 of the router visit every clip of the die (incremental mode routes only the nets without wires, but builds every clip), and took the markers from 8,132 to 422 by the fourth. From the fifth iteration to the twelfth the markers stayed at 420 and each iteration took no time. The stage took 3 h 30 min, peaked at 42.0 GB, and saved the database with 420 router markers: 199 of the kind Recheck, 97 metal spacing, 47 shorts and 77 cut spacing or end-of-line markers, most of them on repair buffers' nets beside the grid's M2 to M4 vias. The final stage placed 800,447 fill cells and wrote the database; its extraction was stopped by the end of the session, and the stream was written by hand afterwards (``make -o build/pspgL/6_final.odb ... build/pspgL/6_final.gds``, 45 s).
+
+Sign-off's timing and layout groups ran on that database (``signoff run signoff/pspg.toml --only timing,layout``, 2 h on 6 jobs beside other work):
+
+=============  =======  =============================================================================
+check          verdict  figure
+=============  =======  =============================================================================
+placement      PASS     186,620 cells, 57.1% of the core, 22,582 um2 of cells
+grid           PASS
+power          PASS     161.6 mW at TT on the workload
+macros         PASS
+routing        PASS     the router's checker, run afresh, found none of the 420 markers
+electrical     OPEN     3 pins over 320 ps at SS, worst 328.1 ps (``_253966_/A1``), in both modes
+parasitics     PASS
+slack          OPEN     setup -2.2 ps at SS on 2 of 36,359 endpoints (lane 0 ``segment_y[6]`` to ``divide_span[17]``); hold +7.9 ps
+corners        PASS
+ir             OPEN     2.91% on VDD, 2.87% on VSS (20.3 and 20.1 mV), at the bank pairs' channel
+exceptions     PASS
+clocks         FAIL     all 16 clock items pass; the pending row for the clock slew had nothing left to hold
+constrained    PASS
+sdc            PASS
+=============  =======  =============================================================================
+
+The setup miss is 2.4 ps worse than the ECO's own estimate (+0.2 ps), and the slew misses are on pins that the ECO's check, on the flow's extraction, did not see. The ECO stage therefore now repairs setup by threshold swaps to a 5 ps margin and holds slew to 310 ps (run M). Sign-off's power adds the specification's macro power to each macro's Liberty power (a bank 5.85 + 3.0 mW, a lane SRAM 3.03 + 5.0 mW, a merger SRAM 2.99 + 5.0 mW), so the macros draw 118.9 of the 161.6 mW; the standard cells draw 42.7 mW, of which the clock buffers 19.6 and the registers 17.8.
+
+The three findings changed the ECO stage (commit 27d7e2a and later), on a copy of the routed database without routing:
+
+- A cell that changes threshold flavor keeps its wires, since the kit's three flavors of a cell differ only in their implant layers (their LEF geometry was compared, all 212 cells). On run L's routed database, 22 threshold swaps alone took setup from -19.9 to +0.2 ps (``repair_timing -sequence vt_swap``), and with the slew limit at 310 ps and a 5 ps margin, 57 swaps took it to +5.4 ps.
+- Hold repair at the global-route margin of 12 ps put in 536 buffers on the extracted wires; it now runs only where hold misses, to 5 ps, which took 7 buffers and ended at +5.1 ps.
+- A routed pass that ends with markers is kept for sign-off's routing check to judge, as run L's 420 were false by that check.
+
 What was not done
 -----------------
 
-- The ECO stage's detailed routing, the final stage, the stream, the views and the whole sign-off run on run L were still running when this record was written. The sign-off checks that need no layout ran on their own (``--only lock,design,bench,coverage,mutants,size``): all six pass, with the workload at 0.9516 shots a cycle.
+- The views and the whole sign-off run on run L were not made; the logic and deck groups (equivalence, DRC, LVS) and gatesim did not run on it. The sign-off checks that need no layout ran on their own (``--only lock,design,bench,coverage,mutants,size``): all six pass, with the workload at 0.9516 shots a cycle.
 - The fitted parasitic values were committed after run L (``flow/pspg/rc_layers.tcl``) and no full run has used them, so their effect on the repairs is not known.
-- The power breakdown rests on a default activity, not on the workload, and the macros' Liberty power may be counted twice in sign-off's figure; neither was settled.
+- The power breakdown above rests on a default activity, not on the workload. Sign-off's per-instance power on the workload (above) settles the macro question: the specification's macro power comes on top of each macro's Liberty power.
 - ``make signoff`` has not been run from a clean checkout. The ECO stage's peak of 41.4 GB leaves about 6 GB of a 47 GB machine.
 
 The picture shows run L's routed database with every macro outlined by role; the wires are not drawn at this scale.

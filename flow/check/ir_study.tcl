@@ -11,6 +11,7 @@
 #   IR_POWER   power table of a sign-off run
 #   IR_GRID    optional grid definitions to rebuild the grid from
 #   IR_TAG     optional name of the study, default "as built"
+#   IR_NETS    optional list of supply nets, default VDD VSS
 source flow/pspg/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 # no Liberty is read: with it, the solver put about 250 mV of drop on every
@@ -88,11 +89,11 @@ foreach inst [$block getInsts] {
 if {$missing > 0} { stop "$missing placed cells have no power in $::env(IR_POWER)" }
 puts [format "ir study (%s): %.1f mW in all" $tag [expr {$total * 1e3}]]
 
-foreach net_name {VDD VSS} {
+foreach net_name [expr {[info exists ::env(IR_NETS)] ? $::env(IR_NETS) : {VDD VSS}}] {
     set_pdnsim_net_voltage -net VDD -voltage 0.7
     set_pdnsim_net_voltage -net VSS -voltage 0
     set csv $build_dir/reports/ir_study_$net_name.csv
-    analyze_power_grid -net $net_name -voltage_file $csv
+    analyze_power_grid -net $net_name -voltage_file $csv -enable_em -em_outfile $build_dir/reports/ir_study_${net_name}_current.csv
     set file [open $csv]
     gets $file
     set worst 0.0
