@@ -345,14 +345,16 @@ layer  use                     width (um)   pitch (um)   direction
 M1     cell rails              0.018        0.54         east to west, every row edge
 V1     one cut, M1 to M2 rail               1.08         along every rail
 M2     cell rails              0.018        0.54         east to west, over M1
-M5     straps                  0.12         5.4          north to south
+M5     straps                  0.12         2.7          north to south
 M6     straps                  0.288        5.4          east to west
 M7     straps                  0.544        10.0         north to south
-M8     mesh                    1.6          20.0         east to west
-M9     mesh and supply pins    1.6          20.0         north to south
+M8     mesh                    1.6          10.0         east to west
+M9     mesh and supply pins    1.6          10.0         north to south
 =====  ======================  ===========  ===========  ============================
 
 Each SRAM has M5 straps of its own at a 1.08 um pitch on its M4 supply pins. A bank draws 4.3 mA from 8.36 by 33.6 um. With M5 at 5.4 um over the macros and M7 at 20 um, its current reached M8 through two M5 straps, six M6 pieces and the nearest M7 strap up to 10 um away, and bank 1 dropped 3.48% on VDD and 3.81% on VSS in the sign-off run on run I (the run record Run I: merger SRAMs on the south strip). A static analysis of run J's placement (the run record Run J: SRAM mesh, SLVT repair and retuned SRAM clocks) with the same macro powers gave 23.7 and 25.8 mV at bank 1 with that grid and 10.3 and 10.1 mV (1.5% of 0.7 V) with the dense M5 over the macros and M7 at 10 um. A mesh over the macros alone (M5 at 1.08 um, M6 at 2.7 um and M7 at 5.0 um, with the core pitches of run I) gave 8.7 and 9.0 mV, but it took the clock layers over the banks. The clock feeds that crossed the banks then ran late on the global-route estimate, and lane 0's and bank 4's leads fell 101 and 47 ps behind those of the tree stage. M7 at 10 um takes 15% of its tracks, and signals used 6% of M7 at global routing in run J. The vias above M6 keep a 78 nm cut pitch on V6 and V7 and 114 nm on V8, which the kit's default arrays break.
+
+In the sign-off run on run L (the run record Run L: the grid's rail vias, the router's memory and the ECO stage), with M5 at 5.4 um and M8 and M9 at 20 um, the drop was 20.3 mV on VDD and 20.1 mV on VSS (2.9%), at the standard cells in the channels between the banks of a pair. Sign-off puts the specification's macro power on top of each macro's Liberty power, so a bank draws 8.8 mW (12.6 mA) rather than the 3 mW of the estimate, and the eight banks draw about 100 mA from 65 by 71 um. In a channel the rails of a row reached their only M5 strap over up to 4 um of M1 and M2, whose 70 and 46 ohm/um in parallel come to about 28 ohm/um, and the SRAM clock chains' buffers sit at the far side of the channel, next to the bank's pins. A drop study on run L's routed database with the same power per instance (``flow/check/ir_study.tcl``, which rebuilds a grid variant and reproduced sign-off's 20.3 mV as built) gave 16.5 mV with M8 and M9 at 10 um, since the M7 and M8 legs then carry the bank current half as far, and 6.6 and 6.7 mV (0.94 and 0.95%) on VDD and VSS with M5 at 2.7 um as well, at bank 2's pins. M8 and M9 carry no signal, and M5 at 2.7 um takes about 14% of its tracks, against 7% at 5.4 um and 30% used by signals at global routing in run L. Run N is the first run with this grid.
 
 The M1 and M2 rails are joined by one V1 cut every 1.08 um. The grid generator's stock array puts a cut every 36 nm along each rail, close to five million cuts on this floorplan, and the detailed router holds every cut as a fixed shape in each routing clip that contains it. At 1.08 um there are about 156,000. Runs I to K were built with the stock array, so the static analyses above rest on it.
 

@@ -5,15 +5,21 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, straps over cells and macros, and the mesh that the bumps feed
+# rails, straps over cells and macros, and the mesh that the bumps feed.
+# in sign-off on run L the drop was 20.3 mV (2.9%) in the bank pairs'
+# channels, where the rails reached their one M5 strap over up to 4 um of
+# M1 and M2 (about 28 ohm/um together); the drop study on run L's database
+# (flow/check/ir_study.tcl) gave 16.5 mV with M8 and M9 at 10 um and 6.6 mV
+# with M5 at 2.7 um as well. M8 and M9 carry no signal, and M5 at 2.7 um
+# takes about 14% of its tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
 # one V1 cut every 1.08 um joins the M1 and M2 rails. the generator's stock
 # array puts a cut every 36 nm along each rail, close to five million cuts,
 # which the detailed router holds as fixed shapes in every routing clip. at
