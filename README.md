@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through the clock trees, routing, extraction and the stream, and the router left no violation. The whole sign-off run on run I passed 21 checks, drc and lvs among them. Setup (-47.1 ps), hold (-2.5 ps at FF), 9 slew pins, static IR drop (3.8%), clock slew at TT (2 pins) and the core clock's skew at SS (84.2 ps) missed their targets and are listed as open. Run J rebuilt the design with denser supply straps over the SRAMs, SLVT cells for the timing repair, new SRAM clock chains and new global-route layer adjustments; it met setup after the clock tree (+0.1 ps) and was not routed, because its global routing showed the SRAM clock feeds and the grid over the banks to need the changes that the flow now has. Run L rebuilt it from synthesis with the committed flow (grid rail vias every 1.08 um, detailed routing under jemalloc) and routed it with no router violation in 2 h 5 min on 8 threads at a peak of 36.7 GB, without swap. Extracted before its ECO stage, run L read -19.9 ps of setup and -5.1 ps of hold slack, and its core clock's skew was 59.9 ps. Its ECO stage and sign-off run had not finished when these figures were written, so the sign-off figures below are still run I's.
+The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and the stream, and its whole sign-off run passed 21 checks, drc and lvs among them. Run L rebuilt it from synthesis with the committed flow and routed it with no router violation in 2 h 5 min on 8 threads at a peak of 36.7 GB, without swap; its ECO stage then repaired timing on the routed database. Sign-off's timing and layout groups on run L's ECO result (commit 79283f3) pass placement, grid, power, macros, routing, parasitics, corners, exceptions, constrained, sdc and the 16 clock items, with hold met (+7.9 ps). Three items stay open: setup at -2.2 ps on 2 endpoints, 3 pins over the slew limit (worst 328.1 ps), and static IR drop at 2.91% on VDD and 2.87% on VSS against 2%. The ECO stage now repairs setup by threshold swaps, which keep the wires, and holds slew to 310 ps (tried on run L's routed database: +5.4 ps setup, +5.1 ps hold); the grid has denser M5, M8 and M9 straps, for which a drop study on run L's database gives 0.95%. Run M (the ECO and global-route changes, the old grid) was routing and run N (the new grid) was at its first stages when these figures were written. No whole `make signoff` from a clean checkout has been run, so there is no release yet.
 
 ## Targets and measured results
 
@@ -14,9 +14,10 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | -47.1 ps (TNS -4.99 ns, 539 endpoints) routed and extracted, the same in sign-off; -20.4 ps at global routing; -1.9 ps after the clock tree | run I (59591f2), sign-off run on it |
-| core clock, setup, run L | 941.176 ps, slack >= 0 | -19.9 ps (TNS -0.36 ns) routed and extracted before the ECO; -1.3 ps at global routing; +0.2 ps after the clock tree | run L (59591f2, flow a7f139e) |
-| hold, SS, TT and FF | slack >= 0 | -2.5 ps at FF (8 endpoints, SRAM write data of bank 1), met at SS and TT; run L before its ECO -5.1 ps at SS and -3.5 ps at FF | sign-off run on run I; run L |
+| core clock, setup | 941.176 ps, slack >= 0 | -2.2 ps (2 of 36,359 endpoints, TNS -2.8 ps) in sign-off on run L's ECO result; run L routed and extracted before its ECO -19.9 ps (TNS -0.36 ns); run I -47.1 ps | sign-off on run L (79283f3, `--only timing,layout`); run I |
+| hold, SS, TT and FF | slack >= 0 | +7.9 ps, the worst of SS, TT and FF, in sign-off on run L's ECO result; run I -2.5 ps at FF | sign-off on run L (79283f3); run I |
+| slew, clock slew | 320 ps; 60 ps on clock pins | 3 pins over 320 ps at SS (worst 328.1 ps) after run L's ECO; every clock item of sign-off passes on run L, clock slew included | sign-off on run L (79283f3) |
+| power | the plan's 100 mW | 161.6 mW at TT on the workload: macros 118.9 mW (their Liberty power and the specification's estimate on top, as sign-off adds it), clock buffers 19.6 mW, registers 17.8 mW, logic 5.3 mW | sign-off on run L (79283f3), its per-instance table |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
 | clock skew, insertion | 80 ps; 350 and 420 ps | run L before its ECO: core clock insertion 338.1 ps, skew 59.9 ps at SS (57.7 ps at FF); register clock 306.5 ps, skew 11.7 ps. Run I: skew 84.2 ps at SS | clock report on run L's and run I's extracted SPEF |
 | SRAM clock pins | 15 to 45 ps ahead of the mean of their 64 nearest registers at SS, 5 to 45 ps at FF | run L before its ECO: 12 of 14 within the window at SS (15.3 to 36.1 ps), lane 0 at -11.5 ps and bank 0 at 12.3 ps, which the ECO stage moved by two and one delay buffers of about 25 ps; the global-route estimate was within 7.3 ps of the extraction on every SRAM | clock report on run L's extracted SPEF, run L record |
@@ -27,7 +28,7 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run I's routed database and in `make check` |
 | scan | 12 chains, split by clock | 11 chains of 1,519 to 1,520 flops on `clk`, 1 of 497 on `clk_axi`; the scan shift simulation passes | run I, `make scan-shift` on its routed netlist |
 | four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles | `make xprop` on run I's routed netlist |
-| static IR drop | 2% per rail | VDD 3.48%, VSS 3.81%, both at bank 1 (119.4, 180.2 um), with the 15 M9 supply pin shapes as ideal sources; at bank 1 a static analysis of run J's placement gave 23.7 and 25.8 mV with run I's grid and 10.3 and 10.1 mV (1.5%) with the grid now in the flow (dense M5 over the SRAMs, M7 at 10 um) | sign-off run on run I; run J record |
+| static IR drop | 2% per rail | VDD 2.91%, VSS 2.87% (20.3 and 20.1 mV) in the bank pairs' channels, fed over the M9 supply pins, at 161.6 mW; the drop study on run L's database with the grid now in the flow (M5 at 2.7 um, M8 and M9 at 10 um) gives 0.94% and 0.95%, not yet built | sign-off on run L (79283f3); `flow/check/ir_study.tcl` on run L |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8; the specification's corrected plan is about 165,000 at `LANES = 4` | 171,042 cells (160,393 without buffers and ties, of the 330,000 that the limits allow); sign-off's size check passes | run J synthesis, `signoff run --only size` |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
@@ -40,16 +41,16 @@ Closed: the specification, interface and design review; the reference model (25 
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- Setup missed by 47.1 ps after extraction in run I and by 19.9 ps in run L before its ECO, which lost 18.6 ps between global routing and extraction. The ECO stage (slew fixes, SRAM clock leads, sizing and threshold swaps on the routed database) reached +0.2 ps setup and +11.1 ps hold on its own estimate in run L; its first try stopped before its detailed routing on a quoting fault, which is fixed, and the second was routing when these figures were written. A per-layer fit to run L's extraction (`flow/rc_fit.py`) found the platform's M2 resistance 55% high and the capacitance of M5 to M7 9 to 27% low; with the fitted values the global-route estimate's worst setup slack came within 5.6 ps of the extraction instead of 18.7 ps. The stages that estimate wires now read the fitted values (`flow/pspg/rc_layers.tcl`), which no full run has used yet.
-- Hold misses by 2.5 ps at FF on 8 write-data pins of bank 1 in run I, whose clock pin was level with its neighboring flops instead of about 30 ps ahead of them. The SRAM clock chains now end in an x8 driver (each SRAM clock pin loads 25 fF) and the ECO sets each SRAM's lead from the extracted arrivals; in run J the global-route estimate disagreed with the tree stage's by up to 120 ps on the SRAMs hung over long feed wires, so the chains are no longer retuned at global routing.
-- Nine pins exceeded the 320 ps slew limit at SS in run I, by at most 4.6 ps. In run L two pins on one net missed it after extraction, and the ECO stage now makes such a driver stronger or buffers it.
-- The core clock's skew was 84.2 ps at SS in run I, over 80 ps. With repeaters on the SRAM clock feeds it was 59.9 ps in run L before its ECO; the clock report has not yet read a database after the ECO.
-- Static IR drop is 3.48% on VDD and 3.81% on VSS in run I, over 2%, highest at bank 1. A static analysis traced it to the few M5, M6 and M7 straps that carried the bank's 4.3 mA to M8. The SRAMs now have dense M5 straps of their own and M7 runs at 10 um, which took the bank's drop in that analysis from 23.7 to 10.3 mV on VDD. A denser M6 and M7 mesh over the SRAMs (8.7 mV) blocked the clock layers over the banks and was dropped. No sign-off run has read the new grid yet. Power in sign-off is 161.6 mW on run I against the plan's 100 mW. A breakdown at a default activity of 0.1 (run L record) puts 48 of 70 mW of standard-cell power in the clock network; clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW, and no RTL change was made for it.
-- Two clock pins (lane 2's `idle` register) had 80.2 ps of clock slew at TT in run I, over 60 ps. The tree builder had hung that register on a branch net 92 um from its buffer; the clock tree stage now gives any register more than 60 um from its buffer a buffer of its own. Not yet checked on a routed database.
+- Setup: -2.2 ps on 2 endpoints in sign-off on run L's ECO result, 2.4 ps worse than the ECO's own estimate (+0.2 ps); run L lost 18.6 ps between the global-route estimate and extraction, and run I 27 ps. A per-layer fit to run L's extraction (`flow/rc_fit.py`) found the platform's M2 resistance 55% high and the capacitance of M5 to M7 9 to 27% low, and with the fitted values the global-route estimate's worst setup slack came within 5.6 ps of the extraction instead of 18.7 ps. The stages now read the fitted values, global routing repairs setup to a 10 ps margin, and the ECO stage repairs setup first by threshold swaps to 5 ps (on run L's routed database: 57 swaps, -19.9 to +5.4 ps). Run M is the first full run with these.
+- Hold is met in sign-off on run L (+7.9 ps). The ECO stage now repairs hold only where it misses, to 5 ps on the extracted wires (7 buffers on run L's routed database, against 536 at the global-route margin of 12 ps).
+- Slew: 3 pins over 320 ps at SS after run L's ECO, worst 328.1 ps, on pins that the ECO's check on the flow's extraction did not see; the ECO stage now holds slew to 310 ps.
+- The core clock's skew was 59.9 ps at SS in run L before its ECO (84.2 ps in run I); the clock report has not yet read a database after the ECO. The SRAM leads are now set at global routing, with a 7 ps guard for the later extraction, and read again by the ECO stage; in run M the global-route stage removed delay buffers from lanes 0 and 2 and bank 1, and lane 0 then stood 51.1 ps ahead of its registers on that estimate, over the window's 45 ps.
+- Static IR drop: 2.91% on VDD and 2.87% on VSS in sign-off on run L, over 2%, in the channels between the banks of a pair. Sign-off puts the specification's macro power on top of each macro's Liberty power, so a bank draws 8.8 mW rather than 3 mW, and the channel's rails reached their one M5 strap over up to 4 um. The grid now has M5 at 2.7 um and M8 and M9 at 10 um; a drop study on run L's routed database (`flow/check/ir_study.tcl`, which reproduced sign-off's 20.3 mV as built) gives 6.6 and 6.7 mV (0.95%). No run has been routed with it; run N takes it to global routing to judge its cost in routing resources.
+- Power is 161.6 mW in sign-off on run L against the plan's 100 mW; the macros draw 118.9 mW of it on sign-off's count (64.9 mW of their own Liberty power and the specification's 54 mW on top). The standard cells draw 42.7 mW, of which the clock buffers 19.6 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (run L record), and no RTL change was made for it.
 - The rtl check failed on run H because unpacked arrays were inferred as memories and their flops renamed. With arrays mapped word by word it fails on run I only on 16 lane-field bits that synthesis replaced by constants, which are now listed under [[retimed]], and `signoff run --only rtl` then passes. 90 of 54,335 compare points rest on 20,000 random cycles rather than a proof, and 18 registers behind the listed ones never changed in those cycles.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
-- Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area. The grid's rail via arrays (4.9 million cuts, now 156,607) were a third of each clip's memory, and jemalloc returns each batch's memory and halved pin access. The ECO stage's pin access on the routed database peaked at 41.4 GB, the highest of the flow, which leaves little of a 47 GB machine; `make signoff` from a clean checkout has not yet been run end to end.
+- Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area. The grid's rail via arrays (4.9 million cuts, now 156,607) were a third of each clip's memory, and jemalloc returns each batch's memory and halved pin access. Run L's ECO routing took 3 h 30 min and peaked at 42.0 GB, since each of the router's first three iterations visits every clip of the die however few nets changed, and two of its three attempts stopped on DRT-1231. The ECO stage now routes only when a cell other than a threshold swap changed; `make signoff` from a clean checkout has not yet been run end to end.
 - The scan-shift Liberty models that the views stage wrote from a placed database in a trial lack the arcs of scan chains 0 to 10 (the 11 chains on `clk`, behind the clock gates, whose test enable the timer holds at 1 in that mode); the cause was not found, and no views have been built from a routed database yet.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below. A probe bound into the lanes on all twelve bench runs showed that no lane emits a continuation while its previous one waits (the shortest gap between one lane's emits is 10 cycles, the longest wait 1 cycle), so mutant 23 cannot be reached from the ports.
 
