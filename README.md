@@ -21,8 +21,8 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
 | clock skew, insertion | 80 ps; 350 and 420 ps | run L before its ECO: core clock insertion 338.1 ps, skew 59.9 ps at SS (57.7 ps at FF); register clock 306.5 ps, skew 11.7 ps. Run I: skew 84.2 ps at SS | clock report on run L's and run I's extracted SPEF |
 | SRAM clock pins | 15 to 45 ps ahead of the mean of their 64 nearest registers at SS, 5 to 45 ps at FF | run L before its ECO: 12 of 14 within the window at SS (15.3 to 36.1 ps), lane 0 at -11.5 ps and bank 0 at 12.3 ps, which the ECO stage moved by two and one delay buffers of about 25 ps; the global-route estimate was within 7.3 ps of the extraction on every SRAM | clock report on run L's extracted SPEF, run L record |
-| hold buffers | under 10% of cell area | 5,191 buffers, 1.68% of the standard-cell area | own check on run I |
-| SLVT share | at most 25% of cells | 0.00% of standard cells in run I; 1,008 SLVT cells (0.6%) after run J's placement, where the repair may now use them | own check on run I; run J placed netlist |
+| hold buffers | under 10% of cell area | 6,521 buffers, 2.11% of the standard-cell area (run I: 5,191, 1.68%) | own check on run L's final database |
+| SLVT share | at most 25% of cells | 3,548 SLVT cells, 1.90% of standard cells (1.40% of their area), all from the timing repair on failing paths | own check on run L's final database |
 | starting utilization | 54% | 54.07% | runs I and J floorplan (run G 54.01%) |
 | outline | 3:2, long edge south | die 304.56 x 203.04 um, core 300.24 x 198.72 um | runs G and I floorplan |
 | south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run I's routed database and in `make check` |
