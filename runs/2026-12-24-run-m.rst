@@ -21,8 +21,68 @@ stage                       WNS (ps)    TNS (ns)   hold (ps)  notes
 ==========================  ==========  =========  =========  ==================================================
 placement                   -14.1       -0.36      -11.7      identical to runs K and L until here but for the fitted values
 clock tree                  -0.8        -0.001     -13.4
-global routing (repairs)    +4.0        0.0        +5.6       0 overflow; M2 63.2%, M3 52.3%, M4 53.2%, M5 30.5%, M6 31.0%, M7 6.2%
+global routing (repairs)    +4.0        0.0        +5.6       0 overflow before the repairs; M2 63.2%, M3 52.3%, M4 53.2%, M5 30.5%, M6 31.0%, M7 6.2%
 ==========================  ==========  =========  =========  ==================================================
 
 Synthesis to the clock tree took 42 minutes (15:27 to 16:09) and the global-route stage 72 minutes. On the global-route estimate before its repairs the leads of lane 0 (-4.4 ps), lane 2 (-0.1 ps) and bank 1 (20.2 ps) lay below the 22 ps that the stage holds; they lost two, one and one delay buffer. The design repair then inserted 894 buffers and resized 347 cells (642 slew and 31 capacitance misses), hold repair inserted 2,507 hold buffers (2,528 endpoints under 12 ps; run L 1,672), and setup repair went from -92 ps to +4.0 ps with 166 buffers and 1,680 cells resized, 1,457 of them to a faster flavor, without reaching its 10 ps margin (RSZ-0062). After the repairs lane 0 stood 51.1 ps and bank 1 46.8 ps ahead of their registers on that estimate, over the window's 45 ps: the buffer of about 25 ps is coarse against a 30 ps window that the estimate can miss by 7 ps.
 
+Run M, detailed routing and the ECO stage
+-----------------------------------------
+
+Detailed routing took 2 h 18 min on 8 threads (run L 2 h 5 min) with a peak of 36.6 GB and no swap, and ended with no violation after 8 iterations (42,093, 5,382, 3,485, 90, 6, 5, 5, 0). Another job of 5 threads (run N) and CI's test command (8 threads, 30 minutes) ran beside it, which accounts for part of the longer time.
+
+Extracted in its own session, the routed database read -6.1 ps of setup and -2.3 ps of hold slack at the start of the ECO stage, against -19.9 and -5.1 ps in run L: the fitted layer values and the 10 ps margin at global routing took setup from -18.6 to -10.1 ps between the global-route estimate and extraction. On the extracted wires the SRAM leads were:
+
+==========  ===================  =========  ====================
+SRAM        global route (after  extracted  ECO stage
+            its repairs)
+==========  ===================  =========  ====================
+lane 0      51.1                 40.0       unchanged
+lane 1      24.5                 23.3       unchanged
+lane 2      24.8                 23.8       unchanged
+lane 3      27.5                 28.4       unchanged
+bank 0      39.2                 25.7       unchanged
+bank 1      46.8                 41.7       unchanged
+bank 2      28.4                 21.8       unchanged
+bank 3      28.6                 22.5       unchanged
+bank 4      22.4                 9.9        1 removed
+bank 5      23.3                 13.7       1 removed
+bank 6      35.0                 23.9       unchanged
+bank 7      37.6                 27.9       unchanged
+merger 0    28.9                 22.0       unchanged
+merger 1    25.0                 16.3       unchanged
+==========  ===================  =========  ====================
+
+The global-route column is the stage's report after its repairs. Every SRAM was within the window but banks 4 and 5, which came out 12.5 and 9.6 ps later than the global-route estimate, beyond the 7.3 ps of run L. The ECO stage therefore removed a delay buffer from each, and made two drivers stronger whose nets had ten pins over 310 ps; both changes need new wires, so the ECO stage routes again.
+
+The repair on the extracted wires then needed no hold buffer: with the two bank chains shortened, hold read +1.7 ps, and 18 threshold swaps took setup to +7.0 ps on the stage's estimate. Four instances changed (the two delay buffers removed and the two drivers made stronger), and eight nets lost their wires. The detailed router was routing them when this record was written; as in run L, its first three iterations visit every clip of the die.
+
+Run N, to global routing, with the denser grid
+----------------------------------------------
+
+Run N started from the same netlist as run M (synthesis is unchanged by the grid), with M5 at 2.7 um and M8 and M9 at 10 um, on 5 threads: synthesis to the clock tree 54 minutes, global routing with its repairs 71 minutes.
+
+================================  ==================  ==================
+figure                            run M (old grid)    run N (new grid)
+================================  ==================  ==================
+M3 resources after derating       1,162,559           1,113,797 (-4.2%)
+M4 resources                      1,201,535           1,180,712 (-1.7%)
+M5 resources                      1,516,639           1,434,168 (-5.4%)
+usage M2/M3/M4/M5/M6/M7 (%)       63.2/52.3/53.2/     63.6/53.7/53.6/
+                                  30.5/31.0/6.2       32.7/32.1/7.3
+overflow                          0                   0
+WNS after placement (ps)          -14.1               -27.1
+WNS after the clock tree          -0.8                -11.5
+WNS after global routing          +4.0                +5.3
+hold after global routing         +5.6                +3.7
+hold buffers                      2,507               1,905
+================================  ==================  ==================
+
+The grid's extra via stacks take about 4% of M3 and the straps 5% of M5, and global routing still ends with no overflow and at most 53.7% on any layer, so the grid fits. Placement and the clock tree read worse than run M's from the same netlist; the placer sees the same cells and the new straps only through the routing resources, and the difference was not analyzed. After global routing's repairs run N is as good as run M. Run N was not routed.
+
+What was not done
+-----------------
+
+- The ECO stage's routing, the final stage, the stream, the views and sign-off of run M had not finished when this record was written.
+- Run N was stopped after global routing; no routed database and no sign-off run has read the new grid, whose drop is known only from the study on run L's database.
+- The SRAM leads still miss their window after extraction on some chains (banks 4 and 5 in run M), which costs an ECO routing pass of about 80 minutes; a finer delay step than one buffer of about 25 ps, or a larger guard at global routing, was not tried.

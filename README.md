@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and the stream, and its whole sign-off run passed 21 checks, drc and lvs among them. Run L rebuilt it from synthesis with the committed flow and routed it with no router violation in 2 h 5 min on 8 threads at a peak of 36.7 GB, without swap; its ECO stage then repaired timing on the routed database. Sign-off's timing and layout groups on run L's ECO result (commit 79283f3) pass placement, grid, power, macros, routing, parasitics, corners, exceptions, constrained, sdc and the 16 clock items, with hold met (+7.9 ps). Three items stay open: setup at -2.2 ps on 2 endpoints, 3 pins over the slew limit (worst 328.1 ps), and static IR drop at 2.91% on VDD and 2.87% on VSS against 2%. The ECO stage now repairs setup by threshold swaps, which keep the wires, and holds slew to 310 ps (tried on run L's routed database: +5.4 ps setup, +5.1 ps hold); the grid has denser M5, M8 and M9 straps, for which a drop study on run L's database gives 0.95%. Run M (the ECO and global-route changes, the old grid) was routing and run N (the new grid) was at its first stages when these figures were written. No whole `make signoff` from a clean checkout has been run, so there is no release yet.
+The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and the stream, and its whole sign-off run passed 21 checks, drc and lvs among them. Run L rebuilt it from synthesis with the committed flow and routed it with no router violation in 2 h 5 min on 8 threads at a peak of 36.7 GB, without swap; its ECO stage then repaired timing on the routed database. Sign-off's timing and layout groups on run L's ECO result (commit 79283f3) pass placement, grid, power, macros, routing, parasitics, corners, exceptions, constrained, sdc and the 16 clock items, with hold met (+7.9 ps). Three items stay open: setup at -2.2 ps on 2 endpoints, 3 pins over the slew limit (worst 328.1 ps), and static IR drop at 2.91% on VDD and 2.87% on VSS against 2%. The ECO stage now repairs setup by threshold swaps, which keep the wires, and holds slew to 310 ps (tried on run L's routed database: +5.4 ps setup, +5.1 ps hold); the grid has denser M5, M8 and M9 straps, for which a drop study on run L's database gives 0.95%. Run M (the ECO and global-route changes, the old grid) routed with no router violation in 2 h 18 min at 36.6 GB and read -6.1 ps of setup and -2.3 ps of hold after extraction (run L: -19.9 and -5.1 ps); its ECO stage took setup to +7.0 ps with 18 threshold swaps and hold to +1.7 ps by shortening two bank clock chains, and was routing those changes when these figures were written. Run N took the new grid to global routing with no overflow and +5.3 ps of setup. No whole `make signoff` from a clean checkout has been run, so there is no release yet.
 
 ## Targets and measured results
 
