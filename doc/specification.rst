@@ -282,6 +282,8 @@ After routing and extraction every SRAM clock pin must lead the mean arrival of 
 
 Global routing sets the leads on its own estimate, before its repairs, and reports them after. In run J, before the feeds had repeaters, that estimate put six SRAMs 13 to 90 ps late where the tree stage had them 19 to 42 ps early, and with the chains shortened from it, hold repair found 2,482 endpoints under its 12 ps margin. With the repeaters (run L, the run record Run L: the grid's rail vias, the router's memory and the ECO stage) every lead on the global-route estimate was within 7.3 ps of the extraction, and the extraction put every SRAM 0 to 7.3 ps later. The global-route stage therefore retunes a chain whose lead lies below 22 ps (the window's 15 ps plus 7 ps for that shift) or above 45 ps, aiming at 35 ps, and the ECO stage reads the leads again from the extracted wires with the window itself and an aim of 30 ps. A chain that is retuned gains or loses ``round((lead - aim) / d)`` delay buffers ahead of its driver, where ``d`` is the delay of the chain's last delay buffer read off the arrivals (at least 5 ps, and 18 ps for a chain without a delay buffer). Only delay buffers are removed, and the feed and its repeaters stay. New buffers are legalized and routed with the stage's other changes, and the leads are next measured by the clock report. Run M is the first run with the retune at global routing.
 
+After extraction in run M, 8 of the 14 leads came out 7 to 14 ps below the global-route estimate, and banks 4 and 5 fell to 9.9 and 13.7 ps, under the window. The ECO stage removed one delay buffer from each, and those two edits and two stronger slew drivers cost a routing pass of about 80 minutes over the whole die. The ECO stage therefore moves a lead that has left the window by the threshold flavor of the chain's cells first, since the kit's flavors share their layout and a swap keeps every wire. A late pin gets SLVT cells and an early one RVT cells, one at a time from the driver back to the feed, until the lead lies 5 ps inside the window or the chain has no cell left to swap. Only a lead that is still outside then gains or loses delay buffers. On run M's routed database two swaps took bank 4 from 9.9 to 22.5 ps and one took bank 5 from 13.7 to 22.6 ps, and the stage finished in 18 minutes without routing (the run record Runs M and N: threshold-swap ECO, SRAM leads at global routing, and a denser grid).
+
 ``clk_axi`` has its own tree. BUFx4 delay buffers are inserted at its root until its mean register arrival at SS is no more than 5 ps below that of ``clk``, so that the paths between the clocks see little skew. The first buffer also takes the wire to the root, so the delay of the second sets how many follow. In run E (the run record First pass through the clock tree and routing) six buffers brought the mean arrival to 359.6 ps against 344.8 ps for ``clk``, and in run I the clock report read an insertion delay of 318.8 ps and a skew of 10.6 ps on ``clk_axi``, against 326.8 ps of insertion delay on ``clk``. The constraints are read again after the tree is built, so that the port budgets count from the built tree's mean arrival.
 
 Scan

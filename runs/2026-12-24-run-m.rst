@@ -55,7 +55,22 @@ merger 1    25.0                 16.3       unchanged
 
 The global-route column is the stage's report after its repairs. Every SRAM was within the window but banks 4 and 5, which came out 12.5 and 9.6 ps later than the global-route estimate, beyond the 7.3 ps of run L. The ECO stage therefore removed a delay buffer from each, and made two drivers stronger whose nets had ten pins over 310 ps; both changes need new wires, so the ECO stage routes again.
 
-The repair on the extracted wires then needed no hold buffer: with the two bank chains shortened, hold read +1.7 ps, and 18 threshold swaps took setup to +7.0 ps on the stage's estimate. Four instances changed (the two delay buffers removed and the two drivers made stronger), and eight nets lost their wires. The detailed router was routing them when this record was written; as in run L, its first three iterations visit every clip of the die.
+The repair on the extracted wires then needed no hold buffer: with the two bank chains shortened, hold read +1.7 ps, and 18 threshold swaps took setup to +7.0 ps on the stage's estimate. Four instances changed (the two delay buffers removed and the two drivers made stronger), and eight nets lost their wires. The detailed router's first attempt stopped after 70 minutes on DRT-1231 at ``u_merge.queue[3][36]$_DFFE_PP_/SE``, the same pin as in run L's first attempt and on a net that the edits did not touch. The stage removed that net's wire and started again, and the session ended during that attempt, which stopped it.
+
+The ECO stage was then changed to move a lead by the threshold flavor of its chain's cells, and a slow net's driver to SLVT, before it resizes or removes anything, since a flavor swap keeps the wires. The stage was run again on run M's routed database and extraction (``flow/pspg/route_eco.tcl`` on 4 threads, ``build/ecoT4``):
+
+.. code-block:: text
+
+   eco: routed slack setup -6.1 ps, hold -2.3 ps
+   clock: u_aem.g_bank\[4\].u_bank.u_ram leads its registers by 22.5 ps (window 15 to 45) after 2 of its 6 chain cells went to SL
+   clock: u_aem.g_bank\[5\].u_bank.u_ram leads its registers by 22.6 ps (window 15 to 45) after 1 of its 6 chain cells went to SL
+   eco: slew round 1, 10 pins over the limit on 2 nets
+   eco: slew round 1, 2 drivers to SLVT, 0 made stronger, 0 buffers added
+   eco: slew round 2, 0 pins over the limit on 0 nets
+   [INFO RSZ-0051] Resized 18 instances: 0 up, 0 up match, 0 down, 18 VT
+   eco: repaired slack setup 7.0 ps, hold 1.6 ps
+
+Every lead was then in the window, no cell changed its layout, and the stage saved its database after 18 minutes without routing.
 
 Run N, to global routing, with the denser grid
 ----------------------------------------------

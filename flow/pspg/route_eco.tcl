@@ -33,19 +33,68 @@ puts [format "eco: routed slack setup %.1f ps, hold %.1f ps" $setup_before $hold
 # what each instance is and where, to find the nets that the edits touch
 set before [eco_snapshot $block]
 
-# SRAM clock leads from the extracted wires. the nets of removed buffers
-# stay on the estimator's list of stale nets until a placement estimate
-# clears it, and the extracted wires are then read again
+# SRAM clock leads from the extracted wires, first by the threshold flavor
+# of the chain's cells, which keeps every wire: SLVT to bring the pin
+# earlier, RVT to hold it back. in run M the extraction put banks 4 and 5
+# 12.5 and 9.6 ps behind the global-route estimate, and the buffer that the
+# ECO removed from each cost a routing pass of 80 minutes.
+set lead_aim_low [expr {[lindex $macro_clock_window 0] + 5}]
+set lead_aim_high [expr {[lindex $macro_clock_window 1] - 5}]
+set flavor_swaps 0
+dict for {name entry} [macro_clock_leads $macro_neighbors] {
+    set lead [dict get $entry lead]
+    if {$lead >= [lindex $macro_clock_window 0] && $lead <= [lindex $macro_clock_window 1]} continue
+    set flavor [expr {$lead < [lindex $macro_clock_window 0] ? "SL" : "R"}]
+    set id ""
+    foreach iterm [[dict get $entry net] getITerms] {
+        if {[$iterm isOutputSignal]} { regexp {^macro_clock_(\d+)_0$} [[$iterm getInst] getName] -> id }
+    }
+    if {$id eq ""} { stop "$name: its clock pins do not hang on its chain's driver" }
+
+    # driver and delay buffers first, from the SRAM back, then the feed
+    set chain {}
+    set inst [$block findInst macro_clock_${id}_0]
+    while {$inst ne "NULL" && [regexp "^macro_clock_${id}_" [$inst getName]]} {
+        lappend chain $inst
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        set inst [expr {$source eq "NULL" ? "NULL" : [$source getInst]}]
+    }
+    # the neighbors keep their arrival, so only the SRAM's pin is read again
+    set pin "$name/[[[lindex [dict get $entry pins] 0] getMTerm] getName]"
+    set swapped 0
+    foreach inst $chain {
+        if {$lead >= $lead_aim_low && $lead <= $lead_aim_high} break
+        set master [[$inst getMaster] getName]
+        set other [regsub {_[A-Z]+$} $master _$flavor]
+        if {$other eq $master || [get_lib_cells -quiet $other] eq ""} continue
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $other] 0]
+        incr swapped
+        set lead [expr {[dict get $entry mean] - [pin_arrival $pin]}]
+    }
+    incr flavor_swaps $swapped
+    puts [format "clock: %s leads its registers by %.1f ps (window %s to %s) after %d of its %d chain cells went to %s" \
+        $name $lead {*}$macro_clock_window $swapped [llength $chain] $flavor]
+}
+
+if {$flavor_swaps} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+}
+
+# a lead that the flavors cannot bring into the window gets delay buffers
+# or loses some. the nets of removed buffers stay on the estimator's list
+# of stale nets until a placement estimate clears it, and the extracted
+# wires are then read again
 if {[retune_macro_clocks $macro_neighbors $macro_clock_early {*}$macro_clock_window $clock_delay_buffer]} {
     estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
 }
 
 # slew from the extracted wires. a net that misses the limit after the
-# repair at global routing gets a stronger driver of the same function and
-# threshold flavor, or an x4 buffer beside a driver that is already the
-# strongest of its kind, in at most three rounds. the nets of every edited
-# cell are routed again with the other edits
+# repair at global routing gets an SLVT driver, then a stronger driver of the
+# same function and flavor, or an x4 buffer beside a driver that is already
+# the strongest of its kind, in at most three rounds. the nets of every
+# resized or new cell are routed again with the other edits
 set extracted_spef [list slow $build_dir/5_route.spef fast $build_dir/5_route.spef]
 # the limit is Liberty's 320 ps. after run L's ECO, sign-off found three pins
 # at 324.9 to 328.1 ps that this check had not seen (its own extraction and
@@ -72,11 +121,20 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: slew round $round, [llength $pins] pins over the limit on [dict size $slow_nets] nets"
     if {![dict size $slow_nets]} break
 
+    # an SLVT driver first, which keeps the wires; a stronger one in the
+    # next round if that was not enough
     set stronger {}
     set buffered {}
+    set faster 0
     foreach net_name [dict keys $slow_nets] {
         set inst [[[$block findNet $net_name] getFirstOutput] getInst]
         set master [[$inst getMaster] getName]
+        set other [regsub {_[A-Z]+$} $master _SL]
+        if {$other ne $master && [get_lib_cells -quiet $other] ne ""} {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $other] 0]
+            incr faster
+            continue
+        }
         if {![regexp {^(.+)x(p?[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $master -> base strength flavor]} {
             stop "slew repair: no drive strength in the name of $master"
         }
@@ -109,7 +167,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {inst_name master} $stronger {
         replace_cell [get_cells $inst_name] [lindex [get_lib_cells $master] 0]
     }
-    puts "eco: slew round $round, [dict size $stronger] drivers made stronger, [dict size $buffered] buffers added"
+    puts "eco: slew round $round, $faster drivers to SLVT, [dict size $stronger] made stronger, [dict size $buffered] buffers added"
     estimate_parasitics -placement
     foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 }
