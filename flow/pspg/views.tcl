@@ -23,8 +23,17 @@ set undriven $build_dir/views_${mode}_${corner}_undriven.sdc
 set copy [open $undriven w]
 puts -nonewline $copy $constraints
 close $copy
+
+# the clock gates' test pins are left unknown to the timer. held at 1, they
+# switch on the ICG's conditional CLK to GCLK arc, which has a falling edge
+# only, and OpenSTA then drops the plain arc, so the registers behind the
+# gates lose their rising clock edge. each gate warns that its pin differs
+# from the propagated value, which would stop the read.
+set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+suppress_message STA 1521
 set ::clock_tree_built 1
 read_constraints $undriven
+unsuppress_message STA 1521
 
 # slack summary
 file mkdir $build_dir/reports $build_dir/views

@@ -7,8 +7,15 @@ set constraints constraints/${design}_$mode.sdc
 # budget is the one nearest the mean arrival at both
 open_stage 6_final
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+
+# the clock gates' test pins stay unknown to the timer, as in the timing
+# models: held at 1 in scan shift they leave the registers behind the gates
+# without a rising clock edge, and the budgets would count from a wrong mean
+set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+suppress_message STA 1521
 set ::clock_tree_built 1
 read_constraints $constraints
+unsuppress_message STA 1521
 
 # the budgets come out with their reference pins and values, without the
 # sign-off helper that computed them
