@@ -72,6 +72,17 @@ The ECO stage was then changed to move a lead by the threshold flavor of its cha
 
 Every lead was then in the window, no cell changed its layout, and the stage saved its database after 18 minutes without routing.
 
+Sign-off's layout and deck groups on that result (final stage and stream of ``build/ecoT4``, ``signoff run --only timing,layout,decks``, old grid) passed grid, placement, power and drc, and failed lvs:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 2115 s
+           fail opens: 45 of 186419 nets open: _082237_ (_292137_/A2 on M1 at 160.992 123.462 um does not reach _287023_/A), ...
+
+The 45 nets had no wire at all in the ECO's database, while run M's routed database had a wire on every net of two or more pins. A copy of the ECO stage that counted the nets without a wire after each step found none after the global routing, the extraction, the lead swaps and the slew swaps, and 45 after ``repair_timing -setup -sequence vt_swap``: the nets of the cells that the repair swapped lost their wires, although a flavor swap by ``replace_cell`` or by the database's own ``swapMaster`` keeps them. Since the stage counted a flavor swap as no change, it did not route those nets, and the detailed router, which had ended with no violation, never saw them. Run L's ECO is not affected, since it routed every net without a wire.
+
+The stage now makes its setup swaps itself. The combinational cells of the worst path go to SLVT where their output keeps at least 15 ps of hold slack, path by path, until the 5 ps margin holds; a first version that swapped every cell of a path, clock buffers included, took hold from -2.3 to -10.3 ps. On run M's routed database 37 swaps on 3 paths took setup from -6.1 to +7.0 ps with hold unchanged and every wire in place. The stage also counts the nets that lost their wires in any repair and routes them with the changed cells' nets, so that a repair that drops wires costs a routing pass instead of an open.
+
 Run N, to global routing, with the denser grid
 ----------------------------------------------
 

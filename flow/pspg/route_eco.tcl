@@ -30,8 +30,13 @@ set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed slack setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# what each instance is and where, to find the nets that the edits touch
+# what each instance is and where, to find the nets that the edits touch,
+# and which nets hold wires
 set before [eco_snapshot $block]
+set wired {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+}
 
 # SRAM clock leads from the extracted wires, first by the threshold flavor
 # of the chain's cells, which keeps every wire: SLVT to bring the pin
@@ -172,14 +177,52 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 }
 
-# setup by threshold swaps first, since a cell that changes flavor keeps
-# its wires: on run L's routed database 22 swaps took setup from -19.9 to
-# +0.2 ps. sizing follows only where swaps leave a miss; buffering, buffer
-# removal and cloning would build their nets from the rebuilt guides, whose
-# trees miss pins (RSZ-0074)
-if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -sequence vt_swap
+# setup by threshold swaps of our own. the combinational cells of the worst
+# path go to SLVT where their output keeps hold slack in hand, path by
+# path, until the margin holds or a path has nothing left to swap.
+# repair_timing's own swaps left the swapped cells' nets without their
+# wires (45 nets of run M's routed database, which sign-off's lvs found
+# open), and swapping every cell of a path took hold from -2.3 to -10.3 ps
+proc swap_to_margin {margin hold_guard limit} {
+    set swaps 0
+    for {set pass 0} {$pass < $limit} {incr pass} {
+        if {[sta::worst_slack_cmd max] * 1e12 >= $margin} break
+        set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_driver] || [$pin is_top_level_port]} continue
+            set name [get_full_name [$pin instance]]
+            set master [get_property [$pin instance] ref_name]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master] || [string match *_SL $master]} continue
+            set other [regsub {_[A-Z]+$} $master _SL]
+            if {[get_lib_cells -quiet $other] eq ""} continue
+            if {[sta::time_ui_sta [get_property $pin slack_min]] * 1e12 < $hold_guard} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set clock_cell 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+            }
+            if {$clock_cell} continue
+            lappend cells $name $other
+        }
+        if {![llength $cells]} break
+        foreach {name other} $cells {
+            replace_cell [get_cells $name] [lindex [get_lib_cells $other] 0]
+            incr swaps
+        }
+    }
+    puts [format "eco: %d cells to SLVT on %d paths, setup %.1f ps, hold %.1f ps" $swaps $pass \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    return $swaps
 }
+
+# setup by threshold swaps first, since a cell that changes flavor keeps
+# its wires: on run M's routed database 37 swaps on 3 paths took setup from
+# -6.1 to +7.0 ps and left hold as it was. sizing follows only where swaps
+# leave a miss; buffering, buffer removal and cloning would build their nets
+# from the rebuilt guides, whose trees miss pins (RSZ-0074)
+set swap_hold_guard 15
+swap_to_margin $eco_setup_margin $swap_hold_guard 200
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
@@ -191,14 +234,19 @@ if {[sta::worst_slack_cmd min] < 0} {
     unset_case_analysis [get_ports $scan_enable_port]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     set_case_analysis 0 [get_ports $scan_enable_port]
-    if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -sequence vt_swap
-    }
+    swap_to_margin $eco_setup_margin $swap_hold_guard 200
 }
 puts [format "eco: repaired slack setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# a net that lost its wire in a repair is routed again as well
+set lost 0
+dict for {name flag} $wired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} { incr lost }
+}
 set changed [eco_changed_instances $block $before]
-if {[dict size $changed]} {
+puts "eco: [dict size $changed] instances changed their layout, $lost nets lost their wires"
+if {[dict size $changed] || $lost} {
     # only new and resized cells move while they are legalized
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {

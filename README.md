@@ -51,6 +51,7 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
 - Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area. The grid's rail via arrays (4.9 million cuts, now 156,607) were a third of each clip's memory, and jemalloc returns each batch's memory and halved pin access. Run L's ECO routing took 3 h 30 min and peaked at 42.0 GB, since each of the router's first three iterations visits every clip of the die however few nets changed, and two of its three attempts stopped on DRT-1231. The ECO stage now routes only when a cell other than a threshold swap changed; `make signoff` from a clean checkout has not yet been run end to end.
+- The ECO stage's threshold swaps by `repair_timing -sequence vt_swap` left the swapped cells' nets without wires: on run M's ECO result sign-off's lvs found 45 nets open, which the router, having ended with no violation, never saw, and which a stage that counts a flavor swap as no change did not route. The stage now makes its setup swaps itself with `replace_cell` (on run M: 37 swaps, setup -6.1 to +7.0 ps, hold unchanged, no wire lost) and routes any net that a repair leaves without a wire. Run L's ECO result is not affected, since its ECO routed every net without a wire.
 - The scan-shift Liberty models lacked the arcs of scan chains 0 to 10, the 11 chains on `clk` behind the clock gates. With `scan_en` held at 1 the ICG's conditional CLK to GCLK arc, which carries the falling edge only, is always enabled, and OpenSTA then disables the plain arc, so the registers behind the gates had no rising clock edge in that mode (16,968 unconstrained endpoints on run M's routed database). The views stage now leaves the gates' test pins unknown to the timer (`set_logic_dc`), which gives every chain its arcs (22 `scan_in` and 11 `scan_out` groups more, the func models unchanged) and moves the scan-shift SDC's reference register to one near the real mean. Whether sign-off's own scan-shift timing sees the registers behind the gates was not checked.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below. A probe bound into the lanes on all twelve bench runs showed that no lane emits a continuation while its previous one waits (the shortest gap between one lane's emits is 10 cycles, the longest wait 1 cycle), so mutant 23 cannot be reached from the ports.
 
