@@ -384,4 +384,4 @@ other ports in functional mode   376 ps
 every port in scan shift         4 ns    of 10 ns
 ===============================  ======  =========================================
 
-Synthesis maps the logic to LVT and RVT cells, with the flops, ties and buffers in LVT. SLVT cells are left to the timing repair from placement on, which swaps a cell to SLVT only on a failing path, so the flavor ends up on the critical cones of the lanes, the manager and the merger. At most 25% of the standard cells may be SLVT, which the project's threshold-voltage check counts on the routed database.
+Synthesis maps the logic to LVT and RVT cells, with the flops, ties and buffers in LVT. SLVT cells are left to the timing repair from placement on, which swaps a cell to SLVT only on a failing path, so the flavor ends up on the critical cones of the lanes, the manager and the merger. At most 25% of the standard cells may be SLVT, which the project's threshold-voltage check counts on the routed database. On the routed database the ECO stage swaps the combinational cells of the worst path to SLVT, path by path, until setup holds a 5 ps margin, and leaves a cell as it is where its output has less than 15 ps of hold slack. A swap keeps the cell's layout and wires, so these swaps need no routing.

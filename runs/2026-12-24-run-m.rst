@@ -72,12 +72,30 @@ The ECO stage was then changed to move a lead by the threshold flavor of its cha
 
 Every lead was then in the window, no cell changed its layout, and the stage saved its database after 18 minutes without routing.
 
-Sign-off's layout and deck groups on that result (final stage and stream of ``build/ecoT4``, ``signoff run --only timing,layout,decks``, old grid) passed grid, placement, power and drc, and failed lvs:
+Sign-off's timing, layout and deck groups ran on that result (final stage and stream of ``build/ecoT4`` at commit db47c35, ``signoff run --only timing,layout,decks`` on 4 threads, 2 h 38 min beside other jobs, the old grid):
 
 .. code-block:: text
 
+   PASS  grid         7 of 7 items passed, 400 s
+   PASS  placement    4 of 4 items passed, 898 s
    FAIL  lvs          6 of 7 items passed, 2115 s
            fail opens: 45 of 186419 nets open: _082237_ (_292137_/A2 on M1 at 160.992 123.462 um does not reach _287023_/A), ...
+   PASS  power        4 of 4 items passed, 3220 s
+   PASS  drc          3 of 3 items passed, 3425 s
+   FAIL  electrical   13 of 14 items passed, 5060 s
+           fail pending/*: nothing fails under the pending row pspg:electrical: remove the row
+   FAIL  parasitics   0 of 3 items passed, 5074 s
+           fail SS: 45 of 186339 loaded nets have no or partial parasitics (unrouted or open?): _000366_, _016443_, ...
+   FAIL  slack        36 of 37 items passed, 5080 s
+           fail pending/*: nothing fails under the pending row pspg:slack: remove the row
+   PASS  corners, exceptions, clocks (16 of 16), constrained, sdc, macros
+   OPEN  ir           0 of 2 items passed, 8162 s
+           fail drop/VDD: 2.8999 % (at most 2), 20.3 mV at macro_clock_163214_1 (147.123, 157.41)
+   FAIL  routing      5 of 6 items passed, 9503 s
+           fail opens: 45 of 186417 signal nets open: _082237_ ...
+   figures: ... power_mw=162.15 ... setup_slack_ns=0.007104 hold_slack_ns=0.001555 timed_endpoints=73072
+
+Setup (+7.1 ps), hold (+1.6 ps) and slew met every limit, so the rows for slack and electrical had nothing left; those figures are optimistic, though, since 45 nets on the worst paths had no parasitics. The drop is that of the old grid, as in run L.
 
 The 45 nets had no wire at all in the ECO's database, while run M's routed database had a wire on every net of two or more pins. A copy of the ECO stage that counted the nets without a wire after each step found none after the global routing, the extraction, the lead swaps and the slew swaps, and 45 after ``repair_timing -setup -sequence vt_swap``: the nets of the cells that the repair swapped lost their wires, although a flavor swap by ``replace_cell`` or by the database's own ``swapMaster`` keeps them. Since the stage counted a flavor swap as no change, it did not route those nets, and the detailed router, which had ended with no violation, never saw them. Run L's ECO is not affected, since it routed every net without a wire.
 
@@ -104,11 +122,28 @@ hold after global routing         +5.6                +3.7
 hold buffers                      2,507               1,905
 ================================  ==================  ==================
 
-The grid's extra via stacks take about 4% of M3 and the straps 5% of M5, and global routing still ends with no overflow and at most 53.7% on any layer, so the grid fits. Placement and the clock tree read worse than run M's from the same netlist; the placer sees the same cells and the new straps only through the routing resources, and the difference was not analyzed. After global routing's repairs run N is as good as run M. Run N was not routed.
+The grid's extra via stacks take about 4% of M3 and the straps 5% of M5, and global routing still ends with no overflow and at most 53.7% on any layer, so the grid fits. Placement and the clock tree read worse than run M's from the same netlist; the placer sees the same cells and the new straps only through the routing resources, and the difference was not analyzed. After global routing's repairs run N is as good as run M.
+
+Run N, detailed routing and the ECO stage
+-----------------------------------------
+
+Run N was taken on from its global-route database in a clone of commit 6e552fa (``make views BUILD=build/pspgN THREADS=8``), which was brought forward to db47c35, 83462d7 and 15f7601 before the ECO stage started; those commits change only the ECO and views stages, whose inputs make compares by content. Detailed routing took 3 h 25 min on 8 threads with a peak of 35.5 GB and no swap, beside run M's sign-off, a clean-checkout run of ``make signoff`` and several ECO trials. It ended with no violation after five iterations (47,538, 7,360, 5,395, 126, 0), against eight in run M.
+
+The clean-checkout run of ``make signoff`` (8 threads, started at 6e552fa) rebuilt the same global-route database bit for bit (the same MD5 sum as run N's ``5_1_global_route.odb``, and the same placement database), since synthesis, placement, the clock tree and global routing repeat exactly whatever the thread count. Its detailed routing was stopped after 40 minutes, because the rest of it could not have finished in the session, and run N stands in for it from the detailed routing on.
+
+The ECO stage read -4.7 ps of setup and -1.0 ps of hold from the extraction. Bank 3's lead was under the window and two SLVT swaps in its chain took it to 20.7 ps; every other lead was within the window (17.0 to 35.7 ps). No pin was over the slew limit. 78 swaps on 6 paths took setup to +5.6 ps, and hold read +1.2 ps. No cell changed its layout and no net lost its wire, so the stage saved its database after about 20 minutes without routing.
+
+.. code-block:: text
+
+   eco: routed slack setup -4.7 ps, hold -1.0 ps
+   clock: u_aem.g_bank\[3\].u_bank.u_ram leads its registers by 20.7 ps (window 15 to 45) after 2 of its 6 chain cells went to SL
+   eco: slew round 1, 0 pins over the limit on 0 nets
+   eco: 78 cells to SLVT on 6 paths, setup 5.6 ps, hold 1.2 ps
+   eco: 0 instances changed their layout, 0 nets lost their wires
 
 What was not done
 -----------------
 
-- The ECO stage's routing, the final stage, the stream, the views and sign-off of run M had not finished when this record was written.
-- Run N was stopped after global routing; no routed database and no sign-off run has read the new grid, whose drop is known only from the study on run L's database.
-- The SRAM leads still miss their window after extraction on some chains (banks 4 and 5 in run M), which costs an ECO routing pass of about 80 minutes; a finer delay step than one buffer of about 25 ps, or a larger guard at global routing, was not tried.
+- Run M's build cannot be continued by make: its synthesis inputs changed since commit 811aa2f, so make would rebuild it from synthesis. Its ECO trials ran the stage scripts on copies of its routed database, which the record names.
+- The logic and function groups of sign-off and the project's own scripts did not run on run M or run N.
+- The SRAM leads still leave their window after extraction on some chains (banks 4 and 5 in run M, bank 3 in run N); the ECO stage now brings them back by threshold flavor without routing, and a finer delay step or a larger guard at global routing was not tried.
