@@ -24,6 +24,7 @@ made_by = [
      r"write_timing_model at the \2 corner alone, from constraints/{design}_\1.sdc without set_driving_cell, flow/pspg/views.tcl"),
     (rf"{design}_(\w+)\.sdc", r"write_sdc after reading constraints/{design}_\1.sdc with propagated clocks at both corners, flow/pspg/views_sdc.tcl"),
     (r"slack\.txt", "worst slack and TNS for setup and hold in each write_timing_model session, on its constraints, flow/pspg/views.tcl"),
+    (r"clock_report\.txt", "SRAM insertion delays, leads and skew at SS and FF from 6_final.odb and its SPEF, flow/check/clock_report.tcl"),
 ]
 
 
