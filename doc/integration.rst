@@ -3,7 +3,7 @@ Pegmatite-SPG integration notes
 
 Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (run I). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
 
-The figures below come from run I, in which the frozen RTL (commit 59591f2) was routed and extracted, and from the sign-off run on its routed database. Each figure names its run. The block is not signed off, and the figures will be replaced by those of the release run.
+The figures below come from run N, in which the frozen RTL (commit 59591f2) was routed with the grid now in the flow and taken through the ECO and final stages of commit 15f7601, and from sign-off's layout, deck and timing groups on its final database. Each figure names its run. The block is not signed off, and there is no release run yet, whose figures will replace these.
 
 Placement and pins
 ------------------
@@ -13,7 +13,7 @@ The block is placed as drawn (R0), with its long edge south against the pattern 
 South edge
 ~~~~~~~~~~
 
-The 500 south pins carry the three interfaces from west to east in the neighbors' order, which is unchanged. Within a group the bits ascend from west to east, and a gap separates the interfaces. The pin-order file ``flow/pspg/pins.tcl`` holds this order in the repository, the floorplan places the pins from it, and the floorplan check holds the placed pins to it. The order of every group is given in Pegmatite-SPG interface, Pin order. Run I's routed database passes the floorplan check with all 500 pins in that order.
+The 500 south pins carry the three interfaces from west to east in the neighbors' order, which is unchanged. Within a group the bits ascend from west to east, and a gap separates the interfaces. The pin-order file ``flow/pspg/pins.tcl`` holds this order in the repository, the floorplan places the pins from it, and the floorplan check holds the placed pins to it. The order of every group is given in Pegmatite-SPG interface, Pin order. Run I's routed database passes the floorplan check with all 500 pins in that order; the pin-order file has not changed since.
 
 ==============  ======================================================  ====  =======  ====================
 interface       pins, west to east                                      pins  clock    neighbor
@@ -49,15 +49,17 @@ Clocks
 
 ``clk`` runs at 1.0625 GHz. ``clk_axi`` is ``clk`` divided by two in the clock generator of the ASIC. It is synchronous to ``clk``, and its rising edges coincide with rising edges of ``clk`` at the pins of the block. The constraints define both clocks at the pins with no source latency, so the block is timed as if the two edges arrive there together. Every path between the clocks is timed within one ``clk`` period, so any offset between the two pins adds to the skew of those paths and must be covered by the clock timing of the top level. The register bus and ``irq`` are timed on ``clk_axi``, and the bus on the other side of the boundary must be clocked by ``clk_axi`` or by a clock in phase with it. In scan shift both clock ports carry the same 100 MHz shift clock.
 
-Each clock has a separate tree inside the block, from its pin to every register and SRAM clock pin. The specification limits the insertion delay, from the pin to the latest sink, to 350 ps for ``clk`` and 420 ps for ``clk_axi``, and the skew of ``clk`` to 80 ps. The ``clk_axi`` tree is delayed at its root so that its mean register arrival matches that of ``clk`` at the slow corner. The figures of run I come from the clock report on its extracted SPEF, for a rising edge at the pin taken midway between early and late arrival.
+Each clock has a separate tree inside the block, from its pin to every register and SRAM clock pin. The specification limits the insertion delay, from the pin to the latest sink, to 350 ps for ``clk`` and 420 ps for ``clk_axi``, and the skew of ``clk`` to 80 ps. The ``clk_axi`` tree is delayed at its root so that its mean register arrival matches that of ``clk`` at the slow corner. The figures of run N come from the clock report on its final database and SPEF, for a rising edge at the pin taken midway between early and late arrival.
 
 ===========  ============  ============  ===============  ========================  ============================
-clock        period        shift period  insertion limit  insertion, run I          skew, run I
+clock        period        shift period  insertion limit  insertion, run N          skew, run N
 ===========  ============  ============  ===============  ========================  ============================
-``clk``      941.176 ps    10 ns         350 ps           326.8 ps SS, 205.8 ps FF  84.2 ps SS (over 80 ps),
-                                                                                    62.9 ps FF
-``clk_axi``  1,882.352 ps  10 ns         420 ps           318.8 ps SS               10.6 ps SS
+``clk``      941.176 ps    10 ns         350 ps           334.8 ps SS, 211.1 ps FF  80.6 ps SS (over 80 ps),
+                                                                                    57.0 ps FF
+``clk_axi``  1,882.352 ps  10 ns         420 ps           312.9 ps SS               12.4 ps SS
 ===========  ============  ============  ===============  ========================  ============================
+
+Every SRAM clock pin sees the edge 15 to 45 ps before the mean arrival of its 64 nearest registers at SS (16.0 to 35.0 ps in run N) and 5 to 45 ps at FF, so the SRAM read paths gain that time. The clock report in the views gives each SRAM's arrival, lead and the skew to the registers it talks to.
 
 Resets
 ------
@@ -76,10 +78,10 @@ reset          clock    minimum length        clears
 Scan
 ----
 
-Every register is a scan flip-flop on one of 12 chains, which are split by clock so that no chain crosses between the clocks. In scan shift ``scan_en`` and ``scan_mode`` are held at 1, and in functional mode both are held at 0. The clock gates take ``scan_en`` on their test pin, so every register shifts. ``scan_mode`` is set in both modes by the constraints but reaches no logic, because the block has no asynchronous reset and no clock mux. The scan flip-flops (SDFH) have an inverted output only, so each stage inverts the shifted data. The scan shift simulation passes through all 12 chains of run I's routed netlist.
+Every register is a scan flip-flop on one of 12 chains, which are split by clock so that no chain crosses between the clocks. In scan shift ``scan_en`` and ``scan_mode`` are held at 1, and in functional mode both are held at 0. The clock gates take ``scan_en`` on their test pin, so every register shifts. ``scan_mode`` is set in both modes by the constraints but reaches no logic, because the block has no asynchronous reset and no clock mux. The scan flip-flops (SDFH) have an inverted output only, so each stage inverts the shifted data. The scan shift simulation passed through all 12 chains of run I's routed netlist; it has not run on run N's.
 
 =======  =======  ====================  ==============================================
-chains   clock    flops a chain, run I  pins
+chains   clock    flops a chain, run N  pins
 =======  =======  ====================  ==============================================
 0 to 10  clk      1,519 to 1,520        ``scan_in[0..10]`` to ``scan_out[0..10]``
 11       clk_axi  497                   ``scan_in[11]`` to ``scan_out[11]``
@@ -106,25 +108,29 @@ chain 11 on ``clk_axi``)                                        clk_axi
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid runs from the cell rails on M1 and M2 through straps on M5 and M6 at a 5.4 um pitch, on M7 at a 10 um pitch and on M8 and M9 at a 20 um pitch, with denser M5 straps over each SRAM (Pegmatite-SPG specification, Power grid). Run I, from which the figures below come, had M7 at 20 um and no denser straps over the SRAMs. The M9 straps are 1.6 um wide, run north to south across the core, and are the supply pins of the block, 15 for each rail. The block is fed over these straps. The top-level mesh and the ASIC's bumps connect to them along their length, and no other layer carries a supply pin.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid runs from the cell rails on M1 and M2 through straps on M5 at a 2.7 um pitch, on M6 at 5.4 um and on M7, M8 and M9 at 10 um, with denser M5 straps over each SRAM (Pegmatite-SPG specification, Power grid). The M9 straps are 1.6 um wide, run north to south across the core, and are the supply pins of the block, 30 for each rail. The block is fed over these straps. The top-level mesh and the ASIC's bumps connect to them along their length, and no other layer carries a supply pin.
 
-Sign-off computes the static drop of the block from its M9 supply pins down, with the pins as ideal sources, at the power of the workload. The specification limits this drop to 2% of the supply on each rail. The drop of the top level from its bumps to the M9 straps adds to the drop of the block, so it must fit in what the ASIC's own IR-drop budget leaves after the block's 2%.
+Sign-off computes the static drop of the block from its M9 supply pins down, with the pins as ideal sources, at the power of the workload. The specification limits this drop to 2% of the supply on each rail. The drop of the top level from its bumps to the M9 straps adds to the drop of the block, so it must fit in what the ASIC's own IR-drop budget leaves after the block's share.
 
-The SRAM power is an estimate of 3 mW for each 128x64 bank and 5 mW for each wider SRAM, which sign-off adds to each instance. The block power and the drop rest on that estimate and are estimates too. In run I both drops exceeded the limit at bank 1, whose current reached M8 over too few M6 and M7 straps. Since run J the SRAMs have dense M5 straps of their own and M7 runs at a 10 um pitch.
+The SRAM power is an estimate of 3 mW for each 128x64 bank and 5 mW for each wider SRAM, 54 mW in all at ``LANES = 4``. Sign-off adds it to each macro's own Liberty power, so the block power and the drop rest on that estimate and are estimates too.
 
-=====================================================  =============================  =============================
+=====================================================  =============================  ===============================
 figure                                                 value                          source
-=====================================================  =============================  =============================
-four 64x256 lane SRAMs at 5 mW each                    20 mW, estimate                sign-off run on run I
-eight 128x64 banks at 3 mW each                        24 mW, estimate                sign-off run on run I
-two 256x128 merger SRAMs at 5 mW each                  10 mW, estimate                sign-off run on run I
-SRAMs in all at ``LANES = 4``                          54 mW, estimate                sign-off run on run I
-block power, functional mode, typical corner,          161.6 mW                       sign-off run on run I
-workload activity, SRAMs included
-static drop on ``VDD``                                 3.48%, at bank 1               sign-off run on run I
-                                                       (119.4, 180.2 um)
-static drop on ``VSS``                                 3.81%, at bank 1               sign-off run on run I
-=====================================================  =============================  =============================
+=====================================================  =============================  ===============================
+four 64x256 lane SRAMs at 5 mW each                    20 mW, estimate                specification
+eight 128x64 banks at 3 mW each                        24 mW, estimate                specification
+two 256x128 merger SRAMs at 5 mW each                  10 mW, estimate                specification
+block power, functional mode, typical corner,          162.15 mW                      sign-off on run M's ECO result
+workload activity, SRAMs' Liberty power and the
+estimate included
+static drop, old grid (M5 at 5.4 um, M8 and M9 at      2.90% on ``VDD``, 2.86% on     sign-off on run M's ECO result
+20 um)                                                 ``VSS``, in the bank pairs'
+                                                       channels
+static drop, grid as built, drop study                 0.94% on ``VDD``, 0.95% on     ``flow/check/ir_study.tcl`` on
+                                                       ``VSS``                        run L's routed database
+=====================================================  =============================  ===============================
+
+Sign-off's drop on run N, the first routed database with the grid as built, had not finished when these notes were written.
 
 Views
 -----
@@ -148,31 +154,36 @@ SPEF                    one extraction, read at both    flat timing of the ASIC 
                         corners                         set of extraction rules.
 SDC                     func and scan_shift             the constraints of each mode written out with their values, so
                                                         that they can be read without the sign-off command
-manifest                                                the list of files in the hand-off
+slack summary           func and scan_shift, slow and   worst setup and hold slack of the block alone, from the same
+                        fast                            session as each Liberty model
+clock report                                            insertion delay at every SRAM and the skew between each SRAM and
+                                                        its neighboring registers, at SS and FF
+manifest                                                the list of files in the hand-off, the command that made each and
+                                                        the commit
 ======================  ==============================  ===================================================================
+
+The Liberty models and their slack summary are written from the constraints without ``set_driving_cell``, because the model writer would count the driver into every arc, the clock port's too. An input port therefore switches with an ideal edge in the summary, and hold from a port to its first register reads worse than with the driver that the constraints assume. In run N the summary gives -4.6 ps of hold at SS from ``scan_in[10]`` to the first register of chain 10, whose path holds only the port's input buffer. The top level's own driver adds its delay to that arc.
+
+Both the models and the SDC views leave the test pins of the clock gates unknown to the timer (``set_logic_dc``). With ``scan_en`` held at 1, OpenSTA passes only the falling edge through the kit's ICG cell, so the registers behind the gates would have no clock in scan shift, and chains 0 to 10 would have no arcs. The written SDC keeps those lines, and a top level that times the block flat in OpenSTA needs them too.
 
 Sign-off results
 ----------------
 
-The whole sign-off run on run I passed 21 checks and left the following open or failing.
+Sign-off's layout, deck and timing groups ran on run N's final database. The logic and function groups did not run on it; they passed on run I, whose RTL is the same.
 
 =============  =========================================================================================
-check          result, sign-off run on run I
+check          result on run N
 =============  =========================================================================================
-passed         lock, design, structure, bench, coverage, equiv, crossings, placement, gatesim, mutants,
-               grid, drc, lvs, power, parasitics, corners, macros, exceptions, constrained, sdc, goals
-size           open, 160,390 cells without buffers and ties against 150,000
-rtl            open in the whole run. It passes when run alone with 16 lane-field bits, which synthesis
-               replaced by constants, listed as retimed. 90 of 54,335 compare points rest on 20,000
-               random cycles rather than a proof.
-slack          open, setup -47.1 ps at SS (539 endpoints, TNS -4.99 ns), hold -2.5 ps at FF
-               (8 endpoints, the write data of bank 1)
-electrical     fails, 9 pins over the 320 ps slew limit at SS, worst 324.6 ps
-clocks         fails, 2 clock pins of lane 2 at 80.2 ps of slew at TT against 60 ps
-ir             fails, ``VDD`` 3.48% and ``VSS`` 3.81% against 2%
-routing        fails only on an open item left from run H, since removed. The router left no violation.
+passed         placement, electrical (no pin over a slew, capacitance or fanout limit), parasitics,
+               corners, lvs
+slack          fails on hold only: -4.0 ps at SS and FF and -0.5 ps at TT, in both modes, from
+               ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains. Setup is met.
+other checks   not finished when these notes were written (grid, power, ir, drc, routing, clocks, sdc,
+               constrained, exceptions, macros)
 =============  =========================================================================================
 
-The project's own scripts ran on run I's routed database and extracted SPEF. The clock report meets both insertion limits and misses the skew limit (84.2 ps). Hold buffers take 1.68% of the standard-cell area against 10%, and SLVT cells 0.00% of the standard cells against 25%. The four-state simulation finds the 8 control outputs known in each of 400 cycles after reset. The scan shift simulation and the floorplan check pass.
+On run M's ECO result, with the grid of run L, the same groups passed grid, placement, power, drc, clocks, sdc, constrained, exceptions, corners and macros, and met setup (+7.1 ps), hold (+1.6 ps) and every slew limit. Its static drop was 2.90%, and 45 nets had lost their wires in the ECO, which the ECO stage no longer does.
 
-Sign-off does not judge flat timing of the ASIC with the block inside, the Liberty views against the layout, or whether the budgets of the two levels match. These are left to chip integration. It does not judge current density in the grid either. The SRAMs have a typical timing view only, derated by 10%, so every timing figure that runs through them is an estimate, and DRC and LVS ran with the SRAM cells empty. In run I the timing ECO repaired the routed database on its own estimate but was stopped before detailed routing, so the database of run I contains no ECO and no routed figure exists for it.
+The project's own clock report on run N finds the core clock's skew at 80.6 ps at SS, over its 80 ps limit by 0.6 ps, and meets both insertion limits and every SRAM lead window. The hold-buffer, threshold-voltage, four-state and scan shift scripts last ran on run L's and run I's databases.
+
+Sign-off does not judge flat timing of the ASIC with the block inside, the Liberty views against the layout, or whether the budgets of the two levels match. These are left to chip integration. It does not judge current density in the grid either. The SRAMs have a typical timing view only, derated by 10%, so every timing figure that runs through them is an estimate, and DRC and LVS ran with the SRAM cells empty. 

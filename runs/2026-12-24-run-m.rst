@@ -141,6 +141,58 @@ The ECO stage read -4.7 ps of setup and -1.0 ps of hold from the extraction. Ban
    eco: 78 cells to SLVT on 6 paths, setup 5.6 ps, hold 1.2 ps
    eco: 0 instances changed their layout, 0 nets lost their wires
 
+Run N, final stage, views and sign-off
+--------------------------------------
+
+The final stage read +5.6 ps of setup and +1.2 ps of hold from its own extraction. ``make views`` then stopped at the manifest, which had no entry for the clock report (``no entry for clock_report.txt``), so ``make signoff`` could not have reached sign-off; with the entry (commit d704287) the manifest was written. The scan-shift models now have 797 arcs, as the func models do, where run M's had 764.
+
+The clock report in the views (``flow/check/clock_report.tcl`` at SS and FF):
+
+.. code-block:: text
+
+   clk       16736 sinks, insertion delay  334.8 ps (limit 350), skew   80.6 ps (limit 80)
+            earliest u_merge.ram_write_data[78]$_DFF_P_/CLK, latest u_aem.bank_write_enable[7]$_SDFF_PN0_/CLK
+   MISS: clk skew 80.6 ps is over 80 ps
+   clk_axi     497 sinks, insertion delay  312.9 ps (limit 420), skew   12.4 ps
+   clock report, slow corner: 1 misses
+   clk       16736 sinks, insertion delay  211.1 ps (limit 350), skew   57.0 ps (limit 80)
+   clock report, fast corner: passed
+
+Every SRAM lead was within its window at both corners (16.0 to 35.0 ps at SS). The skew misses by 0.6 ps between registers, not at an SRAM.
+
+Sign-off's layout, deck and timing groups ran on run N's final database (``signoff run --only layout,decks,timing --record`` on 8 threads, with ``--only ir,lvs,routing,parasitics`` beside it):
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 382 s
+   PASS  electrical   13 of 13 items passed, 3310 s
+   PASS  parasitics   3 of 3 items passed, 3318 s
+   FAIL  slack        30 of 36 items passed, 3323 s
+   PASS  corners      11 of 11 items passed, 3324 s
+   PASS  lvs          7 of 7 items passed, 1858 s
+
+Every net now has its parasitics and lvs finds no open, so the ECO stage's own swaps kept the wires. Grid, power, ir, drc, routing, clocks, sdc, constrained, exceptions and macros had not finished when this record was written, so the drop of the new grid in sign-off is still open.
+
+Hold misses by 4.0 ps at SS and FF on two paths from a scan input to the first register of its chain, in both modes:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.004004 ns (at least 0), scan_in[10] to g_lane[3].u_lane.u_axis_y.ahead[16]$_DFFE_PP_/SI; 1 of 36359 endpoints miss
+   fail hold/func/FF: -0.00399 ns (at least 0), scan_in[1] to g_lane[1].u_lane.u_axis_y.g_recompute[1].u_recompute/SI; 2 of 36359 endpoints miss
+
+The input delay counts from the port budget's reference register, whose early arrival is 276.8 ps at SS, and the chain's first register in lane 3 is clocked at 331.6 ps, so 54.8 ps of skew stand against a path of the input buffer alone. The ECO stage read +1.2 ps as the worst hold and repairs hold only below 0, so it left these paths alone. The stage now repairs hold whenever the worst hold is under its 5 ps margin. Run on run N's routed database (``build/ecoN2``, 6 threads), its first version stopped in ``repair_timing`` with EST-0104 (inconsistent parasitics state), since the nets of the stage's own swaps stood stale in the estimator; the committed stage 15f7601 would have stopped the same way whenever hold missed after its swaps. The stage now clears them by a placement estimate and reads the extracted wires again before it repairs. The second attempt then gave:
+
+.. code-block:: text
+
+   eco: 78 cells to SLVT on 6 paths, setup 5.6 ps, hold 1.2 ps
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco: repaired slack setup 5.6 ps, hold 5.3 ps
+   eco: 6 instances changed their layout, 3 nets lost their wires
+
+Its routing pass was still running when this record was written, and whether 5 ps covers the difference of at least 5.2 ps between the stage's reading and sign-off's on these paths is open.
+
 What was not done
 -----------------
 

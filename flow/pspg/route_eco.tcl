@@ -223,6 +223,12 @@ proc swap_to_margin {margin hold_guard limit} {
 # from the rebuilt guides, whose trees miss pins (RSZ-0074)
 set swap_hold_guard 15
 swap_to_margin $eco_setup_margin $swap_hold_guard 200
+
+# the swapped cells' nets stand stale in the estimator, which then refuses
+# repair_timing (EST-0104) until a placement estimate clears them and the
+# extracted wires are read again
+estimate_parasitics -placement
+foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
@@ -230,7 +236,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 # to a margin for the sign-off's own extraction and its typical corner. with
 # the global-route stage's 12 ps, run L's routed database took 536 buffers.
 # the buffers can cost setup, which threshold swaps then win back.
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {
     unset_case_analysis [get_ports $scan_enable_port]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     set_case_analysis 0 [get_ports $scan_enable_port]

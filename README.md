@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and the stream, and its whole sign-off run passed 21 checks, drc and lvs among them. Run L rebuilt it from synthesis with the committed flow and routed it with no router violation in 2 h 5 min on 8 threads at a peak of 36.7 GB, without swap; its ECO stage then repaired timing on the routed database. Sign-off's timing and layout groups on run L's ECO result (commit 79283f3) pass placement, grid, power, macros, routing, parasitics, corners, exceptions, constrained, sdc and the 16 clock items, with hold met (+7.9 ps). Three items stay open: setup at -2.2 ps on 2 endpoints, 3 pins over the slew limit (worst 328.1 ps), and static IR drop at 2.91% on VDD and 2.87% on VSS against 2%. The ECO stage now repairs setup by threshold swaps, which keep the wires, and holds slew to 310 ps (tried on run L's routed database: +5.4 ps setup, +5.1 ps hold); the grid has denser M5, M8 and M9 straps, for which a drop study on run L's database gives 0.95%. Run M (the ECO and global-route changes, the old grid) routed with no router violation in 2 h 18 min at 36.6 GB and read -6.1 ps of setup and -2.3 ps of hold after extraction (run L: -19.9 and -5.1 ps); its ECO stage took setup to +7.0 ps with 18 threshold swaps and hold to +1.7 ps by shortening two bank clock chains, and was routing those changes when these figures were written. Run N took the new grid to global routing with no overflow and +5.3 ps of setup. No whole `make signoff` from a clean checkout has been run, so there is no release yet.
+The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's timing, layout and deck groups on run M's ECO result (commit db47c35, the old grid) met setup (+7.1 ps), hold (+1.6 ps) and every slew limit and passed drc, clocks, power, placement, grid and macros, but found 45 nets open (lvs, routing, parasitics): the ECO's threshold swaps by `repair_timing` had removed their wires. The ECO stage now makes its own swaps, which keep the wires, moves SRAM leads and slow drivers by threshold flavor too, and routes any net left without a wire (commit 15f7601). Run N, with the denser grid (M5 at 2.7 um, M8 and M9 at 10 um), routed with no violation in 3 h 25 min at 35.5 GB and went through that ECO stage without routing (setup -4.7 to +5.6 ps, hold +1.2 ps on the stage's own extraction). Sign-off's layout, deck and timing groups on run N pass placement, electrical, parasitics, corners and lvs (every wire kept) and miss hold by 4.0 ps on two scan-input paths; its other checks, the static drop of the new grid among them, had not finished when this README was written. A `make signoff` from a clean checkout rebuilt run N's global-route database bit for bit and was stopped at detailed routing, since it could not have finished in the session.
 
 ## Targets and measured results
 
@@ -14,13 +14,13 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | -2.2 ps (2 of 36,359 endpoints, TNS -2.8 ps) in sign-off on run L's ECO result; run L routed and extracted before its ECO -19.9 ps (TNS -0.36 ns); run I -47.1 ps | sign-off on run L (79283f3, `--only timing,layout`); run I |
-| hold, SS, TT and FF | slack >= 0 | +7.9 ps, the worst of SS, TT and FF, in sign-off on run L's ECO result; run I -2.5 ps at FF | sign-off on run L (79283f3); run I |
-| slew, clock slew | 320 ps; 60 ps on clock pins | 3 pins over 320 ps at SS (worst 328.1 ps) after run L's ECO; every clock item of sign-off passes on run L, clock slew included | sign-off on run L (79283f3) |
-| power | the plan's 100 mW | 161.6 mW at TT on the workload: macros 118.9 mW (their Liberty power and the specification's estimate on top, as sign-off adds it), clock buffers 19.6 mW, registers 17.8 mW, logic 5.3 mW | sign-off on run L (79283f3), its per-instance table |
+| core clock, setup | 941.176 ps, slack >= 0 | +7.1 ps in sign-off on run M's ECO result (45 nets without wires, so optimistic); run N after its ECO +5.6 ps on the stage's extraction; run L's ECO result -2.2 ps (2 endpoints) | sign-off on run M (db47c35, `--only timing,layout,decks`); run N ECO log (15f7601); sign-off on run L (79283f3) |
+| hold, SS, TT and FF | slack >= 0 | -4.0 ps at SS and FF (-0.5 ps at TT) in sign-off on run N, on 2 scan-input paths; +1.6 ps in sign-off on run M's ECO result | sign-off on run N (15f7601, `--only layout,decks,timing`); sign-off on run M (db47c35) |
+| slew, clock slew | 320 ps; 60 ps on clock pins | no pin over either limit in sign-off on run M's ECO result (the ECO stage moved two slow drivers to SLVT); run L's ECO result had 3 pins at up to 328.1 ps | sign-off on run M (db47c35); sign-off on run L (79283f3) |
+| power | the plan's 100 mW | 162.15 mW at TT on the workload in sign-off on run M's ECO result; on run L 161.6 mW, of which macros 118.9 mW (their Liberty power and the specification's estimate on top, as sign-off adds it), clock buffers 19.6 mW, registers 17.8 mW, logic 5.3 mW | sign-off on run M (db47c35); sign-off on run L (79283f3), its per-instance table |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
-| clock skew, insertion | 80 ps; 350 and 420 ps | run L before its ECO: core clock insertion 338.1 ps, skew 59.9 ps at SS (57.7 ps at FF); register clock 306.5 ps, skew 11.7 ps. Run I: skew 84.2 ps at SS | clock report on run L's and run I's extracted SPEF |
-| SRAM clock pins | 15 to 45 ps ahead of the mean of their 64 nearest registers at SS, 5 to 45 ps at FF | run L before its ECO: 12 of 14 within the window at SS (15.3 to 36.1 ps), lane 0 at -11.5 ps and bank 0 at 12.3 ps, which the ECO stage moved by two and one delay buffers of about 25 ps; the global-route estimate was within 7.3 ps of the extraction on every SRAM | clock report on run L's extracted SPEF, run L record |
+| clock skew, insertion | 80 ps; 350 and 420 ps | run N after its ECO: core clock insertion 334.8 ps, skew 80.6 ps at SS (0.6 ps over) and 57.0 ps at FF; register clock 312.9 ps, skew 12.4 ps. Run L before its ECO: skew 59.9 ps at SS | clock report on run N's final database and SPEF (15f7601), in its views |
+| SRAM clock pins | 15 to 45 ps ahead of the mean of their 64 nearest registers at SS, 5 to 45 ps at FF | run N after its ECO: all 14 within the window at SS (16.0 to 35.0 ps) and at FF; bank 3 had left the window after extraction, and the ECO stage brought it back by two SLVT swaps in its chain | clock report on run N's final database (15f7601), run N's ECO log |
 | hold buffers | under 10% of cell area | 6,521 buffers, 2.11% of the standard-cell area (run I: 5,191, 1.68%) | own check on run L's final database |
 | SLVT share | at most 25% of cells | 3,548 SLVT cells, 1.90% of standard cells (1.40% of their area), all from the timing repair on failing paths | own check on run L's final database |
 | starting utilization | 54% | 54.07% | runs I and J floorplan (run G 54.01%) |
@@ -28,7 +28,7 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run I's routed database and in `make check` |
 | scan | 12 chains, split by clock | 11 chains of 1,519 to 1,520 flops on `clk`, 1 of 497 on `clk_axi`; the scan shift simulation passes | run I, `make scan-shift` on its routed netlist |
 | four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles | `make xprop` on run I's routed netlist |
-| static IR drop | 2% per rail | VDD 2.91%, VSS 2.87% (20.3 and 20.1 mV) in the bank pairs' channels, fed over the M9 supply pins, at 161.6 mW; the drop study on run L's database with the grid now in the flow (M5 at 2.7 um, M8 and M9 at 10 um) gives 0.94% and 0.95%, not yet built | sign-off on run L (79283f3); `flow/check/ir_study.tcl` on run L |
+| static IR drop | 2% per rail | old grid: VDD 2.90%, VSS 2.86% (20.3 and 20.0 mV) in the bank pairs' channels in sign-off on run M's ECO result (run L 2.91% and 2.87%); the grid now in the flow (M5 at 2.7 um, M8 and M9 at 10 um) gives 0.94% and 0.95% in the drop study on run L's database; sign-off on run N, the first routed database with it, had not finished when this README was written | sign-off on run M (db47c35); `flow/check/ir_study.tcl` on run L |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8; the specification's corrected plan is about 165,000 at `LANES = 4` | 171,042 cells (160,393 without buffers and ties, of the 330,000 that the limits allow); sign-off's size check passes | run J synthesis, `signoff run --only size` |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
@@ -41,16 +41,16 @@ Closed: the specification, interface and design review; the reference model (25 
 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
-- Setup: -2.2 ps on 2 endpoints in sign-off on run L's ECO result, 2.4 ps worse than the ECO's own estimate (+0.2 ps); run L lost 18.6 ps between the global-route estimate and extraction, and run I 27 ps. A per-layer fit to run L's extraction (`flow/rc_fit.py`) found the platform's M2 resistance 55% high and the capacitance of M5 to M7 9 to 27% low, and with the fitted values the global-route estimate's worst setup slack came within 5.6 ps of the extraction instead of 18.7 ps. The stages now read the fitted values, global routing repairs setup to a 10 ps margin, and the ECO stage repairs setup first by threshold swaps to 5 ps (on run L's routed database: 57 swaps, -19.9 to +5.4 ps). Run M is the first full run with these.
-- Hold is met in sign-off on run L (+7.9 ps). The ECO stage now repairs hold only where it misses, to 5 ps on the extracted wires (7 buffers on run L's routed database, against 536 at the global-route margin of 12 ps).
-- Slew: 3 pins over 320 ps at SS after run L's ECO, worst 328.1 ps, on pins that the ECO's check on the flow's extraction did not see; the ECO stage now holds slew to 310 ps.
-- The core clock's skew was 59.9 ps at SS in run L before its ECO (84.2 ps in run I); the clock report has not yet read a database after the ECO. The SRAM leads are now set at global routing, with a 7 ps guard for the later extraction, and read again by the ECO stage; in run M the global-route stage removed delay buffers from lanes 0 and 2 and bank 1, and lane 0 then stood 51.1 ps ahead of its registers on that estimate, over the window's 45 ps.
-- Static IR drop: 2.91% on VDD and 2.87% on VSS in sign-off on run L, over 2%, in the channels between the banks of a pair. Sign-off puts the specification's macro power on top of each macro's Liberty power, so a bank draws 8.8 mW rather than 3 mW, and the channel's rails reached their one M5 strap over up to 4 um. The grid now has M5 at 2.7 um and M8 and M9 at 10 um; a drop study on run L's routed database (`flow/check/ir_study.tcl`, which reproduced sign-off's 20.3 mV as built) gives 6.6 and 6.7 mV (0.95%). No run has been routed with it; run N takes it to global routing to judge its cost in routing resources.
+- Setup: met in sign-off on run M's ECO result (+7.1 ps), with 45 nets on the worst paths then without wires, so the figure is optimistic; run L's ECO result read -2.2 ps. The estimating stages read per-layer values fitted to run L's extraction (`flow/rc_fit.py`), global routing repairs setup to a 10 ps margin, and the ECO stage swaps the cells of the worst paths to SLVT until 5 ps holds, where each output keeps 15 ps of hold slack (run N: 78 swaps on 6 paths, -4.7 to +5.6 ps). No sign-off has yet read an ECO result made with the stage's own swaps.
+- Hold misses by 4.0 ps at SS and FF in sign-off on run N, on two paths from a scan input (`scan_in[10]`, `scan_in[1]`) to the first register of its chain, which is clocked 54.8 ps after the port budget's reference register; the ECO stage had read +1.2 ps and repaired only below 0. It now repairs below its 5 ps margin (on run N's routed database: 3 hold buffers, +5.3 ps, and a routing pass, not yet finished). Hold was met in sign-off on run M's ECO result (+1.6 ps) and on run L's (+7.9 ps). The ECO stage repairs hold only where it misses, to 5 ps on the extracted wires, and run N's needed no buffer (+1.2 ps); the margin at the stage is thin against sign-off's own extraction.
+- Slew: no pin over a limit in sign-off on run M's ECO result. The ECO stage holds slew to 310 ps and moves a slow net's driver to SLVT first (run M: two drivers, ten pins cleared), which keeps the wires.
+- The core clock's skew is 80.6 ps at SS on run N's final database, 0.6 ps over the 80 ps limit, between a merger write-data register (earliest) and a manager bank-write-enable register (latest); 57.0 ps at FF. Every SRAM lead is within its window at both corners after the ECO stage. The skew is the project's own check (`clock_skew` in signoff/pending); sign-off's clocks group passed on run M's ECO result.
+- Static IR drop: 2.90% on VDD and 2.86% on VSS in sign-off on run M's ECO result and 2.91%/2.87% on run L's, over 2%, in the channels between the banks of a pair, with the old grid. Sign-off puts the specification's macro power on top of each macro's Liberty power, so a bank draws 8.8 mW rather than 3 mW, and the channel's rails reached their one M5 strap over up to 4 um. The grid now has M5 at 2.7 um and M8 and M9 at 10 um; a drop study on run L's routed database (`flow/check/ir_study.tcl`, which reproduced sign-off's 20.3 mV as built) gives 6.6 and 6.7 mV (0.95%). Run N is the first routed database with it; its sign-off had not finished when this README was written.
 - Power is 161.6 mW in sign-off on run L against the plan's 100 mW; the macros draw 118.9 mW of it on sign-off's count (64.9 mW of their own Liberty power and the specification's 54 mW on top). The standard cells draw 42.7 mW, of which the clock buffers 19.6 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (run L record), and no RTL change was made for it.
 - The rtl check failed on run H because unpacked arrays were inferred as memories and their flops renamed. With arrays mapped word by word it fails on run I only on 16 lane-field bits that synthesis replaced by constants, which are now listed under [[retimed]], and `signoff run --only rtl` then passes. 90 of 54,335 compare points rest on 20,000 random cycles rather than a proof, and 18 registers behind the listed ones never changed in those cycles.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
-- Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area. The grid's rail via arrays (4.9 million cuts, now 156,607) were a third of each clip's memory, and jemalloc returns each batch's memory and halved pin access. Run L's ECO routing took 3 h 30 min and peaked at 42.0 GB, since each of the router's first three iterations visits every clip of the die however few nets changed, and two of its three attempts stopped on DRT-1231. The ECO stage now routes only when a cell other than a threshold swap changed; `make signoff` from a clean checkout has not yet been run end to end.
+- Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, 2 h 18 min in run M and 3 h 25 min in run N (35.5 GB, beside up to three other jobs), against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area; jemalloc returns each batch's memory. An ECO routing pass costs about 80 minutes, since the router's first three iterations visit every clip of the die however few nets changed, and run L's and run M's ECO routing stopped on DRT-1231 at the same pin. The ECO stage now routes only when a cell changes its layout or a net loses its wire; in run N it needed no routing. A whole `make signoff` on 8 threads is still about seven hours (synthesis to the clock tree about 45 minutes, global routing with its repairs 70 to 80, detailed routing over two hours, the ECO and final stages 35, the views 45, sign-off over an hour and a half), above the five hours aimed at, and none has yet run to its end.
 - The ECO stage's threshold swaps by `repair_timing -sequence vt_swap` left the swapped cells' nets without wires: on run M's ECO result sign-off's lvs found 45 nets open, which the router, having ended with no violation, never saw, and which a stage that counts a flavor swap as no change did not route. The stage now makes its setup swaps itself with `replace_cell` (on run M: 37 swaps, setup -6.1 to +7.0 ps, hold unchanged, no wire lost) and routes any net that a repair leaves without a wire. Run L's ECO result is not affected, since its ECO routed every net without a wire.
 - The scan-shift Liberty models lacked the arcs of scan chains 0 to 10, the 11 chains on `clk` behind the clock gates. With `scan_en` held at 1 the ICG's conditional CLK to GCLK arc, which carries the falling edge only, is always enabled, and OpenSTA then disables the plain arc, so the registers behind the gates had no rising clock edge in that mode (16,968 unconstrained endpoints on run M's routed database). The views stage now leaves the gates' test pins unknown to the timer (`set_logic_dc`), which gives every chain its arcs (22 `scan_in` and 11 `scan_out` groups more, the func models unchanged) and moves the scan-shift SDC's reference register to one near the real mean. Whether sign-off's own scan-shift timing sees the registers behind the gates was not checked.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below. A probe bound into the lanes on all twelve bench runs showed that no lane emits a continuation while its previous one waits (the shortest gap between one lane's emits is 10 cycles, the longest wait 1 cycle), so mutant 23 cannot be reached from the ports.
@@ -75,7 +75,7 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 |---|---|
 | `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
-| `make signoff` | the whole level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/pspg.toml` and the project's own checks with their fault tests (about six hours on 8 threads; detailed routing peaks at 37 GB and the ECO stage's pin access at 41 GB, and `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make signoff` | the whole level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/pspg.toml` and the project's own checks with their fault tests (about seven hours on 8 threads; detailed routing peaks at 37 GB and the ECO stage's pin access at 41 GB, and `ROUTER_ITERATIONS` caps the router's iterations) |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 flow/rc_fit.py DEF SPEF --output FILE` and `flow/rc_correlation.tcl` | fit per-layer wire resistance and capacitance of a routed database to its extraction, and compare the global-route estimate with the extracted timing, before and after the fit |
