@@ -175,11 +175,10 @@ Sign-off's layout, deck and timing groups ran on run N's final database. The log
 check          result on run N
 =============  =========================================================================================
 passed         placement, electrical (no pin over a slew, capacitance or fanout limit), parasitics,
-               corners, lvs
+               corners, lvs, exceptions, constrained, clocks, sdc, power, grid
 slack          fails on hold only: -4.0 ps at SS and FF and -0.5 ps at TT, in both modes, from
                ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains. Setup is met.
-other checks   not finished when these notes were written (grid, power, ir, drc, routing, clocks, sdc,
-               constrained, exceptions, macros)
+other checks   not finished when these notes were written (ir, drc, routing, macros)
 =============  =========================================================================================
 
 On run M's ECO result, with the grid of run L, the same groups passed grid, placement, power, drc, clocks, sdc, constrained, exceptions, corners and macros, and met setup (+7.1 ps), hold (+1.6 ps) and every slew limit. Its static drop was 2.90%, and 45 nets had lost their wires in the ECO, which the ECO stage no longer does.

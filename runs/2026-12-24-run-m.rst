@@ -170,9 +170,15 @@ Sign-off's layout, deck and timing groups ran on run N's final database (``signo
    PASS  parasitics   3 of 3 items passed, 3318 s
    FAIL  slack        30 of 36 items passed, 3323 s
    PASS  corners      11 of 11 items passed, 3324 s
+   PASS  exceptions   3 of 3 items passed, 6138 s
+   PASS  constrained  19 of 19 items passed, 6138 s
+   PASS  clocks       16 of 16 items passed, 6139 s
+   PASS  sdc          21 of 21 items passed, 6140 s
+   PASS  power        4 of 4 items passed, 6491 s
+   PASS  grid         7 of 7 items passed, 6662 s
    PASS  lvs          7 of 7 items passed, 1858 s
 
-Every net now has its parasitics and lvs finds no open, so the ECO stage's own swaps kept the wires. Grid, power, ir, drc, routing, clocks, sdc, constrained, exceptions and macros had not finished when this record was written, so the drop of the new grid in sign-off is still open.
+Every net now has its parasitics and lvs finds no open, so the ECO stage's own swaps kept the wires. Ir, drc, routing and macros had not finished when this record was written, so the drop of the new grid in sign-off is still open.
 
 Hold misses by 4.0 ps at SS and FF on two paths from a scan input to the first register of its chain, in both modes:
 

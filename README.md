@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's timing, layout and deck groups on run M's ECO result (commit db47c35, the old grid) met setup (+7.1 ps), hold (+1.6 ps) and every slew limit and passed drc, clocks, power, placement, grid and macros, but found 45 nets open (lvs, routing, parasitics): the ECO's threshold swaps by `repair_timing` had removed their wires. The ECO stage now makes its own swaps, which keep the wires, moves SRAM leads and slow drivers by threshold flavor too, and routes any net left without a wire (commit 15f7601). Run N, with the denser grid (M5 at 2.7 um, M8 and M9 at 10 um), routed with no violation in 3 h 25 min at 35.5 GB and went through that ECO stage without routing (setup -4.7 to +5.6 ps, hold +1.2 ps on the stage's own extraction). Sign-off's layout, deck and timing groups on run N pass placement, electrical, parasitics, corners and lvs (every wire kept) and miss hold by 4.0 ps on two scan-input paths; its other checks, the static drop of the new grid among them, had not finished when this README was written. A `make signoff` from a clean checkout rebuilt run N's global-route database bit for bit and was stopped at detailed routing, since it could not have finished in the session.
+The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's timing, layout and deck groups on run M's ECO result (commit db47c35, the old grid) met setup (+7.1 ps), hold (+1.6 ps) and every slew limit and passed drc, clocks, power, placement, grid and macros, but found 45 nets open (lvs, routing, parasitics): the ECO's threshold swaps by `repair_timing` had removed their wires. The ECO stage now makes its own swaps, which keep the wires, moves SRAM leads and slow drivers by threshold flavor too, and routes any net left without a wire (commit 15f7601). Run N, with the denser grid (M5 at 2.7 um, M8 and M9 at 10 um), routed with no violation in 3 h 25 min at 35.5 GB and went through that ECO stage without routing (setup -4.7 to +5.6 ps, hold +1.2 ps on the stage's own extraction). Sign-off's layout, deck and timing groups on run N pass placement, electrical, parasitics, corners, lvs (every wire kept), clocks, sdc, constrained, exceptions, power and grid, and miss hold by 4.0 ps on two scan-input paths; ir, drc, routing and macros, the static drop of the new grid among them, had not finished when this README was written. A `make signoff` from a clean checkout rebuilt run N's global-route database bit for bit and was stopped at detailed routing, since it could not have finished in the session.
 
 ## Targets and measured results
 
