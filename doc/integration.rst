@@ -130,7 +130,7 @@ static drop, grid as built, drop study                 0.94% on ``VDD``, 0.95% o
                                                        ``VSS``                        run L's routed database
 =====================================================  =============================  ===============================
 
-Sign-off's drop on run N, the first routed database with the grid as built, had not finished when these notes were written.
+Sign-off's drop on run N, the first routed database with the grid as built, is 0.94% on ``VDD`` and 0.95% on ``VSS`` (6.58 and 6.66 mV), within the 2% limit, with the block's 30 M9 supply pins of each rail as ideal sources. The top level's drop down to those straps must fit in the rest of the ASIC's budget.
 
 Views
 -----
@@ -175,10 +175,11 @@ Sign-off's layout, deck and timing groups ran on run N's final database. The log
 check          result on run N
 =============  =========================================================================================
 passed         placement, electrical (no pin over a slew, capacitance or fanout limit), parasitics,
-               corners, lvs, exceptions, constrained, clocks, sdc, power, grid
+               corners, lvs, exceptions, constrained, clocks, sdc, power, grid, ir (0.94% on
+               ``VDD`` and 0.95% on ``VSS``, 6.58 and 6.66 mV)
 slack          fails on hold only: -4.0 ps at SS and FF and -0.5 ps at TT, in both modes, from
                ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains. Setup is met.
-other checks   not finished when these notes were written (ir, drc, routing, macros)
+other checks   not finished when these notes were written (drc, routing, macros)
 =============  =========================================================================================
 
 On run M's ECO result, with the grid of run L, the same groups passed grid, placement, power, drc, clocks, sdc, constrained, exceptions, corners and macros, and met setup (+7.1 ps), hold (+1.6 ps) and every slew limit. Its static drop was 2.90%, and 45 nets had lost their wires in the ECO, which the ECO stage no longer does.

@@ -178,7 +178,7 @@ Sign-off's layout, deck and timing groups ran on run N's final database (``signo
    PASS  grid         7 of 7 items passed, 6662 s
    PASS  lvs          7 of 7 items passed, 1858 s
 
-Every net now has its parasitics and lvs finds no open, so the ECO stage's own swaps kept the wires. Ir, drc, routing and macros had not finished when this record was written, so the drop of the new grid in sign-off is still open.
+Every net now has its parasitics and lvs finds no open, so the ECO stage's own swaps kept the wires. In the run beside it, ir passed (``PASS  ir  2 of 2 items passed``): 0.94% on VDD and 0.95% on VSS (6.58 and 6.66 mV) over the 30 M9 pin shapes of each rail, against 2.90% on run M's old grid, as the drop study on run L had put it. Drc, routing and macros had not finished when this record was written.
 
 Hold misses by 4.0 ps at SS and FF on two paths from a scan input to the first register of its chain, in both modes:
 

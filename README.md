@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's timing, layout and deck groups on run M's ECO result (commit db47c35, the old grid) met setup (+7.1 ps), hold (+1.6 ps) and every slew limit and passed drc, clocks, power, placement, grid and macros, but found 45 nets open (lvs, routing, parasitics): the ECO's threshold swaps by `repair_timing` had removed their wires. The ECO stage now makes its own swaps, which keep the wires, moves SRAM leads and slow drivers by threshold flavor too, and routes any net left without a wire (commit 15f7601). Run N, with the denser grid (M5 at 2.7 um, M8 and M9 at 10 um), routed with no violation in 3 h 25 min at 35.5 GB and went through that ECO stage without routing (setup -4.7 to +5.6 ps, hold +1.2 ps on the stage's own extraction). Sign-off's layout, deck and timing groups on run N pass placement, electrical, parasitics, corners, lvs (every wire kept), clocks, sdc, constrained, exceptions, power and grid, and miss hold by 4.0 ps on two scan-input paths; ir, drc, routing and macros, the static drop of the new grid among them, had not finished when this README was written. A `make signoff` from a clean checkout rebuilt run N's global-route database bit for bit and was stopped at detailed routing, since it could not have finished in the session.
+The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's timing, layout and deck groups on run M's ECO result (commit db47c35, the old grid) met setup (+7.1 ps), hold (+1.6 ps) and every slew limit and passed drc, clocks, power, placement, grid and macros, but found 45 nets open (lvs, routing, parasitics): the ECO's threshold swaps by `repair_timing` had removed their wires. The ECO stage now makes its own swaps, which keep the wires, moves SRAM leads and slow drivers by threshold flavor too, and routes any net left without a wire (commit 15f7601). Run N, with the denser grid (M5 at 2.7 um, M8 and M9 at 10 um), routed with no violation in 3 h 25 min at 35.5 GB and went through that ECO stage without routing (setup -4.7 to +5.6 ps, hold +1.2 ps on the stage's own extraction). Sign-off's layout, deck and timing groups on run N pass placement, electrical, parasitics, corners, lvs (every wire kept), clocks, sdc, constrained, exceptions, power and grid, and miss hold by 4.0 ps on two scan-input paths; the static drop passes at 0.94% and 0.95% (6.58 and 6.66 mV), and drc, routing and macros had not finished when this README was written. A `make signoff` from a clean checkout rebuilt run N's global-route database bit for bit and was stopped at detailed routing, since it could not have finished in the session.
 
 ## Targets and measured results
 
@@ -28,7 +28,7 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 | south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run I's routed database and in `make check` |
 | scan | 12 chains, split by clock | 11 chains of 1,519 to 1,520 flops on `clk`, 1 of 497 on `clk_axi`; the scan shift simulation passes | run I, `make scan-shift` on its routed netlist |
 | four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles | `make xprop` on run I's routed netlist |
-| static IR drop | 2% per rail | old grid: VDD 2.90%, VSS 2.86% (20.3 and 20.0 mV) in the bank pairs' channels in sign-off on run M's ECO result (run L 2.91% and 2.87%); the grid now in the flow (M5 at 2.7 um, M8 and M9 at 10 um) gives 0.94% and 0.95% in the drop study on run L's database; sign-off on run N, the first routed database with it, had not finished when this README was written | sign-off on run M (db47c35); `flow/check/ir_study.tcl` on run L |
+| static IR drop | 2% per rail | 0.94% on VDD and 0.95% on VSS (6.58 and 6.66 mV) with the grid as built, in sign-off on run N (the drop study on run L gave 0.94% and 0.95%); 2.90% and 2.86% with the old grid on run M's ECO result | sign-off on run N (15f7601, `--only ir`); sign-off on run M (db47c35) |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | bench, workload run, commit of this README |
 | size | about 50,000 cells, `LANES` 4 to 8; the specification's corrected plan is about 165,000 at `LANES = 4` | 171,042 cells (160,393 without buffers and ties, of the 330,000 that the limits allow); sign-off's size check passes | run J synthesis, `signoff run --only size` |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run signoff/pspg.toml --only lock,design,bench,coverage,mutants`, commit of this README |
