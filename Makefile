@@ -228,13 +228,21 @@ early: $(BUILD)/$(CHECKED_STAGE).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
 # the whole level from a clean checkout: layout, views, sign-off and the
-# project's own checks of what sign-off does not measure. every step runs
-# even when an earlier one fails, and the target fails if any did.
+# project's own checks of what sign-off does not measure. sign-off reads the
+# final database and stream only, so the views and the own checks run beside
+# it (about 45 and 30 minutes, mostly on one thread each) and their output
+# follows sign-off's. every step runs even when an earlier one fails, and the
+# target fails if any did.
 SIGNOFF_SCRIPTS ?= check-floorplan check-floorplan-fault own-checks own-checks-fault xprop xprop-fault scan-shift scan-shift-fault
-signoff: views
+signoff: gds
+	@mkdir -p $(BUILD)/logs
 	@failed=0; \
+	( side=0; $(MAKE) views || side=1; \
+	  for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check CHECKED_STAGE=6_final XPROP_NETLIST=$(BUILD)/6_final.v || side=1; done; \
+	  exit $$side ) > $(BUILD)/logs/signoff_side.log 2>&1 & side_pid=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed=1; \
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check CHECKED_STAGE=6_final XPROP_NETLIST=$(BUILD)/6_final.v || failed=1; done; \
+	wait $$side_pid || { failed=1; echo "views or own checks failed (their log follows)"; }; \
+	cat $(BUILD)/logs/signoff_side.log; \
 	exit $$failed
 
 clean:
