@@ -117,12 +117,14 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sums | jemalloc
 	$(ROUTER) -log $(BUILD)/logs/5_route.log $(FLOW)/route.tcl
 
 # the timing ECO on the routed database: extraction in a session of its own,
-# then the repair and the routing of what it changed; the final stage reads it
+# hold in scan shift by threshold swaps in a second, then the functional
+# repair and the routing of what it changed; the final stage reads it
 $(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
-	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/route_eco.tcl $(SDC) $(SETTINGS))
+	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.sums | jemalloc
 	STAGE=5_route $(OPENROAD) -log $(BUILD)/logs/5_route_extract.log $(FLOW)/extract.tcl
+	$(OPENROAD) -log $(BUILD)/logs/5_eco_shift.log $(FLOW)/route_eco_shift.tcl
 	$(ROUTER) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
 
 $(BUILD)/final.sums: $(BUILD)/5_eco.odb FORCE

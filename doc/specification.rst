@@ -278,7 +278,7 @@ Each SRAM clock pin loads 25 fF. An x4 buffer in the driver's place took 60 to 9
 
 The tree stage sizes the delay chains on the placement estimate in three timing updates. The first adds one delay buffer to every chain whose pin is more than 8 ps ahead of its target, the second reads that buffer's delay and adds as many more as the rest of the gap needs, and the third reads the result. In run K (the section Run K: the committed flow by make of the run J record) the SRAM clock pins then led their neighbors by 14.4 to 39.5 ps on that estimate.
 
-After routing and extraction every SRAM clock pin must lead the mean arrival of its neighbors by 15 to 45 ps at SS and by 5 to 45 ps at FF, with each arrival taken midway between early and late. The flow holds the SS window (``macro_clock_window``), and the clock report of the hand-off checks both corners. The SRAM clock pins are meant to be the earliest sinks of the core clock (lane 1's was the earliest in run I), so with a lead of 45 ps the core clock's skew stays within 80 ps as long as no register arrives more than 35 ps after the mean of an SRAM's neighbors. The lower bound keeps hold on the write data. In run I, whose chains were sized on the placement estimate alone, lane 1's SRAM clock pin came out 42 to 68 ps ahead of its neighboring flops after extraction, and bank 1's level with them (-3.4 to +6.8 ps), where eight of its write-data pins missed hold at FF by up to 2.5 ps.
+After routing and extraction every SRAM clock pin must lead the mean arrival of its neighbors by 15 to 45 ps at SS and by 5 to 45 ps at FF, with each arrival taken midway between early and late. The flow holds the SS window (``macro_clock_window``), and the clock report of the hand-off checks both corners. The SRAM clock pins are meant to be the earliest sinks of the core clock (lane 1's was the earliest in run I), so with a lead of 45 ps the core clock's skew stays within 80 ps as long as no register arrives more than 35 ps after the mean of an SRAM's neighbors. The lower bound keeps hold on the write data. In run I, whose chains were sized on the placement estimate alone, lane 1's SRAM clock pin came out 42 to 68 ps ahead of its neighboring flops after extraction, and bank 1's level with them (-3.4 to +6.8 ps), where eight of its write-data pins missed hold at FF by up to 2.5 ps. On run N's final database the skew at SS was 80.6 ps, between a merger write-data register (earliest) and a manager bank-write-enable register (latest), so the SRAM pins were not the extremes. The ECO stage therefore reads the skew over the registers and SRAM clock pins at SS from the extracted wires and, while it exceeds 74 ps, moves the leaf buffers of the sinks at one end by threshold flavor, RVT for the earliest or SLVT for the latest, whichever end needs fewer buffers, in up to four rounds. The swaps keep every wire. A sink on an SRAM chain's driver or behind a clock gate's output is not moved this way.
 
 Global routing sets the leads on its own estimate, before its repairs, and reports them after. In run J, before the feeds had repeaters, that estimate put six SRAMs 13 to 90 ps late where the tree stage had them 19 to 42 ps early, and with the chains shortened from it, hold repair found 2,482 endpoints under its 12 ps margin. With the repeaters (run L, the run record Run L: the grid's rail vias, the router's memory and the ECO stage) every lead on the global-route estimate was within 7.3 ps of the extraction, and the extraction put every SRAM 0 to 7.3 ps later. The global-route stage therefore retunes a chain whose lead lies below 22 ps (the window's 15 ps plus 7 ps for that shift) or above 45 ps, aiming at 35 ps, and the ECO stage reads the leads again from the extracted wires with the window itself and an aim of 30 ps. A chain that is retuned gains or loses ``round((lead - aim) / d)`` delay buffers ahead of its driver, where ``d`` is the delay of the chain's last delay buffer read off the arrivals (at least 5 ps, and 18 ps for a chain without a delay buffer). Only delay buffers are removed, and the feed and its repeaters stay. New buffers are legalized and routed with the stage's other changes, and the leads are next measured by the clock report. Run M is the first run with the retune at global routing.
 
@@ -289,7 +289,7 @@ After extraction in run M, 8 of the 14 leads came out 7 to 14 ps below the globa
 Scan
 ----
 
-Every register is a scan flip-flop (SDFH, whose only output is inverted, so each stage inverts the shifted data). After global placement the flops of each clock domain are cut west to east into stripes of equal count, 11 for ``clk`` and 1 for ``clk_axi``, and each chain runs down the west half of its stripe and back up the east half, from ``scan_in[i]`` to ``scan_out[i]`` on the north edge. No chain ends on a reset pipeline stage. The clock gates take ``scan_en`` on their test pin, so every register shifts. Hold on the shift paths is repaired together with the functional paths, with ``scan_en`` left free in the flow.
+Every register is a scan flip-flop (SDFH, whose only output is inverted, so each stage inverts the shifted data). After global placement the flops of each clock domain are cut west to east into stripes of equal count, 11 for ``clk`` and 1 for ``clk_axi``, and each chain runs down the west half of its stripe and back up the east half, from ``scan_in[i]`` to ``scan_out[i]`` on the north edge. No chain ends on a reset pipeline stage. The clock gates take ``scan_en`` on their test pin, so every register shifts. Hold on the shift paths is repaired together with the functional paths, with ``scan_en`` left free in the flow. On the routed database the ECO stage also reads hold in the scan shift mode itself, in a session of its own with the shift constraints and the clock gates' test pins left unknown to the timer (as sign-off times the registers behind the gates). It mends a path under the 5 ps margin by threshold swaps first and by hold buffers where the swaps leave a miss; the buffers are legalized in that session and routed by the ECO session with its own edits. Sign-off read run N's ECO result at -4.0 ps in this mode, on the paths from ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains, which the ECO had read only in the functional mode with ``scan_en`` held at 0, where those paths are not timed.
 
 Floorplan
 ---------
@@ -384,4 +384,4 @@ other ports in functional mode   376 ps
 every port in scan shift         4 ns    of 10 ns
 ===============================  ======  =========================================
 
-Synthesis maps the logic to LVT and RVT cells, with the flops, ties and buffers in LVT. SLVT cells are left to the timing repair from placement on, which swaps a cell to SLVT only on a failing path, so the flavor ends up on the critical cones of the lanes, the manager and the merger. At most 25% of the standard cells may be SLVT, which the project's threshold-voltage check counts on the routed database. On the routed database the ECO stage swaps the combinational cells of the worst path to SLVT, path by path, until setup holds a 5 ps margin, and leaves a cell as it is where its output has less than 15 ps of hold slack. A swap keeps the cell's layout and wires, so these swaps need no routing.
+Synthesis maps the logic to LVT and RVT cells, with the flops, ties and buffers in LVT. SLVT cells are left to the timing repair from placement on, which swaps a cell to SLVT only on a failing path, so the flavor ends up on the critical cones of the lanes, the manager and the merger. At most 25% of the standard cells may be SLVT, which the project's threshold-voltage check counts on the routed database. On the routed database the ECO stage swaps the combinational cells of the worst path to SLVT, path by path, until setup holds a 5 ps margin, and leaves a cell as it is where its output has less than 15 ps of hold slack. A swap keeps the cell's layout and wires, so these swaps need no routing. Hold on the routed database is mended by threshold swaps first as well: on each path under the ECO stage's 5 ps hold margin the combinational cells go one flavor slower (SLVT to LVT, LVT to RVT) where their output keeps 25 ps of setup slack, in up to six rounds, and only what the swaps leave gets hold buffers, which need a routing pass. A path from or to a port is held to the margin plus the distance of the port budgets' reference register from the mean clock arrival at either corner, since the stage loads both corners and sign-off one at a time.

@@ -1,10 +1,12 @@
 source flow/pspg/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
-open_stage 5_route
+source flow/pspg/eco_procs.tcl
+# the routed database after the scan-shift session's threshold swaps, which
+# kept every wire, so that the extraction of the routed database holds
+open_stage 5_eco_shift
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 source flow/pspg/rc_layers.tcl
 dict for {layer resistance} $top_supply_resistance {
@@ -24,8 +26,19 @@ foreach {layer adjustment} $global_route_adjustment {
 global_route -congestion_iterations $global_route_iterations -allow_congestion
 estimate_parasitics -placement
 
-# timing from the routed wires, extracted in a session of its own
+# timing from the routed wires, extracted in a session of its own. the
+# constraints are read once the wires are, as sign-off reads them: the port
+# budgets count from the register nearest the mean clock arrival, which the
+# constraints pick as they are read. read before the parasitics, they picked
+# it from arrivals without wires, and on run N this stage read hold on two
+# scan-input paths at +1.2 ps where sign-off read -4.0 ps. the extracted
+# wires are read again after the constraints' loads
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+read_constraints $::env(FUNC_SDC)
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+
+set port_offset [reference_offset clk]
+puts [format "eco: the port budgets' reference register lies up to %.1f ps from the mean clock arrival at a corner" $port_offset]
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed slack setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -34,9 +47,16 @@ puts [format "eco: routed slack setup %.1f ps, hold %.1f ps" $setup_before $hold
 # and which nets hold wires
 set before [eco_snapshot $block]
 set wired {}
+set unwired 0
 foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+    if {[$net getWire] ne "NULL"} {
+        dict set wired [$net getName] 1
+    } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] >= 2} {
+        incr unwired
+    }
 }
+# the scan-shift session's hold buffers come placed, with their nets unrouted
+puts "eco: $unwired signal nets with two or more pins and no wire"
 
 # SRAM clock leads from the extracted wires, first by the threshold flavor
 # of the chain's cells, which keeps every wire: SLVT to bring the pin
@@ -177,6 +197,93 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 }
 
+# the core clock's skew over its registers and SRAM clock pins at the slow
+# corner, which the specification holds to 80 ps: run N's final database read
+# 80.6 ps, between a merger register on a short branch (earliest) and a
+# manager register on a long one (latest). the leaf buffers of the registers
+# at the extremes change threshold flavor, which keeps every wire: RVT holds
+# the earliest back, SLVT brings the latest forward, on the side that needs
+# fewer buffers. the SRAM pins lead by design, and their chains are not
+# touched here.
+proc clock_sink_arrivals {clock} {
+    global macro_clock_pins
+    set block [ord::get_db_block]
+    set arrivals {}
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all $clock]} { stop "skew: no register on $clock has an arrival" }
+    dict for {pin corners} [dict get $all $clock] {
+        if {[dict exists $corners slow]} { dict set arrivals $pin [expr {[dict get $corners slow] * 1e12}] }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term $macro_clock_pins {
+            set iterm [$inst findITerm $term]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/$term"]
+            dict set arrivals $pin [pin_arrival "[$inst getName]/$term"]
+        }
+    }
+    return $arrivals
+}
+
+# the clock buffer that drives a sink, or "" for an SRAM chain's driver, a
+# clock gate or anything else
+proc leaf_buffer {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return "" }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match macro_clock_* [$driver getName]]} { return "" }
+    return $driver
+}
+
+proc trim_clock_skew {clock aim rounds} {
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set arrivals [clock_sink_arrivals $clock]
+        set ranked [lsort -real -stride 2 -index 1 $arrivals]
+        set first [lindex $ranked 1]
+        set last [lindex $ranked end]
+        set skew [expr {$last - $first}]
+        puts [format "eco: %s skew %.1f ps at the slow corner (earliest %s, latest %s), aim %.1f ps" \
+            $clock $skew [get_full_name [lindex $ranked 0]] [get_full_name [lindex $ranked end-1]] $aim]
+        if {$skew <= $aim} break
+        # leaf buffers of the sinks too early for the latest, and of those too
+        # late for the earliest; a side with a sink that hangs on no plain
+        # buffer, or on one that has no slower (faster) flavor, is passed over
+        set sides {}
+        foreach side {early late} flavor {R SL} {
+            set buffers {}
+            set stuck 0
+            dict for {pin time} $arrivals {
+                if {$side eq "early" ? $time >= $last - $aim : $time <= $first + $aim} continue
+                set driver [leaf_buffer $pin]
+                if {$driver eq ""} { set stuck 1; break }
+                set master [[$driver getMaster] getName]
+                set other [regsub {_[A-Z]+$} $master _$flavor]
+                if {$other eq $master || [get_lib_cells -quiet $other] eq ""} { set stuck 1; break }
+                dict set buffers $driver $other
+            }
+            if {!$stuck} { dict set sides $side $buffers }
+        }
+        if {![dict size $sides]} {
+            puts "eco: no leaf buffer at either end of the $clock tree can change its flavor"
+            break
+        }
+        set side [lindex [lsort -integer -index 1 [lmap {side buffers} $sides {list $side [dict size $buffers]}]] 0 0]
+        dict for {driver other} [dict get $sides $side] {
+            replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $other] 0]
+            incr swaps
+        }
+        puts "eco: skew round $round, [dict size [dict get $sides $side]] leaf buffers of the $side sinks to [expr {$side eq "early" ? "RVT" : "SLVT"}]"
+    }
+    return $swaps
+}
+set skew_aim 74
+if {[trim_clock_skew clk $skew_aim 4]} {
+    estimate_parasitics -placement
+    foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
+}
+
 # setup by threshold swaps of our own. the combinational cells of the worst
 # path go to SLVT where their output keeps hold slack in hand, path by
 # path, until the margin holds or a path has nothing left to swap.
@@ -232,14 +339,25 @@ foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
-# hold buffers need new wires, so hold is repaired only where it misses,
-# to a margin for the sign-off's own extraction and its typical corner. with
-# the global-route stage's 12 ps, run L's routed database took 536 buffers.
-# the buffers can cost setup, which threshold swaps then win back.
-if {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {
-    unset_case_analysis [get_ports $scan_enable_port]
+# hold with the scan enable left free, as at global routing, so that the
+# shift paths are held too: first by threshold swaps, then by buffers where
+# those leave a miss. the buffers can cost setup, which threshold swaps then
+# win back. with the global-route stage's 12 ps, run L's routed database
+# took 536 buffers; hold is repaired only where it misses, to a margin for
+# sign-off's own extraction and its typical corner
+set hold_setup_guard 25
+unset_case_analysis [get_ports $scan_enable_port]
+if {[hold_by_flavor $eco_hold_margin [expr {$eco_hold_margin + $port_offset}] $hold_setup_guard 6]} {
+    estimate_parasitics -placement
+    foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
+    puts [format "eco: after the hold swaps setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+set hold_buffers [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
+if {$hold_buffers} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-    set_case_analysis 0 [get_ports $scan_enable_port]
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+if {$hold_buffers} {
     swap_to_margin $eco_setup_margin $swap_hold_guard 200
 }
 puts [format "eco: repaired slack setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -252,7 +370,7 @@ dict for {name flag} $wired {
 }
 set changed [eco_changed_instances $block $before]
 puts "eco: [dict size $changed] instances changed their layout, $lost nets lost their wires"
-if {[dict size $changed] || $lost} {
+if {[dict size $changed] || $lost || $unwired} {
     # only new and resized cells move while they are legalized
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {

@@ -75,7 +75,7 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 |---|---|
 | `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
-| `make signoff` | the whole level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/pspg.toml` and the project's own checks with their fault tests (about seven hours on 8 threads; detailed routing peaks at 37 GB and the ECO stage's pin access at 41 GB, and `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make signoff` | the whole level from a clean checkout to the GDS, then `signoff run signoff/pspg.toml` with the hand-off views and the project's own checks (with their fault tests) beside it (about seven hours on 8 threads before the views and own checks ran beside sign-off; detailed routing peaks at 37 GB and the ECO stage's pin access at 41 GB, and `ROUTER_ITERATIONS` caps the router's iterations) |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 flow/rc_fit.py DEF SPEF --output FILE` and `flow/rc_correlation.tcl` | fit per-layer wire resistance and capacitance of a routed database to its extraction, and compare the global-route estimate with the extracted timing, before and after the fit |
