@@ -22,7 +22,11 @@ proc reference_offset {clock} {
 # RVT) where their output keeps setup slack in hand, round by round. hold
 # buffers need a routing pass, which on run N's routed database took 75
 # minutes for its first iteration alone, for three buffers
-proc hold_by_flavor {margin port_margin setup_guard rounds} {
+# with registers set, a path whose combinational cells have no slower
+# flavor left has its launching register moved one flavor slower, which
+# slows its clock to output for every path that it starts; the caller
+# answers for setup on those paths
+proc hold_by_flavor {margin port_margin setup_guard rounds {registers 0}} {
     set swaps 0
     set slower {SL L L R}
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -32,15 +36,16 @@ proc hold_by_flavor {margin port_margin setup_guard rounds} {
         # is read first. a path's pins run from the endpoint back to the
         # clock source
         set paths [lmap path_end $ends {
+            set start [get_property $path_end startpoint]
             list [$path_end slack] \
-                [expr {[[get_property $path_end startpoint] is_top_level_port] || [[get_property $path_end endpoint] is_top_level_port]}] \
-                [[$path_end path] pins]
+                [expr {[$start is_top_level_port] || [[get_property $path_end endpoint] is_top_level_port]}] \
+                [[$path_end path] pins] [expr {[$start is_top_level_port] ? "" : [$start instance]}]
         }]
         set cells {}
         set short 0
         set stuck 0
         foreach entry $paths {
-            lassign $entry slack port pins
+            lassign $entry slack port pins launch
             if {$slack * 1e12 >= ($port ? $port_margin : $margin)} continue
             incr short
             set found 0
@@ -61,6 +66,16 @@ proc hold_by_flavor {margin port_margin setup_guard rounds} {
                 if {$clock_cell} continue
                 dict set cells [get_full_name $inst] $other
                 set found 1
+            }
+            if {!$found && $registers && $launch ne ""} {
+                set master [get_property $launch ref_name]
+                if {[regexp {^SDF.*_([A-Z]+)$} $master -> flavor] && [dict exists $slower $flavor]} {
+                    set other [regsub {_[A-Z]+$} $master _[dict get $slower $flavor]]
+                    if {[get_lib_cells -quiet $other] ne ""} {
+                        dict set cells [get_full_name $launch] $other
+                        set found 1
+                    }
+                }
             }
             if {!$found} { incr stuck }
         }

@@ -401,6 +401,11 @@ if {[dict size $changed] || $lost || $unwired} {
     # worked on, and sign-off's routing check, which runs the router's
     # checker afresh, found the database clean. the count is reported, and
     # sign-off's routing check judges.
+    # the router holds each batch of clips with the routed wires around them:
+    # on 12 threads this pass reached 42 GB at a fifth of its first
+    # iteration in run O and was killed for want of memory (run L peaked at
+    # 42.0 GB on 8), so it runs on 8 threads at most
+    set_thread_count [expr {min($threads, 8)}]
     set drc_report $build_dir/reports/5_eco_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         file delete $drc_report

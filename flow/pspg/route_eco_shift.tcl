@@ -42,8 +42,15 @@ set port_offset [reference_offset clk]
 puts [format "eco shift: the port budgets' reference register lies up to %.1f ps from the mean clock arrival at a corner" $port_offset]
 puts [format "eco shift: routed slack setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# the margin of this mode: on run N's routed database (the same as run O's)
+# this session read the worst shift hold at -4.2 ps where sign-off read
+# -4.0 ps and the scan-shift view -4.6 ps, so its figure stands within a
+# fraction of a picosecond of sign-off's, and 2 ps is held. setup in this
+# mode has the 10 ns shift period; the functional session that follows
+# answers for setup on the paths of registers slowed here
+set shift_hold_margin 2
 set before [eco_snapshot $block]
-set swaps [hold_by_flavor $eco_hold_margin [expr {$eco_hold_margin + $port_offset}] 25 6]
+set swaps [hold_by_flavor $shift_hold_margin [expr {$shift_hold_margin + $port_offset}] 25 6 1]
 if {[dict size [eco_changed_instances $block $before]]} {
     stop "a threshold swap changed an instance's layout"
 }
@@ -57,8 +64,8 @@ puts [format "eco shift: %d threshold swaps, slack setup %.1f ps, hold %.1f ps" 
 # what the swaps leave gets hold buffers in this mode. they are legalized
 # here, with every other cell in place, and their nets lose their wires, so
 # that the ECO session's router routes them with its own edits
-if {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {[sta::worst_slack_cmd min] * 1e12 < $shift_hold_margin} {
+    repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
     set changed [eco_changed_instances $block $before]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
