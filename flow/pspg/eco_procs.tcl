@@ -24,8 +24,9 @@ proc reference_offset {clock} {
 # minutes for its first iteration alone, for three buffers
 # with registers set, a path whose combinational cells have no slower
 # flavor left has its launching register moved one flavor slower, which
-# slows its clock to output for every path that it starts; the caller
-# answers for setup on those paths
+# slows its clock to output for every path that it starts, or, from a port,
+# its capturing register's leaf buffer moved to SLVT; the caller answers for
+# setup and hold on the paths of the registers moved
 proc hold_by_flavor {margin port_margin setup_guard rounds {registers 0}} {
     set swaps 0
     set slower {SL L L R}
@@ -67,6 +68,20 @@ proc hold_by_flavor {margin port_margin setup_guard rounds {registers 0}} {
                 dict set cells [get_full_name $inst] $other
                 set found 1
             }
+            # a path from a port has no register to slow: its capturing
+            # register's leaf buffer goes to SLVT instead, which brings that
+            # register's clock and those of its leaf neighbors earlier
+            if {!$found && $registers && $launch eq ""} {
+                set leaf [clock_leaf_buffer [sta::sta_to_db_inst [[lindex $pins 0] instance]]]
+                if {$leaf ne ""} {
+                    set master [[$leaf getMaster] getName]
+                    set other [regsub {_[A-Z]+$} $master _SL]
+                    if {$other ne $master && [get_lib_cells -quiet $other] ne ""} {
+                        dict set cells [$leaf getName] $other
+                        set found 1
+                    }
+                }
+            }
             if {!$found && $registers && $launch ne ""} {
                 set master [get_property $launch ref_name]
                 if {[regexp {^SDF.*_([A-Z]+)$} $master -> flavor] && [dict exists $slower $flavor]} {
@@ -90,3 +105,12 @@ proc hold_by_flavor {margin port_margin setup_guard rounds {registers 0}} {
     return $swaps
 }
 
+
+# the plain clock buffer that drives a register's clock pin, or ""
+proc clock_leaf_buffer {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} { return "" }
+    set driver [[[$clock getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match macro_clock_* [$driver getName]]} { return "" }
+    return $driver
+}

@@ -346,6 +346,13 @@ if {[sta::worst_slack_cmd max] < 0} {
 # took 536 buffers; hold is repaired only where it misses, to a margin for
 # sign-off's own extraction and its typical corner
 set hold_setup_guard 25
+# the hold margin on the extracted wires. setup.tcl's 5 ps was a guess; the
+# figures since: this stage read run M's ECO result at +1.7 ps where sign-off
+# read +1.6 ps, and the scan-shift session read run N's routing at -4.2 ps
+# where sign-off read -4.0 ps. 2 ps is held here, as in the shift session,
+# since each hold buffer costs a routing pass of the whole die, and run O's
+# first routing pass for 8 buffers broke clk_axi's port net (DRT-0206)
+set eco_hold_margin 2
 unset_case_analysis [get_ports $scan_enable_port]
 if {[hold_by_flavor $eco_hold_margin [expr {$eco_hold_margin + $port_offset}] $hold_setup_guard 6]} {
     estimate_parasitics -placement
@@ -415,10 +422,21 @@ if {[dict size $changed] || $lost || $unwired} {
         } message]
         if {!$failed} break
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [expr {[info exists route_log] ? $route_log : ""}]]
-        if {$attempt >= $eco_route_attempts || ![string match *DRT-1231* $message] || ![llength $pins]} {
+        # a net whose connectivity the router broke (DRT-0206, on clk_axi's
+        # port net in run O, which no edit touched) loses its wire as well
+        foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} [expr {[info exists route_log] ? $route_log : ""}]] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "eco: $name loses its wire, since the router broke its connectivity"
+                lappend pins $line {}
+            }
+        }
+        if {$attempt >= $eco_route_attempts || !([string match *DRT-1231* $message] || [string match *DRT-0206* $message]) || ![llength $pins]} {
             stop "detailed routing of the eco, attempt $attempt: $message"
         }
         foreach {line pin} $pins {
+            if {$pin eq ""} continue
             set iterm [$block findITerm $pin]
             if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
                 odb::dbWire_destroy [[$iterm getNet] getWire]
