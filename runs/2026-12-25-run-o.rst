@@ -1,0 +1,50 @@
+Run O: make signoff from a clean checkout, the ECO in scan shift, and the skew trim
+===================================================================================
+
+Run O is a ``make signoff THREADS=12`` in a fresh clone of the repository with an empty build folder (``/var/cache/pspg-work/rel``, its ``build`` a link to an empty folder), started at commit b9f553f at 05:03. The frozen RTL (59591f2) and every stage up to detailed routing are those of run N. While the run went on, the clone was brought forward to later commits, each time between stages or while a stage's own process ran on, by stopping only the ``make`` process and starting ``make signoff`` again once the stage had written its database; make compares its inputs by content, so each stage ran with the scripts of the commit named below:
+
+=================================  ==========  ==============================================================
+stages                             commit      what the commit changed for them
+=================================  ==========  ==============================================================
+synthesis to global placement      b9f553f     nothing (the run's first commit)
+placement to detailed routing      fd71eeb     the Makefile's ``signoff`` recipe only
+ECO, first attempt                 da722f5     the ECO stage (scan-shift session, skew trim, hold swaps)
+ECO, second attempt, and on        11fb38f     the ECO stage (shift margin, register swaps, 8 routing threads)
+=================================  ==========  ==============================================================
+
+Why
+---
+
+Sign-off on run N (the run record Runs M and N: threshold-swap ECO, SRAM leads at global routing, and a denser grid) failed on hold alone, -4.0 ps at SS and FF in scan shift on the paths from ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains, and the project's clock report read 80.6 ps of skew on the core clock at SS against 80 ps. A whole ``make signoff`` on 8 threads took about seven hours, so none had run to its end in a working session.
+
+- The ECO stage had read hold only in the functional mode, with ``scan_en`` held at 0 by case analysis, where the shift paths are not timed (its repair left the enable free, but only when the functional paths missed). It now reads the shift constraints in a session of its own (``flow/pspg/route_eco_shift.tcl``), with the clock gates' test pins left unknown to the timer as in the views.
+- The ECO stage read the constraints before the extracted wires, so the port budgets' reference register, which the constraints pick as they are read, was picked from arrivals without wires. It now reads them after the wires, as sign-off does, and so does the final stage's report. On this run's databases the register picked with both corners loaded lay 0.1 to 0.4 ps from each corner's mean arrival.
+- The skew: the leaf buffers at one end of the core clock change threshold flavor while the skew at SS exceeds 74 ps.
+- Hold is mended by threshold swaps before any buffer, since a hold buffer costs a routing pass of the whole die.
+- Time: the run used 12 threads, and the views and the project's own checks run beside sign-off.
+
+Stages to detailed routing
+--------------------------
+
+The database of every stage up to global routing is the same as run N's: the global-route database has the same MD5 sum (e98820f4...), so those stages repeat exactly whatever the thread count. Detailed routing on 12 threads gave the same count of violations after each iteration as run N's on 8 (47,538, 7,360, 5,395, 126, 0).
+
+==========================  =========  ======================================================
+stage                       time       notes
+==========================  =========  ======================================================
+synthesis                   4 min      05:03 to 05:07
+floorplan and grid          1 min
+global placement            5 min
+placement                   5 min
+clock tree (both steps)     11 min     05:19 to 05:30
+global routing and repairs  41 min     05:30 to 06:11; run N on 5 threads: 71 min
+detailed routing            50 min     06:12 to 07:02, 5 iterations, peak 39.6 GB (run N on 8 threads: 3 h 25 min beside other jobs, 35.5 GB)
+==========================  =========  ======================================================
+
+From a clean checkout to a routed database took two hours, against about four and a half on 8 threads in runs M and N, which shared the machine with other jobs.
+
+ECO stage
+---------
+
+First attempt (da722f5). The scan-shift session read the routed database at -4.2 ps of hold (sign-off had read -4.0 ps on run N's, which has the same routing). 27 threshold swaps left 24 endpoints under 5 ps, the worst at -1.0 ps on bank 3's write data, and took 24 hold buffers. The functional session then trimmed the skew from 80.6 to 72.5 ps by moving one leaf buffer of the latest registers (``u_aem.bank_write_enable[7]``'s) to SLVT, and 78 swaps on 6 paths took setup from -4.7 to +5.6 ps, as in run N. The router, on 12 threads, reached 42.1 GB two minutes into its first iteration, a fifth of the die, and the process was killed for want of memory (``Killed``, make's error 137).
+
+Second attempt (11fb38f). The shift session holds 2 ps, since its figure stood within 0.2 ps of sign-off's on the same routing, and where a path's logic has no slower flavor left its launching register goes one flavor slower. Ten swaps took the shift hold from -4.2 to -0.6 ps and left two endpoints, which took two hold buffers (+2.2 ps). The functional session read setup -4.7 ps and hold +2.2 ps, trimmed the skew to 72.5 ps as before, mended 17 paths of hold with the scan enable free by 20 swaps, put in hold buffers for the 8 paths left (12 instances changed) and took setup to +5.6 ps again. The routing of the changed nets runs on 8 threads.
