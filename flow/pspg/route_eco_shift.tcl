@@ -45,10 +45,13 @@ puts [format "eco shift: routed slack setup %.1f ps, hold %.1f ps" [expr {[sta::
 # the margin of this mode: on run N's routed database (the same as run O's)
 # this session read the worst shift hold at -4.2 ps where sign-off read
 # -4.0 ps and the scan-shift view -4.6 ps, so its figure stands within a
-# fraction of a picosecond of sign-off's, and 2 ps is held. setup in this
+# fraction of a picosecond of sign-off's, and 1 ps is held. (2 ps in run O's
+# third ECO attempt left one path at +1.3 ps for a hold buffer, and its
+# routing pass broke clk_axi's port net in the router's third iteration,
+# DRT-0206, as in the second attempt; the router's failure is open.) setup in this
 # mode has the 10 ns shift period; the functional session that follows
 # answers for setup on the paths of registers slowed here
-set shift_hold_margin 2
+set shift_hold_margin 1
 set before [eco_snapshot $block]
 set swaps [hold_by_flavor $shift_hold_margin [expr {$shift_hold_margin + $port_offset}] 25 6 1]
 if {[dict size [eco_changed_instances $block $before]]} {
