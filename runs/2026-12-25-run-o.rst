@@ -9,7 +9,9 @@ stages                             commit      what the commit changed for them
 synthesis to global placement      b9f553f     nothing (the run's first commit)
 placement to detailed routing      fd71eeb     the Makefile's ``signoff`` recipe only
 ECO, first attempt                 da722f5     the ECO stage (scan-shift session, skew trim, hold swaps)
-ECO, second attempt, and on        11fb38f     the ECO stage (shift margin, register swaps, 8 routing threads)
+ECO, second attempt                11fb38f     the ECO stage (shift margin, register swaps, 8 routing threads)
+ECO, third attempt                 2ff6d9a     the ECO stage (2 ps margin, leaf swaps for port paths, DRT-0206)
+ECO, fourth attempt, and on        fcc65ed     the scan-shift session's margin (1 ps)
 =================================  ==========  ==============================================================
 
 Why
@@ -47,4 +49,8 @@ ECO stage
 
 First attempt (da722f5). The scan-shift session read the routed database at -4.2 ps of hold (sign-off had read -4.0 ps on run N's, which has the same routing). 27 threshold swaps left 24 endpoints under 5 ps, the worst at -1.0 ps on bank 3's write data, and took 24 hold buffers. The functional session then trimmed the skew from 80.6 to 72.5 ps by moving one leaf buffer of the latest registers (``u_aem.bank_write_enable[7]``'s) to SLVT, and 78 swaps on 6 paths took setup from -4.7 to +5.6 ps, as in run N. The router, on 12 threads, reached 42.1 GB two minutes into its first iteration, a fifth of the die, and the process was killed for want of memory (``Killed``, make's error 137).
 
-Second attempt (11fb38f). The shift session holds 2 ps, since its figure stood within 0.2 ps of sign-off's on the same routing, and where a path's logic has no slower flavor left its launching register goes one flavor slower. Ten swaps took the shift hold from -4.2 to -0.6 ps and left two endpoints, which took two hold buffers (+2.2 ps). The functional session read setup -4.7 ps and hold +2.2 ps, trimmed the skew to 72.5 ps as before, mended 17 paths of hold with the scan enable free by 20 swaps, put in hold buffers for the 8 paths left (12 instances changed) and took setup to +5.6 ps again. The routing of the changed nets runs on 8 threads.
+Second attempt (11fb38f). The shift session holds 2 ps, since its figure stood within 0.2 ps of sign-off's on the same routing, and where a path's logic has no slower flavor left its launching register goes one flavor slower. Ten swaps took the shift hold from -4.2 to -0.6 ps and left two endpoints, which took two hold buffers (+2.2 ps). The functional session read setup -4.7 ps and hold +2.2 ps, trimmed the skew to 72.5 ps as before, mended 17 paths of hold with the scan enable free by 20 swaps, put in hold buffers for the 8 paths left (12 instances changed) and took setup to +5.6 ps again. The routing of the changed nets ran on 8 threads: its first iteration took 30 minutes and left 111 markers, the second and third 34 each, and in the fourth, a guides-tiles iteration, the router stopped on its own connectivity check: ``Error: clk_axi 1 pin not visited #guides = 19``, ``checkConnectivity break, net clk_axi`` (DRT-0206). No edit had touched ``clk_axi``'s port net, and the router had warned at its start that no routing track passes through the center of that port's pin (DRT-0422).
+
+Third attempt (2ff6d9a). The functional session holds 2 ps, since the stage's hold figures stood within 0.2 ps of sign-off's (+1.7 against +1.6 ps on run M, -4.2 against -4.0 ps on run N); a path from a port whose logic has no slower flavor left moves its capturing register's leaf buffer to SLVT; and the routing's retry was to treat DRT-0206 like DRT-1231. The shift session's 12 swaps (two of them leaf buffers) took its hold from -4.2 to +1.3 ps, one path from a scan input stayed under 2.2 ps and got a hold buffer (+2.2 ps). The functional session read hold +2.2 ps, needed no buffer, and trimmed the skew and repaired setup as before (72.5 ps, +5.6 ps). Routing the buffer's three nets took 20 minutes for the first iteration (43 markers), and the router stopped again in its fourth iteration on ``clk_axi`` (DRT-0206) after 34 markers in the second and third. The retry did not run: the router's lines go to the log and not to the stage's copy of its output, so the stage found no net to take the wire from, and stopped.
+
+Fourth attempt (fcc65ed). The shift session holds 1 ps, five times the 0.2 ps by which its figure stood from sign-off's on run N's routing, so that the path at +1.3 ps needs no buffer and the stage no routing. This margin was lowered after the third attempt had shown that path, and the record says so; the router's failure on ``clk_axi`` is open, and any later hold buffer meets it again.

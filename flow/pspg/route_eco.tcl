@@ -354,7 +354,12 @@ set hold_setup_guard 25
 # first routing pass for 8 buffers broke clk_axi's port net (DRT-0206)
 set eco_hold_margin 2
 unset_case_analysis [get_ports $scan_enable_port]
-if {[hold_by_flavor $eco_hold_margin [expr {$eco_hold_margin + $port_offset}] $hold_setup_guard 6]} {
+# a path whose logic has no slower flavor left slows its launching register
+# or, from a port, speeds its capturing register's leaf, and the setup swaps
+# below answer for the paths of the registers moved (in run O's fourth ECO
+# attempt two such paths would otherwise have taken hold buffers, and with
+# them a routing pass)
+if {[hold_by_flavor $eco_hold_margin [expr {$eco_hold_margin + $port_offset}] $hold_setup_guard 6 1]} {
     estimate_parasitics -placement
     foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
     puts [format "eco: after the hold swaps setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -364,9 +369,7 @@ if {$hold_buffers} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 set_case_analysis 0 [get_ports $scan_enable_port]
-if {$hold_buffers} {
-    swap_to_margin $eco_setup_margin $swap_hold_guard 200
-}
+swap_to_margin $eco_setup_margin $swap_hold_guard 200
 puts [format "eco: repaired slack setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # a net that lost its wire in a repair is routed again as well
