@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's timing, layout and deck groups on run M's ECO result (commit db47c35, the old grid) met setup (+7.1 ps), hold (+1.6 ps) and every slew limit and passed drc, clocks, power, placement, grid and macros, but found 45 nets open (lvs, routing, parasitics): the ECO's threshold swaps by `repair_timing` had removed their wires. The ECO stage now makes its own swaps, which keep the wires, moves SRAM leads and slow drivers by threshold flavor too, and routes any net left without a wire (commit 15f7601). Run N, with the denser grid (M5 at 2.7 um, M8 and M9 at 10 um), routed with no violation in 3 h 25 min at 35.5 GB and went through that ECO stage without routing (setup -4.7 to +5.6 ps, hold +1.2 ps on the stage's own extraction). Sign-off's layout, deck and timing groups on run N pass placement, electrical, parasitics, corners, lvs (every wire kept), clocks, sdc, constrained, exceptions, power and grid, and miss hold by 4.0 ps on two scan-input paths; the static drop passes at 0.94% and 0.95% (6.58 and 6.66 mV), and drc, routing and macros had not finished when this README was written. A `make signoff` from a clean checkout rebuilt run N's global-route database bit for bit and was stopped at detailed routing, since it could not have finished in the session.
+The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's layout, deck and timing groups on run N (commit 15f7601, the grid as built) passed every check but slack, which missed hold by 4.0 ps in scan shift on two scan-input paths, and the project's clock report read 80.6 ps of core-clock skew against 80. Run O is a `make signoff` from a clean checkout on 12 threads (the run record Run O): it rebuilt run N's routed database in two hours (detailed routing 50 minutes at 39.6 GB), and its ECO stage now reads hold in scan shift in a session of its own (run N's routing: -4.2 ps there, where sign-off read -4.0 ps), mends hold by threshold swaps, and trims the skew by leaf-buffer flavors (80.6 to 72.5 ps on the stage's extraction). Two ECO attempts whose hold buffers needed a routing pass ended with the router breaking `clk_axi`'s port net (DRT-0206, open); the ECO now meets its hold margins by swaps alone. Whether run O signs off is written below once its sign-off has run; until then the figures in the table are those of runs M and N.
 
 ## Targets and measured results
 
@@ -42,6 +42,7 @@ Closed: the specification, interface and design review; the reference model (25 
 Open, and weaknesses found along the way (the checks that fail stand in [signoff/pending](signoff/pending) with their figures):
 
 - Setup: met in sign-off on run M's ECO result (+7.1 ps), with 45 nets on the worst paths then without wires, so the figure is optimistic; run L's ECO result read -2.2 ps. The estimating stages read per-layer values fitted to run L's extraction (`flow/rc_fit.py`), global routing repairs setup to a 10 ps margin, and the ECO stage swaps the cells of the worst paths to SLVT until 5 ps holds, where each output keeps 15 ps of hold slack (run N: 78 swaps on 6 paths, -4.7 to +5.6 ps). No sign-off has yet read an ECO result made with the stage's own swaps.
+- Detailed routing of an ECO on the routed database ends with the router breaking `clk_axi`'s port net in its fourth iteration (`checkConnectivity break, net clk_axi`, DRT-0206), seen twice in run O after 34 markers that iterations 1 and 2 left; no edit had touched that net, and the router warns at its start that no track passes through the center of the port's pin (DRT-0422). The stage's retry, which takes the wire of such a net and routes again, never ran, because the router's lines reach the log only. Until that is solved, an ECO that needs hold buffers cannot finish, so the ECO stage meets its hold margins (1 ps in scan shift, 2 ps in the functional mode with the scan enable free, where its figures stood within 0.2 ps of sign-off's on runs M and N) by threshold swaps of logic, launching registers and capturing leaf buffers, and buffers only what those leave.
 - Hold misses by 4.0 ps at SS and FF in sign-off on run N, on two paths from a scan input (`scan_in[10]`, `scan_in[1]`) to the first register of its chain, which is clocked 54.8 ps after the port budget's reference register; the ECO stage had read +1.2 ps and repaired only below 0. It now repairs below its 5 ps margin (on run N's routed database: 3 hold buffers, +5.3 ps, and a routing pass, not yet finished). Hold was met in sign-off on run M's ECO result (+1.6 ps) and on run L's (+7.9 ps). The ECO stage repairs hold only where it misses, to 5 ps on the extracted wires, and run N's needed no buffer (+1.2 ps); the margin at the stage is thin against sign-off's own extraction.
 - Slew: no pin over a limit in sign-off on run M's ECO result. The ECO stage holds slew to 310 ps and moves a slow net's driver to SLVT first (run M: two drivers, ten pins cleared), which keeps the wires.
 - The core clock's skew is 80.6 ps at SS on run N's final database, 0.6 ps over the 80 ps limit, between a merger write-data register (earliest) and a manager bank-write-enable register (latest); 57.0 ps at FF. Every SRAM lead is within its window at both corners after the ECO stage. The skew is the project's own check (`clock_skew` in signoff/pending); sign-off's clocks group passed on run M's ECO result.
@@ -50,7 +51,7 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 - The rtl check failed on run H because unpacked arrays were inferred as memories and their flops renamed. With arrays mapped word by word it fails on run I only on 16 lane-field bits that synthesis replaced by constants, which are now listed under [[retimed]], and `signoff run --only rtl` then passes. 90 of 54,335 compare points rest on 20,000 random cycles rather than a proof, and 18 registers behind the listed ones never changed in those cycles.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
-- Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, 2 h 18 min in run M and 3 h 25 min in run N (35.5 GB, beside up to three other jobs), against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area; jemalloc returns each batch's memory. An ECO routing pass costs about 80 minutes, since the router's first three iterations visit every clip of the die however few nets changed, and run L's and run M's ECO routing stopped on DRT-1231 at the same pin. The ECO stage now routes only when a cell changes its layout or a net loses its wire; in run N it needed no routing. A whole `make signoff` on 8 threads is still about seven hours (synthesis to the clock tree about 45 minutes, global routing with its repairs 70 to 80, detailed routing over two hours, the ECO and final stages 35, the views 45, sign-off over an hour and a half), above the five hours aimed at, and none has yet run to its end.
+- Detailed routing took 2 h 5 min on 8 threads at a peak of 36.7 GB in run L, 2 h 18 min in run M and 3 h 25 min in run N (35.5 GB, beside up to three other jobs), against 47.8 GB with swap in run I. The router holds each batch of routing clips (a quarter of the design) until it is written back, so its peak follows the design's area; jemalloc returns each batch's memory. An ECO routing pass costs about 80 minutes, since the router's first three iterations visit every clip of the die however few nets changed, and run L's and run M's ECO routing stopped on DRT-1231 at the same pin. The ECO stage now routes only when a cell changes its layout or a net loses its wire; in run N it needed no routing. A whole `make signoff` on 8 threads was about seven hours (synthesis to the clock tree about 45 minutes, global routing with its repairs 70 to 80, detailed routing over two hours, the ECO and final stages 35, the views 45, sign-off over an hour and a half). On 12 threads, with the machine to itself, run O took 68 minutes from a clean checkout to the global-route database (the same database as run N's, bit for bit) and 50 minutes for detailed routing (the same violations after each iteration as on 8 threads, peak 39.6 GB); the ECO stage's routing pass peaks at about 43 GB on 8 threads and was killed for want of memory on 12, so it is held to 8. The views and the project's own checks now run beside sign-off.
 - The ECO stage's threshold swaps by `repair_timing -sequence vt_swap` left the swapped cells' nets without wires: on run M's ECO result sign-off's lvs found 45 nets open, which the router, having ended with no violation, never saw, and which a stage that counts a flavor swap as no change did not route. The stage now makes its setup swaps itself with `replace_cell` (on run M: 37 swaps, setup -6.1 to +7.0 ps, hold unchanged, no wire lost) and routes any net that a repair leaves without a wire. Run L's ECO result is not affected, since its ECO routed every net without a wire.
 - The scan-shift Liberty models lacked the arcs of scan chains 0 to 10, the 11 chains on `clk` behind the clock gates. With `scan_en` held at 1 the ICG's conditional CLK to GCLK arc, which carries the falling edge only, is always enabled, and OpenSTA then disables the plain arc, so the registers behind the gates had no rising clock edge in that mode (16,968 unconstrained endpoints on run M's routed database). The views stage now leaves the gates' test pins unknown to the timer (`set_logic_dc`), which gives every chain its arcs (22 `scan_in` and 11 `scan_out` groups more, the func models unchanged) and moves the scan-shift SDC's reference register to one near the real mean. Whether sign-off's own scan-shift timing sees the registers behind the gates was not checked.
 - Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake. One adds SRAM reads, one clears a held bit that nothing reads, and one moves cycle counts by less than any bound of the specification can show. The reasons are given under Surviving mutants below. A probe bound into the lanes on all twelve bench runs showed that no lane emits a continuation while its previous one waits (the shortest gap between one lane's emits is 10 cycles, the longest wait 1 cycle), so mutant 23 cannot be reached from the ports.
