@@ -339,12 +339,12 @@ foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
-# hold with the scan enable left free, as at global routing, so that the
-# shift paths are held too: first by threshold swaps, then by buffers where
-# those leave a miss. the buffers can cost setup, which threshold swaps then
-# win back. with the global-route stage's 12 ps, run L's routed database
-# took 536 buffers; hold is repaired only where it misses, to a margin for
-# sign-off's own extraction and its typical corner
+# hold in the functional mode, with the scan enable at 0 as sign-off reads
+# that mode; the scan-shift session has held the shift paths in their own
+# mode. (with the enable left free, as at global routing, run O's fifth ECO
+# attempt put a hold buffer on a shift path at +1.3 ps, which the shift
+# session had read above its margin.) first by threshold swaps, then by
+# buffers where those leave a miss; the buffers need a routing pass
 set hold_setup_guard 25
 # the hold margin on the extracted wires. setup.tcl's 5 ps was a guess; the
 # figures since: this stage read run M's ECO result at +1.7 ps where sign-off
@@ -353,7 +353,6 @@ set hold_setup_guard 25
 # since each hold buffer costs a routing pass of the whole die, and run O's
 # first routing pass for 8 buffers broke clk_axi's port net (DRT-0206)
 set eco_hold_margin 2
-unset_case_analysis [get_ports $scan_enable_port]
 # a path whose logic has no slower flavor left slows its launching register
 # or, from a port, speeds its capturing register's leaf, and the setup swaps
 # below answer for the paths of the registers moved (in run O's fourth ECO
@@ -368,7 +367,6 @@ set hold_buffers [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
 if {$hold_buffers} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
-set_case_analysis 0 [get_ports $scan_enable_port]
 swap_to_margin $eco_setup_margin $swap_hold_guard 200
 puts [format "eco: repaired slack setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
