@@ -11,7 +11,9 @@ placement to detailed routing      fd71eeb     the Makefile's ``signoff`` recipe
 ECO, first attempt                 da722f5     the ECO stage (scan-shift session, skew trim, hold swaps)
 ECO, second attempt                11fb38f     the ECO stage (shift margin, register swaps, 8 routing threads)
 ECO, third attempt                 2ff6d9a     the ECO stage (2 ps margin, leaf swaps for port paths, DRT-0206)
-ECO, fourth attempt, and on        fcc65ed     the scan-shift session's margin (1 ps)
+ECO, fourth attempt                fcc65ed     the scan-shift session's margin (1 ps)
+ECO, fifth attempt                 55d5d27     register and leaf swaps in the functional session too
+ECO, sixth attempt, and on         2c90517     functional hold read with ``scan_en`` at 0
 =================================  ==========  ==============================================================
 
 Why
@@ -54,3 +56,5 @@ Second attempt (11fb38f). The shift session holds 2 ps, since its figure stood w
 Third attempt (2ff6d9a). The functional session holds 2 ps, since the stage's hold figures stood within 0.2 ps of sign-off's (+1.7 against +1.6 ps on run M, -4.2 against -4.0 ps on run N); a path from a port whose logic has no slower flavor left moves its capturing register's leaf buffer to SLVT; and the routing's retry was to treat DRT-0206 like DRT-1231. The shift session's 12 swaps (two of them leaf buffers) took its hold from -4.2 to +1.3 ps, one path from a scan input stayed under 2.2 ps and got a hold buffer (+2.2 ps). The functional session read hold +2.2 ps, needed no buffer, and trimmed the skew and repaired setup as before (72.5 ps, +5.6 ps). Routing the buffer's three nets took 20 minutes for the first iteration (43 markers), and the router stopped again in its fourth iteration on ``clk_axi`` (DRT-0206) after 34 markers in the second and third. The retry did not run: the router's lines go to the log and not to the stage's copy of its output, so the stage found no net to take the wire from, and stopped.
 
 Fourth attempt (fcc65ed). The shift session holds 1 ps, five times the 0.2 ps by which its figure stood from sign-off's on run N's routing, so that the path at +1.3 ps needs no buffer and the stage no routing. This margin was lowered after the third attempt had shown that path, and the record says so; the router's failure on ``clk_axi`` is open, and any later hold buffer meets it again.
+
+The fourth attempt's shift session met its 1 ps with 6 swaps and no buffer (hold +1.2 ps in scan shift). Its functional session, with the scan enable left free as at global routing, found two paths under 2 ps whose logic had no slower cell left; it was stopped before their hold buffers. In the fifth attempt the functional session's swaps could also slow a launching register or speed a port path's capturing leaf, which left one path, ``g_lane[1].u_lane.u_axis_y.g_recompute[1].u_recompute/SI`` at +1.3 ps, a shift path that the shift session had read above its margin; it took a hold buffer, and the attempt was stopped in its routing pass. From the sixth attempt on, the functional session reads hold with ``scan_en`` at 0, as sign-off reads the functional mode, and the shift paths are held by the shift session alone.
