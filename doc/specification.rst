@@ -384,4 +384,4 @@ other ports in functional mode   376 ps
 every port in scan shift         4 ns    of 10 ns
 ===============================  ======  =========================================
 
-Synthesis maps the logic to LVT and RVT cells, with the flops, ties and buffers in LVT. SLVT cells are left to the timing repair from placement on, which swaps a cell to SLVT only on a failing path, so the flavor ends up on the critical cones of the lanes, the manager and the merger. At most 25% of the standard cells may be SLVT, which the project's threshold-voltage check counts on the routed database. On the routed database the ECO stage swaps the combinational cells of the worst path to SLVT, path by path, until setup holds a 5 ps margin, and leaves a cell as it is where its output has less than 15 ps of hold slack. A swap keeps the cell's layout and wires, so these swaps need no routing. Hold on the routed database is mended by threshold swaps first as well: on each path under the ECO stage's 2 ps hold margin (its hold figures stood within 0.2 ps of sign-off's on runs M and N) the combinational cells go one flavor slower (SLVT to LVT, LVT to RVT) where their output keeps 25 ps of setup slack, in up to six rounds; a path with no such cell left slows its launching register by a flavor or, from a port, moves its capturing register's leaf buffer to SLVT, and the setup swaps then run again. Only what the swaps leave gets hold buffers, which need a routing pass. This session reads hold with ``scan_en`` at 0, as sign-off reads the functional mode, and the shift paths are held by the scan-shift session (see Scan). A path from or to a port is held to the margin plus the distance of the port budgets' reference register from the mean clock arrival at either corner, since the stage loads both corners and sign-off one at a time.
+Synthesis maps the logic to LVT and RVT cells, with the flops, ties and buffers in LVT. SLVT cells are left to the timing repair from placement on, which swaps a cell to SLVT only on a failing path, so the flavor ends up on the critical cones of the lanes, the manager and the merger. At most 25% of the standard cells may be SLVT, which the project's threshold-voltage check counts on the routed database. On the routed database the ECO stage swaps the combinational cells of the worst path to SLVT, path by path, until setup holds a 5 ps margin, and leaves a cell as it is where its output has less than 15 ps of hold slack. A swap keeps the cell's layout and wires, so these swaps need no routing. Hold on the routed database is mended by threshold swaps first as well: on each path under the ECO stage's 1 ps hold margin (its hold figures stood within 0.2 ps of sign-off's on runs M and N) the combinational cells go one flavor slower (SLVT to LVT, LVT to RVT) where their output keeps 25 ps of setup slack, in up to six rounds; a path with no such cell left slows its launching register by a flavor or, from a port, moves its capturing register's leaf buffer to SLVT, and the setup swaps then run again. Only what the swaps leave gets hold buffers, which need a routing pass. This session reads hold with ``scan_en`` at 0, as sign-off reads the functional mode, and the shift paths are held by the scan-shift session (see Scan). A path from or to a port is held to the margin plus the distance of the port budgets' reference register from the mean clock arrival at either corner, since the stage loads both corners and sign-off one at a time.
