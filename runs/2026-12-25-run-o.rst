@@ -13,7 +13,8 @@ ECO, second attempt                11fb38f     the ECO stage (shift margin, regi
 ECO, third attempt                 2ff6d9a     the ECO stage (2 ps margin, leaf swaps for port paths, DRT-0206)
 ECO, fourth attempt                fcc65ed     the scan-shift session's margin (1 ps)
 ECO, fifth attempt                 55d5d27     register and leaf swaps in the functional session too
-ECO, sixth attempt, and on         2c90517     functional hold read with ``scan_en`` at 0
+ECO, sixth attempt                 2c90517     functional hold read with ``scan_en`` at 0
+ECO, seventh attempt, and on       7eaa08d     the functional session's margin (1 ps)
 =================================  ==========  ==============================================================
 
 Why
@@ -58,3 +59,5 @@ Third attempt (2ff6d9a). The functional session holds 2 ps, since the stage's ho
 Fourth attempt (fcc65ed). The shift session holds 1 ps, five times the 0.2 ps by which its figure stood from sign-off's on run N's routing, so that the path at +1.3 ps needs no buffer and the stage no routing. This margin was lowered after the third attempt had shown that path, and the record says so; the router's failure on ``clk_axi`` is open, and any later hold buffer meets it again.
 
 The fourth attempt's shift session met its 1 ps with 6 swaps and no buffer (hold +1.2 ps in scan shift). Its functional session, with the scan enable left free as at global routing, found two paths under 2 ps whose logic had no slower cell left; it was stopped before their hold buffers. In the fifth attempt the functional session's swaps could also slow a launching register or speed a port path's capturing leaf, which left one path, ``g_lane[1].u_lane.u_axis_y.g_recompute[1].u_recompute/SI`` at +1.3 ps, a shift path that the shift session had read above its margin; it took a hold buffer, and the attempt was stopped in its routing pass. From the sixth attempt on, the functional session reads hold with ``scan_en`` at 0, as sign-off reads the functional mode, and the shift paths are held by the shift session alone.
+
+The sixth attempt's functional session, with ``scan_en`` at 0, read the same path (the scan input pin of ``g_lane[1].u_lane.u_axis_y.g_recompute[1].u_recompute``) at +1.3 ps, since the case analysis on the enable does not take the scan flop's scan-input arcs out of the functional mode, and gave it a hold buffer; the attempt was stopped at the start of its routing pass. The seventh attempt holds 1 ps in the functional session too, five times the 0.2 ps by which the stage's hold figures stood from sign-off's on runs M and N. This margin, like the shift session's, was lowered after an attempt had shown the path that it lets through, and this record says so. To save the twenty minutes of the extraction and the shift session, whose inputs had not changed since the sixth attempt, the seventh attempt ran only the functional session by hand, with the committed script and the environment that make gives it (``openroad ... flow/pspg/route_eco.tcl``, on the sixth attempt's ``5_eco_shift.odb`` and ``5_route.spef``), and make then resumed with ``make signoff THREADS=12 -o build/pspg/5_eco.odb``. A clean ``make signoff`` at 7eaa08d runs the same three sessions in one recipe.
