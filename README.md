@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run I took it through routing and its whole sign-off run passed 21 checks, drc and lvs among them. Sign-off's layout, deck and timing groups on run N (commit 15f7601, the grid as built) passed every check but slack, which missed hold by 4.0 ps in scan shift on two scan-input paths, and the project's clock report read 80.6 ps of core-clock skew against 80. Run O is a `make signoff` from a clean checkout on 12 threads (the run record Run O): it rebuilt run N's routed database in two hours (detailed routing 50 minutes at 39.6 GB), and its ECO stage now reads hold in scan shift in a session of its own (run N's routing: -4.2 ps there, where sign-off read -4.0 ps), mends hold by threshold swaps, and trims the skew by leaf-buffer flavors (80.6 to 72.5 ps on the stage's extraction). Two ECO attempts whose hold buffers needed a routing pass ended with the router breaking `clk_axi`'s port net (DRT-0206, open); the ECO now meets its hold margins by swaps alone. Whether run O signs off is written below once its sign-off has run; until then the figures in the table are those of runs M and N.
+The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run O is a `make signoff` from a clean checkout on 12 threads (the run record Run O), brought forward to later commits between stages, with its ECO stage at commit 7eaa08d: it rebuilt run N's routed database in two hours, and its ECO stage held hold in scan shift in a session of its own, mended hold by threshold swaps alone (no buffer, no routing) and trimmed the core clock's skew. Its whole sign-off run met setup and hold in both modes at every corner (setup +5.9 ps at SS, hold +1.4 ps at FF in both modes, +8.8 ps at SS, +4.8 ps at TT in scan shift) and passed drc, lvs, placement, grid, electrical, parasitics and corners among others, but its verdict is SIGNOFF FAIL, since the slack check failed on the pending row that the run had made stale (the row is now removed; a run of the slack check alone after the removal is described in the record). The project's own clock report on run O is in its record. Two ECO attempts whose hold buffers needed a routing pass ended with the router breaking `clk_axi`'s port net (DRT-0206), which is open.
 
 ## Targets and measured results
 
@@ -14,8 +14,8 @@ Figures come from the runs recorded in [runs/](runs/index.rst), at the commit ea
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | +7.1 ps in sign-off on run M's ECO result (45 nets without wires, so optimistic); run N after its ECO +5.6 ps on the stage's extraction; run L's ECO result -2.2 ps (2 endpoints) | sign-off on run M (db47c35, `--only timing,layout,decks`); run N ECO log (15f7601); sign-off on run L (79283f3) |
-| hold, SS, TT and FF | slack >= 0 | -4.0 ps at SS and FF (-0.5 ps at TT) in sign-off on run N, on 2 scan-input paths; +1.6 ps in sign-off on run M's ECO result | sign-off on run N (15f7601, `--only layout,decks,timing`); sign-off on run M (db47c35) |
+| core clock, setup | 941.176 ps, slack >= 0 | +5.9 ps in the whole sign-off run on run O (clean checkout, ECO at 7eaa08d); +7.1 ps in sign-off on run M's ECO result (45 nets without wires, so optimistic); run N after its ECO +5.6 ps on the stage's extraction; run L's ECO result -2.2 ps (2 endpoints) | sign-off on run M (db47c35, `--only timing,layout,decks`); run N ECO log (15f7601); sign-off on run L (79283f3) |
+| hold, SS, TT and FF | slack >= 0 | +1.4 ps at FF in both modes (SS +8.8 ps, scan shift TT +4.8 ps) in the whole sign-off run on run O; earlier -4.0 ps at SS and FF (-0.5 ps at TT) in sign-off on run N, on 2 scan-input paths; +1.6 ps in sign-off on run M's ECO result | sign-off on run N (15f7601, `--only layout,decks,timing`); sign-off on run M (db47c35) |
 | slew, clock slew | 320 ps; 60 ps on clock pins | no pin over either limit in sign-off on run M's ECO result (the ECO stage moved two slow drivers to SLVT); run L's ECO result had 3 pins at up to 328.1 ps | sign-off on run M (db47c35); sign-off on run L (79283f3) |
 | power | the plan's 100 mW | 162.15 mW at TT on the workload in sign-off on run M's ECO result; on run L 161.6 mW, of which macros 118.9 mW (their Liberty power and the specification's estimate on top, as sign-off adds it), clock buffers 19.6 mW, registers 17.8 mW, logic 5.3 mW | sign-off on run M (db47c35); sign-off on run L (79283f3), its per-instance table |
 | port budgets | 376, 423 and 941 ps outside | written with `at_mean_arrival` and read again after the clock tree; signoff's early `sdc` and `constrained` pass | `make check` |
