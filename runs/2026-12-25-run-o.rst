@@ -61,3 +61,37 @@ Fourth attempt (fcc65ed). The shift session holds 1 ps, five times the 0.2 ps by
 The fourth attempt's shift session met its 1 ps with 6 swaps and no buffer (hold +1.2 ps in scan shift). Its functional session, with the scan enable left free as at global routing, found two paths under 2 ps whose logic had no slower cell left; it was stopped before their hold buffers. In the fifth attempt the functional session's swaps could also slow a launching register or speed a port path's capturing leaf, which left one path, ``g_lane[1].u_lane.u_axis_y.g_recompute[1].u_recompute/SI`` at +1.3 ps, a shift path that the shift session had read above its margin; it took a hold buffer, and the attempt was stopped in its routing pass. From the sixth attempt on, the functional session reads hold with ``scan_en`` at 0, as sign-off reads the functional mode, and the shift paths are held by the shift session alone.
 
 The sixth attempt's functional session, with ``scan_en`` at 0, read the same path (the scan input pin of ``g_lane[1].u_lane.u_axis_y.g_recompute[1].u_recompute``) at +1.3 ps, since the case analysis on the enable does not take the scan flop's scan-input arcs out of the functional mode, and gave it a hold buffer; the attempt was stopped at the start of its routing pass. The seventh attempt holds 1 ps in the functional session too, five times the 0.2 ps by which the stage's hold figures stood from sign-off's on runs M and N. This margin, like the shift session's, was lowered after an attempt had shown the path that it lets through, and this record says so. To save the twenty minutes of the extraction and the shift session, whose inputs had not changed since the sixth attempt, the seventh attempt ran only the functional session by hand, with the committed script and the environment that make gives it (``openroad ... flow/pspg/route_eco.tcl``, on the sixth attempt's ``5_eco_shift.odb`` and ``5_route.spef``), and make then resumed with ``make signoff THREADS=12 -o build/pspg/5_eco.odb``. A clean ``make signoff`` at 7eaa08d runs the same three sessions in one recipe.
+
+The seventh attempt's shift session met its 1 ps with 6 swaps (hold +1.2 ps in scan shift), and the functional session read hold at +1.2 ps with ``scan_en`` at 0, found no path under its 1 ps, trimmed the skew from 80.6 to 72.5 ps with one leaf buffer to SLVT and took setup from -4.7 to +5.6 ps with 78 swaps on 6 paths. No instance changed its layout and no net lost its wire, so the stage saved its database at 11:06 without routing.
+
+Final stage, stream and sign-off
+--------------------------------
+
+The final stage wrote its database at 11:08 and its extraction at 11:10, and the stream was written at 11:15; sign-off then ran (``signoff run signoff/pspg.toml -j 12``) with the views and the project's own checks beside it. The layout picture of the final database shows the macros by role:
+
+.. image:: img/6_final_run_o.png
+
+Sign-off's timing on run O's final database, from its reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, worst path):
+
+==========  ======  ============  ===========
+mode        corner  setup (ps)    hold (ps)
+==========  ======  ============  ===========
+func        SS      +5.9          +8.8
+func        FF      +251.4        +1.4
+func        TT      +190.4        +4.8
+scan_shift  SS      (10 ns)       +8.8
+scan_shift  FF      (10 ns)       +1.4
+scan_shift  TT      +5,672.3      +4.8
+==========  ======  ============  ===========
+
+The slack check passed 36 of its 37 items and failed only on the pending row that run N's hold had left in ``signoff/pending`` (``nothing fails under the pending row pspg:slack: remove the row``), so the whole run cannot end in SIGNOFF PASS; the row is removed in the repository. Passed in the same run, with their times: size, design, structure, bench, coverage, equiv, mutants, gatesim, drc (866 s), lvs (1,322 s), rtl, placement, crossings, grid, electrical, parasitics and corners. The checks that had not ended when this record was written are listed under Open below.
+
+The views' slack summary, written one corner a session from the constraints without driving cells: func SS setup +5.6 ps, hold +6.6 ps; func FF hold +0.5 ps; scan shift SS hold +6.6 ps, FF +0.5 ps. The project's clock report (``2026-12-25-run-o-clock-report.txt`` beside this record, made by ``make views``; its first line names the clone's commit at the time it was written, b8382b2, while the database is the one described here and the report's scripts were unchanged between) passes at both corners: the core clock's skew 72.5 ps at SS (80.6 ps on run N) and 53.6 ps at FF against 80, insertion 326.7 ps against 350, ``clk_axi`` 312.9 ps with 12.4 ps of skew, and every SRAM lead within its window (16.0 to 35.0 ps at SS, 21.9 to 36.9 ps at FF).
+
+Open
+----
+
+- The whole sign-off run's verdict, and its power, ir, routing, macros, clocks, sdc, constrained, exceptions, goals and record checks, had not been reached when this record was written; nor had the project's own checks, which run after the views.
+- A run of the slack check alone (``--only slack``) after the pending row's removal had started and not ended.
+- The ECO router's failure on ``clk_axi`` (DRT-0206), and the stage's retry, which cannot see the router's lines.
+- The ECO stage's hold margins were lowered to 1 ps after attempts had shown the paths they let through; the worst hold in sign-off is +1.4 ps at FF.
