@@ -3,7 +3,7 @@ Pegmatite-SPG integration notes
 
 Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (run I). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
 
-The figures below come from run N, in which the frozen RTL (commit 59591f2) was routed with the grid now in the flow and taken through the ECO and final stages of commit 15f7601, and from sign-off's layout, deck and timing groups on its final database. Each figure names its run. The block is not signed off, and there is no release run yet, whose figures will replace these.
+The figures below come from run N, in which the frozen RTL (commit 59591f2) was routed with the grid now in the flow and taken through the ECO and final stages of commit 15f7601, and from sign-off's layout, deck and timing groups on its final database. Each figure names its run. Run O, a ``make signoff`` from a clean checkout, rebuilt run N's routed database and took it through the ECO stage of commit 7eaa08d; its sign-off met setup (+5.9 ps at SS) and hold (+1.4 ps at FF in both modes) at every corner, and its clock report put the core clock's skew at 72.5 ps at SS (the run record Run O). Figures below that name run N stand until run O's are read into this document. The block is not signed off, and there is no release yet.
 
 Placement and pins
 ------------------
