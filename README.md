@@ -43,9 +43,9 @@ Open, and weaknesses found along the way (the checks that fail stand in [signoff
 
 - Setup: met in sign-off on run M's ECO result (+7.1 ps), with 45 nets on the worst paths then without wires, so the figure is optimistic; run L's ECO result read -2.2 ps. The estimating stages read per-layer values fitted to run L's extraction (`flow/rc_fit.py`), global routing repairs setup to a 10 ps margin, and the ECO stage swaps the cells of the worst paths to SLVT until 5 ps holds, where each output keeps 15 ps of hold slack (run N: 78 swaps on 6 paths, -4.7 to +5.6 ps). No sign-off has yet read an ECO result made with the stage's own swaps.
 - Detailed routing of an ECO on the routed database ends with the router breaking `clk_axi`'s port net in its fourth iteration (`checkConnectivity break, net clk_axi`, DRT-0206), seen twice in run O after 34 markers that iterations 1 and 2 left; no edit had touched that net, and the router warns at its start that no track passes through the center of the port's pin (DRT-0422). The stage's retry, which takes the wire of such a net and routes again, never ran, because the router's lines reach the log only. Until that is solved, an ECO that needs hold buffers cannot finish, so the ECO stage meets its hold margins (1 ps in scan shift, 2 ps in the functional mode with the scan enable free, where its figures stood within 0.2 ps of sign-off's on runs M and N) by threshold swaps of logic, launching registers and capturing leaf buffers, and buffers only what those leave.
-- Hold misses by 4.0 ps at SS and FF in sign-off on run N, on two paths from a scan input (`scan_in[10]`, `scan_in[1]`) to the first register of its chain, which is clocked 54.8 ps after the port budget's reference register; the ECO stage had read +1.2 ps and repaired only below 0. It now repairs below its 5 ps margin (on run N's routed database: 3 hold buffers, +5.3 ps, and a routing pass, not yet finished). Hold was met in sign-off on run M's ECO result (+1.6 ps) and on run L's (+7.9 ps). The ECO stage repairs hold only where it misses, to 5 ps on the extracted wires, and run N's needed no buffer (+1.2 ps); the margin at the stage is thin against sign-off's own extraction.
+- Hold: met in the whole sign-off run on run O (+1.4 ps at FF in both modes), after the ECO stage read scan shift in a session of its own. Before that, hold missed by 4.0 ps at SS and FF in sign-off on run N, on two paths from a scan input (`scan_in[10]`, `scan_in[1]`) to the first register of its chain, which is clocked 54.8 ps after the port budget's reference register; the ECO stage had read +1.2 ps and repaired only below 0. It now repairs below its 5 ps margin (on run N's routed database: 3 hold buffers, +5.3 ps, and a routing pass, not yet finished). Hold was met in sign-off on run M's ECO result (+1.6 ps) and on run L's (+7.9 ps). The ECO stage repairs hold only where it misses, to 5 ps on the extracted wires, and run N's needed no buffer (+1.2 ps); the margin at the stage is thin against sign-off's own extraction.
 - Slew: no pin over a limit in sign-off on run M's ECO result. The ECO stage holds slew to 310 ps and moves a slow net's driver to SLVT first (run M: two drivers, ten pins cleared), which keeps the wires.
-- The core clock's skew is 80.6 ps at SS on run N's final database, 0.6 ps over the 80 ps limit, between a merger write-data register (earliest) and a manager bank-write-enable register (latest); 57.0 ps at FF. Every SRAM lead is within its window at both corners after the ECO stage. The skew is the project's own check (`clock_skew` in signoff/pending); sign-off's clocks group passed on run M's ECO result.
+- The core clock's skew is 72.5 ps at SS and 53.6 ps at FF on run O's final database, within 80 ps, after the ECO stage moved one leaf buffer to SLVT (the project's clock report passes at both corners, and signoff/pending is empty). Before that it was 80.6 ps at SS on run N's final database, 0.6 ps over the 80 ps limit, between a merger write-data register (earliest) and a manager bank-write-enable register (latest); 57.0 ps at FF. Every SRAM lead is within its window at both corners after the ECO stage. The skew is the project's own check (`clock_skew` in signoff/pending); sign-off's clocks group passed on run M's ECO result.
 - Static IR drop: 2.90% on VDD and 2.86% on VSS in sign-off on run M's ECO result and 2.91%/2.87% on run L's, over 2%, in the channels between the banks of a pair, with the old grid. Sign-off puts the specification's macro power on top of each macro's Liberty power, so a bank draws 8.8 mW rather than 3 mW, and the channel's rails reached their one M5 strap over up to 4 um. The grid now has M5 at 2.7 um and M8 and M9 at 10 um; a drop study on run L's routed database (`flow/check/ir_study.tcl`, which reproduced sign-off's 20.3 mV as built) gives 6.6 and 6.7 mV (0.95%). In sign-off on run N, the first routed database with it, the drop is 0.94% on VDD and 0.95% on VSS, and the pending row is removed.
 - Power is 161.6 mW in sign-off on run L against the plan's 100 mW; the macros draw 118.9 mW of it on sign-off's count (64.9 mW of their own Liberty power and the specification's 54 mW on top). The standard cells draw 42.7 mW, of which the clock buffers 19.6 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (run L record), and no RTL change was made for it.
 - The rtl check failed on run H because unpacked arrays were inferred as memories and their flops renamed. With arrays mapped word by word it fails on run I only on 16 lane-field bits that synthesis replaced by constants, which are now listed under [[retimed]], and `signoff run --only rtl` then passes. 90 of 54,335 compare points rest on 20,000 random cycles rather than a proof, and 18 registers behind the listed ones never changed in those cycles.
