@@ -84,14 +84,14 @@ scan_shift  FF      (10 ns)       +1.4
 scan_shift  TT      +5,672.3      +4.8
 ==========  ======  ============  ===========
 
-The slack check passed 36 of its 37 items and failed only on the pending row that run N's hold had left in ``signoff/pending`` (``nothing fails under the pending row pspg:slack: remove the row``), so the whole run cannot end in SIGNOFF PASS; the row is removed in the repository. Passed in the same run, with their times: size, design, structure, bench, coverage, equiv, mutants, gatesim, drc (866 s), lvs (1,322 s), rtl, placement, crossings, grid, electrical, parasitics and corners. The checks that had not ended when this record was written are listed under Open below.
+The slack check passed 36 of its 37 items and failed only on the pending row that run N's hold had left in ``signoff/pending`` (``nothing fails under the pending row pspg:slack: remove the row``), so the whole run cannot end in SIGNOFF PASS; the row is removed in the repository. Passed in the same run, with their times from its start: size, design, structure, bench, coverage, equiv, mutants, gatesim, drc (866 s), lvs (1,322 s), rtl, placement, crossings, grid, electrical, parasitics, corners, exceptions, constrained, clocks, sdc (4,287 s), power (4,577 s), routing (4,765 s) and macros (4,771 s). The project's own checks beside it passed too: the floorplan check and its three faults, the clock report at both corners, the hold-buffer and SLVT checks (``own checks: passed``), and the clock report's and hold-buffer check's faults were rejected as they must be. The checks that had not ended when this record was written are listed under Open below.
 
 The views' slack summary, written one corner a session from the constraints without driving cells: func SS setup +5.6 ps, hold +6.6 ps; func FF hold +0.5 ps; scan shift SS hold +6.6 ps, FF +0.5 ps. The project's clock report (``2026-12-25-run-o-clock-report.txt`` beside this record, made by ``make views``; its first line names the clone's commit at the time it was written, b8382b2, while the database is the one described here and the report's scripts were unchanged between) passes at both corners: the core clock's skew 72.5 ps at SS (80.6 ps on run N) and 53.6 ps at FF against 80, insertion 326.7 ps against 350, ``clk_axi`` 312.9 ps with 12.4 ps of skew, and every SRAM lead within its window (16.0 to 35.0 ps at SS, 21.9 to 36.9 ps at FF).
 
 Open
 ----
 
-- The whole sign-off run's verdict, and its power, ir, routing, macros, clocks, sdc, constrained, exceptions, goals and record checks, had not been reached when this record was written; nor had the project's own checks, which run after the views.
+- The whole sign-off run's ir, goals and record checks and its verdict (which cannot be SIGNOFF PASS, because of the stale slack row), and the rest of the own checks' fault tests, the four-state and scan shift simulations, had not ended when this record was written (12:45).
 - A run of the slack check alone (``--only slack``) after the pending row's removal had started and not ended.
 - The ECO router's failure on ``clk_axi`` (DRT-0206), and the stage's retry, which cannot see the router's lines.
 - The ECO stage's hold margins were lowered to 1 ps after attempts had shown the paths they let through; the worst hold in sign-off is +1.4 ps at FF.
