@@ -91,7 +91,9 @@ The views' slack summary, written one corner a session from the constraints with
 Open
 ----
 
-- The whole sign-off run's ir, goals and record checks and its verdict (which cannot be SIGNOFF PASS, because of the stale slack row), and the rest of the own checks' fault tests, the four-state and scan shift simulations, had not ended when this record was written (12:45).
+- The whole sign-off run ended at 12:44 with ``SIGNOFF FAIL pspg (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults``; ir, goals and record passed as well. Its figures line: ``synth_cells=1.7103e+05 die_area_um2=61838 core_area_um2=59664 cell_area_um2=22555 wire_length_um=1.4857e+06 power_mw=162.23 period_ns=0.94118 setup_slack_ns=0.005863 hold_slack_ns=0.001372 timed_endpoints=73072 exceptions=4 excepted_endpoints=0``. The lock check was not applicable because the clone's parent folder holds no lock; ``signoff lock`` in the project's checkout passed (``LOCK PASS``).
+- The slack check alone, run after the pending row's removal on the same final database (``signoff run --only slack``, its own output folder), ended ``PASS slack 36 of 36 items passed`` (``SIGNOFF PARTIAL``, since only that check ran). A whole sign-off run with the empty pending file has not been made, so run O is not signed off.
+- The four-state and scan shift simulations of the own checks had not ended when this record was written (12:45).
 - A run of the slack check alone (``--only slack``) after the pending row's removal had started and not ended.
 - The ECO router's failure on ``clk_axi`` (DRT-0206), and the stage's retry, which cannot see the router's lines.
 - The ECO stage's hold margins were lowered to 1 ps after attempts had shown the paths they let through; the worst hold in sign-off is +1.4 ps at FF.

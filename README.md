@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The placed block at `LANES = 4` (run J, the frozen RTL), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run O is a `make signoff` from a clean checkout on 12 threads (the run record Run O), brought forward to later commits between stages, with its ECO stage at commit 7eaa08d: it rebuilt run N's routed database in two hours, and its ECO stage held hold in scan shift in a session of its own, mended hold by threshold swaps alone (no buffer, no routing) and trimmed the core clock's skew. Its whole sign-off run met setup and hold in both modes at every corner (setup +5.9 ps at SS, hold +1.4 ps at FF in both modes, +8.8 ps at SS, +4.8 ps at TT in scan shift) and passed drc, lvs, placement, grid, electrical, parasitics and corners among others, but its verdict is SIGNOFF FAIL, since the slack check failed on the pending row that the run had made stale (the row is now removed; a run of the slack check alone after the removal is described in the record). The project's own clock report on run O is in its record. Two ECO attempts whose hold buffers needed a routing pass ended with the router breaking `clk_axi`'s port net (DRT-0206), which is open.
+The design is **not signed off**, and there is no release yet. The RTL is frozen at commit 59591f2 (die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%). Run O is a `make signoff` from a clean checkout on 12 threads (the run record Run O), brought forward to later commits between stages, with its ECO stage at commit 7eaa08d: it rebuilt run N's routed database in two hours, and its ECO stage held hold in scan shift in a session of its own, mended hold by threshold swaps alone (no buffer, no routing) and trimmed the core clock's skew. Its whole sign-off run met setup and hold in both modes at every corner (setup +5.9 ps at SS, hold +1.4 ps at FF in both modes, +8.8 ps at SS, +4.8 ps at TT in scan shift) and passed drc, lvs, placement, grid, electrical, parasitics and corners among others, and passed 27 checks, ir, routing, power, clocks, drc and lvs among them, but its verdict is SIGNOFF FAIL, since the slack check failed on the pending row that the run itself had made stale (`nothing fails under the pending row pspg:slack: remove the row`). The row is removed, and the slack check alone then passed on the same database (36 of 36 items); a whole sign-off run with the empty pending file has not yet been made, so the design is not signed off. The project's own clock report on run O is in its record. Two ECO attempts whose hold buffers needed a routing pass ended with the router breaking `clk_axi`'s port net (DRT-0206), which is open.
 
 ## Targets and measured results
 
