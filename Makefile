@@ -118,14 +118,18 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sums | jemalloc
 
 # the timing ECO on the routed database: extraction in a session of its own,
 # hold in scan shift by threshold swaps in a second, then the functional
-# repair and the routing of what it changed; the final stage reads it
+# repair and the routing of what it changed; the final stage reads it. the
+# router names a net that it broke on standard output only, so the last
+# session's output goes to a file that the session reads (route_eco.tcl), and
+# its ECO lines and errors are printed after it
 $(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
 	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.sums | jemalloc
 	STAGE=5_route $(OPENROAD) -log $(BUILD)/logs/5_route_extract.log $(FLOW)/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/5_eco_shift.log $(FLOW)/route_eco_shift.tcl
-	$(ROUTER) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
+	ROUTER_OUT=$(BUILD)/logs/5_eco.out $(ROUTER) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl > $(BUILD)/logs/5_eco.out 2>&1; \
+	    status=$$?; grep -E "^eco: |FLOW-|ERROR" $(BUILD)/logs/5_eco.out; exit $$status
 
 $(BUILD)/final.sums: $(BUILD)/5_eco.odb FORCE
 	$(call input_sums,$< $(FLOW)/final.tcl $(SDC) $(SETTINGS))
