@@ -289,7 +289,7 @@ After extraction in run M, 8 of the 14 leads came out 7 to 14 ps below the globa
 Scan
 ----
 
-Every register is a scan flip-flop (SDFH, whose only output is inverted, so each stage inverts the shifted data). After global placement the flops of each clock domain are cut west to east into stripes of equal count, 11 for ``clk`` and 1 for ``clk_axi``, and each chain runs down the west half of its stripe and back up the east half, from ``scan_in[i]`` to ``scan_out[i]`` on the north edge. No chain ends on a reset pipeline stage. The clock gates take ``scan_en`` on their test pin, so every register shifts. Hold on the shift paths is repaired together with the functional paths, with ``scan_en`` left free in the flow. On the routed database the ECO stage also reads hold in the scan shift mode itself, in a session of its own with the shift constraints and the clock gates' test pins left unknown to the timer (as sign-off times the registers behind the gates). That session read run N's routed database at -4.2 ps, where sign-off read -4.0 ps, so it holds a margin of 2 ps. It mends a path under the margin by threshold swaps first: its combinational cells go one flavor slower, and where none is left, its launching register does, or, on a path from a port, the leaf buffer of its capturing register goes to SLVT, which brings that register's clock earlier. Only what the swaps leave gets hold buffers, which are legalized in that session and routed by the ECO session with its own edits. Setup in the shift mode has the 10 ns shift period, so the functional session that follows answers for the setup of every path through a cell slowed here. Sign-off read run N's ECO result at -4.0 ps in this mode, on the paths from ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains, which the ECO had read only in the functional mode with ``scan_en`` held at 0, where those paths are not timed.
+Every register is a scan flip-flop (SDFH, whose only output is inverted, so each stage inverts the shifted data). After global placement the flops of each clock domain are cut west to east into stripes of equal count, 11 for ``clk`` and 1 for ``clk_axi``, and each chain runs down the west half of its stripe and back up the east half, from ``scan_in[i]`` to ``scan_out[i]`` on the north edge. No chain ends on a reset pipeline stage. The clock gates take ``scan_en`` on their test pin, so every register shifts. Hold on the shift paths is repaired together with the functional paths, with ``scan_en`` left free in the flow. On the routed database the ECO stage also reads hold in the scan shift mode itself, in a session of its own with the shift constraints and the clock gates' test pins left unknown to the timer (as sign-off times the registers behind the gates). That session read run N's routed database at -4.2 ps, where sign-off read -4.0 ps, and it holds a margin of 1 ps: with 2 ps, run O's third ECO attempt put a hold buffer on a path that it read at +1.3 ps, and that buffer's routing pass ended on the router's error (the run record Run O). It mends a path under the margin by threshold swaps first: its combinational cells go one flavor slower, and where none is left, its launching register does, or, on a path from a port, the leaf buffer of its capturing register goes to SLVT, which brings that register's clock earlier. Only what the swaps leave gets hold buffers, which are legalized in that session and routed by the ECO session with its own edits. Setup in the shift mode has the 10 ns shift period, so the functional session that follows answers for the setup of every path through a cell slowed here. Sign-off read run N's ECO result at -4.0 ps in this mode, on the paths from ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains, which the ECO had read only in the functional mode with ``scan_en`` held at 0, where those paths are not timed.
 
 Floorplan
 ---------
