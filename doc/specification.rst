@@ -223,7 +223,7 @@ An aborted stripe takes and discards the rest of its records up to its last one,
 Capacities and the deadlock argument
 ------------------------------------
 
-The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``31 * LANES`` sides (186 at six lanes). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 186 sides open when they fall unevenly on the lanes.
+The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``31 * LANES`` sides (124 at ``LANES = 4``, the built design). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 124 sides open when they fall unevenly on the lanes.
 
 The design cannot stop without an error. The sweep of band ``b`` waits only on placeholders, a full request queue or the ingest. A placeholder is filled by a lane, and a lane always serves continuation requests ahead of openings, needs only its own SRAM and a bank write port for them, and never waits on the sorter because it reserves an entry first. A full request queue drains for the same reason. The ingest waits only on lane slots, and a slot is freed when a side ends in a pass, which the sweep makes at every band. Where no pass can start and no slot can be freed, ERR_LANE is raised. With one band between the lanes and the sweep, the list holds only the edges of the current band and the first edges of the next, which removes the deadlock in which lanes fill the list with future edges.
 
