@@ -3,7 +3,7 @@ Pegmatite-SPG integration notes
 
 Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (run I). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
 
-The figures below come from run N, in which the frozen RTL (commit 59591f2) was routed with the grid now in the flow and taken through the ECO and final stages of commit 15f7601, and from sign-off's layout, deck and timing groups on its final database. Each figure names its run. Run O, a ``make signoff`` from a clean checkout, rebuilt run N's routed database and took it through the ECO stage of commit 7eaa08d; its sign-off met setup (+5.9 ps at SS) and hold (+1.4 ps at FF in both modes) at every corner, and its clock report put the core clock's skew at 72.5 ps at SS (the run record Run O). Figures below that name run N stand until run O's are read into this document. The block is not signed off, and there is no release yet.
+The figures below come from run P, the release run: ``make signoff`` from a clean checkout of release 1.0 (commit 4956ac1), which took the frozen RTL (commit 59591f2) to the stream and ran the sign-off command on its final database, with the hand-off views and the project's own checks beside it (the run record Run P: the release run). Sign-off's verdict on it is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.0). Each figure names its run.
 
 Placement and pins
 ------------------
@@ -49,17 +49,16 @@ Clocks
 
 ``clk`` runs at 1.0625 GHz. ``clk_axi`` is ``clk`` divided by two in the clock generator of the ASIC. It is synchronous to ``clk``, and its rising edges coincide with rising edges of ``clk`` at the pins of the block. The constraints define both clocks at the pins with no source latency, so the block is timed as if the two edges arrive there together. Every path between the clocks is timed within one ``clk`` period, so any offset between the two pins adds to the skew of those paths and must be covered by the clock timing of the top level. The register bus and ``irq`` are timed on ``clk_axi``, and the bus on the other side of the boundary must be clocked by ``clk_axi`` or by a clock in phase with it. In scan shift both clock ports carry the same 100 MHz shift clock.
 
-Each clock has a separate tree inside the block, from its pin to every register and SRAM clock pin. The specification limits the insertion delay, from the pin to the latest sink, to 350 ps for ``clk`` and 420 ps for ``clk_axi``, and the skew of ``clk`` to 80 ps. The ``clk_axi`` tree is delayed at its root so that its mean register arrival matches that of ``clk`` at the slow corner. The figures of run N come from the clock report on its final database and SPEF, for a rising edge at the pin taken midway between early and late arrival.
+Each clock has a separate tree inside the block, from its pin to every register and SRAM clock pin. The specification limits the insertion delay, from the pin to the latest sink, to 350 ps for ``clk`` and 420 ps for ``clk_axi``, and the skew of ``clk`` to 80 ps. The ``clk_axi`` tree is delayed at its root so that its mean register arrival matches that of ``clk`` at the slow corner. The figures of run P come from the clock report on its final database and SPEF, for a rising edge at the pin taken midway between early and late arrival.
 
-===========  ============  ============  ===============  ========================  ============================
-clock        period        shift period  insertion limit  insertion, run N          skew, run N
-===========  ============  ============  ===============  ========================  ============================
-``clk``      941.176 ps    10 ns         350 ps           334.8 ps SS, 211.1 ps FF  80.6 ps SS (over 80 ps),
-                                                                                    57.0 ps FF
-``clk_axi``  1,882.352 ps  10 ns         420 ps           312.9 ps SS               12.4 ps SS
-===========  ============  ============  ===============  ========================  ============================
+===========  ============  ============  ===============  ========================  ========================
+clock        period        shift period  insertion limit  insertion, run P          skew, run P
+===========  ============  ============  ===============  ========================  ========================
+``clk``      941.176 ps    10 ns         350 ps           326.7 ps SS, 207.7 ps FF  72.5 ps SS, 53.6 ps FF
+``clk_axi``  1,882.352 ps  10 ns         420 ps           312.9 ps SS, 191.8 ps FF  12.4 ps SS, 11.4 ps FF
+===========  ============  ============  ===============  ========================  ========================
 
-Every SRAM clock pin sees the edge 15 to 45 ps before the mean arrival of its 64 nearest registers at SS (16.0 to 35.0 ps in run N) and 5 to 45 ps at FF, so the SRAM read paths gain that time. The clock report in the views gives each SRAM's arrival, lead and the skew to the registers it talks to.
+Every SRAM clock pin sees the edge 15 to 45 ps before the mean arrival of its 64 nearest registers at SS (16.0 to 35.0 ps in run P) and 5 to 45 ps at FF (21.9 to 36.9 ps), so the SRAM read paths gain that time. The clock report in the views gives each SRAM's arrival, lead and the skew to the registers it talks to; run P's is committed beside its run record. At the ports, sign-off measured the skew of the port registers at SS at 25.8 ps on ``clk`` (limit 47.1 ps) and 5.4 ps on ``clk_axi`` (limit 94.1 ps), and the clock slew at TT at 38.5 ps (limit 60 ps).
 
 Resets
 ------
@@ -78,10 +77,10 @@ reset          clock    minimum length        clears
 Scan
 ----
 
-Every register is a scan flip-flop on one of 12 chains, which are split by clock so that no chain crosses between the clocks. In scan shift ``scan_en`` and ``scan_mode`` are held at 1, and in functional mode both are held at 0. The clock gates take ``scan_en`` on their test pin, so every register shifts. ``scan_mode`` is set in both modes by the constraints but reaches no logic, because the block has no asynchronous reset and no clock mux. The scan flip-flops (SDFH) have an inverted output only, so each stage inverts the shifted data. The scan shift simulation passed through all 12 chains of run I's routed netlist; it has not run on run N's.
+Every register is a scan flip-flop on one of 12 chains, which are split by clock so that no chain crosses between the clocks. In scan shift ``scan_en`` and ``scan_mode`` are held at 1, and in functional mode both are held at 0. The clock gates take ``scan_en`` on their test pin, so every register shifts. ``scan_mode`` is set in both modes by the constraints but reaches no logic, because the block has no asynchronous reset and no clock mux. The scan flip-flops (SDFH) have an inverted output only, so each stage inverts the shifted data. The scan shift simulation (``make scan-shift``) passed through all 12 chains of run P's routed netlist with a 1,537-bit pattern, and failed, as it must, on a copy with two scan inputs swapped.
 
 =======  =======  ====================  ==============================================
-chains   clock    flops a chain, run N  pins
+chains   clock    flops a chain, run P  pins
 =======  =======  ====================  ==============================================
 0 to 10  clk      1,519 to 1,520        ``scan_in[0..10]`` to ``scan_out[0..10]``
 11       clk_axi  497                   ``scan_in[11]`` to ``scan_out[11]``
@@ -114,23 +113,27 @@ Sign-off computes the static drop of the block from its M9 supply pins down, wit
 
 The SRAM power is an estimate of 3 mW for each 128x64 bank and 5 mW for each wider SRAM, 54 mW in all at ``LANES = 4``. Sign-off adds it to each macro's own Liberty power, so the block power and the drop rest on that estimate and are estimates too.
 
+Run P, the release run, gives these figures. The block's current is its power over the 0.7 V supply, and the share is the drop over the limit of 2% (14 mV).
+
 =====================================================  =============================  ===============================
 figure                                                 value                          source
 =====================================================  =============================  ===============================
 four 64x256 lane SRAMs at 5 mW each                    20 mW, estimate                specification
 eight 128x64 banks at 3 mW each                        24 mW, estimate                specification
 two 256x128 merger SRAMs at 5 mW each                  10 mW, estimate                specification
-block power, functional mode, typical corner,          162.15 mW                      sign-off on run M's ECO result
+block power, functional mode, typical corner,          162.2 mW                       sign-off on run P, power
 workload activity, SRAMs' Liberty power and the
 estimate included
-static drop, old grid (M5 at 5.4 um, M8 and M9 at      2.90% on ``VDD``, 2.86% on     sign-off on run M's ECO result
-20 um)                                                 ``VSS``, in the bank pairs'
-                                                       channels
-static drop, grid as built, drop study                 0.94% on ``VDD``, 0.95% on     ``flow/check/ir_study.tcl`` on
-                                                       ``VSS``                        run L's routed database
+of which the SRAMs, on sign-off's count                118.9 mW                       sign-off on run P, power
+of which the clock tree, registers and logic           20.1, 17.8 and 5.4 mW          sign-off on run P, power
+current on each rail                                   232 mA                         162.2 mW at 0.7 V
+static drop on ``VDD``                                 0.94% (6.58 mV), 47% of the    sign-off on run P, ir
+                                                       limit, at bank 2
+static drop on ``VSS``                                 0.95% (6.66 mV), 48% of the    sign-off on run P, ir
+                                                       limit, at bank 2
 =====================================================  =============================  ===============================
 
-Sign-off's drop on run N, the first routed database with the grid as built, is 0.94% on ``VDD`` and 0.95% on ``VSS`` (6.58 and 6.66 mV), within the 2% limit, with the block's 30 M9 supply pins of each rail as ideal sources. The top level's drop down to those straps must fit in the rest of the ASIC's budget.
+The drop is computed with the block's 30 M9 supply pins of each rail as ideal sources. The top level's drop from the bumps down to those straps must fit in the rest of the ASIC's budget. The sign-off command does not judge current density in the grid, and the kit's technology LEF gives no current-density limit (``DCCURRENTDENSITY``).
 
 Views
 -----
@@ -162,28 +165,34 @@ manifest                                                the list of files in the
                                                         the commit
 ======================  ==============================  ===================================================================
 
-The Liberty models and their slack summary are written from the constraints without ``set_driving_cell``, because the model writer would count the driver into every arc, the clock port's too. An input port therefore switches with an ideal edge in the summary, and hold from a port to its first register reads worse than with the driver that the constraints assume. In run N the summary gives -4.6 ps of hold at SS from ``scan_in[10]`` to the first register of chain 10, whose path holds only the port's input buffer. The top level's own driver adds its delay to that arc.
+The Liberty models and their slack summary are written from the constraints without ``set_driving_cell``, because the model writer would count the driver into every arc, the clock port's too. An input port therefore switches with an ideal edge in the summary, and hold from a port to its first register reads worse than with the driver that the constraints assume. In run P the summary gives setup +5.6 ps and hold +6.6 ps at SS and hold +0.5 ps at FF in both modes, where sign-off, with the driver, reads hold +1.4 ps at FF. The top level's own driver adds its delay to those arcs.
 
 Both the models and the SDC views leave the test pins of the clock gates unknown to the timer (``set_logic_dc``). With ``scan_en`` held at 1, OpenSTA passes only the falling edge through the kit's ICG cell, so the registers behind the gates would have no clock in scan shift, and chains 0 to 10 would have no arcs. The written SDC keeps those lines, and a top level that times the block flat in OpenSTA needs them too.
 
 Sign-off results
 ----------------
 
-Sign-off's layout, deck and timing groups ran on run N's final database. The logic and function groups did not run on it; they passed on run I, whose RTL is the same.
+The sign-off command ran every check on run P's final database and stream (``signoff run signoff/pspg.toml -j 12``), and ended ``SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (its output is committed beside the run record).
 
 =============  =========================================================================================
-check          result on run N
+check          result on run P
 =============  =========================================================================================
-passed         placement, electrical (no pin over a slew, capacitance or fanout limit), parasitics,
-               corners, lvs, exceptions, constrained, clocks, sdc, power, grid, ir (0.94% on
-               ``VDD`` and 0.95% on ``VSS``, 6.58 and 6.66 mV)
-slack          fails on hold only: -4.0 ps at SS and FF and -0.5 ps at TT, in both modes, from
-               ``scan_in[10]`` and ``scan_in[1]`` to the first register of their chains. Setup is met.
-other checks   not finished when these notes were written (drc, routing, macros)
+function       lock, design, bench (12 runs), coverage (99.1% of lines, 97.9% of branches), mutants
+               (93% of all, 95% of control), gatesim (every run on the synthesized and the routed
+               netlist), size, equiv, rtl (not a full proof: 90 of 54,336 compare points rest on
+               random cycles), structure, crossings, goals (0.9516 shots a cycle; die 61,838 um2)
+timing         slack (setup +5.9 ps at SS; hold +1.4 ps at FF, +4.8 ps at TT and +8.8 ps at SS in
+               both modes), clocks (port skew, clock slew 38.5 ps at TT), electrical (no pin over a
+               slew or capacitance limit; worst slew 307 ps at SS), sdc, constrained, exceptions,
+               parasitics, corners
+layout         placement, macros, grid, routing (0 violations, 0 opens), power (162.2 mW), ir
+               (0.94% on ``VDD``, 0.95% on ``VSS``), drc, lvs, record
+N/A            frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults: nothing to
+               judge in this configuration
 =============  =========================================================================================
 
-On run M's ECO result, with the grid of run L, the same groups passed grid, placement, power, drc, clocks, sdc, constrained, exceptions, corners and macros, and met setup (+7.1 ps), hold (+1.6 ps) and every slew limit. Its static drop was 2.90%, and 45 nets had lost their wires in the ECO, which the ECO stage no longer does.
+The project's own checks ran beside it on the same database and passed, each also failing on its planted faults as it must: the floorplan check (pin order, macro orientation, layers), the clock report at SS and FF, the hold-buffer area (1.72% of the standard-cell area) and SLVT share (2.24% of the standard cells), the four-state simulation (8 control outputs known in each of 400 cycles after reset) and the scan shift simulation.
 
-The project's own clock report on run N finds the core clock's skew at 80.6 ps at SS, over its 80 ps limit by 0.6 ps, and meets both insertion limits and every SRAM lead window. The hold-buffer, threshold-voltage, four-state and scan shift scripts last ran on run L's and run I's databases.
+Hold is thin: +1.4 ps at FF in both modes, and the views read +0.5 ps without the driver. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, and the block leaves no such margin. A top level that times the ASIC flat should read the block's hold paths there, and fix what it finds at the top (a slower driver or a delay at the port) or ask for an ECO of the block.
 
-Sign-off does not judge flat timing of the ASIC with the block inside, the Liberty views against the layout, or whether the budgets of the two levels match. These are left to chip integration. It does not judge current density in the grid either. The SRAMs have a typical timing view only, derated by 10%, so every timing figure that runs through them is an estimate, and DRC and LVS ran with the SRAM cells empty. 
+Sign-off does not judge flat timing of the ASIC with the block inside, the Liberty views against the layout, or whether the budgets of the two levels match. These are left to chip integration. It does not judge current density in the grid either. The SRAMs have a typical timing view only, derated by 10%, so every timing figure that runs through them is an estimate, and DRC and LVS ran with the SRAM cells empty, taken as their LEF pins. In run P the DRC deck ran on 131 of the die's 651 windows, which the sign-off command draws, and LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; neither compares devices. 

@@ -367,7 +367,7 @@ RTL freeze
 
 The RTL is frozen at commit 59591f2, which merged the second round of timing fixes and was placed as run G. Its outline is a die of 304.56 by 203.04 um (61,838 um2) with a core of 300.24 by 198.72 um at 54.01% starting utilization, and the die area stands in the sign-off limits as a goal of at most 61,838 um2.
 
-Before release 1.0, a change to the RTL after freeze needs a reason from a report, a review or a failing test, which its commit names. It is made in the RTL, and the design is rebuilt from it. After release, a change that is asked for as an ECO leaves the released RTL and scripts as they are, so that make still rebuilds the released database. The ECO is then a script on that database, with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and it has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO stage of the flow, which repairs timing on the routed database and sets the SRAM clock leads, belongs to every build and is not such an ECO.
+No RTL change was made after freeze, and release 1.0 (commit 4956ac1, signed off in run P) carries the frozen RTL. Before release 1.0, a change to the RTL after freeze needed a reason from a report, a review or a failing test, which its commit named, and was to be made in the RTL with the design rebuilt from it. After release, a change that is asked for as an ECO leaves the released RTL and scripts as they are, so that make still rebuilds the released database. The ECO is then a script on that database, with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and it has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO stage of the flow, which repairs timing on the routed database and sets the SRAM clock leads, belongs to every build and is not such an ECO.
 
 Timing budgets
 --------------

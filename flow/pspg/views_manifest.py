@@ -48,7 +48,7 @@ changed = git("status", "--porcelain").splitlines()
 tree = "clean" if not changed else f"with uncommitted changes in {len(changed)} files"
 
 lines = [
-    f"{design} hand-off views",
+    f"{design} hand-off views (this manifest is written by flow/pspg/views_manifest.py in make views)",
     "",
     f"commit {git('rev-parse', 'HEAD').strip()}, working tree {tree}",
     f"database {arguments.build}/6_final.odb with {arguments.build}/6_final.spef",
