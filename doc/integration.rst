@@ -1,7 +1,7 @@
 Pegmatite-SPG integration notes
 ===============================
 
-Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (run I). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
+Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (run P). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
 
 The figures below come from run P, the release run: ``make signoff`` from a clean checkout of release 1.0 (commit 4956ac1), which took the frozen RTL (commit 59591f2) to the stream and ran the sign-off command on its final database, with the hand-off views and the project's own checks beside it (the run record Run P: the release run). Sign-off's verdict on it is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.0). Each figure names its run.
 
@@ -13,7 +13,7 @@ The block is placed as drawn (R0), with its long edge south against the pattern 
 South edge
 ~~~~~~~~~~
 
-The 500 south pins carry the three interfaces from west to east in the neighbors' order, which is unchanged. Within a group the bits ascend from west to east, and a gap separates the interfaces. The pin-order file ``flow/pspg/pins.tcl`` holds this order in the repository, the floorplan places the pins from it, and the floorplan check holds the placed pins to it. The order of every group is given in Pegmatite-SPG interface, Pin order. Run I's routed database passes the floorplan check with all 500 pins in that order; the pin-order file has not changed since.
+The 500 south pins carry the three interfaces from west to east in the neighbors' order, which is unchanged. Within a group the bits ascend from west to east, and a gap separates the interfaces. The pin-order file ``flow/pspg/pins.tcl`` holds this order in the repository, the floorplan places the pins from it, and the floorplan check holds the placed pins to it. The order of every group is given in Pegmatite-SPG interface, Pin order. Run P's final database passes the floorplan check with all 500 pins in that order.
 
 ==============  ======================================================  ====  =======  ====================
 interface       pins, west to east                                      pins  clock    neighbor
@@ -28,7 +28,7 @@ shot stream     ``shot_out_data[0..127]``, ``shot_out_valid``,          130   cl
 North edge
 ~~~~~~~~~~
 
-The 31 north pins are centered on the edge, from west to east in the order of the table. Run I's routed database passes the floorplan check with all 31 in that order.
+The 31 north pins are centered on the edge, from west to east in the order of the table. Run P's final database passes the floorplan check with all 31 in that order.
 
 =============  =====  =======  ==============================================
 pin            width  clock    use
