@@ -80,4 +80,4 @@ Open
 ----
 
 - Hold is +1.4 ps at FF, thin against the 4 to 6 ps by which the sign-off command's notes on closing (asap7, at 20,000 cells and more) found hold inside a block worse in flat timing at the top; the integration notes say so.
-- The ECO stage's routing retry for a net that the router breaks (DRT-0206, ``clk_axi`` in run O) was changed after this run's commit and did not run here, since the stage needed no routing; it has not yet been seen to run on a failing pass.
+- The ECO stage's routing retry for a net that the router breaks (DRT-0206, ``clk_axi`` in run O) was changed after this run's commit and did not run here, since the stage needed no routing; it has not yet been seen to run on a failing pass. A test after this run (``flow/pspg/route_eco.tcl`` of the later commit, with the functional hold margin set to 2 ps in a copy, on run O's scan-shift result, which is this run's too) put in one hold buffer as run O's sixth attempt had, and started the routing pass at 17:05; a memory guard stopped it at 17:11, 20% into the router's first iteration, with the router at 41.1 GB on 8 threads and 3 GB left on the machine. Nothing else of weight ran then.

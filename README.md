@@ -45,7 +45,7 @@ Closed: the specification, interface and design review; the reference model (25 
 Open, and weaknesses found along the way:
 
 - Hold is thin: +1.4 ps at FF in both modes. The ECO stage mends hold by threshold swaps to a margin of 1 ps on its own extraction (its hold figures stood within 0.2 ps of sign-off's on runs M, N and O), a margin that was lowered from 5 ps after ECO attempts in run O had shown the paths it lets through, because a hold buffer needs a routing pass (below). The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone; the block leaves no such margin, and the integration notes say so.
-- An ECO routing pass on the routed database has twice ended with the router breaking `clk_axi`'s port net in its fourth iteration (`checkConnectivity break, net clk_axi`, DRT-0206, run O), a net that no edit had touched. The router names that net on standard output only, which the stage's retry could not read. Since the release the stage's output goes to `logs/5_eco.out`, and the retry reads it, takes the named net's wire and routes again; this retry has not yet been seen to run on a failing pass. Until a retry has been seen to finish, an ECO that needs hold buffers may not finish.
+- An ECO routing pass on the routed database has twice ended with the router breaking `clk_axi`'s port net in its fourth iteration (`checkConnectivity break, net clk_axi`, DRT-0206, run O), a net that no edit had touched. The router names that net on standard output only, which the stage's retry could not read. Since the release the stage's output goes to `logs/5_eco.out`, and the retry reads it, takes the named net's wire and routes again; this retry has not yet been seen to run on a failing pass. A test of it after the release run, on run O's routed database with the functional session's hold margin at 2 ps (which puts in one hold buffer and so a routing pass), was stopped by a memory guard 20% into the router's first iteration: the router held 41 GB on 8 threads and the machine had 3 GB left. An ECO routing pass therefore does not fit a 48 GB machine with a margin, and until one has been seen to finish with the retry, an ECO that needs hold buffers may not finish.
 - Power is 162.2 mW at TT against the plan's estimate of 100 mW. The macros draw 118.9 mW of it on sign-off's count, which puts the specification's 54 mW of SRAM power on top of their own Liberty power; the clock tree draws 20.1 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (the run record Run L), and no RTL change was made for it.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
