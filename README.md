@@ -18,6 +18,7 @@ Timing is at the SS corner with 5% derating and the specification's uncertainty,
 | hold, SS, TT and FF | slack >= 0 | +1.4 ps at FF in both modes, +4.8 ps at TT, +8.8 ps at SS | sign-off, slack |
 | slew, capacitance | 320 ps, Liberty capacitance | no pin over either limit; worst slew 307 ps at SS | sign-off, electrical |
 | clock slew | 60 ps on clock pins | 38.5 ps at TT | sign-off, clocks |
+| port budgets | 376, 423 and 941 ps outside; scan shift at 100 MHz | written with `at_mean_arrival` from the register nearest each clock's mean arrival, and read again after the tree; sdc (21 items) and constrained (19 items) pass, and setup at the ports is met (output setup +210.7 ps at SS) | sign-off, sdc, constrained and slack |
 | port skew | 5% of the period at the port registers | 25.8 ps of 47.1 on `clk`, 5.4 ps of 94.1 on `clk_axi`, at SS | sign-off, clocks |
 | clock skew, insertion | 80 ps; 350 and 420 ps | `clk` skew 72.5 ps at SS and 53.6 ps at FF, insertion 326.7 ps; `clk_axi` insertion 312.9 ps, skew 12.4 ps | the project's clock report, committed beside the run record |
 | SRAM clock pins | 15 to 45 ps ahead of the mean of their 64 nearest registers at SS, 5 to 45 ps at FF | all 14 within the window: 16.0 to 35.0 ps at SS, 21.9 to 36.9 ps at FF | the same clock report |
