@@ -10,6 +10,8 @@ The sign-off command's verdict on the release run::
 
     SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+After make had ended, the sign-off command was run again on the same final database with its release bars (``signoff run signoff/pspg.toml --release -j 12``, in the release run's clone, its own output folder, 17:28 to 18:37). It ended with the same line, ``SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and its report marks the run as a release.
+
 ``signoff/pending`` is empty, so no check of the sign-off command stands open. Every one of the project's own checks passed, and each failed as it must on its planted faults. The checks that the command found nothing to judge, with its reasons: frozen (the configuration freezes nothing, since no ECO on a frozen design is asked for), antenna (the kit has no antenna rules), rebuilt (no committed view is listed for comparison), levels (no macro is a hardened block), faults (no fault of the project's own is listed).
 
 What was signed off

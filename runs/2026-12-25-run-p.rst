@@ -48,7 +48,7 @@ The sign-off command ran every check on the final database and stream (``signoff
       wire_length_um=1.4857e+06 power_mw=162.23 period_ns=0.94118 setup_slack_ns=0.005863
       hold_slack_ns=0.001372 timed_endpoints=73072 exceptions=4 excepted_endpoints=0
 
-The command's output, with each check's time and notes, is committed beside this record as run P's sign-off output. The lock check compared the limits file with the locked one and passed (the clone stood beside the lock's folder, which run O's did not). Every figure of the report equals run O's, whose final database was the same; only the times differ, since run O's sign-off shared the machine with its views and with other work.
+The command's output, with each check's time and notes, is committed beside this record as run P's sign-off output. After make had ended, the command was run again on the same final database with its release bars (``signoff run signoff/pspg.toml --release -j 12`` in the clone, with its own output folder, 17:28 to 18:37, beside CI and nothing else of weight); it ended with the same verdict line and figures, and its report marks the run as a release. The lock check compared the limits file with the locked one and passed (the clone stood beside the lock's folder, which run O's did not). Every figure of the report equals run O's, whose final database was the same; only the times differ, since run O's sign-off shared the machine with its views and with other work.
 
 Timing, from the report's worst paths (slack check, 36 of 36 items):
 

@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of the release run (run P), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Release 1.0 is commit 4956ac1, and it is signed off: SIGNOFF PASS.** Run P, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run P: the release run](runs/2026-12-25-run-p.rst); the release note [Pegmatite-SPG release 1.0](doc/release.rst)). It took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to the stream in 2 h 28 min and ran the sign-off command on the final database, with the hand-off views and the project's own checks beside it: `SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every own check and its fault test passed. `signoff/pending` is empty. Commits after the release change the ECO stage's routing retry, the first line of the views' manifest and the documents only; the figures below come from run P unless another run is named.
+**Release 1.0 is commit 4956ac1, and it is signed off: SIGNOFF PASS.** Run P, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run P: the release run](runs/2026-12-25-run-p.rst); the release note [Pegmatite-SPG release 1.0](doc/release.rst)). It took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to the stream in 2 h 28 min and ran the sign-off command on the final database, with the hand-off views and the project's own checks beside it: `SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every own check and its fault test passed. A second run of the command on the same database with its release bars (`--release`) ended with the same verdict. `signoff/pending` is empty. Commits after the release change the ECO stage's routing retry, the first line of the views' manifest and the documents only; the figures below come from run P unless another run is named.
 
 ## Targets and measured results
 
