@@ -17,7 +17,7 @@ PYTHON_EXE ?= $(shell command -v python3)
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn global-place place cts global-route route eco final gds views signoff check-floorplan check-floorplan-fault early clean FORCE
+.PHONY: all synth floorplan pdn global-place place cts global-route route eco final gds hold hold-gds views signoff check-floorplan check-floorplan-fault early clean FORCE
 
 all: place
 
@@ -36,6 +36,8 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
+hold: $(BUILD)/7_hold.odb $(BUILD)/7_hold.png
+hold-gds: $(BUILD)/7_hold.gds
 views: $(BUILD)/views/MANIFEST.txt
 
 # a stage reruns only when the content of its inputs changes. each stage
@@ -118,18 +120,14 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sums | jemalloc
 
 # the timing ECO on the routed database: extraction in a session of its own,
 # hold in scan shift by threshold swaps in a second, then the functional
-# repair and the routing of what it changed; the final stage reads it. the
-# router names a net that it broke on standard output only, so the last
-# session's output goes to a file that the session reads (route_eco.tcl), and
-# its ECO lines and errors are printed after it
+# repair and the routing of what it changed; the final stage reads it
 $(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
 	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.sums | jemalloc
 	STAGE=5_route $(OPENROAD) -log $(BUILD)/logs/5_route_extract.log $(FLOW)/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/5_eco_shift.log $(FLOW)/route_eco_shift.tcl
-	ROUTER_OUT=$(BUILD)/logs/5_eco.out $(ROUTER) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl > $(BUILD)/logs/5_eco.out 2>&1; \
-	    status=$$?; grep -E "^eco: |FLOW-|ERROR" $(BUILD)/logs/5_eco.out; exit $$status
+	$(ROUTER) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
 
 $(BUILD)/final.sums: $(BUILD)/5_eco.odb FORCE
 	$(call input_sums,$< $(FLOW)/final.tcl $(SDC) $(SETTINGS))
@@ -151,33 +149,78 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) --map-files
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_final_gds.log 2>&1
-	mv $(BUILD)/6_final.tmp.gds $@
+$(BUILD)/6_final.gds $(BUILD)/7_hold.gds: $(BUILD)/%.gds: $(BUILD)/%.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/$*.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/$*.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/$*_gds.log 2>&1
+	mv $(BUILD)/$*.tmp.gds $@
+
+# the hold-margin ECO on release 1.0's final database, which the stages
+# above rebuild unchanged: threshold swaps and hold buffers in scan shift,
+# then in the functional mode, one session each at SS, TT and FF on the
+# release's extraction; the routing of the nets that the buffers changed,
+# with every other wire held; fill, the netlists and the extraction
+ECO_HOLD_SCRIPTS := $(FLOW)/eco_hold.tcl $(FLOW)/eco_hold_procs.tcl $(FLOW)/eco_procs.tcl
+$(BUILD)/hold.sums: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
+	$(call input_sums,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_HOLD_SCRIPTS) $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
+
+$(BUILD)/7_hold_edit.odb: $(BUILD)/hold.sums
+	ECO_MODE=scan_shift $(OPENROAD) -log $(BUILD)/logs/7_hold_shift.log $(FLOW)/eco_hold.tcl
+	ECO_MODE=func $(OPENROAD) -log $(BUILD)/logs/7_hold_edit.log $(FLOW)/eco_hold.tcl
+
+# the router's memory grows with its threads (run P's whole routing peaked
+# at 39.7 GB on 12, this pass at 27.5 GB on 8), so the pass has its own
+# thread count, which leaves room for the sign-off run beside it
+ECO_ROUTE_THREADS ?= 4
+$(BUILD)/hold_route.sums: $(BUILD)/7_hold_edit.odb FORCE
+	$(call input_sums,$< $(FLOW)/route_eco_hold.py $(SETTINGS))
+
+$(BUILD)/7_hold_route.odb: $(BUILD)/hold_route.sums | jemalloc
+	THREADS=$(ECO_ROUTE_THREADS) ROUTER_OUT=$(BUILD)/logs/7_hold_route.log LD_PRELOAD=$(JEMALLOC) openroad -python -no_init -no_splash -exit \
+	    $(FLOW)/route_eco_hold.py > $(BUILD)/logs/7_hold_route.log 2>&1 || { tail -20 $(BUILD)/logs/7_hold_route.log; exit 1; }
+	@grep -E "^eco hold route: |Number of violations" $(BUILD)/logs/7_hold_route.log
+
+$(BUILD)/hold_final.sums: $(BUILD)/7_hold_route.odb FORCE
+	$(call input_sums,$< $(FLOW)/eco_hold_final.tcl $(FLOW)/eco_hold_procs.tcl $(SETTINGS))
+
+$(BUILD)/7_hold.odb: $(BUILD)/hold_final.sums
+	$(OPENROAD) -log $(BUILD)/logs/7_hold.log $(FLOW)/eco_hold_final.tcl
+	@for mode in func scan_shift; do \
+	    REPORT_STAGE=7_hold REPORT_MODE=$$mode $(OPENROAD) -log $(BUILD)/logs/7_hold_report_$$mode.log $(FLOW)/hold_report.tcl > /dev/null || exit 1; \
+	    head -5 $(BUILD)/reports/7_hold_hold_$$mode.txt; \
+	done
+
+$(BUILD)/7_hold.spef: $(BUILD)/7_hold.odb
+	@test -s $@ || { echo "$@ is missing; the ECO's final session writes it"; exit 1; }
+
+$(BUILD)/7_hold.png: $(BUILD)/7_hold.odb flow/layout_image.tcl
+	STAGE=7_hold $(OPENROAD) -gui -log $(BUILD)/logs/7_hold_image.log flow/layout_image.tcl
 
 # hand-off views: GDS, abstract, netlists, parasitics, constraints and timing
-# models by mode and corner, from the routed database and its extraction
+# models by mode and corner, from the routed database and its extraction.
+# the hand-off is the hold-margin ECO's database (HANDOFF=6_final gives the
+# views of release 1.0)
+HANDOFF ?= 7_hold
+export HANDOFF_STAGE := $(HANDOFF)
 VIEWS := $(BUILD)/views
 VIEW_MODES := func scan_shift
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v .spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEW_LIBS) $(VIEWS)/slack.txt $(VIEWS)/clock_report.txt
-ROUTED := $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+ROUTED := $(BUILD)/$(HANDOFF).odb $(BUILD)/$(HANDOFF).spef
 
 $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -s $@ || { echo "$@ is missing; the final stage writes it"; exit 1; }
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/$(HANDOFF).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.spef
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/$(HANDOFF).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(BUILD)/6_final.odb $(FLOW)/views_abstract.tcl $(FLOW)/setup.tcl
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(BUILD)/$(HANDOFF).odb $(FLOW)/views_abstract.tcl $(FLOW)/setup.tcl
 	$(OPENROAD) -log $(BUILD)/logs/views_abstract.log $(FLOW)/views_abstract.tcl
 
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(ROUTED) $(FLOW)/views_sdc.tcl $(SETTINGS)
@@ -198,16 +241,16 @@ $(VIEWS)/slack.txt: $(VIEW_LIBS)
 $(VIEWS)/clock_report.txt: $(ROUTED) flow/check/clock_report.tcl $(SDC) $(SETTINGS)
 	@mkdir -p $(@D) $(BUILD)/views_clock/reports
 	@for corner in slow fast; do \
-	    CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CHECK_CORNER=$$corner BUILD_DIR=$(BUILD)/views_clock \
+	    CHECK_DB=$(BUILD)/$(HANDOFF).odb CHECK_SPEF=$(BUILD)/$(HANDOFF).spef CHECK_CORNER=$$corner BUILD_DIR=$(BUILD)/views_clock \
 	        $(OPENROAD) -log $(BUILD)/logs/views_clock_$$corner.log flow/check/clock_report.tcl > /dev/null; \
 	    tail -1 $(BUILD)/views_clock/reports/clock_report_$$corner.txt | grep -Eq "^clock report, $$corner corner: (passed|[0-9]+ misses)$$" \
 	        || { echo "the clock report at the $$corner corner did not finish"; exit 1; }; \
 	done
-	{ echo "Pegmatite-SPG clock report, made by flow/check/clock_report.tcl from $(BUILD)/6_final.odb and its SPEF at commit $$(git rev-parse --short HEAD)"; \
+	{ echo "Pegmatite-SPG clock report, made by flow/check/clock_report.tcl from $(BUILD)/$(HANDOFF).odb and its SPEF at commit $$(git rev-parse --short HEAD)"; \
 	  echo; cat $(BUILD)/views_clock/reports/clock_report_slow.txt; echo; cat $(BUILD)/views_clock/reports/clock_report_fast.txt; } > $@
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) $(FLOW)/views_manifest.py
-	$(PYTHON_EXE) $(FLOW)/views_manifest.py --design $(DESIGN) --build $(BUILD) $(VIEW_FILES) > $@
+	$(PYTHON_EXE) $(FLOW)/views_manifest.py --design $(DESIGN) --build $(BUILD) --stage $(HANDOFF) $(VIEW_FILES) > $@
 
 check-floorplan: $(BUILD)/$(CHECKED_STAGE).odb
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
@@ -233,22 +276,35 @@ check-floorplan-fault: $(BUILD)/$(CHECKED_STAGE).odb
 early: $(BUILD)/$(CHECKED_STAGE).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-# the whole level from a clean checkout: layout, views, sign-off and the
-# project's own checks of what sign-off does not measure. sign-off reads the
-# final database and stream only, so the views and the own checks run beside
-# it (about 45 and 30 minutes, mostly on one thread each) and their output
-# follows sign-off's. every step runs even when an earlier one fails, and the
-# target fails if any did.
+# the whole level from a clean checkout: release 1.0's layout and its
+# sign-off, the hold-margin ECO on its database and that database's sign-off,
+# the hand-off views and the project's own checks of what sign-off does not
+# measure. sign-off reads a final database and stream only, so other work
+# runs beside each sign-off run: the ECO and the release's own checks beside
+# the first, the views and the ECO's own checks beside the second. the two
+# sign-off runs and the ECO's routing each take much of the machine's memory,
+# so no two of them overlap. every step runs even when an earlier one fails,
+# and the target fails if any did.
 SIGNOFF_SCRIPTS ?= check-floorplan check-floorplan-fault own-checks own-checks-fault xprop xprop-fault scan-shift scan-shift-fault
+own_checks_of = for check in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) $$check CHECKED_STAGE=$(1) CHECK_DB=$(BUILD)/$(1).odb CHECK_SPEF=$(BUILD)/$(1).spef \
+	        XPROP_NETLIST=$(BUILD)/$(1).v SCAN_NETLIST=$(BUILD)/$(1).v || side=1; \
+	done
 signoff: gds
 	@mkdir -p $(BUILD)/logs
-	@failed=0; \
-	( side=0; $(MAKE) views || side=1; \
-	  for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check CHECKED_STAGE=6_final XPROP_NETLIST=$(BUILD)/6_final.v || side=1; done; \
-	  exit $$side ) > $(BUILD)/logs/signoff_side.log 2>&1 & side_pid=$$!; \
+	@failed=0; date "+signoff: release 1.0 sign-off and the ECO start at %T"; \
+	( side=0; $(MAKE) hold hold-gds || side=1; date "+signoff: the ECO ended at %T"; \
+	  $(call own_checks_of,6_final); exit $$side ) > $(BUILD)/logs/signoff_release_side.log 2>&1 & side_pid=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed=1; \
-	wait $$side_pid || { failed=1; echo "views or own checks failed (their log follows)"; }; \
-	cat $(BUILD)/logs/signoff_side.log; \
+	wait $$side_pid || { failed=1; echo "the ECO or the release's own checks failed (their log follows)"; }; \
+	cat $(BUILD)/logs/signoff_release_side.log; \
+	date "+signoff: the ECO's sign-off starts at %T"; \
+	( side=0; $(MAKE) views || side=1; \
+	  $(call own_checks_of,7_hold); exit $$side ) > $(BUILD)/logs/signoff_hold_side.log 2>&1 & side_pid=$$!; \
+	signoff run signoff/$(DESIGN)_hold_margin.toml -j $(THREADS) --out build/signoff/$(DESIGN)_hold_margin || failed=1; \
+	wait $$side_pid || { failed=1; echo "views or the ECO's own checks failed (their log follows)"; }; \
+	cat $(BUILD)/logs/signoff_hold_side.log; \
+	date "+signoff: ended at %T"; \
 	exit $$failed
 
 clean:
@@ -263,13 +319,35 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 cases:
 	python3 model/gen_cases.py
 
+# each step runs even when an earlier one fails, and the last line counts
+# the steps that ran and passed
+TEST_STEPS := model cases rc-fit function floorplan floorplan-fault early
+CHECK_STEPS ?= $(TEST_STEPS)
+.PHONY: $(addprefix test-,$(TEST_STEPS))
 check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "check: $$step"; \
+	    if ! echo " $(TEST_STEPS) " | grep -q " $$step "; then failed=$$((failed + 1)); echo "check: $$step is no step of the test command"; \
+	    elif $(MAKE) --no-print-directory test-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: $$step failed"; fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test-model:
 	python3 model/test_model.py
+
+test-cases:
 	python3 model/gen_cases.py --check
+
+test-rc-fit:
 	python3 tests/rc_fit_test.py
+
+test-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
-	$(MAKE) check-floorplan check-floorplan-fault early CHECKED_STAGE=4_1_global
-	@echo "check: 7 passed, 0 failed"
+
+test-floorplan test-floorplan-fault test-early: test-%:
+	$(MAKE) --no-print-directory $(subst floorplan,check-floorplan,$*) CHECKED_STAGE=4_1_global
 
 include tb/sim.mk
 include flow/check/checks.mk

@@ -418,32 +418,17 @@ if {[dict size $changed] || $lost || $unwired} {
     # 42.0 GB on 8), so it runs on 8 threads at most
     set_thread_count [expr {min($threads, 8)}]
     set drc_report $build_dir/reports/5_eco_drc.rpt
-    # the router prints the net of a broken connection (DRT-0206) with the C++
-    # output stream only, which neither tee nor the log file sees: make sends
-    # this session's standard output to a file (ROUTER_OUT), which is read
-    # from where each attempt began. run O's second and third ECO attempts
-    # stopped so on clk_axi's port net, which no edit had touched, with the
-    # retry unable to name the net
-    set router_out [expr {[info exists ::env(ROUTER_OUT)] ? $::env(ROUTER_OUT) : ""}]
     for {set attempt 1} {1} {incr attempt} {
         file delete $drc_report
-        unset -nocomplain route_log
-        set out_start [expr {$router_out ne "" && [file exists $router_out] ? [file size $router_out] : 0}]
         set failed [catch {
             tee -variable route_log [list detailed_route -output_drc $drc_report \
                 -droute_end_iter $router_iterations -or_seed 1 -verbose 1]
         } message]
         if {!$failed} break
-        set route_text [expr {[info exists route_log] ? $route_log : ""}]
-        if {$router_out ne "" && [file exists $router_out]} {
-            set out [open $router_out]
-            seek $out $out_start
-            append route_text "\n" [read $out]
-            close $out
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_text]
-        # a net whose connectivity the router broke loses its wire as well
-        foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $route_text] {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [expr {[info exists route_log] ? $route_log : ""}]]
+        # a net whose connectivity the router broke (DRT-0206, on clk_axi's
+        # port net in run O, which no edit touched) loses its wire as well
+        foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} [expr {[info exists route_log] ? $route_log : ""}]] {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]

@@ -9,8 +9,9 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [cell_libs $corner $all_flavors] $macro_libs] {
     read_liberty $lib
 }
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+set handoff [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
+read_db $build_dir/$handoff.odb
+read_spef $build_dir/$handoff.spef
 
 # the constraints are read from a copy without set_driving_cell, because
 # write_timing_model counts the driver into every arc, the clock port's too.

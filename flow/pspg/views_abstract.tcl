@@ -1,5 +1,6 @@
 source flow/pspg/setup.tcl
-read_db $build_dir/6_final.odb
+set handoff [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
+read_db $build_dir/$handoff.odb
 file mkdir $build_dir/views
 
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef

@@ -10,21 +10,24 @@ import klayout.db
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--build", required=True)
+parser.add_argument("--stage", default="6_final")
 parser.add_argument("views", nargs="+")
 arguments = parser.parse_args()
 design = arguments.design
+stage = arguments.stage
+final_script = "flow/pspg/final.tcl" if stage == "6_final" else "flow/pspg/eco_hold_final.tcl"
 
 made_by = [
-    (rf"{design}\.gds", "klayout def2stream.py on 6_final.def with the kit's cell layouts (make gds), copied"),
+    (rf"{design}\.gds", f"klayout def2stream.py on {stage}.def with the kit's cell layouts (make gds), copied"),
     (rf"{design}\.lef", "write_abstract_lef -bloat_occupied_layers, flow/pspg/views_abstract.tcl"),
     (rf"{design}\.v", "write_verilog -remove_cells with the cells that have no signal pin, flow/pspg/views_abstract.tcl"),
     (rf"{design}_pg\.v", "write_verilog -include_pwr_gnd, flow/pspg/views_abstract.tcl"),
-    (rf"{design}\.spef", "extract_parasitics -ext_model_file rcx_patterns.rules, flow/pspg/final.tcl, copied"),
+    (rf"{design}\.spef", f"extract_parasitics -ext_model_file rcx_patterns.rules, {final_script}, copied"),
     (rf"{design}_(\w+)_(slow|fast)\.lib",
      r"write_timing_model at the \2 corner alone, from constraints/{design}_\1.sdc without set_driving_cell, flow/pspg/views.tcl"),
     (rf"{design}_(\w+)\.sdc", r"write_sdc after reading constraints/{design}_\1.sdc with propagated clocks at both corners, flow/pspg/views_sdc.tcl"),
     (r"slack\.txt", "worst slack and TNS for setup and hold in each write_timing_model session, on its constraints, flow/pspg/views.tcl"),
-    (r"clock_report\.txt", "SRAM insertion delays, leads and skew at SS and FF from 6_final.odb and its SPEF, flow/check/clock_report.tcl"),
+    (r"clock_report\.txt", f"SRAM insertion delays, leads and skew at SS and FF from {stage}.odb and its SPEF, flow/check/clock_report.tcl"),
 ]
 
 
@@ -51,7 +54,7 @@ lines = [
     f"{design} hand-off views (this manifest is written by flow/pspg/views_manifest.py in make views)",
     "",
     f"commit {git('rev-parse', 'HEAD').strip()}, working tree {tree}",
-    f"database {arguments.build}/6_final.odb with {arguments.build}/6_final.spef",
+    f"database {arguments.build}/{stage}.odb with {arguments.build}/{stage}.spef",
     "",
 ]
 width = max(len(os.path.basename(path)) for path in arguments.views)

@@ -5,8 +5,9 @@ set constraints constraints/${design}_$mode.sdc
 
 # both corners, as in the flow, so that the reference register of each port
 # budget is the one nearest the mean arrival at both
-open_stage 6_final
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+set handoff [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
+open_stage $handoff
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$handoff.spef }
 
 # the clock gates' test pins stay unknown to the timer, as in the timing
 # models: held at 1 in scan shift they leave the registers behind the gates

@@ -1,0 +1,261 @@
+import os
+import re
+import resource
+import sys
+import time
+
+import odb
+import openroad
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+tcl = design.evalTclString
+
+tcl("source flow/pspg/setup.tcl")
+tcl("foreach file [lsort [glob flow/lib/*.tcl]] { source $file }")
+build_dir = tcl("set build_dir")
+source_stage = os.environ.get("SOURCE_STAGE", "7_hold_edit")
+target_stage = os.environ.get("TARGET_STAGE", "7_hold_route")
+tcl(f"read_db {build_dir}/{source_stage}.odb")
+block = openroad.get_db_block()
+started = time.time()
+
+
+def report(message):
+    print(f"eco hold route: {message}", flush=True)
+
+
+def peak_gb():
+    return resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1e6
+
+
+def stop(message):
+    print(f"FLOW-ERROR: {message}", flush=True)
+    sys.exit(1)
+
+
+# a tool command whose error stops the session
+def run(command):
+    if tcl(f"catch {{{command}}} message") != "0":
+        stop(f"{command.split()[0]}: {tcl('set message')}")
+
+
+# nets to route: signal nets with two or more pins that the edits left
+# without a wire
+def needs_route(net):
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        return False
+    return net.getWire() is None and net.getITermCount() + net.getBTermCount() >= 2
+
+
+to_route = [net.getName() for net in block.getNets() if needs_route(net)]
+if not to_route:
+    stop(f"{source_stage} has no signal net without a wire")
+report(f"{len(to_route)} signal nets without a wire")
+
+
+# every other wire is held: its shapes become special wiring of its own net,
+# which the routers read as fixed, and the wire itself is detached and kept
+# in the block until routing is over. run O's routing passes on the whole
+# database held every routed net in each clip of the die and reached 41 GB
+# on 8 threads a fifth into their first iteration, so this pass routes only
+# the nets that the edits touched
+RECT_CODE = 14
+
+
+def hold(net):
+    wire = net.getWire()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    shapes = 0
+    path_iterator = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    path_iterator.begin(wire)
+    while path_iterator.getNextPath(path):
+        while path_iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox.create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            shapes += 1
+
+    # the router's patches are rectangles beside a point, which the path
+    # iterator leaves out. the decoder gives their points, and the offsets
+    # are read from the wire's own codes (a rectangle code and three operands)
+    offsets = [(wire.getData(index), wire.getData(index + 1), wire.getData(index + 2), wire.getData(index + 3))
+               for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == RECT_CODE]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = offsets.pop(0)
+            odb.dbSBox.create(swire, layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, "NONE")
+            shapes += 1
+    if offsets:
+        stop(f"{net.getName()}: {len(offsets)} patches that the decoder did not place")
+    wire.detach()
+    net.setSpecial()
+    return wire, shapes
+
+
+# the database keeps the guides of the routing that made it, which no longer
+# reach the pins of a changed net (DRT-0218) and are cleared before each
+# global routing, and that routing's pin access points. the router writes
+# access points only for the pins that it analyzed, those of the nets to
+# route, and with the old points in place it crashed while writing them (in
+# dbITerm::setAccessPoint)
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+for access_point in list(block.getAccessPoints()):
+    odb.dbAccessPoint.destroy(access_point)
+
+held = {}
+held_shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    wire, shapes = hold(net)
+    held[net.getName()] = wire
+    held_shapes += shapes
+report(f"{len(held)} routed nets held with {held_shapes} shapes as fixed wiring "
+       f"({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
+
+# global and detailed routing of the nets to route, with the flow's layers,
+# capacity adjustments and router settings
+tcl("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
+tcl("foreach {layer adjustment} $global_route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }")
+tcl("set_thread_count $threads")
+attempts = int(tcl("set eco_route_attempts"))
+drc_report = f"{build_dir}/reports/{target_stage}_drc.rpt"
+router_out = os.environ.get("ROUTER_OUT", "")
+
+
+# a held net that stands in the router's way is routed as well: its shapes
+# and its old wire go, and it is routed from new guides with the others
+def release(name, reason):
+    net = block.findNet(name)
+    if net is None or name not in held:
+        return False
+    for swire in list(net.getSWires()):
+        odb.dbSWire.destroy(swire)
+    net.clearSpecial()
+    odb.dbWire.destroy(held.pop(name))
+    report(f"{name} is routed again, {reason}")
+    return True
+
+
+def markers(path):
+    if not os.path.isfile(path):
+        stop(f"no router report {path}")
+    with open(path) as file:
+        text = file.read()
+    count = len(re.findall(r"^violation type: ", text, re.MULTILINE))
+    names = set()
+    for sources in re.findall(r"^\s*srcs: (.*)$", text, re.MULTILINE):
+        names.update(re.findall(r"net:(\S+)", sources))
+    return count, {name.replace("\\", "") for name in names}
+
+
+# the held nets with a shape within a distance of a pin
+def nets_near(pin_name, distance):
+    instance_name, _, term_name = pin_name.rpartition("/")
+    instance = block.findInst(instance_name.replace("\\", ""))
+    if instance is None:
+        return set()
+    box = instance.findITerm(term_name).getBBox()
+    x1, y1 = box.xMin() - distance, box.yMin() - distance
+    x2, y2 = box.xMax() + distance, box.yMax() + distance
+    found = set()
+    for name in held:
+        for swire in block.findNet(name).getSWires():
+            for shape in swire.getWires():
+                if shape.xMax() >= x1 and shape.xMin() <= x2 and shape.yMax() >= y1 and shape.yMin() <= y2:
+                    found.add(name)
+                    break
+    return found
+
+
+for attempt in range(1, attempts + 1):
+    for net in block.getNets():
+        net.clearGuides()
+    run(f"global_route -congestion_iterations $global_route_iterations -allow_congestion "
+        f"-congestion_report_file {build_dir}/reports/{target_stage}_congestion.rpt")
+    report(f"attempt {attempt}: global routing done ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
+
+    # the router names a pin without access (DRT-1231) and a net that it
+    # broke (DRT-0206) on standard output, which make sends to ROUTER_OUT
+    out_start = os.path.getsize(router_out) if router_out and os.path.isfile(router_out) else 0
+    if os.path.isfile(drc_report):
+        os.remove(drc_report)
+    failed = tcl(f"catch {{detailed_route -output_drc {drc_report} -droute_end_iter $router_iterations "
+                 f"-or_seed 1 -verbose 1}} message") != "0"
+    message = tcl("set message") if failed else ""
+    if router_out and os.path.isfile(router_out):
+        with open(router_out) as file:
+            file.seek(out_start)
+            message += "\n" + file.read()
+    report(f"attempt {attempt}: detailed routing {'stopped' if failed else 'done'} "
+           f"({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
+
+    released = 0
+    if failed:
+        for pin in re.findall(r"Pin (\S+) does not have access point", message):
+            for name in nets_near(pin, 1000):
+                released += release(name, f"since its wire lies within 1 um of {pin}, which has no access point")
+        for name in re.findall(r"checkConnectivity break, net (\S+)", message):
+            net = block.findNet(name)
+            if net is not None and net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+                released += 1
+                report(f"{name} loses its wire, since the router broke its connectivity")
+        if not released or attempt == attempts:
+            stop(f"detailed routing, attempt {attempt}: {tcl('set message')}")
+        continue
+
+    violations, marker_nets = markers(drc_report)
+    report(f"attempt {attempt}: {violations} router markers on {len(marker_nets)} nets")
+    if not violations:
+        break
+    for name in sorted(marker_nets):
+        released += release(name, "since a router marker names it")
+    if not released or attempt == attempts:
+        # a pass that ends with markers is kept, as in the release's ECO
+        # stage, and sign-off's routing check judges the database
+        report(f"the pass ends with {violations} markers ({drc_report})")
+        break
+
+unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
+if unrouted:
+    stop(f"{len(unrouted)} nets have no wire after detailed routing: {' '.join(unrouted[:10])}")
+
+# the held wires go back to their nets as they were
+for name, wire in held.items():
+    net = block.findNet(name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire.destroy(swire)
+    net.clearSpecial()
+    wire.attach(net)
+report(f"{len(held)} held wires attached again")
+
+tcl(f"save_stage {target_stage}")
+report(f"saved {target_stage} ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
