@@ -369,6 +369,17 @@ The RTL is frozen at commit 59591f2, which merged the second round of timing fix
 
 No RTL change was made after freeze, and release 1.0 (commit 4956ac1, signed off in run P) carries the frozen RTL. Before release 1.0, a change to the RTL after freeze needed a reason from a report, a review or a failing test, which its commit named, and was to be made in the RTL with the design rebuilt from it. After release, a change that is asked for as an ECO leaves the released RTL and scripts as they are, so that make still rebuilds the released database. The ECO is then a script on that database, with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and it has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO stage of the flow, which repairs timing on the routed database and sets the SRAM clock leads, belongs to every build and is not such an ECO.
 
+Hold-margin ECO
+---------------
+
+Release 1.0 holds +1.4 ps of hold at FF in both modes. The sign-off command's notes on closing (asap7, at 20,000 cells and more) read hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, so the ASIC's flat timing would read the block's worst paths negative. The hold-margin ECO therefore takes release 1.0's final database to a hold slack of at least 6 ps in both modes at SS, TT and FF on sign-off's extraction, with the constraints' driving cell. Its own sign-off configuration (``signoff/pspg_hold_margin.toml``) includes the same limits file and holds that figure as a goal (``hold_slack_ns`` at least 0.006), and its ``[frozen]`` table starts from the release database.
+
+The ECO may change threshold flavors of standard cells, add hold buffers, route the nets that those buffers cut, and remove and place again the fill of the rows where the buffers stand. A flavor swap keeps the cell's layout, place and wires, because the kit's three flavors of a cell differ only in their implant layers. A hold buffer splits one net into two, so only those nets lose their wires. The ECO may not move or remove any other cell, change any logic beyond sizes and buffers, or touch ports, pins, pin order, outline or any other wire, and the ``[frozen]`` table keeps ports, pins, pin order, outline, logic and placement. Its only exception is the fill (``FILLER_*``), whose cells give way to the buffers and are placed again in the final session under the same names wherever the row did not change.
+
+The ECO runs one session a mode, scan shift first and the functional mode second, each with the three corners loaded and the release's extraction read for every wire that it keeps. A session holds 7 ps, the goal plus 1 ps, on its own figures, which read the release database 0.2 ps below sign-off's. On each path under that margin the combinational cells go one flavor slower where their output keeps 25 ps of setup slack. Where none is left, the launching register goes one flavor slower, or on a path from a port the capturing register's leaf buffer goes to SLVT. Setup swaps to SLVT then restore a 5 ps setup margin on the paths of the registers moved, and ``repair_timing -hold`` puts hold buffers on what the swaps leave. The new cells are legalized with every other cell locked.
+
+The nets that the edits left without a wire are routed in a session of their own, with every other routed net held: its shapes become special wiring of its own net, which the global and detailed routers read as fixed, and its wire is detached and kept in the block until routing ends, when it is attached again unchanged. Detailed routing of the whole database in place, as the release's ECO stage does, loads every routed net into every routing clip, and it reached 41 GB on 8 threads a fifth into its first iteration (the run record Run O). Held this way, the 15 nets of the ECO routed in 141 s at a peak of 5.3 GB on 4 threads. The router's memory grows with the nets that it routes and with its threads, so the pass runs on 4 threads (``ECO_ROUTE_THREADS``). A routing attempt that ends with router markers releases every held net that a marker names, which is then routed from new guides with the others, and one that stops on a pin without access or a broken net (DRT-1231, DRT-0206) releases the held nets within 1 um of that pin or takes the broken net's wire, up to ``eco_route_attempts`` attempts. A pass that still ends with markers is kept, and sign-off's routing check judges it.
+
 Timing budgets
 --------------
 

@@ -61,6 +61,8 @@ puts "eco hold $mode: [llength $start_ends] endpoints under $margin ps ([join [l
 # launching register, or from a port the capturing register's leaf buffer.
 # the setup swaps below answer for the paths of the registers moved
 set before [eco_snapshot $block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set swaps [hold_by_flavor $margin [expr {$margin + $port_offset}] 25 6 1]
 if {[dict size [eco_changed_instances $block $before]]} {
     stop "a threshold swap changed an instance's layout"
@@ -114,4 +116,17 @@ foreach entry [lrange [lsort -real -index 0 [lmap entry $end_ends {list [dict ge
     puts [format "eco hold $mode:   %6.1f ps %-7s %-8s %s -> %s" [dict get $entry slack] [dict get $entry corner] \
         [dict get $entry class] [dict get $entry start] [dict get $entry end]]
 }
+
+# the session's changes by instance, for the run record and the picture
+set changes [open $build_dir/reports/${target_stage}_changes.txt w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} continue
+    if {![dict exists $masters [$inst getName]]} {
+        puts $changes "new [$inst getName] $master"
+    } elseif {[dict get $masters [$inst getName]] ne $master} {
+        puts $changes "swap [$inst getName] [dict get $masters [$inst getName]] $master"
+    }
+}
+close $changes
 save_stage $target_stage
