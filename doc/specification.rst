@@ -374,7 +374,7 @@ Hold-margin ECO
 
 Release 1.0 holds +1.4 ps of hold at FF in both modes. The sign-off command's notes on closing (asap7, at 20,000 cells and more) read hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, so the ASIC's flat timing would read the block's worst paths negative. The hold-margin ECO therefore takes release 1.0's final database to a hold slack of at least 6 ps in both modes at SS, TT and FF on sign-off's extraction, with the constraints' driving cell. Its own sign-off configuration (``signoff/pspg_hold_margin.toml``) includes the same limits file and holds that figure as a goal (``hold_slack_ns`` at least 0.006), and its ``[frozen]`` table starts from the release database.
 
-The ECO may change threshold flavors of standard cells, add hold buffers, route the nets that those buffers cut, and remove and place again the fill of the rows where the buffers stand. A flavor swap keeps the cell's layout, place and wires, because the kit's three flavors of a cell differ only in their implant layers. A hold buffer splits one net into two, so only those nets lose their wires. The ECO may not move or remove any other cell, change any logic beyond sizes and buffers, or touch ports, pins, pin order, outline or any other wire, and the ``[frozen]`` table keeps ports, pins, pin order, outline, logic and placement. Its only exception is the fill (``FILLER_*``), whose cells give way to the buffers and are placed again in the final session under the same names wherever the row did not change.
+The ECO may change threshold flavors of standard cells, add hold buffers, route the nets that those buffers cut, and remove and place again the fill of the rows where the buffers stand. A flavor swap keeps the cell's layout, place and wires, because the kit's three flavors of a cell differ only in their implant layers. A hold buffer splits one net into two, so only those nets lose their wires. The ECO may not move or remove any other cell, change any logic beyond sizes and buffers, or touch ports, pins, pin order, outline or any other wire, and the ``[frozen]`` table keeps ports, pins, pin order, outline, logic and placement. The table needs no exception: the fill, whose cells give way to the buffers and are placed again in the final session, is not counted by the frozen placement (an exception for ``FILLER_*`` in the first sign-off run of the ECO matched no change and failed the check, run Q). Every cell of the start database is locked while the new cells are legalized, also one whose net a new buffer cut.
 
 The ECO runs one session a mode, scan shift first and the functional mode second, each with the three corners loaded and the release's extraction read for every wire that it keeps. A session holds 7 ps, the goal plus 1 ps, on its own figures, which read the release database 0.2 ps below sign-off's. On each path under that margin the combinational cells go one flavor slower where their output keeps 25 ps of setup slack. Where none is left, the launching register goes one flavor slower, or on a path from a port the capturing register's leaf buffer goes to SLVT. Setup swaps to SLVT then restore a 5 ps setup margin on the paths of the registers moved, and ``repair_timing -hold`` puts hold buffers on what the swaps leave. The new cells are legalized with every other cell locked.
 

@@ -14,8 +14,6 @@ gds = "build/pspg/7_hold.gds"
 [frozen]
 start = "build/pspg/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["FILLER_*"]
-reason = "new hold buffers stand where fill stood, and the fill of those rows is placed again"
 
 [[goal]]
 figure = "hold_slack_ns"

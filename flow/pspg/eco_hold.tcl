@@ -88,13 +88,15 @@ if {[sta::worst_slack_cmd min] * 1e12 < $margin} {
 }
 slack_line "after $hold_buffers hold buffers"
 
-# new cells go where fill stood, with every other cell in place; the fill is
-# placed again by the final session, under the same names where nothing changed
+# new cells go where fill stood, with every cell of the start in place, also
+# one whose net a new buffer cut (the first run of this session let the
+# legalizer move such a hold buffer, hold4536, which the frozen placement
+# rejects); the fill is placed again by the final session
 set changed [eco_changed_instances $block $before]
 if {[dict size $changed]} {
     remove_fillers
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
             $inst setPlacementStatus LOCKED
         }
     }
