@@ -356,14 +356,52 @@ module pspg_tb;
     end
   end
 
+  // Sides whose first records share y0 may be sent in any order. With reverse_equal_rows set, each such run of
+  // sides goes out in the reverse of the listed order, chains whole. The cases list them left to right, so the
+  // openings then reach the sorter with falling keys and are inserted deep in its list rather than at its front.
+  bit reverse_equal_rows = 1'b0;
+
+  function automatic void record_order(input int stripe, output int order [$]);
+    int side_start [$];
+    int run_first;
+    int run_end;
+    int count;
+    logic [255:0] record;
+    logic [255:0] first_record;
+    order = {};
+    count = stripe_record_count[stripe];
+    for (int index = 0; index < count - 1; index++) begin
+      record = index > 0 ? record_of(stripe, index - 1) : '0;
+      if (index == 0 || !record[233]) side_start.push_back(index);
+    end
+    side_start.push_back(count - 1);
+
+    run_first = 0;
+    while (run_first < side_start.size() - 1) begin
+      first_record = record_of(stripe, side_start[run_first]);
+      run_end = run_first + 1;
+      while (run_end < side_start.size() - 1) begin
+        record = record_of(stripe, side_start[run_end]);
+        if (!reverse_equal_rows || record[55:28] != first_record[55:28]) break;
+        run_end++;
+      end
+      for (int side = run_end - 1; side >= run_first; side--)
+        for (int index = side_start[side]; index < side_start[side + 1]; index++) order.push_back(index);
+      run_first = run_end;
+    end
+    order.push_back(count - 1);
+  endfunction
+
   function automatic void queue_records(input int stripe);
     queued_record_t entry;
+    int order [$];
     stripe_first_take[stripe] = -1;
     stripe_last_take[stripe] = -1;
-    for (int index = 0; index < stripe_record_count[stripe]; index++) begin
-      entry.record = record_of(stripe, index);
+    record_order(stripe, order);
+    foreach (order[position]) begin
+      entry.record = record_of(stripe, order[position]);
       entry.stripe = stripe;
-      entry.index = index;
+      entry.index = position;
       record_queue.push_back(entry);
     end
   endfunction
@@ -1589,6 +1627,11 @@ module pspg_tb;
         load_case("geometry");
         set_stalls(1);
         run_one_at_a_time(2'b01);
+
+        // the same stripes with each row's sides sent backwards, which must give the same shots
+        reverse_equal_rows = 1'b1;
+        for (int stripe = 0; stripe < stripe_total; stripe++) run_stripe_alone(stripe);
+        reverse_equal_rows = 1'b0;
       end
       "long_records": begin
         load_case("long_records");
