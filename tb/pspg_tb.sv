@@ -1378,7 +1378,11 @@ module pspg_tb;
     read_busy = 1'b0;
   endtask
 
-  // writes offered back to back while bready is held low for hold cycles
+  // writes offered back to back while bready is held low for hold cycles, with each channel's first valid
+  // raised after its own delay in clk_axi cycles
+  int write_address_delay = 0;
+  int write_data_delay = 0;
+
   task automatic write_burst(input logic [11:0] addresses [], input logic [31:0] values [], input logic [3:0] strobes [],
                              input int hold);
     int addresses_taken;
@@ -1391,10 +1395,10 @@ module pspg_tb;
     write_busy = 1'b1;
     axi_hold_responses = 1'b1;
     s_axil_awaddr <= addresses[0];
-    s_axil_awvalid <= 1'b1;
+    s_axil_awvalid <= write_address_delay == 0;
     s_axil_wdata <= values[0];
     s_axil_wstrb <= strobes[0];
-    s_axil_wvalid <= 1'b1;
+    s_axil_wvalid <= write_data_delay == 0;
     addresses_taken = 0;
     data_taken = 0;
     answered = 0;
@@ -1428,6 +1432,10 @@ module pspg_tb;
         answered++;
       end
       if (waited == hold) axi_hold_responses = 1'b0;
+
+      // delayed channels start after the handshakes of this edge are counted
+      if (waited == write_address_delay) s_axil_awvalid <= 1'b1;
+      if (waited == write_data_delay) s_axil_wvalid <= 1'b1;
     end
     axi_hold_responses = 1'b0;
     write_busy = 1'b0;
@@ -1525,6 +1533,29 @@ module pspg_tb;
       write_burst(addresses, values, strobes, 4 * round + 2);
       check_writable($sformatf("after burst %0d", round));
     end
+
+    // write bursts with one channel ahead of the other, so that writes pair a buffered address or data word
+    // with one from the port while the next one arrives
+    for (int round = 0; round < 6; round++) begin
+      logic [11:0] addresses [];
+      logic [31:0] values [];
+      logic [3:0] strobes [];
+      addresses = new[8];
+      values = new[addresses.size()];
+      strobes = new[addresses.size()];
+      foreach (addresses[i]) begin
+        addresses[i] = writable[1 + $urandom_range(3)].address;
+        values[i] = $urandom;
+        strobes[i] = $urandom_range(15);
+      end
+      write_address_delay = round % 2 ? round / 2 + 1 : 0;
+      write_data_delay = round % 2 ? 0 : round / 2 + 1;
+      write_burst(addresses, values, strobes, round + 1);
+      check_writable($sformatf("after a write burst with %s %0d cycles ahead", round % 2 ? "data" : "addresses",
+                               round / 2 + 1));
+    end
+    write_address_delay = 0;
+    write_data_delay = 0;
 
     // a commit with byte 0 disabled does nothing
     write_settings(0);
