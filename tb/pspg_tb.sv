@@ -356,9 +356,8 @@ module pspg_tb;
     end
   end
 
-  // Sides whose first records share y0 may be sent in any order. With reverse_equal_rows set, each such run of
-  // sides goes out in the reverse of the listed order, chains whole. The cases list them left to right, so the
-  // openings then reach the sorter with falling keys and are inserted deep in its list rather than at its front.
+  // sides that open on one row may come in any order. reversed, they reach the opening sorter with falling
+  // keys and are inserted deep in its list rather than at its front
   bit reverse_equal_rows = 1'b0;
 
   function automatic void record_order(input int stripe, output int order [$]);
