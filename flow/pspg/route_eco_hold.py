@@ -48,10 +48,31 @@ def needs_route(net):
     return net.getWire() is None and net.getITermCount() + net.getBTermCount() >= 2
 
 
+# a retry starts the session again, with the held nets that stood in the
+# previous attempt's way routed as well (their names in the release file).
+# a second global routing in one session did not take up a net that had been
+# special at the first: its guides missed its pins (DRT-0218)
+attempt = int(os.environ.get("ROUTE_ATTEMPT", "1"))
+attempts = int(tcl("set eco_route_attempts"))
+release_file = f"{build_dir}/reports/{target_stage}_released.txt"
+released = []
+if attempt == 1:
+    if os.path.isfile(release_file):
+        os.remove(release_file)
+elif os.path.isfile(release_file):
+    with open(release_file) as file:
+        released = file.read().split()
+for name in released:
+    net = block.findNet(name)
+    if net is None:
+        stop(f"the release file names a net {name} that {source_stage} lacks")
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+
 to_route = [net.getName() for net in block.getNets() if needs_route(net)]
 if not to_route:
     stop(f"{source_stage} has no signal net without a wire")
-report(f"{len(to_route)} signal nets without a wire")
+report(f"attempt {attempt}: {len(to_route)} signal nets without a wire, {len(released)} of them released by earlier attempts")
 
 
 # every other wire is held: its shapes become special wiring of its own net,
@@ -145,23 +166,8 @@ report(f"{len(held)} routed nets held with {held_shapes} shapes as fixed wiring 
 tcl("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
 tcl("foreach {layer adjustment} $global_route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }")
 tcl("set_thread_count $threads")
-attempts = int(tcl("set eco_route_attempts"))
 drc_report = f"{build_dir}/reports/{target_stage}_drc.rpt"
 router_out = os.environ.get("ROUTER_OUT", "")
-
-
-# a held net that stands in the router's way is routed as well: its shapes
-# and its old wire go, and it is routed from new guides with the others
-def release(name, reason):
-    net = block.findNet(name)
-    if net is None or name not in held:
-        return False
-    for swire in list(net.getSWires()):
-        odb.dbSWire.destroy(swire)
-    net.clearSpecial()
-    odb.dbWire.destroy(held.pop(name))
-    report(f"{name} is routed again, {reason}")
-    return True
 
 
 def markers(path):
@@ -195,54 +201,63 @@ def nets_near(pin_name, distance):
     return found
 
 
-for attempt in range(1, attempts + 1):
-    for net in block.getNets():
-        net.clearGuides()
-    run(f"global_route -congestion_iterations $global_route_iterations -allow_congestion "
-        f"-congestion_report_file {build_dir}/reports/{target_stage}_congestion.rpt")
-    report(f"attempt {attempt}: global routing done ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
+# the next attempt routes the held nets that stood in the way, from the
+# start: a session of its own replaces this one
+def retry(names, reason):
+    if attempt >= attempts:
+        stop(f"detailed routing, attempt {attempt} of {attempts}: {reason}")
+    for name in sorted(names):
+        report(f"attempt {attempt}: {name} is routed again in the next attempt, {reason}")
+    with open(release_file, "w") as file:
+        file.write("\n".join(sorted(set(released) | names)) + "\n")
+    sys.stdout.flush()
+    os.environ["ROUTE_ATTEMPT"] = str(attempt + 1)
+    with open("/proc/self/cmdline", "rb") as file:
+        command = [word.decode() for word in file.read().split(b"\0") if word]
+    os.execv("/proc/self/exe", command)
 
-    # the router names a pin without access (DRT-1231) and a net that it
-    # broke (DRT-0206) on standard output, which make sends to ROUTER_OUT
-    out_start = os.path.getsize(router_out) if router_out and os.path.isfile(router_out) else 0
-    if os.path.isfile(drc_report):
-        os.remove(drc_report)
-    failed = tcl(f"catch {{detailed_route -output_drc {drc_report} -droute_end_iter $router_iterations "
-                 f"-or_seed 1 -verbose 1}} message") != "0"
-    message = tcl("set message") if failed else ""
-    if router_out and os.path.isfile(router_out):
-        with open(router_out) as file:
-            file.seek(out_start)
-            message += "\n" + file.read()
-    report(f"attempt {attempt}: detailed routing {'stopped' if failed else 'done'} "
-           f"({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
 
-    released = 0
-    if failed:
-        for pin in re.findall(r"Pin (\S+) does not have access point", message):
-            for name in nets_near(pin, 1000):
-                released += release(name, f"since its wire lies within 1 um of {pin}, which has no access point")
-        for name in re.findall(r"checkConnectivity break, net (\S+)", message):
-            net = block.findNet(name)
-            if net is not None and net.getWire() is not None:
-                odb.dbWire.destroy(net.getWire())
-                released += 1
-                report(f"{name} loses its wire, since the router broke its connectivity")
-        if not released or attempt == attempts:
-            stop(f"detailed routing, attempt {attempt}: {tcl('set message')}")
-        continue
+for net in block.getNets():
+    net.clearGuides()
+run(f"global_route -congestion_iterations $global_route_iterations -allow_congestion "
+    f"-congestion_report_file {build_dir}/reports/{target_stage}_congestion.rpt")
+report(f"attempt {attempt}: global routing done ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
 
-    violations, marker_nets = markers(drc_report)
-    report(f"attempt {attempt}: {violations} router markers on {len(marker_nets)} nets")
-    if not violations:
-        break
-    for name in sorted(marker_nets):
-        released += release(name, "since a router marker names it")
-    if not released or attempt == attempts:
-        # a pass that ends with markers is kept, as in the release's ECO
-        # stage, and sign-off's routing check judges the database
-        report(f"the pass ends with {violations} markers ({drc_report})")
-        break
+# the router names a pin without access (DRT-1231) and a net that it broke
+# (DRT-0206) on standard output, which make sends to ROUTER_OUT
+out_start = os.path.getsize(router_out) if router_out and os.path.isfile(router_out) else 0
+if os.path.isfile(drc_report):
+    os.remove(drc_report)
+failed = tcl(f"catch {{detailed_route -output_drc {drc_report} -droute_end_iter $router_iterations "
+             f"-or_seed 1 -verbose 1}} message") != "0"
+message = tcl("set message") if failed else ""
+if router_out and os.path.isfile(router_out):
+    with open(router_out) as file:
+        file.seek(out_start)
+        message += "\n" + file.read()
+report(f"attempt {attempt}: detailed routing {'stopped' if failed else 'done'} "
+       f"({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
+
+if failed:
+    blocking = set()
+    for pin in re.findall(r"Pin (\S+) does not have access point", message):
+        blocking |= nets_near(pin, 1000)
+    broken = set(re.findall(r"checkConnectivity break, net (\S+)", message))
+    if not blocking and not broken:
+        stop(f"detailed routing, attempt {attempt}: {tcl('set message')}")
+    # a broken net that is routed here is routed again in the next attempt
+    # anyway; a held one is released
+    retry(blocking | (broken & set(held)), "since the router stopped beside it or broke it")
+
+violations, marker_nets = markers(drc_report)
+report(f"attempt {attempt}: {violations} router markers on {len(marker_nets)} nets")
+if violations:
+    blocking = marker_nets & set(held)
+    if blocking and attempt < attempts:
+        retry(blocking, "since a router marker names it")
+    # a pass that ends with markers is kept, as in the release's ECO stage,
+    # and sign-off's routing check judges the database
+    report(f"the pass ends with {violations} markers ({drc_report})")
 
 unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
 if unrouted:
