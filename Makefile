@@ -36,7 +36,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
-hold: $(BUILD)/7_hold.odb $(BUILD)/7_hold.png
+hold: $(BUILD)/7_hold.odb $(BUILD)/7_hold.png $(BUILD)/7_hold_changes.png
 hold-gds: $(BUILD)/7_hold.gds
 views: $(BUILD)/views/MANIFEST.txt
 
@@ -195,6 +195,9 @@ $(BUILD)/7_hold.spef: $(BUILD)/7_hold.odb
 
 $(BUILD)/7_hold.png: $(BUILD)/7_hold.odb flow/layout_image.tcl
 	STAGE=7_hold $(OPENROAD) -gui -log $(BUILD)/logs/7_hold_image.log flow/layout_image.tcl
+
+$(BUILD)/7_hold_changes.png: $(BUILD)/7_hold.odb flow/eco_hold_image.tcl
+	$(OPENROAD) -gui -log $(BUILD)/logs/7_hold_changes_image.log flow/eco_hold_image.tcl
 
 # hand-off views: GDS, abstract, netlists, parasitics, constraints and timing
 # models by mode and corner, from the routed database and its extraction.
