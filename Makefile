@@ -139,7 +139,10 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/layout_image.tcl
 	STAGE=6_final $(OPENROAD) -gui -log $(BUILD)/logs/6_final_image.log flow/layout_image.tcl
 
 # the stream: cell layouts from the kit; the fakeram macros have no layout,
-# so their cells stay empty
+# so their cells stay empty. the technology file's LEF paths count from the
+# DEF's folder as KLayout resolves it, through any link, so both are given
+# by their real paths: in run Q a technology file written for another build
+# folder gave a stream without its cells' vias, which only sign-off's lvs saw
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach master,fakeram7_64x256 fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(master).lef)
@@ -147,10 +150,10 @@ CELL_GDS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) --map-files
+	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(realpath $(BUILD)) --map-files
 
 $(BUILD)/6_final.gds $(BUILD)/7_hold.gds: $(BUILD)/%.gds: $(BUILD)/%.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/$*.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/$*.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/$*.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/$*_gds.log 2>&1
 	mv $(BUILD)/$*.tmp.gds $@

@@ -6,7 +6,9 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of the release run (run P), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Release 1.0 is commit 4956ac1, and it is signed off: SIGNOFF PASS.** Run P, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run P: the release run](runs/2026-12-25-run-p.rst); the release note [Pegmatite-SPG release 1.0](doc/release.rst)). It took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to the stream in 2 h 28 min and ran the sign-off command on the final database, with the hand-off views and the project's own checks beside it: `SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every own check and its fault test passed. A second run of the command on the same database with its release bars (`--release`) ended with the same verdict. `signoff/pending` is empty. Commits after the release change the ECO stage's routing retry, the first line of the views' manifest and the documents only; the figures below come from run P unless another run is named.
+**Release 1.0 is commit 4956ac1, and it is signed off: SIGNOFF PASS.** Run P, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run P: the release run](runs/2026-12-25-run-p.rst); the release note [Pegmatite-SPG release 1.0](doc/release.rst)). It took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to the stream in 2 h 28 min and ran the sign-off command on the final database, with the hand-off views and the project's own checks beside it: `SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every own check and its fault test passed. A second run of the command on the same database with its release bars (`--release`) ended with the same verdict. `signoff/pending` is empty.
+
+**The hold-margin ECO** takes release 1.0's final database to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database. Run Q built it from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)): 88 threshold swaps and 5 hold buffers took hold at FF from +1.4 to +6.9 ps on sign-off's extraction, with setup at +5.9 ps as before. RESULT OF THE REBUILD'S SIGN-OFF. Release 1.1, the commit whose clean-checkout `make signoff` gives SIGNOFF PASS on both configurations, has not been made: that run has not yet been started. The RTL and the scripts that build release 1.0's database are as released; the figures below come from run P unless another run is named.
 
 ## Targets and measured results
 
@@ -16,6 +18,7 @@ Timing is at the SS corner with 5% derating and the specification's uncertainty,
 |---|---|---|---|
 | core clock, setup | 941.176 ps, slack >= 0 | +5.9 ps (func SS); TT +190.4 ps, FF +251.4 ps | sign-off, slack |
 | hold, SS, TT and FF | slack >= 0 | +1.4 ps at FF in both modes, +4.8 ps at TT, +8.8 ps at SS | sign-off, slack |
+| hold margin of the ECO | at least 6 ps at SS, TT and FF, both modes (the ECO's goal) | +6.9 ps at FF in both modes, +11.5 ps at TT, +15.4 ps at SS, setup +5.9 ps (run Q) | sign-off of `pspg_hold_margin`, slack and goals |
 | slew, capacitance | 320 ps, Liberty capacitance | no pin over either limit; worst slew 307 ps at SS | sign-off, electrical |
 | clock slew | 60 ps on clock pins | 38.5 ps at TT | sign-off, clocks |
 | port budgets | 376, 423 and 941 ps outside; scan shift at 100 MHz | written with `at_mean_arrival` from the register nearest each clock's mean arrival, and read again after the tree; sdc (21 items) and constrained (19 items) pass, and setup at the ports is met (output setup +210.7 ps at SS) | sign-off, sdc, constrained and slack |
@@ -45,8 +48,8 @@ Closed: the specification, interface and design review; the reference model (25 
 
 Open, and weaknesses found along the way:
 
-- Hold is thin: +1.4 ps at FF in both modes. The ECO stage mends hold by threshold swaps to a margin of 1 ps on its own extraction (its hold figures stood within 0.2 ps of sign-off's on runs M, N and O), a margin that was lowered from 5 ps after ECO attempts in run O had shown the paths it lets through, because a hold buffer needs a routing pass (below). The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone; the block leaves no such margin, and the integration notes say so.
-- An ECO routing pass on the routed database has twice ended with the router breaking `clk_axi`'s port net in its fourth iteration (`checkConnectivity break, net clk_axi`, DRT-0206, run O), a net that no edit had touched. The router names that net on standard output only, which the stage's retry could not read. Since the release the stage's output goes to `logs/5_eco.out`, and the retry reads it, takes the named net's wire and routes again; this retry has not yet been seen to run on a failing pass. A test of it after the release run, on run O's routed database with the functional session's hold margin at 2 ps (which puts in one hold buffer and so a routing pass), was stopped by a memory guard 20% into the router's first iteration: the router held 41 GB on 8 threads and the machine had 3 GB left. An ECO routing pass therefore does not fit a 48 GB machine with a margin, and until one has been seen to finish with the retry, an ECO that needs hold buffers may not finish.
+- Hold in release 1.0 is thin: +1.4 ps at FF in both modes, where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone. The hold-margin ECO answers this (run Q: +6.9 ps at FF). Its sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off.
+- The release's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
 - Power is 162.2 mW at TT against the plan's estimate of 100 mW. The macros draw 118.9 mW of it on sign-off's count, which puts the specification's 54 mW of SRAM power on top of their own Liberty power; the clock tree draws 20.1 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (the run record Run L), and no RTL change was made for it.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
@@ -55,7 +58,7 @@ Open, and weaknesses found along the way:
 - The views' slack summary, written from the constraints without `set_driving_cell`, reads hold at +0.5 ps at FF in both modes, since an input port then switches with an ideal edge; the top level's driver adds its delay to those arcs.
 - The grid generator warns 218 times (PDN-0110) that no M4-M5 via fits at a few macro pin ends; the warnings were not analyzed. Sign-off's grid and ir checks pass.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
-- `make signoff` took 2 h 28 min on 12 threads from a clean checkout to the stream in run P, with detailed routing 55 minutes at a peak of 39.7 GB, and sign-off then took 75 minutes on 12 jobs, with the views and the own checks beside it until make ended 81 minutes after the stream (3 h 49 min in all). An ECO routing pass peaks at about 43 GB on 8 threads and was killed for want of memory on 12 in run O, so the stage routes on 8 threads at most.
+- `make signoff` took 2 h 28 min on 12 threads from a clean checkout to the stream in run P, with detailed routing 55 minutes at a peak of 39.7 GB, and sign-off then took 75 minutes on 12 jobs, with the views and the own checks beside it until make ended 81 minutes after the stream (3 h 49 min in all). It now also builds the hold-margin ECO beside the first sign-off run and runs a second sign-off on the ECO's database with the views and the own checks beside it. That whole run has not been timed; from run P's stages and run Q's ECO stages (about 45 minutes beside the first sign-off) it should take about five hours.
 - The abort flush reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
 ### Surviving mutants
@@ -74,9 +77,10 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads) |
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
-| `make signoff` | the whole level from a clean checkout to the GDS, then `signoff run signoff/pspg.toml` with the hand-off views and the project's own checks (with their fault tests) beside it (about four hours with `THREADS=12` on a 15-core, 48 GB machine in run P; detailed routing peaks at about 40 GB, an ECO routing pass at about 43 GB on its 8 threads, and `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads); every step runs even when an earlier one fails, and the last line counts the steps that passed and failed |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes, from the ECO's database (`HANDOFF=6_final` for release 1.0's), the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
+| `make signoff` | release 1.0's database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on release 1.0 beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (release 1.0's part took about four hours with `THREADS=12` on a 15-core, 48 GB machine in run P; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make hold`, `hold-gds` | the hold-margin ECO on release 1.0's final database: its two timing sessions, the routing of the nets it changed (`ECO_ROUTE_THREADS`, 4), fill, extraction, hold reports in `build/pspg/reports/7_hold_hold_*.txt`, pictures, and its stream |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 flow/rc_fit.py DEF SPEF --output FILE` and `flow/rc_correlation.tcl` | fit per-layer wire resistance and capacitance of a routed database to its extraction, and compare the global-route estimate with the extracted timing, before and after the fit |
