@@ -39,7 +39,7 @@ Timing is at the SS corner with 5% derating and the specification's uncertainty,
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | sign-off, bench and goals |
 | size | about 50,000 cells, `LANES` 4 to 8; the specification's corrected plan is about 165,000 at `LANES = 4` | 171,028 cells (160,393 without buffers and ties, of the 330,000 that the limits allow) | sign-off, size |
 | testbench | every run passes | 12 of 12 runs pass on the RTL, and on the synthesized netlist from four start states | sign-off, bench and gatesim |
-| mutants | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), 95% (19 of 20) | sign-off, mutants |
+| mutants | 85% of 30, 70% of 20 in control logic | default draw 93% (28 of 30), 95% (19 of 20); further draws: seed 7 83% (25), 95%; seed 11 87% (26), 80%; seed 13 90% (27), 100% (under Surviving mutants) | sign-off, mutants |
 | coverage | 90% of lines and of branches over all runs | 99.1% of lines, 97.9% of branches | sign-off, coverage |
 
 ## Status
@@ -54,7 +54,7 @@ Open, and weaknesses found along the way:
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
 - The rtl check passes, but not as a full proof: 90 of 54,336 compare points (bits 55 and 56 of the banks' write data among them) rest on 64 random runs of 20,000 cycles rather than a proof, and 19 registers behind those listed under `[[retimed]]` (bits 55 and 56 of sorter entries) never changed in those cycles. equiv and rtl compare with `scan_en` and `scan_mode` at 0, and leave `scan_out` out; the scan shift simulation covers the chains.
-- Three mutants survive, all in `pspg_lane.sv`. None of them changes the shot stream, a counter, an error bit or a handshake; the reasons are given under Surviving mutants below.
+- The default draw of mutants leaves three survivors, all in `pspg_lane.sv`, and passes its bars. Of three further draws, seeds 11 and 13 pass and seed 7 catches 25 of 30, one short of its bar of 26: its six survivors have reasons but no test. Every survivor of the four draws, 20 in all, has a reason under Surviving mutants, two of them (seed 7's mutant 3 and seed 11's mutant 9) resting on reading the RTL without a proof.
 - The views' slack summary, written from the constraints without `set_driving_cell`, reads hold at +0.5 ps at FF in both modes, since an input port then switches with an ideal edge; the top level's driver adds its delay to those arcs.
 - The grid generator warns 218 times (PDN-0110) that no M4-M5 via fits at a few macro pin ends; the warnings were not analyzed. Sign-off's grid and ir checks pass.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
@@ -63,13 +63,44 @@ Open, and weaknesses found along the way:
 
 ### Surviving mutants
 
-The draw of `signoff run signoff/pspg.toml --only mutants` leaves these three. Each was run again against the bench with the mutant switched on, and the cycle counts below come from those runs.
+Each draw below was run with `signoff run signoff/pspg.toml --only mutants -j 4` and the seed shown, at commit 8783a55, whose testbench is the one in the repository. The geometry run sends every stripe again with the sides that open on one row in reverse order, which caught seed 7's mutant 15 (a sorter order write at the wrong list position), and the registers run has write bursts with one channel ahead of the other, which caught seed 11's mutant 103 (a lost address in the write address buffer); both were added after a seed 7 draw on release 1.0's testbench caught 24 of 30.
+
+| draw | caught of 30 (26 needed) | control logic, caught of 20 (14 needed) | survivors |
+|---|---|---|---|
+| default | 28 | 19 | 0, 23, 90 |
+| `--seed 7` | 25 (fails its bar) | 19 | 1, 3, 9, 12, 25, 96 |
+| `--seed 11` | 26 | 16 | 9, 13, 15, 28, 94, 98, 99, 101 |
+| `--seed 13` | 27 | 20 | 18, 22, 28 |
+
+The seed 7 draw misses its bar by one mutant; no test written from the documents catches its six survivors. Each survivor was run again against the bench with the mutant switched on, and the cycle counts below come from those runs. The rows for seed 11's mutants 98, 99 and 101 and seed 13's mutant 22 rest on reading the RTL and on those runs. The default draw's three:
 
 | mutant | change | why no port shows it |
 |---|---|---|
 | 0, line 784, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
 | 23, line 1185, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
 | 90, line 907, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
+
+The further draws' survivors:
+
+| mutant | change | why no port shows it |
+|---|---|---|
+| seed 7, 1, `pspg_strip.sv` line 173 | `open_second_equal` compares the open side's `x_bot` with the second side's for inequality, so a strip from the open side to the second side of a beat is dropped when only its top width is zero and kept when both are. | That pair forms a strip only when the beat's first side neither opens nor closes one, which leaves a winding count of 2. The manager never sends a second side without a first, and figures that neither overlap nor cross keep the count at 0, 1 or -1 in x order. |
+| seed 7, 3, `pspg_lane.sv` line 1321, lane 0 | `head_waiting` ignores `head_seen`, so in the cycle after a head arrives in an empty queue the lane reports the band compare of the previous head. | That compare can be false only for the first head of a stripe, whose stale compare comes from the stripe before. Lane 0's first head is side 0, and side 1 has the same first row and goes to lane 1 one record later, where it keeps the band open until lane 1 reports its own opening. Reading of the RTL only. |
+| seed 7, 9, `pspg.sv` line 80 | Stage 1 of the register reset is left out of `axi_port_hold`. | The hold differs only when `axi_rst_n` is low at exactly one `clk_axi` edge. At the minimum length of 4 cycles, stage 2 is high in every cycle in which stage 1 is. |
+| seed 7, 12, `pspg_clock_gate.sv` line 8, merger gate | The test enable is inverted, so the merger's gate is open in every cycle in functional mode. | While `gate_enable` is 0, only the SRAM address, write and data registers and the free entry of the closed buffer load, and each is loaded again in the cycle that uses it, with both SRAMs disabled in between. |
+| seed 7, 25, `pspg_strip.sv` line 180 | A beat that makes no strip waits for the strip output register instead of passing at once. | The strips and their order are unchanged and a strip may leave a cycle later. The workload takes 16,814 cycles with and without it, and the specification bounds cycle counts from above only. |
+| seed 7, 96, `pspg_merge.sv` line 262 | With the head trapezoid in an even queue slot, a strip that closes it opens its new trapezoid a cycle later instead of in the same cycle. | The next cycle takes the real compare and opens the same trapezoid, so list writes and shots are unchanged. The workload takes 16,832 cycles against 16,814 (0.9506 shots a cycle, above 0.95). |
+| seed 11, 9, `pspg_ingest.sv` line 346 | `stall_count` runs while the ingest is not stalled, so ERR_LANE is raised in the first cycle of `lane_stuck` instead of the sixteenth. | A record that may open a side keeps its band open, so when its lane lacks slots and every lane is idle, no pass can free one and the stall lasts until the error. In every run `lane_stuck` is set only in the capacity case's ERR_LANE stripe, for 16 cycles or more, and that stripe aborts 15 cycles sooner. A short `lane_stuck` from a slot credit that arrives late was not ruled out. |
+| seed 11, 13, `pspg_regfile_128x64.sv` line 11, bank 3 | Bank 3 reads on the falling edge of `clk`, half a cycle early. | The sweep reads bank 3 at one row in consecutive cycles and never at two rows without a cycle between, so the captured word is that of the right row, at most one cycle newer. Only a continuation written into a placeholder changes such a row, and the manager sees it one cycle sooner. The geometry run takes 33,753 cycles against 33,763 with the same shots. |
+| seed 11, 15, `pspg_lane.sv` line 1359, lane 0 | Lane 0's clock gate is open in every cycle. | The extra edges fall only in idle cycles with empty queues, in which the lane's registers hold or load values that the next enabled edge loads again before they are read. Every run takes the same number of cycles. |
+| seed 11, 28, `pspg_lane_axis.sv` line 328, lane 2 | The halved y bound counts as over the tolerance when it is up to two sixteenths of a cu below it, so lane 2 may halve twice where it should step. | The doubled bound after that halving is the bound before it, which is within the tolerance, so the lane doubles at once and restores the exact differences before any step. No point changes. |
+| seed 11, 94, `pspg_aem.sv` line 296 | In one step of the OR over the banks that forms `slot_writes`, the value from the banks before it is taken as 0. | The slot's bank select is one-hot from the first reset on, so when the mutated bank is selected no bank before it is. Every run takes the same number of cycles. |
+| seed 11, 98, `pspg_strip.sv` line 128 | `second_zero` is inverted. | It is used only for a beat with a second side and no first, which the manager never sends. |
+| seed 11, 99, `pspg_merge.sv` line 643 | With the shot register empty and the sequencer not ready, the terms stage waits for `shot_ready` rather than for an empty register. | A trapezoid's top corners load a cycle later, with the same shots. |
+| seed 11, 101, `pspg_ingest.sv` line 189 | `collect_valid_q` is stuck at 1. | It matters only in the first cycle of a stripe, when the held record is the stripe's first, whose first band is the collected band, so that record goes at most one cycle earlier. |
+| seed 13, 18, `pspg_aem.sv` line 276 | In one step of the OR over the banks that forms a slot's flags, the `read_hold` bit from the banks before it is taken as 0. | As for seed 11's mutant 94, the bank select is one-hot. Every run takes the same number of cycles. |
+| seed 13, 22, `pspg_lane.sv` line 173, lane 2 | `head_due` is stuck at 1. | The ingest sends a record that opens a side only when its first band is at most the collected band, which never falls within a stripe, so a queued head is due once `head_seen` is set, and before that `head_seen` masks the value. |
+| seed 13, 28, `pspg_lane.sv` line 1195, lane 2 | When `S_EMIT` emits an edge with `more` set and cannot write row b in the same cycle, `job_open` is inverted instead of held until `S_PARK_B` clears it. | In the parking states `job_open` reaches only `opening_busy`, and the lane leaves them with the same state. Every run takes the same number of cycles. |
 
 ## Using the repository
 
