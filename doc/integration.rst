@@ -3,7 +3,7 @@ Pegmatite-SPG integration notes
 
 Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (run P). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
 
-The figures below come from run P, the release run: ``make signoff`` from a clean checkout of release 1.0 (commit 4956ac1), which took the frozen RTL (commit 59591f2) to the stream and ran the sign-off command on its final database, with the hand-off views and the project's own checks beside it (the run record Run P: the release run). Sign-off's verdict on it is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.0). Each figure names its run.
+The figures below come from run P, the release run: ``make signoff`` from a clean checkout of release 1.0 (commit 4956ac1), which took the frozen RTL (commit 59591f2) to the stream and ran the sign-off command on its final database, with the hand-off views and the project's own checks beside it (the run record Run P: the release run). Sign-off's verdict on it is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.0). The section Hold-margin ECO gives the figures of the ECO on that database, from run Q. Each figure names its run.
 
 Placement and pins
 ------------------
@@ -193,6 +193,23 @@ N/A            frozen, antenna (the kit has no antenna rules), rebuilt, levels, 
 
 The project's own checks ran beside it on the same database and passed, each also failing on its planted faults as it must: the floorplan check (pin order, macro orientation, layers), the clock report at SS and FF, the hold-buffer area (1.72% of the standard-cell area) and SLVT share (2.24% of the standard cells), the four-state simulation (8 control outputs known in each of 400 cycles after reset) and the scan shift simulation.
 
-Hold is thin: +1.4 ps at FF in both modes, and the views read +0.5 ps without the driver. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, and the block leaves no such margin. A top level that times the ASIC flat should read the block's hold paths there, and fix what it finds at the top (a slower driver or a delay at the port) or ask for an ECO of the block.
+Release 1.0's hold is thin: +1.4 ps at FF in both modes, and the views read +0.5 ps without the driver. The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, and release 1.0 leaves no such margin. The hold-margin ECO below gives that margin.
 
 Sign-off does not judge flat timing of the ASIC with the block inside, the Liberty views against the layout, or whether the budgets of the two levels match. These are left to chip integration. It does not judge current density in the grid either. The SRAMs have a typical timing view only, derated by 10%, so every timing figure that runs through them is an estimate, and DRC and LVS ran with the SRAM cells empty, taken as their LEF pins. In run P the DRC deck ran on 131 of the die's 651 windows, which the sign-off command draws, and LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; neither compares devices. 
+
+Hold-margin ECO
+---------------
+
+The hold-margin ECO is a script on release 1.0's final database (Pegmatite-SPG specification, Hold-margin ECO). It made 88 threshold swaps and added 5 hold buffers, whose 15 nets were routed with every other wire of the block unchanged. Ports, pins, pin order, outline, logic and the place of every cell of release 1.0 are as released, which the sign-off command's frozen check holds. Its database is the hand-off from the ECO on, and ``make views`` writes the views from it. Run Q built it (the run record Run Q: the hold-margin ECO on release 1.0's database). In run Q sign-off read, with the constraints' driver:
+
+==========================  ======================  ======================
+figure                      release 1.0 (run P)     hold-margin ECO (run Q)
+==========================  ======================  ======================
+hold at FF, both modes      +1.4 ps                 +6.9 ps
+hold at TT / SS             +4.8 / +8.8 ps          +11.5 / +15.4 ps
+setup at SS                 +5.9 ps                 +5.9 ps
+views' summary, hold at FF  +0.5 ps                 +5.4 ps
+views' summary, hold at SS  +6.6 ps                 +15.4 ps
+==========================  ======================  ======================
+
+The views' slack summary is written from the constraints without ``set_driving_cell`` (see Views). Without the driver every input port, the clock ports too, switches with an ideal edge. A path between registers therefore reads the same in the summary as in sign-off, since both its clock edges lose the same delay. A path from an input port loses the driver's delay on its data and on its capturing clock, which differ by a few picoseconds: on the ECO's worst port path, ``edge_in_data[211]`` to ``u_ingest.data_pin[211]``, hold reads +5.4 ps at FF without the driver and +7.1 ps with it, in one session on run Q's database. The top level's own driver and clock tree take the place of both. Flat timing at the top, 4 to 6 ps worse than the block alone by the sign-off command's notes, would leave the ECO's worst paths (SRAM write data in bank 3 and the stream input registers) about 1 ps above 0.
