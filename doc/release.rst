@@ -44,10 +44,10 @@ Open at release
 Nothing stands in ``signoff/pending``. These weaknesses stand, and the README lists them too:
 
 - Hold is +1.4 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in flat timing at the top than alone, and the block leaves no such margin; the integration notes ask the top level to read the block's hold paths flat.
-- An ECO routing pass on the routed database ended twice with the router breaking ``clk_axi``'s port net (DRT-0206, run O). The release run needed no routing in its ECO stage. A later commit lets the stage's retry read the net's name from the router's output; see the README for whether that retry has been seen to finish.
+- An ECO routing pass on the routed database ended twice with the router breaking ``clk_axi``'s port net (DRT-0206, run O). The release run needed no routing in its ECO stage. The hold-margin ECO after the release routes its nets in another way (README).
 - Power and IR drop rest on the specification's SRAM power estimate, which sign-off adds to the SRAMs' own Liberty power, and the SRAMs have a typical timing view only, so every path through an SRAM is an estimate.
 - DRC ran the kit's deck on 131 of the die's 651 windows, drawn by the sign-off command, and LVS traced metal and vias to the cells' pins, since the kit has no LVS deck. Both read the SRAMs as black boxes.
 - The rtl check rests 90 of 54,336 compare points on random cycles rather than a proof.
 - The workload's shot rate of 0.9516 is within 0.2% of its bound, and three mutants survive, none of which changes what the ports show (README, Surviving mutants).
 
-Commits after the release change the ECO stage's routing retry (its script, and the Makefile's recipe, which now sends the stage's output to a file), the first line of the views' manifest and the documents. The retry runs only when a routing pass of the ECO stage fails, which did not happen in the release run; the RTL, the constraints and every other stage are as released.
+Commits after the release add the hold-margin ECO on the release's database with its own sign-off configuration, build the hand-off views from the ECO's database (``HANDOFF=6_final`` gives release 1.0's), give the stream's technology file and DEF by their real paths, add two tests to the testbench, and change the documents and ``make check``'s count. A change to the release ECO stage's routing retry, made after the release, was taken back, so the RTL, the constraints and every script that builds release 1.0's database are as released, and ``make`` rebuilds that database (run Q started from it).

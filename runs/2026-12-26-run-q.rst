@@ -6,16 +6,19 @@ Run Q is the first build of the hold-margin ECO (the specification's section Hol
 Hold on the release database
 ----------------------------
 
-The ECO's sessions read hold on the release's extraction at SS, TT and FF, one mode a session. Both modes gave the same endpoints. 256 endpoints lie under 10 ps, all at FF but four, 74 under the sessions' 7 ps and 46 under the 6 ps goal:
+A session run by hand, outside the flow, read hold on the release database and its extraction at SS, TT and FF with ``find_timing_paths``, one mode a session, and sorted the endpoints into the classes that ``flow/pspg/hold_report.tcl`` uses (the flow's own report counts only those under the 6 ps goal). Both modes gave the same endpoints. 256 endpoints lie under 10 ps, all at FF but four, 74 under the sessions' 7 ps and 46 under the 6 ps goal:
 
-==========================================  =========  =========  =========  ============
-class of endpoint                           under 10   under 7    under 6    worst (ps)
-==========================================  =========  =========  =========  ============
-input: stream ports to their pin registers  124        52         35         +2.0
-scan stitch: into a scan input pin          61         7          5          +1.3
-SRAM pins: bank write data and addresses    65         15         6          +5.3
-register to register                        2          0          0          +9.9
-==========================================  =========  =========  =========  ============
+==========================================  =========  =========  =========  ============  =========  ============
+class of endpoint                           under 10   under 7    under 6    worst (ps)    after:     after: worst
+                                                                                           under 10   (ps)
+==========================================  =========  =========  =========  ============  =========  ============
+input: stream ports to their pin registers  124        52         35         +2.0          92         +7.2
+scan stitch: into a scan input pin          61         7          5          +1.3          55         +7.3
+SRAM pins: bank write data and addresses    65         15         6          +5.3          48         +7.0
+register to register                        2          0          0          +9.9          2          +9.9
+==========================================  =========  =========  =========  ============  =========  ============
+
+The columns headed "after" come from the same analysis (one session, three corners, functional mode) on the rebuilt ECO database and its own extraction, where no endpoint lies under 7 ps.
 
 The worst stitch paths are ``u_aem.sweep_hit[0][7]`` to ``g_lane[1].u_lane.job_position[3]`` (+1.25 ps, through a buffer of the launching register's other loads) and ``scan_in[1]`` and ``scan_in[10]`` to the first register of their chains (+1.3 and +2.0 ps). The input paths run from ``edge_in_data`` through an LVT input buffer and the hold buffers of the release to ``u_ingest.data_pin``; the SRAM paths from a bank write register through an inverter (and in some a hold buffer) to the bank's pin.
 

@@ -47,6 +47,8 @@ O      59591f2         ECO and sign-off           +5.9         0.0        +1.4  
 P      59591f2         global routing (repairs)   +5.3         0.0        +3.7       0           not run   4      171,042      2026-12-25-run-p.rst
 P      59591f2         routed, extracted          -4.7         not read   -4.2       0           0         4      171,042      2026-12-25-run-p.rst
 P      59591f2         ECO and sign-off           +5.9         0.0        +1.4       0           0         4      171,042      2026-12-25-run-p.rst
+Q      59591f2         hold ECO, first sign-off   +5.9         0.0        +6.9       0           0         4      171,042      2026-12-26-run-q.rst
+Q      59591f2         hold ECO, rebuilt          REBUILT_SETUP  0.0        REBUILT_HOLD  0           0         4      171,042      2026-12-26-run-q.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
 Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).
@@ -54,6 +56,8 @@ Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 
 Run O (12 threads, a clean checkout, the machine to itself): synthesis to the global-route database 68 minutes, detailed routing 50 minutes at 39.6 GB (5 iterations); its global-route database is run N's bit for bit. Its routed hold figure is that of scan shift, read by the ECO stage's shift session, the mode in which sign-off on run N missed. Time and peak memory of detailed routing on 8 threads: run H 1 h 32 min and 47.8 GB (4 iterations, partly in swap), run I 1 h 51 min and 47.8 GB (9 iterations, partly in swap), run L 2 h 5 min and 36.7 GB (7 iterations, no swap). Run L's stages on 8 threads: synthesis to the clock tree 47 min, global routing with its repairs 63 min, the ECO stage's extraction 3 min, its repair 17 min and its routing 3 h 30 min (three attempts, two of them stopped by DRT-1231), at a peak of 42.0 GB. Run M: synthesis to the clock tree 42 min, global routing 72 min, detailed routing 2 h 18 min at 36.6 GB (8 iterations, no swap, beside a 5-thread run and CI). Run N: detailed routing 3 h 25 min at 35.5 GB (5 iterations, no swap, beside up to three other jobs), the ECO stage 20 minutes without routing. The clean-checkout run of ``make signoff`` on 8 threads: synthesis 8 min, floorplan and grid 2 min, placement 20 min, the clock tree 34 min and global routing 80 min, beside run N's detailed routing.
 
 Run P, the release run of release 1.0 (``make signoff THREADS=12`` from a clean checkout of commit 4956ac1, run from one commit to its end): synthesis to the global-route database 64 minutes, detailed routing 55 minutes at 39.7 GB, the ECO stage 20 minutes without routing, the final stage and stream 8 minutes, sign-off 75 minutes with the views and the own checks beside it for 81; 3 h 49 min in all. Its databases up to the final one are run O's bit for bit, and its sign-off ended SIGNOFF PASS (29 checks passed).
+
+Run Q, the hold-margin ECO on run P's databases (``make hold``): the two timing sessions about 10 minutes each, the routing of its 15 nets 2.5 minutes at 5.3 GB on 4 threads with every other wire held, the final session and hold reports about 10 minutes. Its first sign-off run failed the frozen check (a release hold buffer moved by the legalizer); the row "rebuilt" is the sign-off of the fixed ECO.
 
 (*) Run L's ECO left 420 markers in the router's own report; sign-off's routing check, which runs the router's checker afresh, found none. Its row gives the sign-off figures of the ECO result (``--only timing,layout``).
 
