@@ -18,7 +18,7 @@ stage = arguments.stage
 final_script = "flow/pspg/final.tcl" if stage == "6_final" else "flow/pspg/eco_hold_final.tcl"
 
 made_by = [
-    (rf"{design}\.gds", f"klayout def2stream.py on {stage}.def with the kit's cell layouts (make gds), copied"),
+    (rf"{design}\.gds", f"klayout def2stream.py on {stage}.def with the kit's cell layouts (make {'gds' if stage == '6_final' else 'hold-gds'}), copied"),
     (rf"{design}\.lef", "write_abstract_lef -bloat_occupied_layers, flow/pspg/views_abstract.tcl"),
     (rf"{design}\.v", "write_verilog -remove_cells with the cells that have no signal pin, flow/pspg/views_abstract.tcl"),
     (rf"{design}_pg\.v", "write_verilog -include_pwr_gnd, flow/pspg/views_abstract.tcl"),
