@@ -378,7 +378,7 @@ The ECO may change threshold flavors of standard cells, add hold buffers, route 
 
 The ECO runs one session a mode, scan shift first and the functional mode second, each with the three corners loaded and the release's extraction read for every wire that it keeps. A session holds 7 ps, the goal plus 1 ps, on its own figures, which read the release database 0.2 ps below sign-off's. On each path under that margin the combinational cells go one flavor slower where their output keeps 25 ps of setup slack. Where none is left, the launching register goes one flavor slower, or on a path from a port the capturing register's leaf buffer goes to SLVT. Setup swaps to SLVT then restore a 5 ps setup margin on the paths of the registers moved, and ``repair_timing -hold`` puts hold buffers on what the swaps leave. The new cells are legalized with every other cell locked.
 
-The nets that the edits left without a wire are routed in a session of their own, with every other routed net held: its shapes become special wiring of its own net, which the global and detailed routers read as fixed, and its wire is detached and kept in the block until routing ends, when it is attached again unchanged. Detailed routing of the whole database in place, as the release's ECO stage does, loads every routed net into every routing clip, and it reached 41 GB on 8 threads a fifth into its first iteration (the run record Run O). Held this way, the 15 nets of the ECO routed in 141 s at a peak of 5.3 GB on 4 threads. The router's memory grows with the nets that it routes and with its threads, so the pass runs on 4 threads (``ECO_ROUTE_THREADS``). A routing attempt that ends with router markers releases every held net that a marker names, which is then routed from new guides with the others, and one that stops on a pin without access or a broken net (DRT-1231, DRT-0206) releases the held nets within 1 um of that pin or takes the broken net's wire, up to ``eco_route_attempts`` attempts. A pass that still ends with markers is kept, and sign-off's routing check judges it.
+The nets that the edits left without a wire are routed in a session of their own, with every other routed net held: its shapes become special wiring of its own net, which the global and detailed routers read as fixed, and its wire is detached and kept in the block until routing ends, when it is attached again unchanged. Detailed routing of the whole database in place, as the release's ECO stage does, loads every routed net into every routing clip, and it reached 41 GB on 8 threads a fifth into its first iteration (the run record Run O). Held this way, the 15 nets of the ECO routed in 141 s at a peak of 5.3 GB on 4 threads (run Q). The router's memory grows with the nets that it routes and with its threads, so the pass runs on 4 threads (``ECO_ROUTE_THREADS``). A routing attempt that ends with router markers releases every held net that a marker names, and one that stops on a pin without access (DRT-1231) releases the held nets within 1 um of that pin. The session then starts again, with the released nets routed from new guides with the others, up to ``eco_route_attempts`` attempts; a second global routing within one session missed the pins of a net that had been held. A net that the router broke (DRT-0206) is one that it routes, and the next attempt routes it afresh. A pass that still ends with markers is kept, and sign-off's routing check judges it.
 
 Timing budgets
 --------------

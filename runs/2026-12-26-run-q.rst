@@ -82,4 +82,17 @@ frozen                                 (not applicable)            5 cells added
 
 The worst hold path after the ECO runs from ``u_aem.bank_write_data[3][16]`` to bank 3's write-data pin (+6.9 ps at FF), and at TT and SS from a lane's head register into a manager register's scan input. The project's own checks on that database passed: the clock report at SS and FF (72.5 and 53.6 ps of skew, insertion 326.7 ps, every SRAM lead in its window), 5,315 hold buffers at 1.72% of the standard-cell area, SLVT at 2.25% of the cells.
 
-SIGN-OFF OF THE REBUILD: to be filled in.
+The sign-off run on the rebuilt database (``signoff run signoff/pspg_hold_margin.toml --record -j 12``, in the clone, 02:07 to 03:21, with ``make views`` and the project's own checks on the same database beside it) ended::
+
+    SIGNOFF PASS pspg_hold_margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+frozen: ports, pins, pin order, outline, logic and placement with 0 changes, and the figures cells_added 5, cells_removed 0, cells_resized 88, cells_moved 0, nets_rerouted 13. goals: ``hold_slack_ns 0.006883 (at least 0.006)``. The timing, clock, IR, power and routing figures equal those of the first run above (hold +6.9 ps at FF, +11.5 at TT, +15.4 at SS in both modes, setup +5.9 ps). ``--record`` wrote the configuration's 16 main figures to ``runs/signoff.csv``, so its record check was not applicable in that run and compares with them from then on. The command's output is ``2026-12-26-run-q-signoff.txt`` beside this record.
+
+An earlier start of this run was stopped after its lvs check had failed on every cell (``997320 cells differ between the GDS and the database``): the clone's build folder lay one level deeper than the build folder in which its KLayout technology file had been written, and that file's LEF paths count from the DEF's real folder, so the stream lost the cells' vias. The Makefile now gives both by their real paths, and the stream was written again before the run above.
+
+The project's own checks beside it passed, each also failing on its planted faults: the floorplan check (all 500 south and 31 north pins in the committed order), the clock report at SS and FF (``clk`` skew 72.5 and 53.6 ps, insertion 326.7 ps, ``clk_axi`` 312.9 ps with 12.4 ps of skew, every SRAM lead in its window; ``2026-12-26-run-q-clock-report.txt``), the hold buffers (5,315, 1.72% of the standard-cell area), the SLVT share (2.25%), the four-state simulation (``XPROP PASS: 8 control outputs known in each of 400 cycles after reset``) and the scan shift simulation (``SCAN SHIFT PASS: 12 chains, 1537-bit pattern``). The views' slack summary (``make views``): func SS setup +5.6 ps, hold +15.4 ps; func FF hold +5.4 ps; scan shift SS hold +15.4 ps, FF +5.4 ps. The views' manifest is ``2026-12-26-run-q-views-manifest.txt``.
+
+Not done in this run
+--------------------
+
+No clean-checkout ``make signoff`` of one commit has built both databases and signed off both configurations: run Q started from run P's databases, and its own sign-off ran by hand after ``make hold``. The release run of release 1.1 is that ``make signoff``, and its time on this machine is not known yet.

@@ -48,7 +48,7 @@ P      59591f2         global routing (repairs)   +5.3         0.0        +3.7  
 P      59591f2         routed, extracted          -4.7         not read   -4.2       0           0         4      171,042      2026-12-25-run-p.rst
 P      59591f2         ECO and sign-off           +5.9         0.0        +1.4       0           0         4      171,042      2026-12-25-run-p.rst
 Q      59591f2         hold ECO, first sign-off   +5.9         0.0        +6.9       0           0         4      171,042      2026-12-26-run-q.rst
-Q      59591f2         hold ECO, rebuilt          REBUILT_SETUP  0.0        REBUILT_HOLD  0           0         4      171,042      2026-12-26-run-q.rst
+Q      59591f2         hold ECO, rebuilt          +5.9         0.0        +6.9       0           0         4      171,042      2026-12-26-run-q.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
 Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).

@@ -15,3 +15,19 @@ pspg,setup_slack_ns,0.005863
 pspg,synth_cells,171028
 pspg,timed_endpoints,73072
 pspg,wire_length_um,1.48567e+06
+pspg_hold_margin,bench_cycles,16814
+pspg_hold_margin,bench_peak_segments_per_cycle,2
+pspg_hold_margin,bench_segments_per_cycle,0.2108
+pspg_hold_margin,bench_shots_per_cycle,0.9516
+pspg_hold_margin,cell_area_um2,22555.2
+pspg_hold_margin,core_area_um2,59663.7
+pspg_hold_margin,die_area_um2,61837.9
+pspg_hold_margin,excepted_endpoints,0
+pspg_hold_margin,exceptions,4
+pspg_hold_margin,hold_slack_ns,0.006883
+pspg_hold_margin,period_ns,0.941176
+pspg_hold_margin,power_mw,162.249
+pspg_hold_margin,setup_slack_ns,0.005863
+pspg_hold_margin,synth_cells,171028
+pspg_hold_margin,timed_endpoints,73072
+pspg_hold_margin,wire_length_um,1.48568e+06

@@ -8,7 +8,7 @@ The routed block of the release run (run P), with every macro outlined by role: 
 
 **Release 1.0 is commit 4956ac1, and it is signed off: SIGNOFF PASS.** Run P, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run P: the release run](runs/2026-12-25-run-p.rst); the release note [Pegmatite-SPG release 1.0](doc/release.rst)). It took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to the stream in 2 h 28 min and ran the sign-off command on the final database, with the hand-off views and the project's own checks beside it: `SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every own check and its fault test passed. A second run of the command on the same database with its release bars (`--release`) ended with the same verdict. `signoff/pending` is empty.
 
-**The hold-margin ECO** takes release 1.0's final database to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database. Run Q built it from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)): 88 threshold swaps and 5 hold buffers took hold at FF from +1.4 to +6.9 ps on sign-off's extraction, with setup at +5.9 ps as before. RESULT OF THE REBUILD'S SIGN-OFF. Release 1.1, the commit whose clean-checkout `make signoff` gives SIGNOFF PASS on both configurations, has not been made: that run has not yet been started. The RTL and the scripts that build release 1.0's database are as released; the figures below come from run P unless another run is named.
+**The hold-margin ECO** takes release 1.0's final database to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database. Run Q built it from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)): 88 threshold swaps and 5 hold buffers took hold at FF from +1.4 to +6.9 ps on sign-off's extraction, with setup at +5.9 ps as before. `signoff run signoff/pspg_hold_margin.toml` on run Q's database ended `SIGNOFF PASS pspg_hold_margin: 29 passed`, with the frozen check's ports, pins, pin order, outline, logic and placement unchanged (5 cells added, 88 resized, 13 nets rerouted), and every own check passed on it. Release 1.1, the commit whose clean-checkout `make signoff` gives SIGNOFF PASS on both configurations, has not been made: that run has not yet been started. The RTL and the scripts that build release 1.0's database are as released; the figures below come from run P unless another run is named.
 
 ## Targets and measured results
 
