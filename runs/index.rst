@@ -49,6 +49,9 @@ P      59591f2         routed, extracted          -4.7         not read   -4.2  
 P      59591f2         ECO and sign-off           +5.9         0.0        +1.4       0           0         4      171,042      2026-12-25-run-p.rst
 Q      59591f2         hold ECO, first sign-off   +5.9         0.0        +6.9       0           0         4      171,042      2026-12-26-run-q.rst
 Q      59591f2         hold ECO, rebuilt          +5.9         0.0        +6.9       0           0         4      171,042      2026-12-26-run-q.rst
+R      59591f2         global routing (repairs)   +5.3         0.0        +3.7       0           not run   4      171,042      2026-12-26-run-r.rst
+R      59591f2         release 1.0, sign-off      +5.9         0.0        +1.4       0           0         4      171,042      2026-12-26-run-r.rst
+R      59591f2         hold ECO, sign-off         +5.9         0.0        +6.9       0           0         4      171,042      2026-12-26-run-r.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
 Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).
@@ -58,6 +61,8 @@ Run O (12 threads, a clean checkout, the machine to itself): synthesis to the gl
 Run P, the release run of release 1.0 (``make signoff THREADS=12`` from a clean checkout of commit 4956ac1, run from one commit to its end): synthesis to the global-route database 64 minutes, detailed routing 55 minutes at 39.7 GB, the ECO stage 20 minutes without routing, the final stage and stream 8 minutes, sign-off 75 minutes with the views and the own checks beside it for 81; 3 h 49 min in all. Its databases up to the final one are run O's bit for bit, and its sign-off ended SIGNOFF PASS (29 checks passed).
 
 Run Q, the hold-margin ECO on run P's databases (``make hold``): the two timing sessions about 10 minutes each, the routing of its 15 nets 2.5 minutes at 5.3 GB on 4 threads with every other wire held, the final session and hold reports about 10 minutes. Its first sign-off run failed the frozen check (a release hold buffer moved by the legalizer); the row "rebuilt" is the sign-off of the fixed ECO.
+
+Run R, the release run of release 1.1 (``make signoff THREADS=12`` from a clean checkout of commit 683aa22): release 1.0's flow to the stream 2 h 19 min, detailed routing 50 minutes with 8 GB left on the machine, its databases run P's bit for bit; the first sign-off 64 minutes with the hold-margin ECO (39 minutes, its routing 144 s at 5.6 GB) beside it; the ECO's sign-off 70 minutes with the views and own checks beside it; 5 h 2 min in all. Its ECO database is run Q's rebuilt one bit for bit.
 
 (*) Run L's ECO left 420 markers in the router's own report; sign-off's routing check, which runs the router's checker afresh, found none. Its row gives the sign-off figures of the ECO result (``--only timing,layout``).
 
