@@ -50,4 +50,4 @@ Nothing stands in ``signoff/pending``. These weaknesses stand, and the README li
 - The rtl check rests 90 of 54,336 compare points on random cycles rather than a proof.
 - The workload's shot rate of 0.9516 is within 0.2% of its bound, and three mutants survive, none of which changes what the ports show (README, Surviving mutants).
 
-Commits after the release add the hold-margin ECO on the release's database with its own sign-off configuration, build the hand-off views from the ECO's database (``HANDOFF=6_final`` gives release 1.0's), give the stream's technology file and DEF by their real paths, add two tests to the testbench, and change the documents and ``make check``'s count. A change to the release ECO stage's routing retry, made after the release, was taken back, so the RTL, the constraints and every script that builds release 1.0's database are as released, and ``make`` rebuilds that database (run Q started from it).
+Commits after the release add the hold-margin ECO on the release's database with its own sign-off configuration, build the hand-off views from the ECO's database (``HANDOFF=6_final`` gives release 1.0's), give the stream's technology file and DEF by their real paths, add two tests to the testbench, and change the documents and ``make check``'s count. A change to the release ECO stage's routing retry, made after the release, was taken back, so the RTL, the constraints and every script that builds release 1.0's database are as released, and ``make`` rebuilds that database (run Q started from it). Release 1.1 (commit 683aa22, Pegmatite-SPG release 1.1) is the first commit after them to be signed off: its release run, run R, rebuilt release 1.0's routed and final databases bit for bit and signed them off again with the same verdict.
