@@ -2,40 +2,42 @@
 
 Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a variable-shaped-beam mask writer's data path ASIC. It takes cubic Bezier figure edges from the pattern decompressor over a 256-bit stream, flattens them by adaptive forward differencing in parallel lanes, sweeps the stripe band by band through an active-edge list in eight two-port banks, pairs the edges of each band into trapezoid strips, joins strips across bands and splits them to the maximum shot size, and sends 128-bit shot records to the shot sequencer. It is one flat ASAP7 block at 1.0625 GHz with an AXI4-Lite register bus at half that clock. The function is defined in [Pegmatite-SPG specification](doc/specification.rst) and the ports and registers in [Pegmatite-SPG interface](doc/interface.rst).
 
-![final layout, run P](runs/img/6_final_run_p.png)
+![final layout, run R](runs/img/7_hold_run_r.png)
 
-The routed block of the release run (run P), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
+The routed block of release 1.1 (run R), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Release 1.0 is commit 4956ac1, and it is signed off: SIGNOFF PASS.** Run P, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run P: the release run](runs/2026-12-25-run-p.rst); the release note [Pegmatite-SPG release 1.0](doc/release.rst)). It took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to the stream in 2 h 28 min and ran the sign-off command on the final database, with the hand-off views and the project's own checks beside it: `SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and every own check and its fault test passed. A second run of the command on the same database with its release bars (`--release`) ended with the same verdict. `signoff/pending` is empty.
+**Release 1.1 is commit 683aa22, and it is signed off: SIGNOFF PASS on both configurations.** Run R, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run R: the release run of release 1.1](runs/2026-12-26-run-r.rst); the release note [Pegmatite-SPG release 1.1](doc/release_1_1.rst)). In 5 h 2 min it took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to release 1.0's final database and stream, bit for bit those of run P, and signed them off (`SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`). Beside that sign-off it built the hold-margin ECO on that database, and then signed off the ECO's database on its own configuration (`SIGNOFF PASS pspg_hold_margin: 30 passed; not applicable: antenna, rebuilt, levels, faults`), with the hand-off views built from it. Every one of the project's own checks passed on both databases, with its fault tests. `signoff/pending` is empty.
 
-**The hold-margin ECO** takes release 1.0's final database to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database. Run Q built it from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)): 88 threshold swaps and 5 hold buffers took hold at FF from +1.4 to +6.9 ps on sign-off's extraction, with setup at +5.9 ps as before. `signoff run signoff/pspg_hold_margin.toml` on run Q's database ended `SIGNOFF PASS pspg_hold_margin: 29 passed`, with the frozen check's ports, pins, pin order, outline, logic and placement unchanged (5 cells added, 88 resized, 13 nets rerouted), and every own check passed on it. Release 1.1, the commit whose clean-checkout `make signoff` gives SIGNOFF PASS on both configurations, has not been made: that run has not yet been started. The RTL and the scripts that build release 1.0's database are as released; the figures below come from run P unless another run is named.
+**The hold-margin ECO** takes release 1.0's final database to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database and whose goal is sign-off's hold slack of at least 6 ps. In run R it made 88 threshold swaps and added 5 hold buffers, routed 15 nets with every other wire held (144 s, 5.6 GB), and took hold at FF from +1.4 to +6.9 ps, with setup at +5.9 ps as before; the frozen check found ports, pins, pin order, outline, logic and placement unchanged (5 cells added, 88 resized, 13 nets rerouted). Run Q built the ECO first, from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)), and run R's ECO database is run Q's bit for bit.
+
+**Release 1.0** is commit 4956ac1, signed off in run P ([Run P: the release run](runs/2026-12-25-run-p.rst); [Pegmatite-SPG release 1.0](doc/release.rst)). The RTL and the scripts that build its database are as released, `make signoff` still builds and signs it off, and `make views HANDOFF=6_final` writes its views. The figures below come from run R on the ECO's database unless another run is named.
 
 ## Targets and measured results
 
-Timing is at the SS corner with 5% derating and the specification's uncertainty, from sign-off's extraction of the final database.
+Timing is at the SS corner with 5% derating and the specification's uncertainty, from sign-off's extraction of the ECO's final database in run R, the release run of release 1.1.
 
-| target | requirement | measured in run P (release run) | source |
+| target | requirement | measured in run R (release 1.1) | source |
 |---|---|---|---|
-| core clock, setup | 941.176 ps, slack >= 0 | +5.9 ps (func SS); TT +190.4 ps, FF +251.4 ps | sign-off, slack |
-| hold, SS, TT and FF | slack >= 0 | +1.4 ps at FF in both modes, +4.8 ps at TT, +8.8 ps at SS | sign-off, slack |
-| hold margin of the ECO | at least 6 ps at SS, TT and FF, both modes (the ECO's goal) | +6.9 ps at FF in both modes, +11.5 ps at TT, +15.4 ps at SS, setup +5.9 ps (run Q) | sign-off of `pspg_hold_margin`, slack and goals |
+| core clock, setup | 941.176 ps, slack >= 0 | +5.9 ps (func SS); TT +190.9 ps, FF +251.4 ps | sign-off, slack |
+| hold, SS, TT and FF | slack >= 0, and at least 6 ps in both modes (the ECO's goal) | +6.9 ps at FF in both modes, +11.5 ps at TT, +15.4 ps at SS; release 1.0 in the same run: +1.4, +4.8 and +8.8 ps | sign-off of `pspg_hold_margin`, slack and goals; of `pspg` for release 1.0 |
+| frozen against release 1.0 | ports, pins, pin order, outline, logic and placement unchanged | 0 changes to each; 5 cells added, 88 resized, none moved or removed, 13 nets rerouted | sign-off, frozen |
 | slew, capacitance | 320 ps, Liberty capacitance | no pin over either limit; worst slew 307 ps at SS | sign-off, electrical |
 | clock slew | 60 ps on clock pins | 38.5 ps at TT | sign-off, clocks |
-| port budgets | 376, 423 and 941 ps outside; scan shift at 100 MHz | written with `at_mean_arrival` from the register nearest each clock's mean arrival, and read again after the tree; sdc (21 items) and constrained (19 items) pass, and setup at the ports is met (output setup +210.7 ps at SS) | sign-off, sdc, constrained and slack |
-| port skew | 5% of the period at the port registers | 25.8 ps of 47.1 on `clk`, 5.4 ps of 94.1 on `clk_axi`, at SS | sign-off, clocks |
-| clock skew, insertion | 80 ps; 350 and 420 ps | `clk` skew 72.5 ps at SS and 53.6 ps at FF, insertion 326.7 ps; `clk_axi` insertion 312.9 ps, skew 12.4 ps | the project's clock report, committed beside the run record |
+| port budgets | 376, 423 and 941 ps outside; scan shift at 100 MHz | written with `at_mean_arrival` from the register nearest each clock's mean arrival, and read again after the tree; sdc (21 items) and constrained (19 items) pass, and setup at the ports is met (output setup +210.8 ps at SS) | sign-off, sdc, constrained and slack |
+| port skew | 5% of the period at the port registers | 25.9 ps of 47.1 on `clk`, 5.4 ps of 94.1 on `clk_axi`, at SS | sign-off, clocks |
+| clock skew, insertion | 80 ps; 350 and 420 ps | `clk` skew 72.5 ps at SS and 53.6 ps at FF, insertion 326.7 ps; `clk_axi` insertion 312.9 ps, skew 12.4 ps | the project's clock report, committed beside run R's record |
 | SRAM clock pins | 15 to 45 ps ahead of the mean of their 64 nearest registers at SS, 5 to 45 ps at FF | all 14 within the window: 16.0 to 35.0 ps at SS, 21.9 to 36.9 ps at FF | the same clock report |
 | static IR drop | 2% per rail | 0.94% on VDD, 0.95% on VSS (6.58 and 6.66 mV, at bank 2), fed over the 30 M9 supply pins of each rail | sign-off, ir |
 | power | the plan's 100 mW (an estimate, not a limit) | 162.2 mW at TT on the workload: macros 118.9 mW (their Liberty power and the specification's estimate on top), clock tree 20.1 mW, registers 17.8 mW, logic 5.4 mW | sign-off, power |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass (see Status for what each covers) | sign-off, drc and lvs |
-| routing | no violation, no open | 0 router violations, 0 of 186,017 signal nets open | sign-off, routing |
-| hold buffers | under 10% of cell area | 5,310 buffers, 1.72% of the standard-cell area | own check, run P |
-| SLVT share | at most 25% of cells | 4,171 SLVT cells, 2.24% of standard cells (1.69% of their area) | own check, run P |
-| starting utilization | 54% | 54.07% (57.07% with the tree, repairs and hold buffers at the end) | run P floorplan; sign-off, placement |
+| routing | no violation, no open | 0 router violations, 0 of 186,022 signal nets open | sign-off, routing |
+| hold buffers | under 10% of cell area | 5,315 buffers, 1.72% of the standard-cell area | own check, run R |
+| SLVT share | at most 25% of cells | 4,184 SLVT cells, 2.25% of standard cells (1.70% of their area) | own check, run R |
+| starting utilization | 54% | 54.07% (57.07% with the tree, repairs and hold buffers at the end) | run R floorplan; sign-off, placement |
 | outline | 3:2, long edge south, at most 61,838 um2 | die 304.56 x 203.04 um (61,838 um2), core 300.24 x 198.72 um | sign-off, goals |
-| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on run P's final database |
-| scan | 12 chains, split by clock | 11 chains of 1,519 to 1,520 flops on `clk`, 1 of 497 on `clk_axi`; the scan shift simulation passes through all 12 chains (`SCAN SHIFT PASS: 12 chains, 1537-bit pattern`) and fails with two scan inputs swapped | run P, `make scan-shift` on its routed netlist |
-| four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles after reset (`XPROP PASS`); fails with both resets unknown and with the merger's reset stage cut | run P, `make xprop` on its routed netlist |
+| south-edge pin order | the neighbours' order, unchanged | 500 south and 31 north pins in the committed order | floorplan check on both of run R's final databases |
+| scan | 12 chains, split by clock | 11 chains of 1,519 to 1,520 flops on `clk`, 1 of 497 on `clk_axi`; the scan shift simulation passes through all 12 chains (`SCAN SHIFT PASS: 12 chains, 1537-bit pattern`) and fails with two scan inputs swapped | run R, `make scan-shift` on the ECO's netlist |
+| four-state simulation | no control output unknown after reset | 8 control outputs known in each of 400 cycles after reset (`XPROP PASS`); fails with both resets unknown and with the merger's reset stage cut | run R, `make xprop` on the ECO's netlist |
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | sign-off, bench and goals |
 | size | about 50,000 cells, `LANES` 4 to 8; the specification's corrected plan is about 165,000 at `LANES = 4` | 171,028 cells (160,393 without buffers and ties, of the 330,000 that the limits allow) | sign-off, size |
 | testbench | every run passes | 12 of 12 runs pass on the RTL, and on the synthesized netlist from four start states | sign-off, bench and gatesim |
@@ -44,23 +46,21 @@ Timing is at the SS corner with 5% derating and the specification's uncertainty,
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; and release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database, signed off on its own configuration in run Q, with the hand-off views now built from its database. `signoff/pending` is empty.
+Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; and release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database. `signoff/pending` is empty.
 
 Open, and weaknesses found along the way:
 
-- Release 1.1 has not been made. Its release run, `make signoff THREADS=12` from a clean checkout building both databases and signing off both configurations, has not run, so no single run has yet shown the whole target end to end, and its time on this machine is an estimate.
-
-- Hold in release 1.0 is thin: +1.4 ps at FF in both modes, where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone. The hold-margin ECO answers this (run Q: +6.9 ps at FF). Its sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off.
-- The release's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
+- Hold in release 1.1 is +6.9 ps at FF (run R), where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone, which would leave the worst paths (bank 3's write data and the stream input registers) about 1 ps above 0. The ECO's sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off. Release 1.0's hold is +1.4 ps.
+- The release's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
 - Power is 162.2 mW at TT against the plan's estimate of 100 mW. The macros draw 118.9 mW of it on sign-off's count, which puts the specification's 54 mW of SRAM power on top of their own Liberty power; the clock tree draws 20.1 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (the run record Run L), and no RTL change was made for it.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
 - The rtl check passes, but not as a full proof: 90 of 54,336 compare points (bits 55 and 56 of the banks' write data among them) rest on 64 random runs of 20,000 cycles rather than a proof, and 19 registers behind those listed under `[[retimed]]` (bits 55 and 56 of sorter entries) never changed in those cycles. equiv and rtl compare with `scan_en` and `scan_mode` at 0, and leave `scan_out` out; the scan shift simulation covers the chains.
 - The default draw of mutants leaves three survivors, all in `pspg_lane.sv`, and passes its bars. Of three further draws, seeds 11 and 13 pass and seed 7 catches 25 of 30, one short of its bar of 26: its six survivors have reasons but no test. Every survivor of the four draws, 20 in all, has a reason under Surviving mutants, two of them (seed 7's mutant 3 and seed 11's mutant 9) resting on reading the RTL without a proof.
-- The views' slack summary, written from the constraints without `set_driving_cell`, reads hold at +0.5 ps at FF in both modes, since an input port then switches with an ideal edge; the top level's driver adds its delay to those arcs.
-- The grid generator warns 218 times (PDN-0110) that no M4-M5 via fits at a few macro pin ends; the warnings were not analyzed. Sign-off's grid and ir checks pass.
+- The views' slack summary, written from the constraints without `set_driving_cell`, reads hold at +5.4 ps at FF in both modes in run R (sign-off: +6.9 ps), since an input port then switches with an ideal edge; the top level's driver adds its delay to those arcs (Pegmatite-SPG integration notes, Hold-margin ECO).
+- The grid generator warns 218 times (PDN-0110) that no M4-M5 via fits. All lie at the east ends of the two merger SRAMs' M4 `VDD` pins, where the last M5 strap of each macro grid overlaps them by 40 nm, too little for a via, so those two straps join no SRAM pin and the SRAMs are fed over the other straps (the run record Run R, Grid warnings). Sign-off's grid and ir checks pass; the grid was not changed.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
-- `make signoff` took 2 h 28 min on 12 threads from a clean checkout to the stream in run P, with detailed routing 55 minutes at a peak of 39.7 GB, and sign-off then took 75 minutes on 12 jobs, with the views and the own checks beside it until make ended 81 minutes after the stream (3 h 49 min in all). It now also builds the hold-margin ECO beside the first sign-off run and runs a second sign-off on the ECO's database with the views and the own checks beside it. That whole run has not been timed; from run P's stages and run Q's ECO stages (about 45 minutes beside the first sign-off) it should take about five hours.
+- `make signoff THREADS=12` took 5 h 2 min from a clean checkout in run R: 2 h 19 min to release 1.0's stream (detailed routing 50 minutes at about 40 GB, 8 GB left on the machine), 64 minutes for its sign-off with the ECO (39 minutes) and the own checks beside it, which ended 22 minutes after the sign-off, and 77 minutes for the ECO's sign-off with the views and own checks beside it. That fits one working session only when it is started early in it.
 - The abort flush reaches the lanes, manager, strip generator and merger through their reset stage, and their own `flush` inputs are tied low; the inputs remain as unused ports.
 
 ### Surviving mutants
@@ -112,7 +112,7 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 |---|---|
 | `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads); every step runs even when an earlier one fails, and the last line counts the steps that passed and failed |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes, from the ECO's database (`HANDOFF=6_final` for release 1.0's), the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
-| `make signoff` | release 1.0's database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on release 1.0 beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (release 1.0's part took about four hours with `THREADS=12` on a 15-core, 48 GB machine in run P; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make signoff` | release 1.0's database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on release 1.0 beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (5 h 2 min with `THREADS=12` on a 15-core, 48 GB machine in run R; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations) |
 | `make hold`, `hold-gds` | the hold-margin ECO on release 1.0's final database: its two timing sessions, the routing of the nets it changed (`ECO_ROUTE_THREADS`, 4), fill, extraction, hold reports in `build/pspg/reports/7_hold_hold_*.txt`, pictures, and its stream |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
