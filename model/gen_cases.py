@@ -14,6 +14,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import pspg_model as model  # noqa: E402
+import shot_check  # noqa: E402
 from pspg_model import Record, Settings  # noqa: E402
 
 LANES = model.LANES
@@ -165,6 +166,7 @@ class Case:
     def __init__(self, name):
         self.name = name
         self.stripes = []
+        self.misses = []
 
     def add(self, settings, figures=None, records=None, expect=0):
         if records is None:
@@ -173,6 +175,8 @@ class Case:
         if result.error_choices != {expect}:
             raise ValueError(f"{self.name} stripe {len(self.stripes)}: errors {result.error_choices} "
                              f"conditions {result.conditions}, expected {expect}")
+        for miss in shot_check.check_stripe(settings, records, result.shots):
+            self.misses.append(f"{self.name} stripe {len(self.stripes)}: {miss}")
         self.stripes.append((settings, records, result))
         return result
 
@@ -513,21 +517,197 @@ def case_resets():
         small_stripe(case, seed)
     return case
 
+def side(pieces, direction, tag, order=0):
+    return {"pieces": pieces, "dir": direction, "tag": tag, "order": order}
 
-BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_bursts, case_workload, case_resets]
+
+def vertical(x, top, bottom):
+    return line((x, top), (x, bottom))
+
+
+def prong_pair_sides():
+    """U-shaped figure whose notch closes inside a band, beside a rectangle of another tag."""
+    return [side([vertical(1000, 6400, 7400)], 1, 1), side([vertical(1100, 6400, 6520)], 0, 1),
+            side([vertical(2000, 6400, 7400)], 0, 2), side([vertical(2200, 6400, 7400)], 1, 2),
+            side([vertical(1300, 6500, 6520)], 1, 1), side([vertical(1400, 6500, 7400)], 0, 1)]
+
+
+def comb_tip_sides():
+    """Comb whose middle prong ends in the band where the two outer prongs start."""
+    return [side([vertical(1300, 12200, 12840)], 1, 1), side([vertical(1500, 12200, 12840)], 0, 1),
+            side([vertical(1000, 12830, 13480)], 1, 1), side([vertical(1100, 12830, 12840)], 0, 1),
+            side([vertical(1700, 12830, 12840)], 1, 1), side([vertical(1800, 12830, 13480)], 0, 1)]
+
+
+def jog_sides(left, upper_x, lower_x, bottom, tag):
+    """Figure whose left side jogs from upper_x to lower_x at y 16000, a boundary of bands of 1 and 2 rows."""
+    right = left + 2000
+    offset = left - 1000
+    chain = [vertical(upper_x + offset, 15834, 16000), vertical(lower_x + offset, 16000, bottom)]
+    return [side(chain, 1, tag), side([vertical(right, 15834, bottom)], 0, tag)]
+
+
+def report_settings(band):
+    return stripe_settings(tolerance=16, band=band, width=4096, height=127, origin=0)
+
+
+# generated figures
+
+def legal(sides, settings):
+    try:
+        records = records_from_sides(sides, settings)
+        model.check_geometry(model.split_stripe(records, settings), settings)
+    except model.ModelError:
+        return False
+    return True
+
+
+def comb_sides(generator, left, top, band, gap, tag, upward):
+    """Comb of two to four prongs whose tips and notch bottoms fall at random rows, often in one band."""
+    prongs = generator.randrange(2, 5)
+    widths = [generator.randrange(gap, 4 * gap) for _ in range(prongs)]
+    gaps = [generator.randrange(gap, 3 * gap) for _ in range(prongs - 1)]
+    notches = [top + generator.randrange(2 * band, 5 * band) for _ in range(prongs - 1)]
+    tips = []
+    for index in range(prongs):
+        below = min(notches[max(index - 1, 0):index + 1])
+        if generator.random() < 0.6:
+            tips.append(below - generator.randrange(1, band))
+        else:
+            tips.append(top + generator.randrange(0, below - top - 1))
+    bottom = max(notches) + generator.randrange(1, 3 * band)
+    spread = generator.choice([0, 0, gap // 2, -gap // 2])
+    points = []
+    x = left
+    for index in range(prongs):
+        points += [(x, tips[index]), (x + widths[index], tips[index])]
+        x += widths[index]
+        if index < prongs - 1:
+            points += [(x, notches[index]), (x + gaps[index], notches[index])]
+            x += gaps[index]
+    points += [(x + spread, bottom), (left - spread, bottom)]
+    if not upward:
+        points = [(px, top + bottom - py) for px, py in points]
+    return Figure(polygon(points), tag=tag).sides(), x + abs(spread)
+
+
+def frame_sides(generator, left, top, band, gap, tag):
+    """Rectangle with holes whose tops and bottoms fall at random rows, rectangles or ellipses."""
+    holes = []
+    x = left + gap
+    bottom = top + generator.randrange(4 * band, 9 * band)
+    for _ in range(generator.randrange(1, 4)):
+        width = generator.randrange(gap, 4 * gap)
+        upper = top + generator.randrange(gap, 2 * band + gap)
+        lower = bottom - generator.randrange(gap, 2 * band + gap)
+        if generator.random() < 0.5:
+            holes.append(rectangle(x, upper, x + width, lower))
+        else:
+            holes.append(ellipse(x + width // 2, (upper + lower) // 2, width // 2, (lower - upper) // 2))
+        x += width + gap
+    outer = rectangle(left, top, x, bottom)
+    return Figure(outer, holes, tag=tag).sides(), x
+
+
+def jogged_chain(generator, x, rows, gap, slant):
+    pieces = []
+    for upper, lower in zip(rows, rows[1:]):
+        drift = generator.randrange(-slant, slant + 1) if slant else 0
+        pieces.append(line((x, upper), (x + drift, lower)))
+        x += drift + generator.choice([-1, 1]) * generator.randrange(gap, 3 * gap)
+    return pieces
+
+
+def jog_figure_sides(generator, left, top, band, gap, tag):
+    """Sides that are chains of records joined by horizontal pieces on band boundaries."""
+    first = -(-top // band) + 1
+    joints = sorted(generator.sample(range(first, first + 12), generator.randrange(1, 4)))
+    bottom = (joints[-1] + generator.randrange(1, 6)) * band + generator.choice([0, band // 2, generator.randrange(band)])
+    rows = [top] + [j * band for j in joints] + [bottom]
+    slant = generator.choice([0, gap // 2, 3 * gap])
+    start = left + 4 * gap + slant
+    left_pieces = jogged_chain(generator, start, rows, gap, slant)
+    xs = [x for piece in left_pieces for x, _ in piece]
+    right_start = max(xs) + generator.randrange(4 * gap, 10 * gap) + slant
+    if generator.random() < 0.5:
+        right_rows = [top] + [j * band for j in sorted(generator.sample(range(first, first + 12), 2))] + [bottom]
+        right_pieces = jogged_chain(generator, right_start + 4 * gap, right_rows, gap, slant)
+    else:
+        right_pieces = [line((right_start, top), (right_start, bottom))]
+    right_xs = [x for piece in right_pieces for x, _ in piece]
+    if min(right_xs) - max(xs) < 3 * gap or min(xs) < left:
+        return [], left
+    return [side(left_pieces, 1, tag), side(right_pieces, 0, tag)], max(right_xs)
+
+
+def topology_stripe(case, seed, band_code, tolerance):
+    generator = random.Random(seed)
+    settings = stripe_settings(tolerance=tolerance, band=band_code, width=generator.choice([64, 512, 4096]),
+                               height=generator.choice([8, 127]), origin=generator.randrange(0, 1 << 20))
+    band = settings.band_cu
+    gap = 2 * tolerance // 16 + 16
+    sides = []
+    previous = []
+    x = 200
+    tag = 1
+    for attempt in range(60):
+        top = generator.randrange(0, 3 * band) + generator.choice([0, band // 2, 0])
+        kind = generator.choice(["comb", "comb", "frame", "jog", "jog"])
+        if kind == "comb":
+            candidate, right = comb_sides(generator, x, top, band, gap, tag, generator.random() < 0.5)
+        elif kind == "frame":
+            candidate, right = frame_sides(generator, x, top, band, gap, tag)
+        else:
+            candidate, right = jog_figure_sides(generator, x, top, band, gap, tag)
+        # figures are laid out from left to right, so only the one before can come too near
+        if candidate and right < 100000 and legal(previous + candidate, settings):
+            sides += candidate
+            previous = candidate
+            x = right + generator.randrange(gap, 3 * gap)
+            tag += 1
+        if tag > 12:
+            break
+    case.add(settings, records=records_from_sides(sides, settings))
+
+
+def case_topology():
+    case = Case("topology")
+
+    # a notch that closes in the band where a prong starts, a comb tip in the band of the prong tips,
+    # and jogs on a band boundary both ways, after segments short and long
+    case.add(report_settings(2), records=records_from_sides(prong_pair_sides(), report_settings(2)))
+    case.add(report_settings(2), records=records_from_sides(comb_tip_sides(), report_settings(2)))
+    for bottom in (16643, 16642):
+        settings = report_settings(1)
+        sides = jog_sides(1000, 1000, 1200, bottom, 3) + jog_sides(5000, 1200, 1000, bottom, 4)
+        case.add(settings, records=records_from_sides(sides, settings))
+
+    # combs, frames with holes and jogged chains from fixed seeds
+    seed = 300
+    for band_code in (0, 1, 2, 4, 6):
+        for tolerance in (0, 16, 40):
+            topology_stripe(case, seed, band_code, tolerance)
+            seed += 1
+    return case
+
+
+BUILDERS = [case_basic, case_geometry, case_long_records, case_capacity, case_bursts, case_workload, case_resets,
+            case_topology]
 
 
 def build_all():
     files = {}
     summary = []
+    misses = []
     for builder in BUILDERS:
         case = builder()
+        misses.extend(case.misses)
         for kind, lines in case.files().items():
             files[f"{case.name}.{kind}.hex"] = "\n".join(lines) + "\n"
         shots = sum(len(result.shots) for _, _, result in case.stripes)
         cycles = sum(model.estimate_cycles(result) for _, _, result in case.stripes)
         summary.append((case.name, len(case.stripes), shots, cycles))
-    return files, summary
+    return files, summary, misses
 
 
 def main():
@@ -535,7 +715,12 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files on disk")
     arguments = parser.parse_args()
 
-    files, summary = build_all()
+    files, summary, misses = build_all()
+    if misses:
+        for miss in misses:
+            print(miss)
+        print(f"{len(misses)} shot misses against the figures")
+        return 1
     if arguments.check:
         stale = []
         for name, text in sorted(files.items()):

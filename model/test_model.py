@@ -6,6 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
 import pspg_model as model  # noqa: E402
+import shot_check  # noqa: E402
 from pspg_model import LaneState, Record, Settings, Trapezoid  # noqa: E402
 
 
@@ -375,6 +376,96 @@ def test_preconditions_are_checked():
         assert "last" in str(error)
     else:
         raise AssertionError("accepted a stripe without its last record")
+
+
+# shots against the figures
+
+def shot_rows(result):
+    return [shot_fields(shot)[:7] for shot in result.shots[:-1]]
+
+
+def test_notch_closing_in_the_band_of_a_prong_tip():
+    settings = gen_cases.report_settings(2)
+    records = gen_cases.records_from_sides(gen_cases.prong_pair_sides(), settings)
+    result = model.run_stripe(settings, records)
+    assert shot_check.check_stripe(settings, records, result.shots) == []
+    assert shot_rows(result) == [
+        (4000, 4400, 4000, 4400, 400, 8, 1),
+        (4000, 5600, 4000, 5600, 408, 56, 1),
+        (8000, 8800, 8000, 8800, 400, 64, 2),
+    ]
+
+
+def test_comb_tips_in_one_band():
+    settings = gen_cases.report_settings(2)
+    records = gen_cases.records_from_sides(gen_cases.comb_tip_sides(), settings)
+    result = model.run_stripe(settings, records)
+    assert shot_check.check_stripe(settings, records, result.shots) == []
+    assert shot_rows(result) == [
+        (4000, 4400, 4000, 4400, 800, 4, 1),
+        (5200, 6000, 5200, 6000, 764, 40, 1),
+        (6800, 7200, 6800, 7200, 800, 4, 1),
+        (4000, 7200, 4000, 7200, 804, 40, 1),
+    ]
+
+
+def jog_result(upper_x, lower_x, bottom):
+    settings = gen_cases.report_settings(1)
+    records = gen_cases.records_from_sides(gen_cases.jog_sides(1000, upper_x, lower_x, bottom, 3), settings)
+    result = model.run_stripe(settings, records)
+    assert shot_check.check_stripe(settings, records, result.shots) == []
+    return result
+
+
+def test_jog_outward_on_a_band_boundary():
+    # the jog at y 16000 lies on boundary 500, so band 500 holds a chord from x 1000 to 1200 and no run
+    for bottom in (16643, 16642):
+        assert shot_rows(jog_result(1000, 1200, bottom)) == [
+            (4000, 12000, 4000, 12000, 990, 10, 3),
+            (4000, 12000, 4800, 12000, 1000, 2, 3),
+            (4800, 12000, 4800, 12000, 1002, 38, 3),
+        ]
+
+
+def test_jog_inward_on_a_band_boundary():
+    for bottom in (16643, 16642):
+        assert shot_rows(jog_result(1200, 1000, bottom)) == [
+            (4800, 12000, 4800, 12000, 990, 10, 3),
+            (4800, 12000, 4000, 12000, 1000, 2, 3),
+            (4000, 12000, 4000, 12000, 1002, 38, 3),
+        ]
+
+
+def damaged(shots, index, **changes):
+    fields = dict(zip(("xl_top", "xr_top", "xl_bot", "xr_bot", "y", "rows", "tag"), shot_fields(shots[index])[:7]))
+    fields.update(changes)
+    return shots[:index] + [model.pack_shot(**fields)] + shots[index + 1:]
+
+
+def test_shot_check_reports_damaged_shots():
+    # two rectangles whose tops and bottoms lie on band boundaries, and a wide one with MAX_SHOT cuts
+    settings = Settings(tolerance=16, band=4, max_width=64, max_height=4, origin_x=1000)
+    figures = [gen_cases.Figure(gen_cases.rectangle(100, 1024, 200, 2560), tag=1),
+               gen_cases.Figure(gen_cases.rectangle(260, 1024, 500, 2048), tag=2)]
+    records = gen_cases.stripe_records(figures, settings)
+    shots = model.run_stripe(settings, records).shots
+    assert shot_check.check_stripe(settings, records, shots) == []
+    first = [i for i, shot in enumerate(shots[:-1]) if shot_fields(shot)[6] == 1]
+    left, right = min(first, key=lambda i: shot_fields(shots[i])[0]), max(first, key=lambda i: shot_fields(shots[i])[1])
+    tag_two = next(i for i, shot in enumerate(shots) if shot_fields(shot)[6] == 2)
+    edge = shot_fields(shots[right])
+    cases = {
+        "exposure": damaged(shots, right, xr_top=edge[1] + 40, xr_bot=edge[3] + 40),
+        "lost band": [shot for i, shot in enumerate(shots) if i not in first or shot_fields(shot)[4] != edge[4]],
+        "lost area": damaged(shots, left, xl_top=shot_fields(shots[left])[0] + 40,
+                             xl_bot=shot_fields(shots[left])[2] + 40),
+        "figures overlap": damaged(shots, tag_two, xl_top=edge[1] - 4, xl_bot=edge[3] - 4),
+    }
+    for kind, bad in cases.items():
+        misses = shot_check.check_stripe(settings, records, bad)
+        assert any(miss.startswith(kind + ":") for miss in misses), (kind, misses)
+    misses = shot_check.check_stripe(settings, records, damaged(shots, left, tag=2))
+    assert any(miss.startswith("exposure:") for miss in misses), misses
 
 
 def main():
