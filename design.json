@@ -55,16 +55,16 @@
     "plusargs": [
       "+test=basic",
       "+test=stalls +seed=3",
-      "+test=geometry",
-      "+test=long_records",
+      "+test=geometry,topology",
+      "+test=long_records,bursts",
       "+test=capacity",
       "+test=capacity_stalls +seed=4",
-      "+test=bursts",
       "+test=workload",
       "+test=reset_core +seed=5",
       "+test=reset_axi +seed=6",
       "+test=reset_both +seed=7",
-      "+test=registers"
+      "+test=registers",
+      "+test=done_irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -475,6 +475,39 @@ module pspg_tb;
     shot_out_ready <= shot_ready_percent >= 100 || $urandom_range(99) < shot_ready_percent;
   end
 
+  // irq after every end record
+  // irq and edge_in_ready are both copied at the falling edge of clk, so at a clk_axi edge they show the same
+  // cycle, and an irq seen there comes from a DONE that was set before the next set raised edge_in_ready
+  bit end_watch_on = 1'b0;
+  bit end_watch = 1'b0;
+  bit end_irq_seen = 1'b0;
+  longint end_record_cycle = 0;
+  int ends_watched = 0;
+  int ends_without_irq = 0;
+
+  always @(posedge clk) begin
+    if (end_watch_on && core_checks_on && shot_out_valid && shot_out_ready && shot_out_data[121]) begin
+      end_watch = 1'b1;
+      end_irq_seen = 1'b0;
+      end_record_cycle = cycle;
+    end
+  end
+
+  always @(posedge clk_axi) begin
+    if (end_watch && cycle > end_record_cycle) begin
+      if (irq) end_irq_seen = 1'b1;
+      if (edge_in_ready) begin
+        end_watch = 1'b0;
+        ends_watched++;
+        checks++;
+        if (!end_irq_seen) begin
+          ends_without_irq++;
+          fail($sformatf("no irq at any clk_axi edge between the end record at cycle %0d and the next load", end_record_cycle));
+        end
+      end
+    end
+  end
+
   // watchdog
   always @(posedge clk) begin
     if (core_checks_on && checker_order.size() > 0 && cycle - last_progress > WATCHDOG_CYCLES)
@@ -1227,6 +1260,45 @@ module pspg_tb;
     end
   endtask
 
+  // every next set committed as soon as the set before it is loaded, so that a set waits at every stripe end
+  task automatic run_done_irq(input int rounds);
+    int previous;
+    int stripe;
+    int late_commits;
+    write_register(ADDR_IRQ_MASK, 32'h1, 4'hf, OKAY);
+    end_watch_on = 1'b1;
+    late_commits = 0;
+    write_settings(0);
+    expect_stripe(0);
+    queue_records(0);
+    commit();
+    wait_loaded();
+    for (int round = 1; round < rounds; round++) begin
+      previous = (round - 1) % stripe_total;
+      stripe = round % stripe_total;
+      expect_stripe(stripe);
+      queue_records(stripe);
+      write_settings(stripe);
+      if (stripe_done[previous]) late_commits++;
+      commit();
+      wait_loaded();
+      counters_add_stripe(previous);
+    end
+    wait_stripe_end(stripe);
+    repeat (8) @(posedge clk_axi) #(drive_skew);
+    if (end_watch) begin
+      end_watch = 1'b0;
+      ends_watched++;
+      check(end_irq_seen, "no irq after the end record of the last stripe");
+    end
+    end_watch_on = 1'b0;
+    $display("done_irq: %0d stripe ends, %0d of them with a set waiting, %0d without irq", ends_watched,
+             rounds - 1 - late_commits, ends_without_irq);
+    check(ends_watched == rounds, $sformatf("%0d stripe ends watched of %0d", ends_watched, rounds));
+    check(late_commits == 0, $sformatf("%0d sets were committed only after the stripe before them ended", late_commits));
+    finish_stripe(stripe);
+  endtask
+
   // registers
   typedef struct {
     logic [11:0] address;
@@ -1618,32 +1690,10 @@ module pspg_tb;
   endtask
 
   // main
-  string test_name;
-  int seed = 1;
-
-  initial begin
-    foreach (stripe_first_take[i]) stripe_first_take[i] = -1;
-    foreach (stripe_last_take[i]) stripe_last_take[i] = -1;
-    foreach (stripe_done[i]) stripe_done[i] = 1'b0;
-    foreach (stripe_end_cycle[i]) stripe_end_cycle[i] = -1;
-    counters_cleared();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.6f ns", test_name, seed, period_ns);
-
-    // both resets from the first edge, at their minimum lengths
-    note_core_reset(1, CORE_RESET_CYCLES);
-    repeat (CORE_RESET_CYCLES) @(posedge clk) #(drive_skew);
-    rst_n <= 1'b1;
-    axi_rst_n <= 1'b1;
-    @(posedge clk) #(drive_skew);
-    core_checks_on = 1'b1;
-    axi_checks_on = 1'b1;
-    last_progress = cycle;
-    repeat (8) @(posedge clk) #(drive_skew);
-
-    case (test_name)
+  task automatic run_test(input string name);
+    $display("run %s", name);
+    set_stalls(0);
+    case (name)
       "basic": begin
         load_case("basic");
         run_back_to_back();
@@ -1703,8 +1753,64 @@ module pspg_tb;
         load_case("basic");
         run_registers();
       end
-      default: fatal({"unknown test ", test_name});
+      "topology": begin
+        load_case("topology");
+        set_stalls(1);
+        run_one_at_a_time(2'b01);
+        reverse_equal_rows = 1'b1;
+        for (int stripe = 0; stripe < stripe_total; stripe++) run_stripe_alone(stripe);
+        reverse_equal_rows = 1'b0;
+      end
+      "done_irq": begin
+        load_case("resets");
+        run_done_irq(12);
+      end
+      default: fatal({"unknown test ", name});
     endcase
+  endtask
+
+  string test_name;
+  string tests [$];
+  int seed = 1;
+
+  initial begin
+    foreach (stripe_first_take[i]) stripe_first_take[i] = -1;
+    foreach (stripe_last_take[i]) stripe_last_take[i] = -1;
+    foreach (stripe_done[i]) stripe_done[i] = 1'b0;
+    foreach (stripe_end_cycle[i]) stripe_end_cycle[i] = -1;
+    counters_cleared();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.6f ns", test_name, seed, period_ns);
+
+    // both resets from the first edge, at their minimum lengths
+    note_core_reset(1, CORE_RESET_CYCLES);
+    repeat (CORE_RESET_CYCLES) @(posedge clk) #(drive_skew);
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+    @(posedge clk) #(drive_skew);
+    core_checks_on = 1'b1;
+    axi_checks_on = 1'b1;
+    last_progress = cycle;
+    repeat (8) @(posedge clk) #(drive_skew);
+
+    // a comma-separated list runs its tests one after the other
+    tests = {};
+    while (test_name.len() > 0) begin
+      int comma;
+      comma = -1;
+      for (int i = 0; i < test_name.len(); i++)
+        if (comma < 0 && test_name[i] == ",") comma = i;
+      if (comma < 0) begin
+        tests.push_back(test_name);
+        test_name = "";
+      end else begin
+        tests.push_back(test_name.substr(0, comma - 1));
+        test_name = test_name.substr(comma + 1, test_name.len() - 1);
+      end
+    end
+    foreach (tests[i]) run_test(tests[i]);
 
     repeat (20) @(posedge clk) #(drive_skew);
     check(checker_order.size() == 0, "stripes still expected at the end of the run");
