@@ -352,25 +352,17 @@ def one_band_rectangles(count, band, pitch=480, width=100, start=100):
             for i in range(count)]
 
 
-def dead_entry_rectangle(left, top, tag):
-    """Rectangle of one band whose chained sides leave dead entries in the list after it."""
-    return Figure([line((left, top), (left + 100, top)), line((left + 100, top), (left + 100, top + 20)),
-                   line((left + 100, top + 20), (left + 100, top + 24)),
-                   line((left + 100, top + 24), (left, top + 24)),
-                   line((left, top + 24), (left, top + 20)), line((left, top + 20), (left, top))],
-                  tag=tag, order=1)
-
-
-def list_stripe_final():
-    """254 rectangles across band 10 and two that leave dead entries: the final pass writes 512."""
-    figures = [Figure(rectangle(100 + i * 480, 144, 200 + i * 480, 273), tag=i % 256) for i in range(254)]
-    figures += [dead_entry_rectangle(100 + i * 480, 160, 200 + i) for i in range(254, 256)]
+def list_stripe_final(opening=2):
+    """254 rectangles across band 10 and more opening in it: the final pass writes 508 + 2 * opening."""
+    figures = [Figure(rectangle(100 + i * 480, 140, 200 + i * 480, 272), tag=i % 256) for i in range(254)]
+    figures += [Figure(rectangle(100 + i * 480, 160, 200 + i * 480, 200), tag=i % 256)
+                for i in range(254, 254 + opening)]
     return figures
 
 
 def list_stripe_merge(carried):
     """Rectangles across band 10 and nine more opening in it: the merge pass writes carried + 16."""
-    figures = [Figure(rectangle(100 + i * 480, 144, 200 + i * 480, 273), tag=i % 256)
+    figures = [Figure(rectangle(100 + i * 480, 140, 200 + i * 480, 272), tag=i % 256)
                for i in range(carried // 2)]
     figures += [Figure(rectangle(100 + i * 480, 160, 200 + i * 480, 176), tag=i % 256)
                 for i in range(carried // 2, carried // 2 + 9)]

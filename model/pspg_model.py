@@ -323,9 +323,14 @@ class SideWalker:
 
     def edge(self, j, xs):
         if not self.reach(j + 1, j):
-            return None
+            # a side that ends inside the band keeps the x of its end down to the band's bottom
+            if self.segment[3] <= self.boundary(j):
+                return None
+            return Edge(j, xs, self.segment[2] - xs, 1, 0)
         xp, yp, xc, yc = self.segment
-        if yp <= self.boundary(j):
+        # a segment that starts a later record of a chain on the boundary follows a joint there
+        joint = self.record > 0 and yp == 4 * self.side.records[self.record].y0
+        if yp < self.boundary(j) or (yp == self.boundary(j) and not joint):
             bands = min(COUNT_MAX, (yc - self.boundary(j)) // self.hq)
             shift = bands.bit_length() - 1
             count = 1 << shift
@@ -334,7 +339,7 @@ class SideWalker:
             count = 1
             step = self.sample(j + 1) - xs
         record = self.side.records[self.record]
-        more = int(4 * record.y3 >= self.boundary(j + count + 1) or record.chain == 1)
+        more = int(4 * record.y3 > self.boundary(j + count) or record.chain == 1)
         return Edge(j, xs, step, count, more)
 
 
@@ -415,7 +420,7 @@ def split_stripe(records, settings, lanes=LANES):
             raise ModelError(f"side {side.index} is out of order of first rows")
         previous_y = y0
         side.j0 = -(-y0 // band_cu)
-        side.j1 = side.records[-1].y3 // band_cu
+        side.j1 = -(-side.records[-1].y3 // band_cu)
     return sides
 
 
@@ -730,10 +735,17 @@ def plain_strips(band_edges):
         if before == 0:
             left = edge
         elif winding == 0:
-            strip = (left["x_top"], left["x_bot"], edge["x_top"], edge["x_bot"], left["tag"])
+            strip = make_strip(left, edge)
             if strip[2] != strip[0] or strip[3] != strip[1]:
                 strips.append(strip)
     return strips
+
+
+def make_strip(left, right):
+    # an edge that ends inside the band keeps its end x down to the band's bottom, where a
+    # shallow partner may pass it, so a crossed bottom closes to a point at the right edge
+    xl_bot = min(left["x_bot"], right["x_bot"])
+    return (left["x_top"], xl_bot, right["x_top"], right["x_bot"], left["tag"])
 
 
 def form_strips(band_edges):
@@ -750,7 +762,7 @@ def form_strips(band_edges):
         elif winding == 0:
             if left["tag"] != edge["tag"]:
                 raise ModelError("strip between edges of different figures")
-            strip = (left["x_top"], left["x_bot"], edge["x_top"], edge["x_bot"], left["tag"])
+            strip = make_strip(left, edge)
             if strip[2] < strip[0] or strip[3] < strip[1]:
                 raise ModelError("strip of negative width")
             if strip[2] != strip[0] or strip[3] != strip[1]:
@@ -947,13 +959,19 @@ def make_entry(side, position):
 
 
 def check_band_order(band, merged):
+    # only the edges that go on into the next band take their bottom x from their side
     winding = 0
     for a, b in zip(merged, merged[1:]):
-        if a["x_top"] > b["x_top"] or a["x_bot"] > b["x_bot"]:
+        if a["x_top"] > b["x_top"]:
             raise ModelError(f"edges cross in band {band}")
         winding += 1 if a["dir"] else -1
-        if (winding == 0 and a["side"].contour != b["side"].contour
-                and (a["x_top"] == b["x_top"] or a["x_bot"] == b["x_bot"])):
+        if (winding == 0 and a["side"].contour != b["side"].contour and a["x_top"] == b["x_top"]):
+            raise ModelError(f"edges of two figures touch in band {band}")
+    going_on = [entry for entry in merged if entry["count"] > 1 or entry["more"]]
+    for a, b in zip(going_on, going_on[1:]):
+        if a["x_bot"] > b["x_bot"]:
+            raise ModelError(f"edges cross in band {band}")
+        if a["side"].contour != b["side"].contour and a["x_bot"] == b["x_bot"]:
             raise ModelError(f"edges of two figures touch in band {band}")
 
 

@@ -59,7 +59,7 @@ def test_rectangle_taller_than_max_shot():
 def test_straight_line_run():
     settings = Settings(tolerance=16, band=0, origin_x=1000)
     edges = side_edges(settings, [(1100, 8), (1120, 56), (1140, 104), (1160, 152)])
-    assert [(e.band, e.x, e.step, e.count, e.more) for e in edges] == [(1, 413, 26, 8, 0)]
+    assert [(e.band, e.x, e.step, e.count, e.more) for e in edges] == [(1, 413, 26, 8, 1), (9, 621, 19, 1, 0)]
 
 
 def test_straight_line_runs_aim_at_their_end_sample():
@@ -146,7 +146,7 @@ def test_inward_rounding_keeps_figures_apart():
     assert result.strip_log[1] == (2, [(1200, 1200, 1600, 1600, 12)])
     assert [shot_fields(shot)[:7] for shot in result.shots[:-1]] == [
         (1160, 1400, 392, 632, 64, 64, 11),
-        (1200, 1600, 1200, 1600, 128, 128, 12),
+        (1200, 1600, 1200, 1600, 128, 192, 12),
     ]
 
 
@@ -221,8 +221,7 @@ def test_edge_list_limit_in_a_final_pass():
     at_limit = model.run_stripe(settings, gen_cases.stripe_records(gen_cases.list_stripe_final(), settings))
     assert at_limit.band_log[1] == (10, 508, 4, 0, 512, 512)
     assert at_limit.errors == 0 and at_limit.conditions == []
-    figures = gen_cases.list_stripe_final() + [gen_cases.dead_entry_rectangle(100 + 256 * 480, 160, 9)]
-    over = model.run_stripe(settings, gen_cases.stripe_records(figures, settings))
+    over = model.run_stripe(settings, gen_cases.stripe_records(gen_cases.list_stripe_final(3), settings))
     assert over.band_log[1][5] == 514
     assert over.conditions[:2] == [(10, 2, model.ERR_LIST), (10, 3, model.ERR_MERGE)]
     assert over.error_choices == {model.ERR_LIST, model.ERR_MERGE, model.ERR_LIST | model.ERR_MERGE}
@@ -240,15 +239,16 @@ def test_edge_list_limit_in_a_merge_pass():
     assert model.end_shot(True) == over.shots[-1]
 
 
-def test_dead_entries_count_in_the_list_but_not_as_edges():
+def test_chain_that_ends_inside_a_band_closes_with_a_chord():
     settings = run_settings()
     chained = [Record(100, 160, 100, 166, 100, 173, 100, 180, dir=1, tag=1, chain=1),
                Record(100, 180, 100, 181, 100, 183, 100, 184, dir=1, tag=1)]
     records = chained + [vertical_line(200, 160, 184, 0), model.last_record()]
     result = model.run_stripe(settings, records)
-    assert result.sides[0].dead and not result.sides[1].dead
-    assert result.edges == 2
-    assert result.band_log[0] == (10, 0, 2, 0, 2, 1)
+    assert not result.sides[0].dead and not result.sides[1].dead
+    assert [(e.band, e.count, e.more) for e in result.sides[0].edges] == [(10, 1, 1), (11, 1, 0)]
+    assert result.edges == 4
+    assert result.band_log[:2] == [(10, 0, 2, 0, 2, 2), (11, 2, 0, 0, 2, 0)]
 
 
 def test_lane_limit():
@@ -291,7 +291,8 @@ def test_merger_limit():
 
 def band_entry(x_top, x_bot, direction, contour, opening=False):
     side = model.Side(index=contour, lane=0, records=[], first_record=0, contour=contour)
-    return {"x_top": x_top, "x_bot": x_bot, "dir": direction, "tag": 1, "side": side, "opening": opening}
+    return {"x_top": x_top, "x_bot": x_bot, "dir": direction, "tag": 1, "side": side, "opening": opening,
+            "count": 1, "more": 1}
 
 
 def test_band_order_checks():
