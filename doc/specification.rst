@@ -43,15 +43,17 @@ The decompressor meets these preconditions. The block does not check them, and i
 * Horizontal pieces of the boundary are not sent. A horizontal piece between two records of one side that runs downward leaves them in one chain. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
 * Sides are sent in order of ``y0`` of their first record (their first row). The records of a chain count as one entry of that order.
 * Every part of a figure's boundary stays at least twice the flattening tolerance plus 8 cu away, measured in x at equal y, from every other part of the same or another figure, except near a vertex that the two parts share. Figures therefore stay at least that far apart, so that neither flattening nor the rounding of a run (under 4 cu on each side) can make two sides cross or touch. On a segment flatter than 45 degrees, the rounding of its ends in y adds up to its slope (x per y) times a quarter cu on each side, which the separation must also cover.
-* Two sides that leave one top vertex are at least 1 cu apart at boundary ``j0 + 1``, the second boundary that both cross, so that their first edges differ in ``x_bot`` and take their order from it.
+* Two sides that leave one top vertex are at least 1 cu apart at boundary ``j0 + 1``, the second boundary that both reach (a side that ends above it is taken at its end point), so that their first edges differ in ``x_bot`` and take their order from it.
 * Every stripe ends with exactly one record that has ``last`` set.
 
 Band sampling
 -------------
 
-A side is represented in the sweep by its x at every band boundary that it crosses, taken from the flattened side. The first boundary of a side is ``j0 = ceil(y0 / 2**(h+4))`` for ``y0`` of its first record, and the last is ``j1 = floor(y3 / 2**(h+4))`` for ``y3`` of its last record. The side has an edge in each band ``j0 <= j < j1``, and no edge if ``j1 <= j0``. Rounding the top and bottom inward means that every sample lies on its figure, so separate figures never interleave at a boundary. A figure therefore loses up to one band less one cu at its top and at its bottom, and a figure that crosses fewer than two boundaries is not written. Every other point of a shot boundary lies within the flattening tolerance plus the x rounding of the edge (below) of the flattened side, and is never more than one band in y from the true curve.
+A side is represented in the sweep by its x at every band boundary that it crosses, taken from the flattened side. The first boundary of a side is ``j0 = ceil(y0 / 2**(h+4))`` for ``y0`` of its first record, and the last is ``j1 = ceil(y3 / 2**(h+4))`` for ``y3`` of its last record. The side has an edge in each band ``j0 <= j < j1``, which are the bands whose top boundary it crosses (``y0 <= j * 2**(h+4) < y3``), and no edge if ``j1 <= j0``. A side that ends inside a band keeps the x of its end point down to the band's bottom.
 
-An edge is a run of one or more bands that one straight piece describes. It holds the x at its first boundary, a per-band step and a band count. A run of bands over which a single flattened segment spans is one edge with the slope of that segment. A band that contains a joint between segments (or between records of a chain) is one edge of one band, the chord between the samples at its two boundaries. Each edge starts at exactly the x where the previous edge of the side ended, so x order is kept across edges and the edge list never needs sorting after insertion.
+Every side rounds both ends the same way, so the two ends of every horizontal piece of a figure move to the same boundary, and the edges of a band pair exactly as the figure's cross-section at the band's top boundary. Every top sample lies on its side, so separate figures never interleave at a top boundary. A figure's top, its bottom and each horizontal piece of its boundary move down to the next boundary. A figure therefore loses less than one band at its top and gains less than one band at its bottom, where its sides run on vertically from their end points, and a figure that crosses no boundary is not written. Every other point of a shot boundary lies within the flattening tolerance plus the x rounding of the edge (below) of the flattened side, and is never more than one band in y from the true curve. Below the end of a side, a side of another figure can pass the end's x inside the band, so shots of separate figures can overlap, but only within one band below a bottom or a horizontal piece of one of them.
+
+An edge is a run of one or more bands that one straight piece describes. It holds the x at its first boundary, a per-band step and a band count. A run of bands over which a single flattened segment spans is one edge with the slope of that segment. A band that contains a joint between segments (or between records of a chain), or whose top boundary holds a joint between records of a chain, is one edge of one band, the chord between the samples at its two boundaries. The last band of a side that ends inside it is the chord from the sample at its top boundary to the side's end point. Each edge starts at exactly the x where the previous edge of the side ended, so x order is kept across edges and the edge list never needs sorting after insertion.
 
 Lane flattening
 ---------------
@@ -79,14 +81,14 @@ Segments. Each step produces a segment from the point before it to the point aft
 
 The sample of a side at boundary ``j`` is ``S(j) = xp + ((Y(j) - yp) * (xc - xp)) // (yc - yp)``, taken on the first segment ``(xp, yp) -> (xc, yc)`` with ``yc >= Y(j)``. Where ``Y(j) <= yp`` (only at the first point of a side) the sample is ``xp``.
 
-Edge rule. To produce the edge that starts at boundary ``j`` with start x ``xs``, the lane steps until the current segment reaches ``yc >= Y(j+1)``. If the side ends before that, the side has no more edges. Otherwise:
+Edge rule. To produce the edge that starts at boundary ``j`` with start x ``xs``, the lane steps until the current segment reaches ``yc >= Y(j+1)``. If the side ends before that, its last segment ends at ``(xc, yc)``, and the edge is the closing chord with ``count = 1``, ``step = xc - xs`` and ``more = 0`` where ``yc > Y(j)``. Where ``yc <= Y(j)`` the side has no edge in the band. Otherwise:
 
-* if ``yp <= Y(j)`` (the segment spans the whole band), the edge is a run. Its ``count`` is the largest power of two that is at most ``min(16, (yc - Y(j)) // HQ)``, and ``step = (S(j+count) - xs) >>> log2(count)``;
-* otherwise it is a chord with ``count = 1`` and ``step = S(j+1) - xs``.
+* if ``yp < Y(j)``, or ``yp = Y(j)`` where ``yp`` is not the first row of a chain's later record (the segment spans the whole band), the edge is a run. Its ``count`` is the largest power of two that is at most ``min(16, (yc - Y(j)) // HQ)``, and ``step = (S(j+count) - xs) >>> log2(count)``;
+* otherwise it is a chord with ``count = 1`` and ``step = S(j+1) - xs``. Where a chain's records join on the boundary, ``xs`` is the upper record's end and the segment starts at the lower record's ``P0``, so the step between them is kept to this one band.
 
 The next edge of the side starts at boundary ``j + count`` with ``xs + count * step``. The first edge of a side starts at ``j0`` with ``xs = S(j0)``. A run aims at the sample at its last boundary, and its step is rounded down to a quarter cu, so an edge of ``n`` bands ends less than ``n`` qu left of that sample, under 16 qu (4 cu) for the longest run. Every edge aims at the true sample again, so the error never grows along a side.
 
-The ``more`` bit of an edge is 1 when the record that holds the edge's last segment reaches the boundary after the edge's end (``4*y3 >= Y(j + count + 1)``) or has ``chain`` set. It is a hint. A continuation request for a side that turns out to have no further edge is answered with a dead entry (below).
+The ``more`` bit of an edge is 1 when the record that holds the edge's last segment reaches below the edge's end (``4*y3 > Y(j + count)``) or has ``chain`` set, and 0 on a closing chord. A side whose edge has ``more = 1`` therefore has a further edge. A lane answers a continuation request for a side without one with a dead entry (below), which these rules never call for.
 
 Edge entry
 ----------
@@ -158,7 +160,7 @@ Throughput. A pass reads two entries and writes two entries a cycle, and a strip
 Strip generator
 ---------------
 
-The strip generator keeps a winding count over the edges of a band in x order. An edge with ``dir = 1`` adds 1 and one with ``dir = 0`` subtracts 1. A strip opens at an edge where the count leaves 0 and closes at the edge where it returns to 0. The strip is ``(xl_top, xl_bot, xr_top, xr_bot, tag)``, from the left edge's ``x_top`` and ``x_bot``, the right edge's ``x_top`` and ``x_bot``, and the left edge's tag. A strip whose top and bottom widths are both zero is dropped. The count is cleared at the start of every band.
+The strip generator keeps a winding count over the edges of a band in x order. An edge with ``dir = 1`` adds 1 and one with ``dir = 0`` subtracts 1. A strip opens at an edge where the count leaves 0 and closes at the edge where it returns to 0. The strip is ``(xl_top, xl_bot, xr_top, xr_bot, tag)``, from the left edge's ``x_top`` and ``x_bot``, the right edge's ``x_top`` and ``x_bot``, and the left edge's tag. Where a shallow side passes under the closing end of its partner inside the band, the left edge's ``x_bot`` exceeds the right edge's, and the strip then takes the right edge's ``x_bot`` as ``xl_bot`` too. A strip whose top and bottom widths are then both zero is dropped. The count is cleared at the start of every band.
 
 Shot merger
 -----------

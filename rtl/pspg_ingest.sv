@@ -366,7 +366,20 @@ module pspg_ingest #(
   end
 
   assign any_error = |error_event;
-  assign load_set = (state == IDLE) & cfg_request & !cfg_acknowledge & !regs_in_reset;
+
+  // clk_axi samples every other clk edge, so DONE is held a second cycle before a waiting set may
+  // clear it, to give the register file's interrupt an edge inside it
+  logic done_first_cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_first_cycle <= 1'b0;
+    end else begin
+      done_first_cycle <= (state == DRAIN & stripe_finished) | (state == ABORT_END & end_sent);
+    end
+  end
+
+  assign load_set = (state == IDLE) & cfg_request & !cfg_acknowledge & !regs_in_reset & !done_first_cycle;
 
   always_ff @(posedge clk) begin
     if (rst) begin

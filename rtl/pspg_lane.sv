@@ -225,6 +225,7 @@ module pspg_lane #(
   logic               target_ready;
   logic               more;
   logic        [18:0] next_boundary;
+  logic               end_below;
 
   // outputs
   logic        continuation_valid_q;
@@ -493,6 +494,13 @@ module pspg_lane #(
   assign current_x = x_point[40:22];
   assign current_y = y_point[40:22];
 
+  // a side whose last point lies below the boundary has an edge in the band
+  always_ff @(posedge gated_clk) begin
+    if (state == S_SEEK) begin
+      end_below <= $signed({3'd0, current_y}) > boundary;
+    end
+  end
+
   // the seek waits a cycle after a change of the boundary
   always_ff @(posedge gated_clk) begin
     target_ready <= state == S_SEEK && !(settled && reached && phase_first);
@@ -597,7 +605,9 @@ module pspg_lane #(
   logic        [3:0]  run_at_least;
   logic        [2:0]  run_shift;
 
-  assign run = segment_y <= boundary;
+  // a later record of a chain that starts on the boundary follows a joint there, and its first
+  // segment holds no sample of the band, so the band gets a chord
+  assign run = (segment_y <= boundary) && !(following && boundary == 22'sd0);
   assign run_span = 22'($signed({3'd0, current_y}) - boundary);
 
   always_comb begin
@@ -646,11 +656,17 @@ module pspg_lane #(
 
   // The segment is taken in every seek cycle. The seek leaves for S_OPERANDS only in a cycle without a
   // step, so the last copy is the segment that the operands use, and the subtractions get a cycle of their own.
+  // the closing chord of a side that ends inside the band aims at the end point, which the dead
+  // state has moved into segment_x, so its quotient is zero
   always_ff @(posedge gated_clk) begin
     if (state == S_SEEK) begin
       divide_span <= 19'($signed({3'd0, current_y}) - segment_y);
       divide_negative <= delta_x[19];
       divide_magnitude <= delta_x[19] ? delta_x_negated : delta_x[18:0];
+    end
+    if (state == S_DEAD) begin
+      divide_negative <= 1'b0;
+      divide_magnitude <= 19'd0;
     end
     if (state == S_OPERANDS) begin
       divide_offset <= offset_sum + {offset_carry[17:0], 1'b1};
@@ -708,7 +724,7 @@ module pspg_lane #(
   logic        [18:0] more_span;
 
   assign lane_number = 3'(LANE_INDEX);
-  assign more_span = edge_span + {6'd0, band_quarters};
+  assign more_span = edge_span;
 
   // the limit is taken with the operands, and the divider gives the compare its own cycle
   always_ff @(posedge gated_clk) begin
@@ -717,7 +733,7 @@ module pspg_lane #(
     end
   end
 
-  assign more_hint = record_chain || ($signed({4'd0, record_height, 2'b00}) >= more_limit);
+  assign more_hint = record_chain || ($signed({4'd0, record_height, 2'b00}) > more_limit);
   assign edge_step = 20'(difference >>> edge_shift);
   assign edge_advance = difference[18:0] & (19'h7ffff << edge_shift);
   assign next_x = start_x + edge_advance;
@@ -734,7 +750,8 @@ module pspg_lane #(
 
   // parked state; row b keeps the start and the difference of the emitted
   // edge, and the restore adds them, so that the emit cycle writes registers
-  assign row_a = {3'd0, record_tag, record_chain, record_dir, index, x_first[41:0], y_third, x_third, y_second, x_second};
+  assign row_a = {2'd0, following, record_tag, record_chain, record_dir, index, x_first[41:0], y_third, x_third, y_second,
+                  x_second};
   assign row_b = {12'd0, edge_shift, difference, level, next_boundary, segment_y[18:0], start_x, segment_x,
                   record_height, y_point[40:0], x_point[40:0], y_first[41:0]};
 
@@ -854,7 +871,7 @@ module pspg_lane #(
     if (state == S_EMIT && emit_ready && !more) begin
       free_valid = 1'b1;
     end
-    if (state == S_DEAD) begin
+    if (state == S_DEAD && !end_below) begin
       free_valid = 1'b1;
     end
   end
@@ -1039,7 +1056,9 @@ module pspg_lane #(
         end
       end
       S_DEAD: begin
-        if (emit_ready) begin
+        if (end_below) begin
+          state_next = S_OPERANDS;
+        end else if (emit_ready) begin
           state_next = S_IDLE;
         end
       end
@@ -1197,7 +1216,7 @@ module pspg_lane #(
           end
         end
         S_DEAD: begin
-          if (emit_ready) begin
+          if (!end_below && emit_ready) begin
             if (job_open) begin
               opening_valid_q <= 1'b1;
               opening_entry_q <= dead_entry;
@@ -1219,8 +1238,11 @@ module pspg_lane #(
             following <= 1'b1;
           end
         end
-        S_FETCH, S_FETCH_CAPTURE, S_LOAD, S_COMBINE, S_SETUP, S_RESTORE_A, S_CAPTURE_A, S_RESTORE_B, S_FIX,
-        S_OPERANDS, S_PARK_A: begin
+        S_CAPTURE_A: begin
+          following <= sram_read_data[253];
+        end
+        S_FETCH, S_FETCH_CAPTURE, S_LOAD, S_COMBINE, S_SETUP, S_RESTORE_A, S_RESTORE_B, S_FIX, S_OPERANDS,
+        S_PARK_A: begin
         end
         default: begin
           job_open <= 1'b0;
@@ -1301,6 +1323,11 @@ module pspg_lane #(
           end
         end
       end
+      S_DEAD: begin
+        if (end_below) begin
+          segment_x <= current_x;
+        end
+      end
       S_FOLLOW: begin
         if (lane_read) begin
           segment_y <= segment_y - $signed({3'd0, record_height, 2'b00});
@@ -1352,7 +1379,7 @@ module pspg_lane #(
   // fields that the lane receives or stores but never reads
   logic unused_bits;
 
-  assign unused_bits = ^{set_origin_x[27:18], record_data[255:234], sram_read_data[255:253], x_point[47:41],
+  assign unused_bits = ^{set_origin_x[27:18], record_data[255:234], sram_read_data[255:254], x_point[47:41],
                          y_point[47:41], sample_low, hold_low};
 
   // clock gate

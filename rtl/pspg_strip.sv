@@ -164,14 +164,25 @@ module pspg_strip (
   assign right_x_top = first_closes ? head.first.x_top : head.second.x_top;
   assign right_x_bot = first_closes ? head.first.x_bot : head.second.x_bot;
   assign marker = head.band_start | head.stripe_end;
-  // empty strip, tested for every pair of sides that can form it
+  // crossed bottom and empty strip, tested for every pair of sides that can form a strip. a side that
+  // ends inside the band keeps its end x down to the bottom, where a shallow partner can pass it, so a
+  // crossed bottom closes to a point at the right side's x_bot
+  logic open_first_crossed;
+  logic open_second_crossed;
+  logic first_second_crossed;
   logic open_first_equal;
   logic open_second_equal;
   logic first_second_equal;
+  logic crossed;
 
-  assign open_first_equal = (open_x_top == head.first.x_top) & (open_x_bot == head.first.x_bot);
-  assign open_second_equal = (open_x_top == head.second.x_top) & (open_x_bot == head.second.x_bot);
-  assign first_second_equal = (head.first.x_top == head.second.x_top) & (head.first.x_bot == head.second.x_bot);
+  assign open_first_crossed = open_x_bot >= head.first.x_bot;
+  assign open_second_crossed = open_x_bot >= head.second.x_bot;
+  assign first_second_crossed = head.first.x_bot >= head.second.x_bot;
+  assign open_first_equal = (open_x_top == head.first.x_top) & open_first_crossed;
+  assign open_second_equal = (open_x_top == head.second.x_top) & open_second_crossed;
+  assign first_second_equal = (head.first.x_top == head.second.x_top) & first_second_crossed;
+  assign crossed = first_closes ? open_first_crossed
+                                : (left_from_first ? first_second_crossed : open_second_crossed);
   assign empty_strip = first_closes ? open_first_equal
                                     : (left_from_first ? first_second_equal : open_second_equal);
   assign send_strip = !marker & (first_closes | second_closes) & !empty_strip;
@@ -215,7 +226,7 @@ module pspg_strip (
   always_ff @(posedge clk) begin
     if (output_free & pop & needs_output) begin
       strip_xl_top <= left_x_top;
-      strip_xl_bot <= left_x_bot;
+      strip_xl_bot <= crossed ? right_x_bot : left_x_bot;
       strip_xr_top <= right_x_top;
       strip_xr_bot <= right_x_bot;
       strip_tag <= left_tag;
