@@ -85,7 +85,7 @@ def stripe_sides(records):
 
 
 def horizontal_features(sides, origin):
-    """Tops, bottoms and horizontal pieces of every tag as (y, x_left, x_right) in cu."""
+    """Vertices and horizontal pieces at the tops and bottoms of the sides of every tag, as (y, x_left, x_right) in cu."""
     ends = {}
     features = {}
     for side in sides:
@@ -274,11 +274,12 @@ def check_stripe(settings, records, shots, limit=12):
 
     1. Every point of a shot lies within E in x of the region of its tag at some y within one band of its own y.
        The shot is cut at five rows of every band that it spans and each cut is checked over its whole width.
-    2. At a quarter cu above the middle of every band, every interval of a tag's region that is wider than 2E is
-       overlapped by a shot of that tag, and every point that stays inside the region from one band above to one
-       band below and lies more than E in x from its edges is covered by the shots of that tag.
-    3. Shots of different tags never overlap at those five rows of a band, except where the overlap lies within
-       one band in y and E in x of a top, a bottom or a horizontal piece of either figure.
+    2. A quarter cu below the top boundary of every band, every interval of a tag's region that is wider than 2E
+       is overlapped by a shot of that tag in that band. A quarter cu above the middle of every band, every point
+       that stays inside the region from one band above to one band below and lies more than E in x from its
+       edges is covered by the shots of that tag.
+    3. Shots of different tags never overlap at those five rows of a band, except where the overlap lies less
+       than one band below a bottom or a horizontal piece of either figure and within E in x of it.
     """
     band = settings.band_cu
     error = (settings.tolerance & 0xFFFF) / 16 + 4 + 1
@@ -336,12 +337,15 @@ def check_stripe(settings, records, shots, limit=12):
             if not region.ys:
                 continue
             for j in range(int(region.ys[0] // band), int(region.ys[-1] // band) + 1):
-                y = j * band + band / 2 - 0.25
-                covered = merge([shot.at(y) for shot in by_band.get(j, []) if shot.tag == tag])
+                shots = [shot for shot in by_band.get(j, []) if shot.tag == tag]
+                y = j * band + 0.25
+                covered = merge([shot.at(y) for shot in shots])
                 for left, right in region.at(y):
                     if right - left > 2 * error and not any(min(right, b) - max(left, a) > 0 for a, b in covered):
                         miss(f"lost band: figure {tag} spans x {left:.2f}..{right:.2f} cu at y {y:.2f} in band {j}, "
                              f"and no shot of its tag is there")
+                y = j * band + band / 2 - 0.25
+                covered = merge([shot.at(y) for shot in shots])
                 for left, right in region.kept(y - band, y + band):
                     if right - left > 2 * error and not inside(covered, left + error, right - error):
                         miss(f"lost area: figure {tag} holds x {left + error:.2f}..{right - error:.2f} cu at y "
@@ -367,7 +371,7 @@ def check_stripe(settings, records, shots, limit=12):
                         low, high = left, min(right, other_right)
                         if high <= low + SLACK:
                             continue
-                        near = any(abs(feature_y - y) <= band and left_x - error <= high and low <= right_x + error
+                        near = any(0 <= y - feature_y < band and left_x - error <= high and low <= right_x + error
                                    for tag in (shot.tag, other.tag) for feature_y, left_x, right_x
                                    in features.get(tag, []))
                         if not near:

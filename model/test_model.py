@@ -402,10 +402,10 @@ def test_comb_tips_in_one_band():
     records = gen_cases.records_from_sides(gen_cases.comb_tip_sides(), settings)
     result = model.run_stripe(settings, records)
     assert shot_check.check_stripe(settings, records, result.shots) == []
+    # the outer prongs start below boundary 200 and the middle one ends above 201, so band 200 holds the
+    # middle prong alone and band 201 the base
     assert shot_rows(result) == [
-        (4000, 4400, 4000, 4400, 800, 4, 1),
         (5200, 6000, 5200, 6000, 764, 40, 1),
-        (6800, 7200, 6800, 7200, 800, 4, 1),
         (4000, 7200, 4000, 7200, 804, 40, 1),
     ]
 
@@ -424,7 +424,7 @@ def test_jog_outward_on_a_band_boundary():
         assert shot_rows(jog_result(1000, 1200, bottom)) == [
             (4000, 12000, 4000, 12000, 990, 10, 3),
             (4000, 12000, 4800, 12000, 1000, 2, 3),
-            (4800, 12000, 4800, 12000, 1002, 38, 3),
+            (4800, 12000, 4800, 12000, 1002, 40, 3),
         ]
 
 
@@ -433,7 +433,7 @@ def test_jog_inward_on_a_band_boundary():
         assert shot_rows(jog_result(1200, 1000, bottom)) == [
             (4800, 12000, 4800, 12000, 990, 10, 3),
             (4800, 12000, 4000, 12000, 1000, 2, 3),
-            (4000, 12000, 4000, 12000, 1002, 38, 3),
+            (4000, 12000, 4000, 12000, 1002, 40, 3),
         ]
 
 
