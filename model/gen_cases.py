@@ -614,7 +614,8 @@ def jog_figure_sides(generator, left, top, band, gap, tag):
     """Sides that are chains of records joined by horizontal pieces on band boundaries."""
     first = -(-top // band) + 1
     joints = sorted(generator.sample(range(first, first + 12), generator.randrange(1, 4)))
-    bottom = (joints[-1] + generator.randrange(1, 6)) * band + generator.choice([0, band // 2, generator.randrange(band)])
+    bands_below = generator.randrange(1, 6)
+    bottom = (joints[-1] + bands_below) * band + generator.choice([0, band // 2, generator.randrange(band)])
     rows = [top] + [j * band for j in joints] + [bottom]
     slant = generator.choice([0, gap // 2, 3 * gap])
     start = left + 4 * gap + slant

@@ -1,5 +1,5 @@
 import bisect
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 OUTLINE_ERROR = 1 / 64
 SLACK = 1e-6
@@ -50,7 +50,6 @@ class Curve:
     direction: int
     tag: int
     pieces: list
-    tops: list = field(default_factory=list)
 
     @property
     def y0(self):
@@ -85,7 +84,7 @@ def stripe_sides(records):
 
 
 def horizontal_features(sides, origin):
-    """Vertices and horizontal pieces at the tops and bottoms of the sides of every tag, as (y, x_left, x_right) in cu."""
+    """Vertices and horizontal pieces at the ends of the sides of every tag, as (y, x_left, x_right) in cu."""
     ends = {}
     features = {}
     for side in sides:
@@ -252,7 +251,7 @@ def decode_shots(shots):
     decoded = []
     for number, shot in enumerate(shots):
         fields = shot_fields(shot)
-        if fields["end"] or fields["rows"] == 0:
+        if fields["end"]:
             continue
         text = (f"shot {number} (y {fields['y']} rows {fields['rows']} tag {fields['tag']}, x {fields['xl_top']}.."
                 f"{fields['xr_top']} to {fields['xl_bot']}..{fields['xr_bot']} qu)")
@@ -303,7 +302,7 @@ def check_stripe(settings, records, shots, limit=12):
 
     by_band = {}
     for shot in decoded:
-        if shot.top % band or shot.bottom % band:
+        if shot.bottom <= shot.top or shot.top % band or shot.bottom % band:
             misses.append(f"{shot.text} does not start and end on band boundaries")
             continue
         for j in range(int(shot.top // band), int(shot.bottom // band)):

@@ -502,7 +502,8 @@ module pspg_tb;
         checks++;
         if (!end_irq_seen) begin
           ends_without_irq++;
-          fail($sformatf("no irq at any clk_axi edge between the end record at cycle %0d and the next load", end_record_cycle));
+          fail($sformatf("no irq at any clk_axi edge between the end record at cycle %0d and the next load",
+                         end_record_cycle));
         end
       end
     end
@@ -1295,7 +1296,8 @@ module pspg_tb;
     $display("done_irq: %0d stripe ends, %0d of them with a set waiting, %0d without irq", ends_watched,
              rounds - 1 - late_commits, ends_without_irq);
     check(ends_watched == rounds, $sformatf("%0d stripe ends watched of %0d", ends_watched, rounds));
-    check(late_commits == 0, $sformatf("%0d sets were committed only after the stripe before them ended", late_commits));
+    check(late_commits == 0, $sformatf("%0d sets were committed only after the stripe before them ended",
+                                       late_commits));
     finish_stripe(stripe);
   endtask
 
