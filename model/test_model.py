@@ -469,6 +469,25 @@ def test_shot_check_reports_damaged_shots():
     assert any(miss.startswith("exposure:") for miss in misses), misses
 
 
+def test_overlap_below_a_bottom_is_excused():
+    # the rectangle's sides run on below its bottom at y 40 to boundary 2, while the shallow side of the
+    # other figure passes under its corner inside band 1
+    settings = Settings(tolerance=16, band=1, max_width=1024, max_height=16, origin_x=0)
+    corner = gen_cases.Figure(gen_cases.polygon([(250, 20), (400, 20), (400, 100), (130, 100), (130, 64), (250, 32)]),
+                              tag=2)
+    records = gen_cases.stripe_records([gen_cases.Figure(gen_cases.rectangle(100, 0, 200, 40), tag=1), corner],
+                                       settings)
+    shots = model.run_stripe(settings, records).shots
+    spans = {shot.tag: shot.at(62) for shot in shot_check.decode_shots(shots) if shot.top <= 62 < shot.bottom}
+    assert spans[2][0] < spans[1][1] - 40, spans
+    assert shot_check.check_stripe(settings, records, shots) == []
+    # held to a rectangle that reaches y 120, the same shots overlap with no bottom above them
+    taller = gen_cases.stripe_records([gen_cases.Figure(gen_cases.rectangle(100, 0, 200, 120), tag=1), corner],
+                                      settings)
+    misses = shot_check.check_stripe(settings, taller, shots)
+    assert any(miss.startswith("figures overlap:") for miss in misses), misses
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
