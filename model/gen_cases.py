@@ -643,7 +643,7 @@ def topology_stripe(case, seed, band_code, tolerance):
     previous = []
     x = 200
     tag = 1
-    for attempt in range(60):
+    for _ in range(60):
         top = generator.randrange(0, 3 * band) + generator.choice([0, band // 2, 0])
         kind = generator.choice(["comb", "comb", "frame", "jog", "jog"])
         if kind == "comb":
