@@ -592,6 +592,8 @@ def frame_sides(generator, left, top, band, gap, tag):
         width = generator.randrange(gap, 4 * gap)
         upper = top + generator.randrange(gap, 2 * band + gap)
         lower = bottom - generator.randrange(gap, 2 * band + gap)
+        if abs(lower - upper) < 2:
+            continue
         if generator.random() < 0.5:
             holes.append(rectangle(x, upper, x + width, lower))
         else:
