@@ -574,14 +574,19 @@ def check_top_vertices(sides, outlines, settings):
     for (x, y), members in starts.items():
         if len(members) != 2:
             continue
-        below = (-(-y // band) + 1) * band
-        if any(side.records[-1].y3 < below for side in members):
+        first_boundary = -(-y // band) * band
+        if any(side.records[-1].y3 <= first_boundary for side in members):
             continue
-        first = outline_at(outlines[members[0].index], 0, below)
-        second = outline_at(outlines[members[1].index], 0, below)
-        if abs(first[0] - second[0]) + first[2] + second[2] < 1 - 1e-9:
-            raise ModelError(f"the sides that leave the top vertex ({x}, {y}) are "
-                             f"{abs(first[0] - second[0]):.3f} cu apart at y {below}, under 1 cu")
+        # the first edges must differ in x_top or in x_bot, and a side that ends above the second
+        # boundary is taken at its end point there
+        gaps = []
+        for row in (first_boundary, first_boundary + band):
+            first = outline_at(outlines[members[0].index], 0, min(row, members[0].records[-1].y3))
+            second = outline_at(outlines[members[1].index], 0, min(row, members[1].records[-1].y3))
+            gaps.append(abs(first[0] - second[0]) + first[2] + second[2])
+        if max(gaps) < 1 - 1e-9:
+            raise ModelError(f"the sides that leave the top vertex ({x}, {y}) are under 1 cu apart at "
+                             f"y {first_boundary} and at y {first_boundary + band}")
 
 
 def check_separation(sides, outlines, settings):

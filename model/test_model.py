@@ -188,6 +188,15 @@ def test_sides_that_leave_one_top_vertex():
             assert legal
             first = [side.edges[0] for side in result.sides]
             assert first[0].x == first[1].x and first[0].x + first[0].step != first[1].x + first[1].step
+    # sides that end above the second boundary are taken at their common end point
+    for top, legal in ((150, True), (160, False)):
+        lens = gen_cases.Figure(gen_cases.polygon([(400, top), (420, 170), (400, 172), (380, 170)]), tag=1)
+        try:
+            model.run_stripe(settings, gen_cases.stripe_records([lens], settings))
+        except model.ModelError as error:
+            assert not legal and "top vertex" in str(error), str(error)
+        else:
+            assert legal
 
 
 # shot merger
