@@ -73,7 +73,7 @@ The north edge holds, centered and from west to east, ``scan_in[0..11]``, ``scan
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. ``s_axil_wstrb`` enables each byte of a write. Bits not listed read as 0 and ignore writes.
+Registers are 32 bits wide at word addresses. Address bits 1:0 are ignored. ``s_axil_wstrb`` enables each byte of a write. Bits not listed read as 0 and ignore writes.
 
 =======  ==============  ====  ===============================================================
 address  name            type  fields
@@ -81,16 +81,19 @@ address  name            type  fields
 0x000    ID              RO    0x50535047
 0x004    CTRL            RW    [0] COMMIT: write 1 to commit the written settings; reads 1 while
                                a committed set waits to be loaded. Writing 0 has no effect.
-0x008    STATUS          RO    [0] CORE_READY, [1] BUSY (a stripe is running), [2] DONE (the
-                               last stripe has ended and no set is loaded), [8] ERR_LIST,
-                               [9] ERR_LANE, [10] ERR_MERGE
+0x008    STATUS          RO    [0] CORE_READY (1 while the core is out of reset), [1] BUSY (a
+                               stripe is running), [2] DONE (the last stripe has ended and no
+                               set is loaded), [8] ERR_LIST, [9] ERR_LANE, [10] ERR_MERGE
 0x00C    IRQ_MASK        RW    [0] DONE, [1] ERROR
 0x010    TOLERANCE       RW    [15:0] flattening tolerance in sixteenths of a cu
-0x014    BAND            RW    [2:0] h, band height ``2**h`` rows; values above 6 are taken as 6
+0x014    BAND            RW    [2:0] h, band height ``2**h`` rows; values above 6 read back as
+                               written and are taken as 6
 0x018    MAX_SHOT        RW    [15:0] width in cu, [22:16] height in bands
 0x01C    ORIGIN_X        RW    [27:0] stripe origin in x, cu
 0x020    LANES           RO    number of lanes
-0x030    RECORDS_LO      RO    records consumed by stripes, bits 31:0
+0x030    RECORDS_LO      RO    records that the ingest has sent to a lane or discarded, counted
+                               as they leave it, so up to three behind the records taken at the
+                               port, bits 31:0
 0x034    RECORDS_HI      RO    bits 63:32, as captured by the last read of RECORDS_LO
 0x038    EDGES_LO        RO    edges inserted into the edge list (openings and continuations)
 0x03C    EDGES_HI        RO
@@ -109,19 +112,19 @@ Ordering. The register file serves one write and one read at a time. A write com
 
 Counters. The counters live in the core, count from its reset, and wrap at ``2**64``. A read of a ``_LO`` word returns the low 32 bits and captures the high 32 bits of the same counter in the same cycle, which a later read of its ``_HI`` word returns. ``PEAK_EDGES`` is reset only by ``rst_n``.
 
-Interrupt. ``irq`` is ``(DONE and IRQ_MASK.DONE) or ((ERR_LIST or ERR_LANE or ERR_MERGE) and IRQ_MASK.ERROR)``, registered on ``clk_axi``. The error bits of a stripe and ``DONE`` clear when the next set is loaded, which also lowers ``irq``.
+Interrupt. ``irq`` is ``(DONE and IRQ_MASK.DONE) or ((ERR_LIST or ERR_LANE or ERR_MERGE) and IRQ_MASK.ERROR)``, registered on ``clk_axi``. ``DONE`` stays set for at least one ``clk_axi`` cycle. The error bits of a stripe and ``DONE`` clear when the next set is loaded, which also lowers ``irq``.
 
 Stripe handshake
 ----------------
 
 #. Software writes the settings and writes 1 to ``CTRL.COMMIT``.
-#. The core loads the committed set when it is between stripes, and ``CTRL.COMMIT`` reads 0 again. ``STATUS.BUSY`` rises and ``edge_in_ready`` rises.
+#. The core loads the committed set when it is between stripes, and ``CTRL.COMMIT`` reads 0 again. ``STATUS.BUSY`` rises and ``edge_in_ready`` rises (``edge_in_ready`` stays low when the record held from the stripe before is this stripe's last).
 #. The decompressor sends the stripe's records, the last one with ``last`` set. ``edge_in_ready`` falls after the last record. Because ready is a register, one more record can be taken in the cycle after the last one. It is held for the next stripe and counts in ``RECORDS`` when that stripe takes it.
 #. The block sends the stripe's shots and then its end record. ``STATUS.DONE`` rises, ``STATUS.BUSY`` falls, and ``irq`` rises if enabled.
 
-Software may commit the next set at any time after step 2. A commit made while a set is still waiting replaces the waiting set. A set loaded by the core before ``axi_rst_n`` is asserted is kept, and a waiting set is cleared by ``axi_rst_n``.
+Software may commit the next set at any time after step 2. A commit made while a set is still waiting replaces the waiting set. A set loaded by the core before ``axi_rst_n`` is asserted is kept, and a waiting set is cleared by ``axi_rst_n``. A commit taken in the last two ``clk_axi`` cycles before ``axi_rst_n`` is sampled low may be loaded, and its set is then kept, or cleared; never both.
 
 Reset behaviour at the ports
 ----------------------------
 
-From the first ``clk`` edge that samples ``rst_n`` low until three ``clk`` edges after ``rst_n`` has risen, ``edge_in_ready`` and ``shot_out_valid`` are 0, and ``edge_in_ready`` then stays 0 until a committed set is loaded. The same holds on the register bus for ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` around ``axi_rst_n``, counted in ``clk_axi`` edges. A shot held at the output when ``rst_n`` falls is dropped. A transfer on the register bus that has not completed when ``axi_rst_n`` falls is dropped without a response. The minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``clk_axi`` cycles for ``axi_rst_n``. A core reset in the middle of a stripe ends the stripe without an end record, and the decompressor must start the stripe again after the next commit.
+From the ``clk`` edge after the first one that samples ``rst_n`` low until three ``clk`` edges after ``rst_n`` has risen, ``edge_in_ready`` and ``shot_out_valid`` are 0, and ``edge_in_ready`` then stays 0 until a committed set is loaded. A transfer can still complete at the first edge that samples the reset low. The same holds on the register bus for ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` around ``axi_rst_n``, counted in ``clk_axi`` edges. A shot that has not been taken by then is dropped. A transfer on the register bus that has not completed by then is dropped without a response. The minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``clk_axi`` cycles for ``axi_rst_n``. A core reset in the middle of a stripe ends the stripe without an end record, and the decompressor must start the stripe again after the next commit. A set that the core has loaded when the reset reaches it, up to two ``clk`` edges after the first edge that samples ``rst_n`` low, is cleared with the stripe. After a core reset ``CTRL.COMMIT`` reads 1 while the set still waits, and software commits again when it reads 0.

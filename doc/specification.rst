@@ -39,11 +39,11 @@ The decompressor meets these preconditions. The block does not check them, and i
 
 * ``y0 <= y1 <= y2 <= y3`` and ``y3 - y0 < 2**17``. The control polygon is monotonic in y, so the curve is too.
 * Every control point lies in the stripe with a margin, ``16 <= x - ORIGIN_X < 2**17 - 16``.
-* A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records in which each record but the last has ``chain`` set and ``P0`` of the next record has the y of ``P3`` of the one before. Their x differ only where a horizontal piece of the boundary joins them. The records of a chain follow each other directly in the stream.
+* A figure is a closed region that neither overlaps another figure nor intersects itself. Its boundary is split at every local minimum and maximum of y into sides, each of which runs from a top vertex down to a bottom vertex. A side is one record, or a chain of records of at most 32 (Capacities) in which each record but the last has ``chain`` set and ``P0`` of the next record has the y of ``P3`` of the one before. Their x differ only where a horizontal piece of the boundary joins them. The records of a chain follow each other directly in the stream.
 * Horizontal pieces of the boundary are not sent. A horizontal piece between two records of one side that runs downward leaves them in one chain. The ``dir`` bits of a figure's sides give the region inside the figure a winding count of +1 or -1 and the outside 0.
 * Sides are sent in order of ``y0`` of their first record (their first row). The records of a chain count as one entry of that order.
 * Every part of a figure's boundary stays at least twice the flattening tolerance plus 8 cu away, measured in x at equal y, from every other part of the same or another figure, except near a vertex that the two parts share. Figures therefore stay at least that far apart, so that neither flattening nor the rounding of a run (under 4 cu on each side) can make two sides cross or touch. On a segment flatter than 45 degrees, the rounding of its ends in y adds up to its slope (x per y) times a quarter cu on each side, which the separation must also cover.
-* Two sides that leave one top vertex are at least 1 cu apart at boundary ``j0 + 1``, the second boundary that both reach (a side that ends above it is taken at its end point), so that their first edges differ in ``x_bot`` and take their order from it.
+* Two sides that leave one top vertex and both cross boundary ``j0`` are at least 1 cu apart at boundary ``j0`` or at boundary ``j0 + 1`` (a side that ends above it is taken at its end point), so that their first edges differ in ``x_top`` or ``x_bot`` and take their order from it.
 * Every stripe ends with exactly one record that has ``last`` set.
 
 Band sampling
@@ -68,7 +68,7 @@ Setup. For the record being flattened, the lane takes ``X_i = x_i - ORIGIN_X`` a
 
 At level ``L`` the parameter step is ``2**-L``, and ``t = k * 2**-L``. The lane never goes beyond ``L = 8``. Because the fraction has 24 = 3 * 8 bits, every halving below is exact, and every point is the exact value of the cubic at its t.
 
-Step rule. In each cycle the lane does exactly one of the following, in this order of priority:
+Step rule. The lane does exactly one of the following at a time, in this order of priority. A step takes one cycle, and a halving or a doubling at most three.
 
 1. If ``k == 2**L``, the record is finished.
 2. If ``B > T`` and ``L < 8``, halve: ``d3' = d3 >>> 3``, ``d2' = (d2 >>> 2) - d3'``, ``d1' = (d1 >>> 1) - (d2 >>> 3) + (d3 >>> 4)``, ``L' = L + 1``, ``k' = 2*k``.
@@ -155,7 +155,9 @@ Write-back hazard. A pass writes the next array at most four cycles after the re
 
 Continuations. A lane writes a continuation, or a dead entry, into its placeholder through a bank write port that the sweep does not use in that cycle. While a pass waits at a placeholder, it leaves every write port free, because the placeholder's own bank may be one that the pass would otherwise hold. At most one lane writes to a bank in a cycle, so up to six entries a cycle enter the list. A continuation has until the sweep reaches its position. The request queue of each lane holds 8 requests, and the sweep stalls while the queue of the lane that it must request from is full.
 
-Throughput. A pass reads two entries and writes two entries a cycle, and a strip takes two edges, so the sweep delivers up to one strip a cycle. The sweep sends one continuation request a cycle, so a band in which most edges end (chords of curved sides) is swept at about one edge a cycle. At sustained load the shot rate is one a cycle, bounded by the formatter, and each band costs a few cycles to start its pass.
+Throughput. A pass reads two entries and writes two entries a cycle, and a strip takes two edges, so the sweep delivers up to one strip a cycle. The sweep sends one continuation request a cycle, so a band in which most edges end (chords of curved sides) is swept at about one edge a cycle. At sustained load the shot rate is one a cycle, bounded by the formatter.
+
+Pass time. A pass reads two entries a cycle. A final pass also waits at each placeholder until its lane has written the continuation, and while the request queue of the lane that it must request from is full. A lane serves its requests in order, and a continuation takes it one cycle for each step and at most three for each halving or doubling since the side's last edge, at most 11 for the division of the sample, and a few more to restore and park the side. The steps follow the curve, so the RTL has no fixed bound per continuation. In the testbench's cases (run record Pass and continuation timing), a merge pass over ``n`` entries took ``(n + 1) / 2 + 25`` cycles at most, a final pass that met no wait took ``(n + 1) / 2`` plus 4 to 25 cycles, most often 4, and the lane's own part of a continuation was 8 cycles in 95% of them and 4 to 34 in all.
 
 Strip generator
 ---------------
@@ -202,7 +204,7 @@ Stripe sequence and configuration
 
 Software writes the next stripe's settings (``TOLERANCE``, ``BAND``, ``MAX_SHOT``, ``ORIGIN_X``) and then writes 1 to ``CTRL.COMMIT``. The register file copies the written set into a committed set, which stays unchanged until the core has loaded it. The core loads a committed set only between stripes. ``edge_in_ready`` stays low after reset and after each stripe's last record until a committed set has been loaded. Loading a set clears the commit, and a write to the settings after the commit changes only the set after it. A stripe therefore never runs with a half-written or reset set, and software may write the next set at any time during a stripe.
 
-A stripe runs from the first record after the load to its last record. After the last record the core sweeps the remaining bands, closes every trapezoid and sends the end record, and then sets ``STATUS.DONE``. The drain time after the last record is at most the sweep of the open bands plus 300 cycles. The next stripe's load follows at once if a set is committed.
+A stripe runs from the first record after the load to its last record. After the last record the core sweeps the remaining bands, closes every trapezoid and sends the end record, and then sets ``STATUS.DONE``. The drain time after the last record is at most the sweep of the open bands plus 300 cycles. ``STATUS.DONE`` stays set for at least two ``clk`` cycles, so ``clk_axi`` samples it at least once. The next stripe's load follows within 8 ``clk`` cycles of the end record, or of the write that commits the set if that comes later, and ``edge_in_ready`` rises with it.
 
 Capacity errors
 ---------------
@@ -225,9 +227,9 @@ An aborted stripe takes and discards the rest of its records up to its last one,
 Capacities and the deadlock argument
 ------------------------------------
 
-The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``31 * LANES`` sides (124 at ``LANES = 4``, the built design). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 124 sides open when they fall unevenly on the lanes.
+The edge list holds 512 entries a band, among them the placeholders and dead entries of sides whose edge ends in the band before. The lanes hold ``31 * LANES`` sides (124 at ``LANES = 4``, the built design). Open sides are never more than the edges of a band, but a lane's share depends on the order of the sides, so a band can stop on ERR_LANE with fewer than 124 sides open when they fall unevenly on the lanes. Every record of a chain takes a slot of its lane from the ingest until the lane loads it, and the whole chain reaches the lane before the side's first band is swept. A side of more than 32 records, or of fewer when its lane holds other sides or chain records then, stops the stripe on ERR_LANE.
 
-The design cannot stop without an error. The sweep of band ``b`` waits only on placeholders, a full request queue or the ingest. A placeholder is filled by a lane, and a lane always serves continuation requests ahead of openings, needs only its own SRAM and a bank write port for them, and never waits on the sorter because it reserves an entry first. A full request queue drains for the same reason. The ingest waits only on lane slots, and a slot is freed when a side ends in a pass, which the sweep makes at every band. Where no pass can start and no slot can be freed, ERR_LANE is raised. With one band between the lanes and the sweep, the list holds only the edges of the current band and the first edges of the next, which removes the deadlock in which lanes fill the list with future edges.
+The design cannot stop without an error. The sweep of band ``b`` waits only on placeholders, a full request queue or the ingest. A placeholder is filled by a lane, and a lane always serves continuation requests ahead of openings, needs only its own SRAM and a bank write port for them, and never waits on the sorter because it reserves an entry first. A full request queue drains for the same reason. The ingest waits only on lane slots, and a slot is freed when a side ends in a pass, which the sweep makes at every band. The exception is a chain whose records fill its lane before the side's first band is swept, which no pass can free and which ends the stripe on ERR_LANE. Where no pass can start and no slot can be freed, ERR_LANE is raised. With one band between the lanes and the sweep, the list holds only the edges of the current band and the first edges of the next, which removes the deadlock in which lanes fill the list with future edges.
 
 Resets
 ------
@@ -243,7 +245,7 @@ reset          minimum length                what it clears
                                              transfer in progress
 =============  ============================  ====================================================================
 
-A reset of one domain alone leaves the other running. While the core is in reset, the register file holds its request to the core low, keeps a committed set until the core can load it, and answers a read of a core register (``STATUS`` excepted) with SLVERR and data 0. While the register file is in reset, the core keeps its loaded settings and finishes the stripe that it runs, and its acknowledge is held low, so no commit is replayed or invented. After ``axi_rst_n`` the settings return to their reset values, and nothing is committed until software commits again.
+A reset of one domain alone leaves the other running. While the core is in reset, the register file holds its request to the core low, keeps a committed set that the core has not loaded until the core can load it, and answers a read of a core register (``STATUS`` excepted) with SLVERR and data 0. While the register file is in reset, the core keeps its loaded settings and finishes the stripe that it runs, and its acknowledge is held low, so no commit is replayed or invented. After ``axi_rst_n`` the settings return to their reset values, and nothing is committed until software commits again.
 
 Clocks
 ------
