@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow check that covers it, with its state in run P, the release run of release 1.0. Testbench runs are judged in the sign-off run on run P, on the RTL and, in gate simulation, on the synthesized and routed netlists. Flow checks are those of run P on its final database and extracted SPEF.
+The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Cases 21 to 23 are faults of release 1.1, worked through the changed rules in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow check that covers it, with its state in run P, the release run of release 1.0. Testbench runs are judged in the sign-off run on run P, on the RTL and, in gate simulation, on the synthesized and routed netlists. Flow checks are those of run P on its final database and extracted SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The plan of Pegmatite-SPG was reviewed against its requirements before the desig
    * - 16
      - Rounding a figure's top outward interleaves two figures. F2 at x 290-350 moving left 3 units a row and a rectangle at x 300-400 with its top at y=84 form one strip reaching x 98-400 at y=128.
      - high
-     - Tops and bottoms round inward to the first and last boundaries that the side crosses, so every sample lies on its figure. The y error is stated (Band sampling).
+     - Tops round down to the first boundary that the side crosses, so every top sample lies on its figure. The y error is stated (Band sampling).
      - model self-test (25 tests pass) and ``geometry`` (this case), which passes in sign-off on run P
    * - 17
      - Two records of one side that join inside a band leave no lane with both ends of the chord.
@@ -112,3 +112,18 @@ The plan of Pegmatite-SPG was reviewed against its requirements before the desig
      - high
      - A commit command. The core loads only a committed set and keeps ``edge_in_ready`` low until it has one, and the load or ``axi_rst_n`` clears the commit.
      - ``registers``, ``reset_axi``, ``reset_core``, pass in sign-off on run P
+   * - 21
+     - A figure whose boundary turns inside one band: a U at x 1000-1400 whose prongs end and start inside band 101 beside a rectangle at 2000-2200 leaves the band with edges at 1000 (+1), 2000 (-1) and 2200 (+1), which pair the U with the rectangle; a comb whose middle prong ends where its outer prongs start leaves a band with no edge.
+     - high
+     - Both ends of a side round down to the next boundary, so both ends of every horizontal piece meet at one boundary and each band pairs as the figure's cross-section at its top. A side that ends inside a band closes with a chord to its end point, and a crossed strip bottom closes to a point (Band sampling, Edge rule, Strip generator).
+     - ``topology`` (these two cases and generated combs, frames and holes), model self-test and the shot check against the figures
+   * - 22
+     - A horizontal piece between two records of one chain on a band boundary: the lower record's first segment starts on the boundary and is taken as spanning the band, so a run of up to 16 bands is aimed from the upper record's x.
+     - high
+     - A segment that starts a chain's later record on the boundary gives a chord of one band (Edge rule).
+     - ``topology`` (the jog both ways, after a short and a straight first segment), model self-test
+   * - 23
+     - ``STATUS.DONE`` lasts one ``clk`` cycle when a committed set waits at a stripe end, and ``irq``, registered on ``clk_axi``, misses it at about one end in three.
+     - low
+     - A waiting set is not loaded in the first cycle of DONE, so DONE spans a ``clk_axi`` edge (Stripe sequence and configuration).
+     - ``done_irq``
