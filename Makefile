@@ -158,10 +158,9 @@ $(BUILD)/6_final.gds $(BUILD)/7_hold.gds: $(BUILD)/%.gds: $(BUILD)/%.odb $(BUILD
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/$*_gds.log 2>&1
 	mv $(BUILD)/$*.tmp.gds $@
 
-# the hold-margin ECO on release 1.0's final database, which the stages
-# above rebuild unchanged: threshold swaps and hold buffers in scan shift,
+# the hold-margin ECO on the final database: threshold swaps and hold buffers in scan shift,
 # then in the functional mode, one session each at SS, TT and FF on the
-# release's extraction; the routing of the nets that the buffers changed,
+# final database's extraction; the routing of the nets that the buffers changed,
 # with every other wire held; fill, the netlists and the extraction
 ECO_HOLD_SCRIPTS := $(FLOW)/eco_hold.tcl $(FLOW)/eco_hold_procs.tcl $(FLOW)/eco_procs.tcl
 $(BUILD)/hold.sums: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
@@ -205,7 +204,7 @@ $(BUILD)/7_hold_changes.png: $(BUILD)/7_hold.odb flow/eco_hold_image.tcl
 # hand-off views: GDS, abstract, netlists, parasitics, constraints and timing
 # models by mode and corner, from the routed database and its extraction.
 # the hand-off is the hold-margin ECO's database (HANDOFF=6_final gives the
-# views of release 1.0)
+# views of the final database before it)
 HANDOFF ?= 7_hold
 export HANDOFF_STAGE := $(HANDOFF)
 VIEWS := $(BUILD)/views
@@ -282,12 +281,12 @@ check-floorplan-fault: $(BUILD)/$(CHECKED_STAGE).odb
 early: $(BUILD)/$(CHECKED_STAGE).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-# the whole level from a clean checkout: release 1.0's layout and its
-# sign-off, the hold-margin ECO on its database and that database's sign-off,
+# the whole level from a clean checkout: the layout and its sign-off, the
+# hold-margin ECO on its final database and that database's sign-off,
 # the hand-off views and the project's own checks of what sign-off does not
 # measure. sign-off reads a final database and stream only, so other work
-# runs beside each sign-off run: the ECO and the release's own checks beside
-# the first, the views and the ECO's own checks beside the second. the two
+# runs beside each sign-off run: the ECO and the final database's own checks
+# beside the first, the views and the ECO's own checks beside the second. the two
 # sign-off runs and the ECO's routing each take much of the machine's memory,
 # so no two of them overlap. every step runs even when an earlier one fails,
 # and the target fails if any did.
@@ -298,12 +297,12 @@ own_checks_of = for check in $(SIGNOFF_SCRIPTS); do \
 	done
 signoff: gds
 	@mkdir -p $(BUILD)/logs
-	@failed=0; date "+signoff: release 1.0 sign-off and the ECO start at %T"; \
+	@failed=0; date "+signoff: sign-off of the final database and the ECO start at %T"; \
 	( side=0; $(MAKE) hold hold-gds || side=1; date "+signoff: the ECO ended at %T"; \
-	  $(call own_checks_of,6_final); exit $$side ) > $(BUILD)/logs/signoff_release_side.log 2>&1 & side_pid=$$!; \
+	  $(call own_checks_of,6_final); exit $$side ) > $(BUILD)/logs/signoff_final_side.log 2>&1 & side_pid=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed=1; \
-	wait $$side_pid || { failed=1; echo "the ECO or the release's own checks failed (their log follows)"; }; \
-	cat $(BUILD)/logs/signoff_release_side.log; \
+	wait $$side_pid || { failed=1; echo "the ECO or the final database's own checks failed (their log follows)"; }; \
+	cat $(BUILD)/logs/signoff_final_side.log; \
 	date "+signoff: the ECO's sign-off starts at %T"; \
 	( side=0; $(MAKE) views || side=1; \
 	  $(call own_checks_of,7_hold); exit $$side ) > $(BUILD)/logs/signoff_hold_side.log 2>&1 & side_pid=$$!; \

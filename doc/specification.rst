@@ -371,12 +371,12 @@ RTL freeze
 
 The RTL is frozen at commit 59591f2, which merged the second round of timing fixes and was placed as run G. Its outline is a die of 304.56 by 203.04 um (61,838 um2) with a core of 300.24 by 198.72 um at 54.01% starting utilization, and the die area stands in the sign-off limits as a goal of at most 61,838 um2.
 
-No RTL change was made after freeze, and release 1.0 (commit 4956ac1, signed off in run P) carries the frozen RTL. Before release 1.0, a change to the RTL after freeze needed a reason from a report, a review or a failing test, which its commit named, and was to be made in the RTL with the design rebuilt from it. After release, a change that is asked for as an ECO leaves the released RTL and scripts as they are, so that make still rebuilds the released database. The ECO is then a script on that database, with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and it has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO stage of the flow, which repairs timing on the routed database and sets the SRAM clock leads, belongs to every build and is not such an ECO.
+Releases 1.0 and 1.1 carry the frozen RTL. The RTL changed after them at commit 5277004, which mends the faults of the design review's cases 21 to 23 in the RTL, and the design is rebuilt from it with the same outline. A change to the RTL after freeze needs a reason from a report, a review or a failing test, which its commit names. After release, a change that is asked for as an ECO leaves the released RTL and scripts as they are, so that make still rebuilds the released database. The ECO is then a script on that database, with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and it has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO stage of the flow, which repairs timing on the routed database and sets the SRAM clock leads, belongs to every build and is not such an ECO.
 
 Hold-margin ECO
 ---------------
 
-Release 1.0 holds +1.4 ps of hold at FF in both modes. The sign-off command's notes on closing (asap7, at 20,000 cells and more) read hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, so the ASIC's flat timing would read the block's worst paths negative. The hold-margin ECO therefore takes release 1.0's final database to a hold slack of at least 6 ps in both modes at SS, TT and FF on sign-off's extraction, with the constraints' driving cell. Its own sign-off configuration (``signoff/pspg_hold_margin.toml``) includes the same limits file and holds that figure as a goal (``hold_slack_ns`` at least 0.006), and its ``[frozen]`` table starts from the release database.
+The flow's ECO stage holds a margin of 1 ps, and release 1.0 holds +1.4 ps of hold at FF in both modes. The sign-off command's notes on closing (asap7, at 20,000 cells and more) read hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, so the ASIC's flat timing would read the block's worst paths negative. The hold-margin ECO therefore takes the final database (in release 1.1, release 1.0's) to a hold slack of at least 6 ps in both modes at SS, TT and FF on sign-off's extraction, with the constraints' driving cell. Its own sign-off configuration (``signoff/pspg_hold_margin.toml``) includes the same limits file and holds that figure as a goal (``hold_slack_ns`` at least 0.006), and its ``[frozen]`` table starts from the release database.
 
 The ECO may change threshold flavors of standard cells, add hold buffers, route the nets that those buffers cut, and remove and place again the fill of the rows where the buffers stand. A flavor swap keeps the cell's layout, place and wires, because the kit's three flavors of a cell differ only in their implant layers. A hold buffer splits one net into two, so only those nets lose their wires. The ECO may not move or remove any other cell, change any logic beyond sizes and buffers, or touch ports, pins, pin order, outline or any other wire, and the ``[frozen]`` table keeps ports, pins, pin order, outline, logic and placement. The table needs no exception: the fill, whose cells give way to the buffers and are placed again in the final session, is not counted by the frozen placement (an exception for ``FILLER_*`` in the first sign-off run of the ECO matched no change and failed the check, run Q). Every cell of the start database is locked while the new cells are legalized, also one whose net a new buffer cut.
 

@@ -6,15 +6,17 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of release 1.1 (run R), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
+**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, but it has no final database: the ECO stage's in-place routing of 225 nets ran out of memory (49 GB on 8 threads), and the stage read the skew of `clk` at 106.9 ps against the specification's 80 ps and lane 0's SRAM clock lead at 3.0 ps against its window of 15 to 45 ps (the run record [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst)). Neither configuration has been signed off on it, and `make signoff` on main builds this layout. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
+
 **Release 1.1 is commit 683aa22, and it is signed off: SIGNOFF PASS on both configurations.** Run R, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run R: the release run of release 1.1](runs/2026-12-26-run-r.rst); the release note [Pegmatite-SPG release 1.1](doc/release_1_1.rst)). In 5 h 2 min it took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to release 1.0's final database and stream, bit for bit those of run P, and signed them off (`SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`). Beside that sign-off it built the hold-margin ECO on that database, and then signed off the ECO's database on its own configuration (`SIGNOFF PASS pspg_hold_margin: 30 passed; not applicable: antenna, rebuilt, levels, faults`), with the hand-off views built from it. Every one of the project's own checks passed on both databases, with its fault tests. `signoff/pending` is empty.
 
-**The hold-margin ECO** takes release 1.0's final database to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database and whose goal is sign-off's hold slack of at least 6 ps. In run R it made 88 threshold swaps and added 5 hold buffers, routed 15 nets with every other wire held (144 s, 5.6 GB), and took hold at FF from +1.4 to +6.9 ps, with setup at +5.9 ps as before; the frozen check found ports, pins, pin order, outline, logic and placement unchanged (5 cells added, 88 resized, 13 nets rerouted). Run Q built the ECO first, from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)), and run R's ECO database is run Q's bit for bit.
+**The hold-margin ECO** takes the final database (in release 1.1, release 1.0's) to at least 6 ps of hold in both modes at SS, TT and FF, so that the ASIC's flat timing keeps the block's hold paths positive (the specification's section Hold-margin ECO). It is a make stage on that database (`make hold`) with its own sign-off configuration, `signoff/pspg_hold_margin.toml`, whose `[frozen]` table starts from the release database and whose goal is sign-off's hold slack of at least 6 ps. In run R it made 88 threshold swaps and added 5 hold buffers, routed 15 nets with every other wire held (144 s, 5.6 GB), and took hold at FF from +1.4 to +6.9 ps, with setup at +5.9 ps as before; the frozen check found ports, pins, pin order, outline, logic and placement unchanged (5 cells added, 88 resized, 13 nets rerouted). Run Q built the ECO first, from run P's databases ([Run Q: the hold-margin ECO on release 1.0's database](runs/2026-12-26-run-q.rst)), and run R's ECO database is run Q's bit for bit.
 
-**Release 1.0** is commit 4956ac1, signed off in run P ([Run P: the release run](runs/2026-12-25-run-p.rst); [Pegmatite-SPG release 1.0](doc/release.rst)). The RTL and the scripts that build its database are as released, `make signoff` still builds and signs it off, and `make views HANDOFF=6_final` writes its views. The figures below come from run R on the ECO's database unless another run is named.
+**Release 1.0** is commit 4956ac1, signed off in run P ([Run P: the release run](runs/2026-12-25-run-p.rst); [Pegmatite-SPG release 1.0](doc/release.rst)). Its database, and the hold-margin ECO on it, are built by `make signoff` at commit 683aa22, where `make views HANDOFF=6_final` writes release 1.0's views; on main the same scripts run on the new layout. The figures below come from run R on the ECO's database of release 1.1 unless another run or commit is named.
 
 ## Targets and measured results
 
-Timing is at the SS corner with 5% derating and the specification's uncertainty, from sign-off's extraction of the ECO's final database in run R, the release run of release 1.1.
+The table is release 1.1's. Timing is at the SS corner with 5% derating and the specification's uncertainty, from sign-off's extraction of the ECO's final database in run R, the release run of release 1.1. The mutant and coverage rows give main's RTL and testbench (commit f67cde7, whose RTL is 5277004's), since the Surviving mutants section below is written for them.
 
 | target | requirement | measured in run R (release 1.1) | source |
 |---|---|---|---|
@@ -41,22 +43,27 @@ Timing is at the SS corner with 5% derating and the specification's uncertainty,
 | shot rate | at least 0.95 shots a cycle | 0.9516 (segments 0.2108 a cycle, peak 2) | sign-off, bench and goals |
 | size | about 50,000 cells, `LANES` 4 to 8; the specification's corrected plan is about 165,000 at `LANES = 4` | 171,028 cells (160,393 without buffers and ties, of the 330,000 that the limits allow) | sign-off, size |
 | testbench | every run passes | 12 of 12 runs pass on the RTL, and on the synthesized netlist from four start states | sign-off, bench and gatesim |
-| mutants | 85% of 30, 70% of 20 in control logic | default draw 93% (28 of 30), 95% (19 of 20); further draws: seed 7 83% (25), 95%; seed 11 87% (26), 80%; seed 13 90% (27), 100% (under Surviving mutants) | sign-off, mutants |
-| coverage | 90% of lines and of branches over all runs | 99.1% of lines, 97.9% of branches | sign-off, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | main: default draw 97% (29 of 30), 90% (18 of 20); further draws: seed 7 87% (26), 95%; seed 11 90% (27), 80%; seed 13 90% (27), 100% (under Surviving mutants); release 1.1: default draw 93% (28), 95% | sign-off, mutants (CI's function step at f67cde7 and the draws under Surviving mutants; run R) |
+| coverage | 90% of lines and of branches over all runs | main: 98.7% of lines, 98.1% of branches; release 1.1: 99.1% and 97.9% | sign-off, coverage (CI's function step at f67cde7; run R) |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (25 self-tests pass); the whole RTL at full size with the project's SRAM models, frozen with its outline; the self-checking testbench with twelve runs; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; and release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database. `signoff/pending` is empty.
+Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` is empty.
 
 Open, and weaknesses found along the way:
 
+- The layout of main's RTL is not signed off (run S). The ECO stage's in-place routing of 225 nets was killed at 49 GB on 8 threads; the skew of `clk` read 106.9 ps at SS after the ECO stage's leaf swaps (limit 80 ps, release 1.1 72.5 ps); lane 0's SRAM clock led its registers by 3.0 ps (window 15 to 45 ps), because its feed past the bank cluster reads 120 ps slower on the global-route estimate than on the placement estimate that set it; and setup fell from +9.2 to -46.6 ps in the global-route stage's own legalization after its repair. A second attempt of the ECO stage on 4 threads was started at the end of the session; it is not recorded.
+- Under main's band sampling a figure gains up to one band at its bottom, and shots of separate figures can overlap within one band below a bottom or a horizontal piece of one of them (the specification, Band sampling). Release 1.1 lost up to one band at the top and the bottom of a figure instead.
+- The pass and continuation figures of the specification (Active-edge manager, Pass time) were measured on the testbench's cases, not proven, and steps of 3 cycles in some final passes were not traced (the record Pass and continuation timing).
+- Under main's rules no continuation finds a side without a further edge, so the lanes' dead entries for continuations and the manager's handling of them in the list no longer run; the lanes' dead entries for dropped openings still do.
+- The testbench runs at `LANES = 4` only (the capacity cases are built for four lanes), and its shot check allows one band in y, which is 1,024 cu at `BAND = 6`, and does not check figures of one tag against each other.
 - Hold in release 1.1 is +6.9 ps at FF (run R), where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone, which would leave the worst paths (bank 3's write data and the stream input registers) about 1 ps above 0. The ECO's sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off. Release 1.0's hold is +1.4 ps.
-- The release's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
+- The release's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, 49 GB at a fifth in run S, the first build that needed it, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
 - Power is 162.2 mW at TT against the plan's estimate of 100 mW. The macros draw 118.9 mW of it on sign-off's count, which puts the specification's 54 mW of SRAM power on top of their own Liberty power; the clock tree draws 20.1 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (the run record Run L), and no RTL change was made for it.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
 - The rtl check passes, but not as a full proof: 90 of 54,336 compare points (bits 55 and 56 of the banks' write data among them) rest on 64 random runs of 20,000 cycles rather than a proof, and 19 registers behind those listed under `[[retimed]]` (bits 55 and 56 of sorter entries) never changed in those cycles. equiv and rtl compare with `scan_en` and `scan_mode` at 0, and leave `scan_out` out; the scan shift simulation covers the chains.
-- The default draw of mutants leaves three survivors, all in `pspg_lane.sv`, and passes its bars. Of three further draws, seeds 11 and 13 pass and seed 7 catches 25 of 30, one short of its bar of 26: its six survivors have reasons but no test. Every survivor of the four draws, 20 in all, has a reason under Surviving mutants, two of them (seed 7's mutant 3 and seed 11's mutant 9) resting on reading the RTL without a proof.
+- On main the default draw of mutants leaves three survivors, all in `pspg_lane.sv`, and the three further draws pass their bars (seed 7 catches 26 of 30, where release 1.1's caught 25). Every survivor of the four draws, 18 in all, has a reason under Surviving mutants; those carried over from release 1.1 were re-read on the changed lines but not run again with the mutant switched on, and seed 7's mutant 16 rests on reading the RTL without a proof.
 - The views' slack summary, written from the constraints without `set_driving_cell`, reads hold at +5.4 ps at FF in both modes in run R (sign-off: +6.9 ps), since an input port then switches with an ideal edge; the top level's driver adds its delay to those arcs (Pegmatite-SPG integration notes, Hold-margin ECO).
 - The grid generator warns 218 times (PDN-0110) that no M4-M5 via fits. All lie at the east ends of the two merger SRAMs' M4 `VDD` pins, where the last M5 strap of each macro grid overlaps them by 40 nm, too little for a via, so those two straps join no SRAM pin and the SRAMs are fed over the other straps (the run record Run R, Grid warnings). Sign-off's grid and ir checks pass; the grid was not changed.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
@@ -65,44 +72,42 @@ Open, and weaknesses found along the way:
 
 ### Surviving mutants
 
-Each draw below was run with `signoff run signoff/pspg.toml --only mutants -j 4` and the seed shown, at commit 8783a55, whose testbench is the one in the repository. The geometry run sends every stripe again with the sides that open on one row in reverse order, which caught seed 7's mutant 15 (a sorter order write at the wrong list position), and the registers run has write bursts with one channel ahead of the other, which caught seed 11's mutant 103 (a lost address in the write address buffer); both were added after a seed 7 draw on release 1.0's testbench caught 24 of 30.
+Each draw below was run with `signoff run signoff/pspg.toml --only mutants -j 4` and the seed shown, on the RTL of commit 5277004 and the testbench of commit 56bd804 (the default draw in CI's function step at commit f67cde7, with the same RTL and testbench). The geometry run sends every stripe again with the sides that open on one row in reverse order, and the registers run has write bursts with one channel ahead of the other; both were added after a seed 7 draw on release 1.0's testbench caught 24 of 30.
 
 | draw | caught of 30 (26 needed) | control logic, caught of 20 (14 needed) | survivors |
 |---|---|---|---|
-| default | 28 | 19 | 0, 23, 90 |
-| `--seed 7` | 25 (fails its bar) | 19 | 1, 3, 9, 12, 25, 96 |
-| `--seed 11` | 26 | 16 | 9, 13, 15, 28, 94, 98, 99, 101 |
-| `--seed 13` | 27 | 20 | 18, 22, 28 |
+| default | 29 | 18 | 0, 90, 101 |
+| `--seed 7` | 26 | 19 | 5, 9, 12, 16, 96 |
+| `--seed 11` | 27 | 16 | 13, 15, 27, 94, 98, 99, 101 |
+| `--seed 13` | 27 | 20 | 18, 22, 27 |
 
-The seed 7 draw misses its bar by one mutant; no test written from the documents catches its six survivors. Each survivor was run again against the bench with the mutant switched on, and the cycle counts below come from those runs. The rows for seed 11's mutants 98, 99 and 101 and seed 13's mutant 22 rest on reading the RTL and on those runs. The default draw's three:
+No test written from the documents catches these survivors. Each reason below was first given on release 1.1's RTL, where the same mutation survived under another number, and was checked there by running the bench with the mutant switched on, with the cycle counts quoted; on the current RTL the reasons rest on reading the changed lines, except the default draw's mutant 101, which is new. The rows for seed 11's mutants 98, 99 and 101 and seed 13's mutant 22 rest on reading the RTL. The default draw's three:
 
 | mutant | change | why no port shows it |
 |---|---|---|
-| 0, line 784, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
-| 23, line 1185, lane 2 | Bit 6 of `continuation_position_q` is cleared when `S_EMIT` holds the register, which happens only while `emit_ready` is 0. | That needs a continuation still waiting for its bank when the lane has the next one ready. A waiting continuation yields only to the sweep's write stage, which fills a given bank at most once in four cycles, and to lanes 0 and 1, which hold one continuation each, so it is taken within three cycles. The next one needs two row reads, the fix, the seek, the operands and the divide, ten cycles at the least in the bench runs. Coverage also shows this arm of `S_EMIT` unreached. |
-| 90, line 907, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time (the capacity run takes 148 fewer cycles), and the specification bounds cycle counts from above only. |
+| 0, line 801, lane 3 | The `S_LOAD` arm of `lane_read` is taken in every state that has no read of its own, so the lane also reads its SRAM there whenever `head_count != 0 && !head_known`, at the address that the state already drives. | Read data are captured only in `S_LOAD`, `S_FETCH_CAPTURE`, `S_CAPTURE_A`, `S_CAPTURE_B` and the prefetch cycle after `S_LOAD`, and each of these follows a read that the lane makes without the mutant as well. A write in the same cycle still takes the port. No stored value changes. |
+| 90, line 924, lane 3 | `head_count == 6'd0` is stuck at 1 where `head_known`, `head_floor` and `head_fraction` load, so every record that opens a side replaces the head's band compare with its own. | The ingest sends such a record only when its first band is at most the band being collected, and that band never falls within a stripe, so the head counts as due in every cycle in which it did before. The change only saves the fetch of the head (`S_FETCH`) after an opening whose prefetch lost the port to an ingest write. Openings start earlier or on time, and the specification bounds cycle counts from above only. |
+| 101, line 1220, lane 3 | In `S_DEAD`, the condition that guards the load of `continuation_entry_q` is inverted, so a dropped opening also writes its dead entry into `continuation_entry_q`. | `continuation_valid_q` is set by its own, unmutated arm, so the entry written there is never sent: the manager reads `continuation_entry_q` only with `continuation_valid_q`, and every continuation that the lane sends loads the register again in `S_EMIT`. A continuation never reaches `S_DEAD` without a closing edge under the current rules (Lane flattening, the `more` bit). |
 
 The further draws' survivors:
 
 | mutant | change | why no port shows it |
 |---|---|---|
-| seed 7, 1, `pspg_strip.sv` line 173 | `open_second_equal` compares the open side's `x_bot` with the second side's for inequality, so a strip from the open side to the second side of a beat is dropped when only its top width is zero and kept when both are. | That pair forms a strip only when the beat's first side neither opens nor closes one, which leaves a winding count of 2. The manager never sends a second side without a first, and figures that neither overlap nor cross keep the count at 0, 1 or -1 in x order. |
-| seed 7, 3, `pspg_lane.sv` line 1321, lane 0 | `head_waiting` ignores `head_seen`, so in the cycle after a head arrives in an empty queue the lane reports the band compare of the previous head. | That compare can be false only for the first head of a stripe, whose stale compare comes from the stripe before. Lane 0's first head is side 0, and side 1 has the same first row and goes to lane 1 one record later, where it keeps the band open until lane 1 reports its own opening. Reading of the RTL only. |
+| seed 7, 5, `pspg_strip.sv` line 191 | A beat that makes no strip waits for the strip output register instead of passing at once. | The strips and their order are unchanged and a strip may leave a cycle later. On release 1.1's RTL the workload took 16,814 cycles with and without it, and the specification bounds cycle counts from above only. |
 | seed 7, 9, `pspg.sv` line 80 | Stage 1 of the register reset is left out of `axi_port_hold`. | The hold differs only when `axi_rst_n` is low at exactly one `clk_axi` edge. At the minimum length of 4 cycles, stage 2 is high in every cycle in which stage 1 is. |
 | seed 7, 12, `pspg_clock_gate.sv` line 8, merger gate | The test enable is inverted, so the merger's gate is open in every cycle in functional mode. | While `gate_enable` is 0, only the SRAM address, write and data registers and the free entry of the closed buffer load, and each is loaded again in the cycle that uses it, with both SRAMs disabled in between. |
-| seed 7, 25, `pspg_strip.sv` line 180 | A beat that makes no strip waits for the strip output register instead of passing at once. | The strips and their order are unchanged and a strip may leave a cycle later. The workload takes 16,814 cycles with and without it, and the specification bounds cycle counts from above only. |
-| seed 7, 96, `pspg_merge.sv` line 262 | With the head trapezoid in an even queue slot, a strip that closes it opens its new trapezoid a cycle later instead of in the same cycle. | The next cycle takes the real compare and opens the same trapezoid, so list writes and shots are unchanged. The workload takes 16,832 cycles against 16,814 (0.9506 shots a cycle, above 0.95). |
-| seed 11, 9, `pspg_ingest.sv` line 346 | `stall_count` runs while the ingest is not stalled, so ERR_LANE is raised in the first cycle of `lane_stuck` instead of the sixteenth. | A record that may open a side keeps its band open, so when its lane lacks slots and every lane is idle, no pass can free one and the stall lasts until the error. In every run `lane_stuck` is set only in the capacity case's ERR_LANE stripe, for 16 cycles or more, and that stripe aborts 15 cycles sooner. A short `lane_stuck` from a slot credit that arrives late was not ruled out. |
-| seed 11, 13, `pspg_regfile_128x64.sv` line 11, bank 3 | Bank 3 reads on the falling edge of `clk`, half a cycle early. | The sweep reads bank 3 at one row in consecutive cycles and never at two rows without a cycle between, so the captured word is that of the right row, at most one cycle newer. Only a continuation written into a placeholder changes such a row, and the manager sees it one cycle sooner. The geometry run takes 33,753 cycles against 33,763 with the same shots. |
-| seed 11, 15, `pspg_lane.sv` line 1359, lane 0 | Lane 0's clock gate is open in every cycle. | The extra edges fall only in idle cycles with empty queues, in which the lane's registers hold or load values that the next enabled edge loads again before they are read. Every run takes the same number of cycles. |
-| seed 11, 28, `pspg_lane_axis.sv` line 328, lane 2 | The halved y bound counts as over the tolerance when it is up to two sixteenths of a cu below it, so lane 2 may halve twice where it should step. | The doubled bound after that halving is the bound before it, which is within the tolerance, so the lane doubles at once and restores the exact differences before any step. No point changes. |
-| seed 11, 94, `pspg_aem.sv` line 296 | In one step of the OR over the banks that forms `slot_writes`, the value from the banks before it is taken as 0. | The slot's bank select is one-hot from the first reset on, so when the mutated bank is selected no bank before it is. Every run takes the same number of cycles. |
+| seed 7, 16, `pspg_lane.sv` line 1348, lane 0 | `head_waiting` ignores `head_seen`, so in the cycle after a head arrives in an empty queue the lane reports the band compare of the previous head. | That compare can be false only for the first head of a stripe, whose stale compare comes from the stripe before. Lane 0's first head is side 0, and side 1 has the same first row and goes to lane 1 one record later, where it keeps the band open until lane 1 reports its own opening. Reading of the RTL only. |
+| seed 7, 96, `pspg_merge.sv` line 262 | With the head trapezoid in an even queue slot, a strip that closes it opens its new trapezoid a cycle later instead of in the same cycle. | The next cycle takes the real compare and opens the same trapezoid, so list writes and shots are unchanged. On release 1.1's RTL the workload took 16,832 cycles against 16,814 (0.9506 shots a cycle, above 0.95). |
+| seed 11, 13, `pspg_regfile_128x64.sv` line 11, bank 3 | Bank 3 reads on the falling edge of `clk`, half a cycle early. | The sweep reads bank 3 at one row in consecutive cycles and never at two rows without a cycle between, so the captured word is that of the right row, at most one cycle newer. Only a continuation written into a placeholder changes such a row, and the manager sees it one cycle sooner. |
+| seed 11, 15, `pspg_lane.sv` line 1386, lane 0 | Lane 0's clock gate is open in every cycle. | The extra edges fall only in idle cycles with empty queues, in which the lane's registers hold or load values that the next enabled edge loads again before they are read. |
+| seed 11, 27, `pspg_lane_axis.sv` line 328, lane 2 | The halved y bound counts as over the tolerance when it is up to two sixteenths of a cu below it, so lane 2 may halve twice where it should step. | The doubled bound after that halving is the bound before it, which is within the tolerance, so the lane doubles at once and restores the exact differences before any step. No point changes. |
+| seed 11, 94, `pspg_aem.sv` line 296 | In one step of the OR over the banks that forms `slot_writes`, the value from the banks before it is taken as 0. | The slot's bank select is one-hot from the first reset on, so when the mutated bank is selected no bank before it is. |
 | seed 11, 98, `pspg_strip.sv` line 128 | `second_zero` is inverted. | It is used only for a beat with a second side and no first, which the manager never sends. |
 | seed 11, 99, `pspg_merge.sv` line 643 | With the shot register empty and the sequencer not ready, the terms stage waits for `shot_ready` rather than for an empty register. | A trapezoid's top corners load a cycle later, with the same shots. |
 | seed 11, 101, `pspg_ingest.sv` line 189 | `collect_valid_q` is stuck at 1. | It matters only in the first cycle of a stripe, when the held record is the stripe's first, whose first band is the collected band, so that record goes at most one cycle earlier. |
-| seed 13, 18, `pspg_aem.sv` line 276 | In one step of the OR over the banks that forms a slot's flags, the `read_hold` bit from the banks before it is taken as 0. | As for seed 11's mutant 94, the bank select is one-hot. Every run takes the same number of cycles. |
+| seed 13, 18, `pspg_aem.sv` line 276 | In one step of the OR over the banks that forms a slot's flags, the `read_hold` bit from the banks before it is taken as 0. | As for seed 11's mutant 94, the bank select is one-hot. |
 | seed 13, 22, `pspg_lane.sv` line 173, lane 2 | `head_due` is stuck at 1. | The ingest sends a record that opens a side only when its first band is at most the collected band, which never falls within a stripe, so a queued head is due once `head_seen` is set, and before that `head_seen` masks the value. |
-| seed 13, 28, `pspg_lane.sv` line 1195, lane 2 | When `S_EMIT` emits an edge with `more` set and cannot write row b in the same cycle, `job_open` is inverted instead of held until `S_PARK_B` clears it. | In the parking states `job_open` reaches only `opening_busy`, and the lane leaves them with the same state. Every run takes the same number of cycles. |
+| seed 13, 27, `pspg_lane.sv` line 1214, lane 2 | When `S_EMIT` emits an edge with `more` set and cannot write row b in the same cycle, `job_open` is inverted instead of held until `S_PARK_B` clears it. | In the parking states `job_open` reaches only `opening_busy`, and the lane leaves them with the same state. |
 
 ## Using the repository
 
@@ -111,9 +116,9 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 | command | what it does |
 |---|---|
 | `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads); every step runs even when an earlier one fails, and the last line counts the steps that passed and failed |
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes, from the ECO's database (`HANDOFF=6_final` for release 1.0's), the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
-| `make signoff` | release 1.0's database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on release 1.0 beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (5 h 2 min with `THREADS=12` on a 15-core, 48 GB machine in run R; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations) |
-| `make hold`, `hold-gds` | the hold-margin ECO on release 1.0's final database: its two timing sessions, the routing of the nets it changed (`ECO_ROUTE_THREADS`, 4), fill, extraction, hold reports in `build/pspg/reports/7_hold_hold_*.txt`, pictures, and its stream |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes, from the hold-margin ECO's database (`HANDOFF=6_final` for the final database before it), the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
+| `make signoff` | the final database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on the final database beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (5 h 2 min with `THREADS=12` on a 15-core, 48 GB machine in run R, at commit 683aa22; on main the ECO stage does not finish, see run S; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make hold`, `hold-gds` | the hold-margin ECO on the final database (release 1.0's at commit 683aa22): its two timing sessions, the routing of the nets it changed (`ECO_ROUTE_THREADS`, 4), fill, extraction, hold reports in `build/pspg/reports/7_hold_hold_*.txt`, pictures, and its stream |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `python3 flow/rc_fit.py DEF SPEF --output FILE` and `flow/rc_correlation.tcl` | fit per-layer wire resistance and capacitance of a routed database to its extraction, and compare the global-route estimate with the extracted timing, before and after the fit |
