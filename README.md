@@ -52,7 +52,7 @@ Closed: the specification, interface and design review; the reference model (31 
 
 Open, and weaknesses found along the way:
 
-- The layout of main's RTL is not signed off (run S). The ECO stage's in-place routing of 225 nets was killed at 49 GB on 8 threads; the skew of `clk` read 106.9 ps at SS after the ECO stage's leaf swaps (limit 80 ps, release 1.1 72.5 ps); lane 0's SRAM clock led its registers by 3.0 ps (window 15 to 45 ps), because its feed past the bank cluster reads 120 ps slower on the global-route estimate than on the placement estimate that set it; and setup fell from +9.2 to -46.6 ps in the global-route stage's own legalization after its repair. A second attempt of the ECO stage on 4 threads was started at the end of the session; it is not recorded.
+- The layout of main's RTL is not signed off (run S). The ECO stage's in-place routing of 225 nets was killed at 49 GB on 8 threads; the skew of `clk` read 106.9 ps at SS after the ECO stage's leaf swaps (limit 80 ps, release 1.1 72.5 ps); lane 0's SRAM clock led its registers by 3.0 ps (window 15 to 45 ps), because its feed past the bank cluster reads 120 ps slower on the global-route estimate than on the placement estimate that set it; and setup fell from +9.2 to -46.6 ps in the global-route stage's own legalization after its repair. A second attempt on 4 threads came within a few hundred megabytes of the machine's memory in every fifth of an iteration and left 552 violations after its first iteration of 23 minutes (run S).
 - Under main's band sampling a figure gains up to one band at its bottom, and shots of separate figures can overlap within one band below a bottom or a horizontal piece of one of them (the specification, Band sampling). Release 1.1 lost up to one band at the top and the bottom of a figure instead.
 - The pass and continuation figures of the specification (Active-edge manager, Pass time) were measured on the testbench's cases, not proven, and steps of 3 cycles in some final passes were not traced (the record Pass and continuation timing).
 - Under main's rules no continuation finds a side without a further edge, so the lanes' dead entries for continuations and the manager's handling of them in the list no longer run; the lanes' dead entries for dropped openings still do.
