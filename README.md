@@ -48,7 +48,7 @@ The table is release 1.1's. Timing is at the SS corner with 5% derating and the 
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` is empty.
+Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` holds one row, the clock skew and lane 0's SRAM lead of main's layout (run S).
 
 Open, and weaknesses found along the way:
 
