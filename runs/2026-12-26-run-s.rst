@@ -60,7 +60,7 @@ The ECO stage's functional session set the SRAM leads (lane 0 above, bank 6 and 
     elapsed time = 00:03:11, memory = 42446.94 (MB).
     Killed
 
-The kernel's log shows the OOM killer ending ``openroad.bin`` at 48.98 GB of resident memory. This is the limit that the README lists for the release's ECO stage (41 GB on 8 threads a fifth into its first iteration after run P): the stage routes in place, and every routed net is loaded into every clip. Release 1.0's build needed no routing in this stage, and this build is the first that does. A second attempt of the stage, ``make eco THREADS=4``, started at 23:16 from the same routed database, ran its extraction and both sessions again and reached the same repairs (setup +5.6 ps, hold +2.3 ps, the same 225 nets). Its routing pass on 4 threads did not run out of memory, but it came within a few hundred megabytes of it: the machine's used memory rose to 47.8 GB in each fifth of an iteration and fell back, and the router reported up to 46.6 GB. Iteration 0 took 23 minutes and ended with 552 violations, and iteration 1 stood at 408 violations halfway, at 00:21. With up to 12 iterations of about 23 minutes each, the pass could not end within the session, and its end is not part of this record.
+The kernel's log shows the OOM killer ending ``openroad.bin`` at 48.98 GB of resident memory. This is the limit that the README lists for the release's ECO stage (41 GB on 8 threads a fifth into its first iteration after run P): the stage routes in place, and every routed net is loaded into every clip. Release 1.0's build needed no routing in this stage, and this build is the first that does. A second attempt of the stage, ``make eco THREADS=4``, started at 23:16 from the same routed database, ran its extraction and both sessions again and reached the same repairs (setup +5.6 ps, hold +2.3 ps, the same 225 nets). Its routing pass on 4 threads did not run out of memory, but it came within a few hundred megabytes of it: the machine's used memory rose to 47.8 GB in each fifth of an iteration and fell back, and the router reported up to 46.6 GB. Iteration 0 took 23 minutes and ended with 552 violations, and iteration 1 stood at 408 violations halfway, at 00:21. With up to 12 iterations of about 23 minutes each, the pass could not end within the session, and it was stopped at 00:25, with iteration 1 at 289 violations at seven tenths, to free the machine for a CI run.
 
 .. image:: img/5_route_run_s.png
 
