@@ -118,16 +118,47 @@ jemalloc:
 $(BUILD)/5_route.odb: $(BUILD)/route.sums | jemalloc
 	$(ROUTER) -log $(BUILD)/logs/5_route.log $(FLOW)/route.tcl
 
-# the timing ECO on the routed database: extraction in a session of its own,
-# hold in scan shift by threshold swaps in a second, then the functional
-# repair and the routing of what it changed; the final stage reads it
-$(BUILD)/eco.sums: $(BUILD)/5_route.odb FORCE
-	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
+# the ECO stage on the routed database, in three parts. first the clock
+# edits (route_eco_clock.tcl) from the routed database's extraction, whose
+# nets are routed with every other wire held (5_clock); then, from the
+# extraction of that database, hold in scan shift by threshold swaps, and
+# the functional repair, whose changed nets are routed in the same way
+# (5_eco); the final stage reads it. each routing pass runs on at most 8
+# threads, and a pass with nothing to route saves its database unchanged
+ECO_ROUTE = SOURCE_STAGE=$(1) TARGET_STAGE=$(2) NOTHING_TO_ROUTE_OK=1 ANTENNA_REPORT=$(BUILD)/reports/$(2)_antennas.rpt \
+	    THREADS=$$(( $(THREADS) < 8 ? $(THREADS) : 8 )) ROUTER_OUT=$(BUILD)/logs/$(2)_route.log LD_PRELOAD=$(JEMALLOC) \
+	    openroad -python -no_init -no_splash -exit $(FLOW)/route_eco_hold.py > $(BUILD)/logs/$(2)_route.log 2>&1 || { tail -20 $(BUILD)/logs/$(2)_route.log; exit 1; }; \
+	grep -E "^eco hold route: |Number of violations" $(BUILD)/logs/$(2)_route.log
 
-$(BUILD)/5_eco.odb: $(BUILD)/eco.sums | jemalloc
+$(BUILD)/clock_eco.sums: $(BUILD)/5_route.odb FORCE
+	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/eco_clock.tcl $(FLOW)/route_eco_clock.tcl $(FLOW)/route_eco_hold.py $(SDC) $(SETTINGS))
+
+# two rounds: the second reads the first's edits from their extracted wires
+# (in run S's first try of one round, the moved branch buffer's siblings
+# came out up to 12 ps later than estimated, over the insertion delay)
+$(BUILD)/5_clock.odb: $(BUILD)/clock_eco.sums | jemalloc
 	STAGE=5_route $(OPENROAD) -log $(BUILD)/logs/5_route_extract.log $(FLOW)/extract.tcl
-	$(OPENROAD) -log $(BUILD)/logs/5_eco_shift.log $(FLOW)/route_eco_shift.tcl
-	$(ROUTER) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
+	ECO_SOURCE=5_route $(OPENROAD) -log $(BUILD)/logs/5_clock_1.log $(FLOW)/route_eco_clock.tcl
+	$(call ECO_ROUTE,5_clock_edit,5_clock_1)
+	STAGE=5_clock_1 $(OPENROAD) -log $(BUILD)/logs/5_clock_1_extract.log $(FLOW)/extract.tcl
+	ECO_SOURCE=5_clock_1 $(OPENROAD) -log $(BUILD)/logs/5_clock.log $(FLOW)/route_eco_clock.tcl
+	$(call ECO_ROUTE,5_clock_edit,5_clock)
+
+$(BUILD)/eco.sums: $(BUILD)/5_clock.odb FORCE
+	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/eco_clock.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(FLOW)/route_eco_hold.py $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
+
+# two rounds of the timing sessions, the second on the first's extracted
+# wires: in run S's first round, hold that the session had read at +1.1 ps
+# on its estimates read -2.3 ps at bank 6's write data on the final extraction
+$(BUILD)/5_eco.odb: $(BUILD)/eco.sums | jemalloc
+	STAGE=5_clock $(OPENROAD) -log $(BUILD)/logs/5_clock_extract.log $(FLOW)/extract.tcl
+	ECO_SOURCE=5_clock $(OPENROAD) -log $(BUILD)/logs/5_eco_1_shift.log $(FLOW)/route_eco_shift.tcl
+	ECO_SOURCE=5_clock $(OPENROAD) -log $(BUILD)/logs/5_eco_1.log $(FLOW)/route_eco.tcl
+	$(call ECO_ROUTE,5_eco_edit,5_eco_1)
+	STAGE=5_eco_1 $(OPENROAD) -log $(BUILD)/logs/5_eco_1_extract.log $(FLOW)/extract.tcl
+	ECO_SOURCE=5_eco_1 $(OPENROAD) -log $(BUILD)/logs/5_eco_shift.log $(FLOW)/route_eco_shift.tcl
+	ECO_SOURCE=5_eco_1 $(OPENROAD) -log $(BUILD)/logs/5_eco.log $(FLOW)/route_eco.tcl
+	$(call ECO_ROUTE,5_eco_edit,5_eco)
 
 $(BUILD)/final.sums: $(BUILD)/5_eco.odb FORCE
 	$(call input_sums,$< $(FLOW)/final.tcl $(SDC) $(SETTINGS))
@@ -295,18 +326,22 @@ own_checks_of = for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) $$check CHECKED_STAGE=$(1) CHECK_DB=$(BUILD)/$(1).odb CHECK_SPEF=$(BUILD)/$(1).spef \
 	        XPROP_NETLIST=$(BUILD)/$(1).v SCAN_NETLIST=$(BUILD)/$(1).v || side=1; \
 	done
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv, as a
+# new layout's first sign-off must, since the record check compares the
+# figures with those of the layout that the file holds
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@mkdir -p $(BUILD)/logs
 	@failed=0; date "+signoff: sign-off of the final database and the ECO start at %T"; \
 	( side=0; $(MAKE) hold hold-gds || side=1; date "+signoff: the ECO ended at %T"; \
 	  $(call own_checks_of,6_final); exit $$side ) > $(BUILD)/logs/signoff_final_side.log 2>&1 & side_pid=$$!; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || failed=1; \
 	wait $$side_pid || { failed=1; echo "the ECO or the final database's own checks failed (their log follows)"; }; \
 	cat $(BUILD)/logs/signoff_final_side.log; \
 	date "+signoff: the ECO's sign-off starts at %T"; \
 	( side=0; $(MAKE) views || side=1; \
 	  $(call own_checks_of,7_hold); exit $$side ) > $(BUILD)/logs/signoff_hold_side.log 2>&1 & side_pid=$$!; \
-	signoff run signoff/$(DESIGN)_hold_margin.toml -j $(THREADS) --out build/signoff/$(DESIGN)_hold_margin || failed=1; \
+	signoff run signoff/$(DESIGN)_hold_margin.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_hold_margin || failed=1; \
 	wait $$side_pid || { failed=1; echo "views or the ECO's own checks failed (their log follows)"; }; \
 	cat $(BUILD)/logs/signoff_hold_side.log; \
 	date "+signoff: ended at %T"; \

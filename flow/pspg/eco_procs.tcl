@@ -1,5 +1,12 @@
 # procedures of the ECO stage's sessions on the routed database
 
+# the routed database that the timing sessions start from, with its
+# extraction beside it: ECO_SOURCE, or the detailed router's 5_route
+proc eco_source_stage {} {
+    global eco_source
+    set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+}
+
 # with both corners loaded the constraints pick the register nearest the mean
 # at both, while sign-off, one corner a session, picks the nearest at each;
 # a path from or to a port is held to the hold margin plus that register's

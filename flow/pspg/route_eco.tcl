@@ -1,8 +1,11 @@
 source flow/pspg/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 source flow/pspg/eco_procs.tcl
+source flow/pspg/eco_clock.tcl
 # the routed database after the scan-shift session's threshold swaps, which
-# kept every wire, so that the extraction of the routed database holds
+# kept every wire, so that the extraction of the routed database holds.
+# ECO_SOURCE names that routed database: 5_clock, the clock session's
+eco_source_stage
 open_stage 5_eco_shift
 
 set block [ord::get_db_block]
@@ -33,9 +36,9 @@ estimate_parasitics -placement
 # it from arrivals without wires, and on run N this stage read hold on two
 # scan-input paths at +1.2 ps where sign-off read -4.0 ps. the extracted
 # wires are read again after the constraints' loads
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
 read_constraints $::env(FUNC_SDC)
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
 
 set port_offset [reference_offset clk]
 puts [format "eco: the port budgets' reference register lies up to %.1f ps from the mean clock arrival at a corner" $port_offset]
@@ -58,69 +61,12 @@ foreach net [$block getNets] {
 # the scan-shift session's hold buffers come placed, with their nets unrouted
 puts "eco: $unwired signal nets with two or more pins and no wire"
 
-# SRAM clock leads from the extracted wires, first by the threshold flavor
-# of the chain's cells, which keeps every wire: SLVT to bring the pin
-# earlier, RVT to hold it back. in run M the extraction put banks 4 and 5
-# 12.5 and 9.6 ps behind the global-route estimate, and the buffer that the
-# ECO removed from each cost a routing pass of 80 minutes.
-set lead_aim_low [expr {[lindex $macro_clock_window 0] + 5}]
-set lead_aim_high [expr {[lindex $macro_clock_window 1] - 5}]
-set flavor_swaps 0
-dict for {name entry} [macro_clock_leads $macro_neighbors] {
-    set lead [dict get $entry lead]
-    if {$lead >= [lindex $macro_clock_window 0] && $lead <= [lindex $macro_clock_window 1]} continue
-    set flavor [expr {$lead < [lindex $macro_clock_window 0] ? "SL" : "R"}]
-    set id ""
-    foreach iterm [[dict get $entry net] getITerms] {
-        if {[$iterm isOutputSignal]} { regexp {^macro_clock_(\d+)_0$} [[$iterm getInst] getName] -> id }
-    }
-    if {$id eq ""} { stop "$name: its clock pins do not hang on its chain's driver" }
-
-    # driver and delay buffers first, from the SRAM back, then the feed
-    set chain {}
-    set inst [$block findInst macro_clock_${id}_0]
-    while {$inst ne "NULL" && [regexp "^macro_clock_${id}_" [$inst getName]]} {
-        lappend chain $inst
-        set source [[[$inst findITerm A] getNet] getFirstOutput]
-        set inst [expr {$source eq "NULL" ? "NULL" : [$source getInst]}]
-    }
-    # the neighbors keep their arrival, so only the SRAM's pin is read again
-    set pin "$name/[[[lindex [dict get $entry pins] 0] getMTerm] getName]"
-    set swapped 0
-    foreach inst $chain {
-        if {$lead >= $lead_aim_low && $lead <= $lead_aim_high} break
-        set master [[$inst getMaster] getName]
-        set other [regsub {_[A-Z]+$} $master _$flavor]
-        if {$other eq $master || [get_lib_cells -quiet $other] eq ""} continue
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $other] 0]
-        incr swapped
-        set lead [expr {[dict get $entry mean] - [pin_arrival $pin]}]
-    }
-    incr flavor_swaps $swapped
-    puts [format "clock: %s leads its registers by %.1f ps (window %s to %s) after %d of its %d chain cells went to %s" \
-        $name $lead {*}$macro_clock_window $swapped [llength $chain] $flavor]
-}
-
-if {$flavor_swaps} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
-}
-
-# a lead that the flavors cannot bring into the window gets delay buffers
-# or loses some. the nets of removed buffers stay on the estimator's list
-# of stale nets until a placement estimate clears it, and the extracted
-# wires are then read again
-if {[retune_macro_clocks $macro_neighbors $macro_clock_early {*}$macro_clock_window $clock_delay_buffer]} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
-}
-
 # slew from the extracted wires. a net that misses the limit after the
 # repair at global routing gets an SLVT driver, then a stronger driver of the
 # same function and flavor, or an x4 buffer beside a driver that is already
 # the strongest of its kind, in at most three rounds. the nets of every
 # resized or new cell are routed again with the other edits
-set extracted_spef [list slow $build_dir/5_route.spef fast $build_dir/5_route.spef]
+set extracted_spef [list slow $build_dir/$eco_source.spef fast $build_dir/$eco_source.spef]
 # the limit is Liberty's 320 ps. after run L's ECO, sign-off found three pins
 # at 324.9 to 328.1 ps that this check had not seen (its own extraction and
 # the ECO's new wires), so the stage holds slew to 3% less
@@ -236,7 +182,7 @@ proc leaf_buffer {pin} {
     return $driver
 }
 
-proc trim_clock_skew {clock aim rounds} {
+proc trim_clock_skew {clock aim insertion rounds} {
     set swaps 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set arrivals [clock_sink_arrivals $clock]
@@ -244,9 +190,9 @@ proc trim_clock_skew {clock aim rounds} {
         set first [lindex $ranked 1]
         set last [lindex $ranked end]
         set skew [expr {$last - $first}]
-        puts [format "eco: %s skew %.1f ps at the slow corner (earliest %s, latest %s), aim %.1f ps" \
-            $clock $skew [get_full_name [lindex $ranked 0]] [get_full_name [lindex $ranked end-1]] $aim]
-        if {$skew <= $aim} break
+        puts [format "eco: %s skew %.1f ps and insertion delay %.1f ps at the slow corner (earliest %s, latest %s), aims %.1f and %.1f ps" \
+            $clock $skew $last [get_full_name [lindex $ranked 0]] [get_full_name [lindex $ranked end-1]] $aim $insertion]
+        if {$skew <= $aim && $last <= $insertion} break
         # leaf buffers of the sinks too early for the latest, and of those too
         # late for the earliest; a side with a sink that hangs on no plain
         # buffer, or on one that has no slower (faster) flavor, is passed over
@@ -255,15 +201,20 @@ proc trim_clock_skew {clock aim rounds} {
             set buffers {}
             set stuck 0
             dict for {pin time} $arrivals {
-                if {$side eq "early" ? $time >= $last - $aim : $time <= $first + $aim} continue
+                if {$side eq "early" ? ($time >= $last - $aim || $last > $insertion) : $time <= min($first + $aim, $insertion)} continue
                 set driver [leaf_buffer $pin]
                 if {$driver eq ""} { set stuck 1; break }
                 set master [[$driver getMaster] getName]
                 set other [regsub {_[A-Z]+$} $master _$flavor]
-                if {$other eq $master || [get_lib_cells -quiet $other] eq ""} { set stuck 1; break }
+                if {$other eq $master || [get_lib_cells -quiet $other] eq ""} {
+                    # a late leaf that is already SLVT leaves the others to change
+                    if {$side eq "late"} continue
+                    set stuck 1
+                    break
+                }
                 dict set buffers $driver $other
             }
-            if {!$stuck} { dict set sides $side $buffers }
+            if {!$stuck && [dict size $buffers]} { dict set sides $side $buffers }
         }
         if {![dict size $sides]} {
             puts "eco: no leaf buffer at either end of the $clock tree can change its flavor"
@@ -279,10 +230,119 @@ proc trim_clock_skew {clock aim rounds} {
     return $swaps
 }
 set skew_aim 74
-if {[trim_clock_skew clk $skew_aim 4]} {
+# the latest register against the specification's insertion delay of
+# 350 ps, with the same margin; an early side that would only slow the
+# others is not taken while the latest is over it
+set insertion_aim 345
+if {[trim_clock_skew clk $skew_aim $insertion_aim 4]} {
     estimate_parasitics -placement
     foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
 }
+
+# registers still over the insertion aim: round by round, the lowest buffer
+# above each one's leaf that is not yet SLVT goes to SLVT, up to the clock
+# gates and below the tree's trunk (buffers whose output sees the edge
+# before a floor time), which keeps every wire. in run S's first round of
+# clock edits 821 registers of clk stood over 345 ps, behind the register
+# tree's level 4 and 5 buffers west and south of the bank cluster
+proc pull_late_registers {clock aim rounds floor extracted_spef} {
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set buffers {}
+        set late 0
+        set latest 0
+        dict for {pin time} [clock_sink_arrivals $clock] {
+            set latest [expr {max($latest, $time)}]
+            if {$time <= $aim} continue
+            incr late
+            set inst [leaf_buffer $pin]
+            while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]] && ![string match macro_clock_* [$inst getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[pin_arrival "[$inst getName]/Y"] < $floor} break
+                set other [regsub {_[A-Z]+$} $master _SL]
+                if {$other ne $master && [get_lib_cells -quiet $other] ne ""} {
+                    dict set buffers [$inst getName] $other
+                    break
+                }
+                set inst [input_driver $inst]
+            }
+        }
+        puts [format "eco: %s round %d, %d registers over %.1f ps (latest %.1f ps), %d buffers above them to SLVT" \
+            $clock $round $late $aim $latest [dict size $buffers]]
+        if {![dict size $buffers]} break
+        dict for {name other} $buffers {
+            replace_cell [get_cells $name] [lindex [get_lib_cells $other] 0]
+            incr swaps
+        }
+        estimate_parasitics -placement
+        foreach {corner spef} $extracted_spef { read_spef -corner $corner $spef }
+    }
+    return $swaps
+}
+pull_late_registers clk $insertion_aim 4 200 $extracted_spef
+
+# the SRAM clock leads, once the trims above have set their neighbors' arrivals:
+# in run S's first try of the clock edits the leads were set before the trims,
+# which then brought bank 7's neighbors forward to 14.5 ps ahead of it
+# SRAM clock leads from the extracted wires, first by the threshold flavor
+# of the chain's cells, which keeps every wire: SLVT to bring the pin
+# earlier, RVT to hold it back. in run M the extraction put banks 4 and 5
+# 12.5 and 9.6 ps behind the global-route estimate, and the buffer that the
+# ECO removed from each cost a routing pass of 80 minutes.
+set lead_aim_low [expr {[lindex $macro_clock_window 0] + 5}]
+set lead_aim_high [expr {[lindex $macro_clock_window 1] - 5}]
+set flavor_swaps 0
+dict for {name entry} [macro_clock_leads $macro_neighbors] {
+    set lead [dict get $entry lead]
+    # a lead within 2 ps of the window's edges is taken in too, since the
+    # routing of this stage's other changes moves the neighbors a little
+    if {$lead >= [lindex $macro_clock_window 0] + 2 && $lead <= [lindex $macro_clock_window 1] - 2} continue
+    set flavor [expr {$lead < [lindex $macro_clock_window 0] + 2 ? "SL" : "R"}]
+    set id ""
+    foreach iterm [[dict get $entry net] getITerms] {
+        if {[$iterm isOutputSignal]} { regexp {^macro_clock_(\d+)_0$} [[$iterm getInst] getName] -> id }
+    }
+    if {$id eq ""} { stop "$name: its clock pins do not hang on its chain's driver" }
+
+    # driver and delay buffers first, from the SRAM back, then the feed
+    set chain {}
+    set inst [$block findInst macro_clock_${id}_0]
+    while {$inst ne "NULL" && [regexp "^macro_clock_${id}_" [$inst getName]]} {
+        lappend chain $inst
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        set inst [expr {$source eq "NULL" ? "NULL" : [$source getInst]}]
+    }
+    # the neighbors keep their arrival, so only the SRAM's pin is read again
+    set pin "$name/[[[lindex [dict get $entry pins] 0] getMTerm] getName]"
+    set swapped 0
+    foreach inst $chain {
+        if {$lead >= $lead_aim_low && $lead <= $lead_aim_high} break
+        set master [[$inst getMaster] getName]
+        set other [regsub {_[A-Z]+$} $master _$flavor]
+        if {$other eq $master || [get_lib_cells -quiet $other] eq ""} continue
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $other] 0]
+        incr swapped
+        set lead [expr {[dict get $entry mean] - [pin_arrival $pin]}]
+    }
+    incr flavor_swaps $swapped
+    puts [format "clock: %s leads its registers by %.1f ps (window %s to %s) after %d of its %d chain cells went to %s" \
+        $name $lead {*}$macro_clock_window $swapped [llength $chain] $flavor]
+}
+
+if {$flavor_swaps} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
+}
+
+# a lead that the flavors cannot bring into the window gets delay buffers
+# or loses some. the nets of removed buffers stay on the estimator's list
+# of stale nets until a placement estimate clears it, and the extracted
+# wires are then read again
+if {[retune_macro_clocks $macro_neighbors $macro_clock_early {*}$macro_clock_window $clock_delay_buffer]} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
+}
+
 
 # setup by threshold swaps of our own. the combinational cells of the worst
 # path go to SLVT where their output keeps hold slack in hand, path by
@@ -399,59 +459,14 @@ if {[dict size $changed] || $lost || $unwired} {
     set touched [eco_touched_nets $block $before $changed]
     foreach net $touched { odb::dbWire_destroy [$net getWire] }
     puts "eco: [dict size $changed] instances changed, [llength $touched] nets to route again"
-    # guides for every net, since the saved database keeps none; the detailed
-    # router keeps the wires that it finds and routes only the nets without
-    global_route -congestion_iterations $global_route_iterations -allow_congestion \
-        -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
-
-    # a pin that lost its access points stops the router (DRT-1231), also on
-    # a net that the edits did not touch; that net loses its wire as well and
-    # the router starts again. a pass that ends with markers is kept: run L's
-    # ECO ended with 420 (shorts and spacing beside the grid's M2-M4 vias,
-    # most on repair buffers' nets), which its later iterations no longer
-    # worked on, and sign-off's routing check, which runs the router's
-    # checker afresh, found the database clean. the count is reported, and
-    # sign-off's routing check judges.
-    # the router holds each batch of clips with the routed wires around them:
-    # on 12 threads this pass reached 42 GB at a fifth of its first
-    # iteration in run O and was killed for want of memory (run L peaked at
-    # 42.0 GB on 8), so it runs on 8 threads at most
-    set_thread_count [expr {min($threads, 8)}]
-    set drc_report $build_dir/reports/5_eco_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        file delete $drc_report
-        set failed [catch {
-            tee -variable route_log [list detailed_route -output_drc $drc_report \
-                -droute_end_iter $router_iterations -or_seed 1 -verbose 1]
-        } message]
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [expr {[info exists route_log] ? $route_log : ""}]]
-        # a net whose connectivity the router broke (DRT-0206, on clk_axi's
-        # port net in run O, which no edit touched) loses its wire as well
-        foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} [expr {[info exists route_log] ? $route_log : ""}]] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "eco: $name loses its wire, since the router broke its connectivity"
-                lappend pins $line {}
-            }
-        }
-        if {$attempt >= $eco_route_attempts || !([string match *DRT-1231* $message] || [string match *DRT-0206* $message]) || ![llength $pins]} {
-            stop "detailed routing of the eco, attempt $attempt: $message"
-        }
-        foreach {line pin} $pins {
-            if {$pin eq ""} continue
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                puts "eco: [[$iterm getNet] getName] loses its wire, since $pin has no access point"
-            }
-        }
-    }
-    lassign [drc_report_nets $block $drc_report] violations marker_nets
-    puts "eco: routing attempt $attempt ended with $violations router markers on [llength $marker_nets] signal nets ($drc_report)"
-    check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
+    # the nets without a wire are routed in a session of its own
+    # (route_eco_hold.py), with every other wire held. run S's in-place
+    # routing of 225 nets here, which loaded every routed net into the
+    # router's clips, was killed for want of memory at 49 GB on 8 threads,
+    # and on 4 threads its first iteration took 23 minutes and left 552
+    # violations; the hold-margin ECO's pass, which holds the other wires,
+    # routed its nets at 5.6 GB in run R
 }
 global_connect
 check_supplies
-save_stage 5_eco
+save_stage 5_eco_edit

@@ -70,6 +70,11 @@ for name in released:
         odb.dbWire.destroy(net.getWire())
 
 to_route = [net.getName() for net in block.getNets() if needs_route(net)]
+# the main ECO stage may change nothing, and its database then stands as it is
+if not to_route and os.environ.get("NOTHING_TO_ROUTE_OK") == "1":
+    report(f"{source_stage} has no signal net without a wire; saved unchanged as {target_stage}")
+    tcl(f"save_stage {target_stage}")
+    sys.exit(0)
 if not to_route:
     stop(f"{source_stage} has no signal net without a wire")
 report(f"attempt {attempt}: {len(to_route)} signal nets without a wire, {len(released)} of them released by earlier attempts")
@@ -271,6 +276,13 @@ for name, wire in held.items():
     net.clearSpecial()
     wire.attach(net)
 report(f"{len(held)} held wires attached again")
+
+# the antenna check of the whole database, as a report; sign-off's antenna
+# check judges
+antenna_report = os.environ.get("ANTENNA_REPORT", "")
+if antenna_report:
+    run(f"check_antennas -report_file {antenna_report}")
+    report(f"antenna report {antenna_report}")
 
 tcl(f"save_stage {target_stage}")
 report(f"saved {target_stage} ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")

@@ -1,7 +1,8 @@
 source flow/pspg/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] { source $file }
 source flow/pspg/eco_procs.tcl
-open_stage 5_route
+eco_source_stage
+open_stage $eco_source
 
 # hold in scan shift, the mode that the other sessions of the flow never
 # load: sign-off read run N's ECO result at -4.0 ps in this mode, on the
@@ -28,7 +29,7 @@ foreach {layer adjustment} $global_route_adjustment {
 }
 global_route -congestion_iterations $global_route_iterations -allow_congestion
 estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
 
 # the clock gates' test pins stay unknown to the timer, as in the views: held
 # at 1 they leave the registers behind the gates without a rising clock edge
@@ -36,7 +37,7 @@ set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name 
 suppress_message STA 1521
 read_constraints constraints/${design}_scan_shift.sdc
 unsuppress_message STA 1521
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
 
 set port_offset [reference_offset clk]
 puts [format "eco shift: the port budgets' reference register lies up to %.1f ps from the mean clock arrival at a corner" $port_offset]
@@ -59,7 +60,7 @@ if {[dict size [eco_changed_instances $block $before]]} {
 }
 if {$swaps} {
     estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_route.spef }
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_source.spef }
 }
 puts [format "eco shift: %d threshold swaps, slack setup %.1f ps, hold %.1f ps" $swaps \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
