@@ -125,7 +125,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sums | jemalloc
 # the functional repair, whose changed nets are routed in the same way
 # (5_eco); the final stage reads it. each routing pass runs on at most 8
 # threads, and a pass with nothing to route saves its database unchanged
-ECO_ROUTE = SOURCE_STAGE=$(1) TARGET_STAGE=$(2) NOTHING_TO_ROUTE_OK=1 ANTENNA_REPORT=$(BUILD)/reports/$(2)_antennas.rpt \
+ECO_ROUTE = SOURCE_STAGE=$(1) TARGET_STAGE=$(2) NOTHING_TO_ROUTE_OK=1 CHECK_AFTER_ROUTE=1 ANTENNA_REPORT=$(BUILD)/reports/$(2)_antennas.rpt \
 	    THREADS=$$(( $(THREADS) < 8 ? $(THREADS) : 8 )) ROUTER_OUT=$(BUILD)/logs/$(2)_route.log LD_PRELOAD=$(JEMALLOC) \
 	    openroad -python -no_init -no_splash -exit $(FLOW)/route_eco_hold.py > $(BUILD)/logs/$(2)_route.log 2>&1 || { tail -20 $(BUILD)/logs/$(2)_route.log; exit 1; }; \
 	grep -E "^eco hold route: |Number of violations" $(BUILD)/logs/$(2)_route.log
@@ -209,7 +209,7 @@ $(BUILD)/hold_route.sums: $(BUILD)/7_hold_edit.odb FORCE
 	$(call input_sums,$< $(FLOW)/route_eco_hold.py $(SETTINGS))
 
 $(BUILD)/7_hold_route.odb: $(BUILD)/hold_route.sums | jemalloc
-	THREADS=$(ECO_ROUTE_THREADS) ROUTER_OUT=$(BUILD)/logs/7_hold_route.log LD_PRELOAD=$(JEMALLOC) openroad -python -no_init -no_splash -exit \
+	CHECK_AFTER_ROUTE=1 THREADS=$(ECO_ROUTE_THREADS) ROUTER_OUT=$(BUILD)/logs/7_hold_route.log LD_PRELOAD=$(JEMALLOC) openroad -python -no_init -no_splash -exit \
 	    $(FLOW)/route_eco_hold.py > $(BUILD)/logs/7_hold_route.log 2>&1 || { tail -20 $(BUILD)/logs/7_hold_route.log; exit 1; }
 	@grep -E "^eco hold route: |Number of violations" $(BUILD)/logs/7_hold_route.log
 

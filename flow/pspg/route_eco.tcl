@@ -73,7 +73,10 @@ set extracted_spef [list slow $build_dir/$eco_source.spef fast $build_dir/$eco_s
 set_max_transition $eco_slew_limit [current_design]
 set slew_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
-    tee -quiet -variable slew_report {report_check_types -max_slew -violators -no_line_splits}
+    # capacitance too: run T's first sign-off found one driver 0.37 fF over
+    # Liberty's 23.04 fF limit (_294288_, an OR gate's output), which this
+    # loop had not read
+    tee -quiet -variable slew_report {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
     set pins [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$)} $slew_report]
     set slow_nets {}
     foreach pin $pins {
