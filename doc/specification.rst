@@ -288,6 +288,14 @@ Global routing sets the leads on its own estimate, before its repairs, and repor
 
 After extraction in run M, 8 of the 14 leads came out 7 to 14 ps below the global-route estimate, and banks 4 and 5 fell to 9.9 and 13.7 ps, under the window. The ECO stage removed one delay buffer from each, and those two edits and two stronger slew drivers cost a routing pass of about 80 minutes over the whole die. The ECO stage therefore moves a lead that has left the window by the threshold flavor of the chain's cells first, since the kit's flavors share their layout and a swap keeps every wire. A late pin gets SLVT cells and an early one RVT cells, one at a time from the driver back to the feed, until the lead lies 5 ps inside the window or the chain has no cell left to swap. Only a lead that is still outside then gains or loses delay buffers. On run M's routed database two swaps took bank 4 from 9.9 to 22.5 ps and one took bank 5 from 13.7 to 22.6 ps, and the stage finished in 18 minutes without routing (the run record Runs M and N: threshold-swap ECO, SRAM leads at global routing, and a denser grid).
 
+On main's RTL the routed tree came out far from its estimates (run S): lane 0's SRAM feed ran 182 um round the south of the bank cluster for 54 um between its cells, a branch buffer east of bank 7 drove its leaves in the channel between banks 2 and 3 over 161 um of wire, and 313 registers stood over the 350 ps insertion delay. Over the banks the clock's layers carry the macro grid's dense M5 straps and its vias to M6, which the router goes round. The ECO stage therefore starts with a clock session of two rounds, each on the extraction of the database before it (run T, the run record Run T: the clock edits and held routing of the ECO stage on run S's layout):
+
+- an SRAM whose lead is under the window and whose feed wire is more than 2.5 times its pins' span moves its feed buffer beside another tap, found as the tree stage finds one but only where an L-shaped path from the tap to the feed's load passes no macro and its halo;
+- a branch buffer whose output wire is such a detour, or whose loads have their middle more than 30 um away while registers below it are over 345 ps, moves with its dummy loads to the middle of its loads;
+- a register on a branch net (one that also drives clock buffers) that sees the edge 25 ps before the median register moves to the nearest leaf buffer on that net.
+
+The edited nets are routed with every other wire held and extracted. The timing sessions then bring the registers still over 345 ps forward by threshold flavor, their leaf buffers first and then the buffers above them up to the clock gates, and set the SRAM leads after that, taking in leads within 2 ps of the window's edges. In run T this gave a skew of 56.7 ps and an insertion delay of 344.2 ps at SS, and leads of 18.2 to 39.0 ps. Copies of a branch buffer beside its far loads were tried and dropped: their input wires loaded the branch buffer's parent and made its other branches later.
+
 ``clk_axi`` has its own tree. BUFx4 delay buffers are inserted at its root until its mean register arrival at SS is no more than 5 ps below that of ``clk``, so that the paths between the clocks see little skew. The first buffer also takes the wire to the root, so the delay of the second sets how many follow. In run E (the run record First pass through the clock tree and routing) six buffers brought the mean arrival to 359.6 ps against 344.8 ps for ``clk``, and in run I the clock report read an insertion delay of 318.8 ps and a skew of 10.6 ps on ``clk_axi``, against 326.8 ps of insertion delay on ``clk``. The constraints are read again after the tree is built, so that the port budgets count from the built tree's mean arrival.
 
 Scan

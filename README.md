@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of release 1.1 (run R), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, but it has no final database: the ECO stage's in-place routing of 225 nets ran out of memory (49 GB on 8 threads), and the stage read the skew of `clk` at 106.9 ps against the specification's 80 ps and lane 0's SRAM clock lead at 3.0 ps against its window of 15 to 45 ps (the run record [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst)). Neither configuration has been signed off on it, and `make signoff` on main builds this layout. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
+**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, and run T rebuilt the ECO stage on it (the run records [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst) and [Run T: the clock edits and held routing of the ECO stage on run S's layout](runs/2026-12-27-run-t.rst)). The ECO stage now has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held. On run T's final database the clock report passes (`clk` skew 56.7 ps and insertion delay 344.2 ps at SS, every SRAM lead in its window), setup is +5.9 ps and hold +1.3 ps, but `signoff run signoff/pspg.toml` ended SIGNOFF FAIL on 22 corner-spacing markers between nets of the held routing passes and held nets (routing and drc) and on one driver 0.37 fF over its capacitance limit (electrical); all 25 other checks passed. Commit 648262a mends both in the flow; its build has not been signed off. Neither configuration is signed off on main's RTL. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
 
 **Release 1.1 is commit 683aa22, and it is signed off: SIGNOFF PASS on both configurations.** Run R, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run R: the release run of release 1.1](runs/2026-12-26-run-r.rst); the release note [Pegmatite-SPG release 1.1](doc/release_1_1.rst)). In 5 h 2 min it took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to release 1.0's final database and stream, bit for bit those of run P, and signed them off (`SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`). Beside that sign-off it built the hold-margin ECO on that database, and then signed off the ECO's database on its own configuration (`SIGNOFF PASS pspg_hold_margin: 30 passed; not applicable: antenna, rebuilt, levels, faults`), with the hand-off views built from it. Every one of the project's own checks passed on both databases, with its fault tests. `signoff/pending` is empty.
 
@@ -48,17 +48,17 @@ The table is release 1.1's. Timing is at the SS corner with 5% derating and the 
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` holds one row, the clock skew and lane 0's SRAM lead of main's layout (run S).
+Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` holds three rows, the routing, drc and electrical failures of main's layout in run T.
 
 Open, and weaknesses found along the way:
 
-- The layout of main's RTL is not signed off (run S). The ECO stage's in-place routing of 225 nets was killed at 49 GB on 8 threads; the skew of `clk` read 106.9 ps at SS after the ECO stage's leaf swaps (limit 80 ps, release 1.1 72.5 ps); lane 0's SRAM clock led its registers by 3.0 ps (window 15 to 45 ps), because its feed past the bank cluster reads 120 ps slower on the global-route estimate than on the placement estimate that set it; and setup fell from +9.2 to -46.6 ps in the global-route stage's own legalization after its repair. A second attempt on 4 threads came within a few hundred megabytes of the machine's memory in every fifth of an iteration and left 552 violations after its first iteration of 23 minutes (run S).
+- The layout of main's RTL is not signed off. Run T's sign-off of `pspg` failed on 22 corner-spacing markers (1 on M2, 21 on M3) between nets that the ECO stage's held routing passes routed and nets whose wires were held, which the router's own reports of those passes did not show, and on `_294288_/Y` at 23.41 fF against 23.04 fF. Commit 648262a has each held pass run the router's checker and route the held net of such a pair again, and the slew loop read capacitance; the bare checker also reports markers that sign-off does not (111 in a 40 um square that held 7 of sign-off's 22), so the pass acts only on markers that pair a routed net with a held one, and that filter has not been compared with sign-off on a whole build. The hold-margin ECO's sign-off did not run on this layout. The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up.
 - Under main's band sampling a figure gains up to one band at its bottom, and shots of separate figures can overlap within one band below a bottom or a horizontal piece of one of them (the specification, Band sampling). Release 1.1 lost up to one band at the top and the bottom of a figure instead.
 - The pass and continuation figures of the specification (Active-edge manager, Pass time) were measured on the testbench's cases, not proven, and steps of 3 cycles in some final passes were not traced (the record Pass and continuation timing).
 - Under main's rules no continuation finds a side without a further edge, so the lanes' dead entries for continuations and the manager's handling of them in the list no longer run; the lanes' dead entries for dropped openings still do.
 - The testbench runs at `LANES = 4` only (the capacity cases are built for four lanes), and its shot check allows one band in y, which is 1,024 cu at `BAND = 6`, and does not check figures of one tag against each other.
 - Hold in release 1.1 is +6.9 ps at FF (run R), where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone, which would leave the worst paths (bank 3's write data and the stream input registers) about 1 ps above 0. The ECO's sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off. Release 1.0's hold is +1.4 ps.
-- The release's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, 49 GB at a fifth in run S, the first build that needed it, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
+- Main's ECO stage routes every change with the other wires held (run T: 12 to 63 nets a pass, 1 to 5 minutes at 5.4 to 9.5 GB on 8 threads). Release 1.1's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, 49 GB at a fifth in run S, the first build that needed it, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
 - Power is 162.2 mW at TT against the plan's estimate of 100 mW. The macros draw 118.9 mW of it on sign-off's count, which puts the specification's 54 mW of SRAM power on top of their own Liberty power; the clock tree draws 20.1 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (the run record Run L), and no RTL change was made for it.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
@@ -117,7 +117,7 @@ The project needs the tools of the chip machine image: `signoff` (the project's 
 |---|---|
 | `make check` | the test command: model self-test, generated-case check, the test of the parasitic fit, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, and `signoff run --early` on the globally placed database (about 30 minutes on 8 threads); every step runs even when an earlier one fails, and the last line counts the steps that passed and failed |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds`, `views` | one flow stage each; a stage reruns when the content of its inputs changes. `views` writes, from the hold-margin ECO's database (`HANDOFF=6_final` for the final database before it), the GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode with its values, Liberty models of both modes at SS and FF, the slack summary, the clock report and a manifest into `build/pspg/views/` |
-| `make signoff` | the final database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on the final database beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (5 h 2 min with `THREADS=12` on a 15-core, 48 GB machine in run R, at commit 683aa22; on main the ECO stage does not finish, see run S; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations) |
+| `make signoff` | the final database and stream from a clean checkout, then `signoff run signoff/pspg.toml` on it with the hold-margin ECO and the project's own checks on the final database beside it, then `signoff run signoff/pspg_hold_margin.toml` on the ECO's database with the hand-off views and the own checks on that database beside it (5 h 2 min with `THREADS=12` on a 15-core, 48 GB machine in run R, at commit 683aa22; on main the ECO stage's clock session and two rounds of timing sessions took 66 minutes in run T, and its first sign-off 76 minutes; detailed routing peaks at about 40 GB; `ROUTER_ITERATIONS` caps the router's iterations; `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv`, as the first sign-off of a new layout must) |
 | `make hold`, `hold-gds` | the hold-margin ECO on the final database (release 1.0's at commit 683aa22): its two timing sessions, the routing of the nets it changed (`ECO_ROUTE_THREADS`, 4), fill, extraction, hold reports in `build/pspg/reports/7_hold_hold_*.txt`, pictures, and its stream |
 | `make own-checks`, `xprop`, `scan-shift` and their `-fault` targets | the project's own checks of what sign-off does not measure |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
