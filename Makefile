@@ -124,14 +124,25 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sums | jemalloc
 # extraction of that database, hold in scan shift by threshold swaps, and
 # the functional repair, whose changed nets are routed in the same way
 # (5_eco); the final stage reads it. each routing pass runs on at most 8
-# threads, and a pass with nothing to route saves its database unchanged
-ECO_ROUTE = SOURCE_STAGE=$(1) TARGET_STAGE=$(2) NOTHING_TO_ROUTE_OK=1 CHECK_AFTER_ROUTE=1 ANTENNA_REPORT=$(BUILD)/reports/$(2)_antennas.rpt \
-	    THREADS=$$(( $(THREADS) < 8 ? $(THREADS) : 8 )) ROUTER_OUT=$(BUILD)/logs/$(2)_route.log LD_PRELOAD=$(JEMALLOC) \
-	    openroad -python -no_init -no_splash -exit $(FLOW)/route_eco_hold.py > $(BUILD)/logs/$(2)_route.log 2>&1 || { tail -20 $(BUILD)/logs/$(2)_route.log; exit 1; }; \
+# threads, and a pass with nothing to route saves its database unchanged.
+# after each pass the router's checker reads the saved database afresh
+# (check_eco_route.py); a marker between a routed net and another net sends
+# the pass round again with both routed, up to four attempts, the last of
+# which only reports
+ECO_ROUTE = rm -f $(BUILD)/logs/$(2)_route.log $(BUILD)/logs/$(2)_check.log; \
+	for attempt in 1 2 3 4; do \
+	    ROUTE_ATTEMPT=$$attempt SOURCE_STAGE=$(1) TARGET_STAGE=$(2) NOTHING_TO_ROUTE_OK=1 ANTENNA_REPORT=$(BUILD)/reports/$(2)_antennas.rpt \
+	        THREADS=$$(( $(THREADS) < 8 ? $(THREADS) : 8 )) ROUTER_OUT=$(BUILD)/logs/$(2)_route.log LD_PRELOAD=$(JEMALLOC) \
+	        openroad -python -no_init -no_splash -exit $(FLOW)/route_eco_hold.py >> $(BUILD)/logs/$(2)_route.log 2>&1 || { tail -20 $(BUILD)/logs/$(2)_route.log; exit 1; }; \
+	    TARGET_STAGE=$(2) LAST_CHECK=$$(( attempt == 4 )) THREADS=$$(( $(THREADS) < 8 ? $(THREADS) : 8 )) \
+	        openroad -python -no_init -no_splash -exit $(FLOW)/check_eco_route.py >> $(BUILD)/logs/$(2)_check.log 2>&1; status=$$?; \
+	    grep -E "^eco (hold )?route( check)?: " $(BUILD)/logs/$(2)_check.log | tail -1; \
+	    if [ $$status -eq 0 ]; then break; elif [ $$status -ne 3 ]; then tail -20 $(BUILD)/logs/$(2)_check.log; exit 1; fi; \
+	done; \
 	grep -E "^eco hold route: |Number of violations" $(BUILD)/logs/$(2)_route.log
 
 $(BUILD)/clock_eco.sums: $(BUILD)/5_route.odb FORCE
-	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/eco_clock.tcl $(FLOW)/route_eco_clock.tcl $(FLOW)/route_eco_hold.py $(SDC) $(SETTINGS))
+	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/eco_clock.tcl $(FLOW)/route_eco_clock.tcl $(FLOW)/route_eco_hold.py $(FLOW)/check_eco_route.py $(SDC) $(SETTINGS))
 
 # two rounds: the second reads the first's edits from their extracted wires
 # (in run S's first try of one round, the moved branch buffer's siblings
@@ -145,7 +156,7 @@ $(BUILD)/5_clock.odb: $(BUILD)/clock_eco.sums | jemalloc
 	$(call ECO_ROUTE,5_clock_edit,5_clock)
 
 $(BUILD)/eco.sums: $(BUILD)/5_clock.odb FORCE
-	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/eco_clock.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(FLOW)/route_eco_hold.py $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
+	$(call input_sums,$< $(FLOW)/extract.tcl $(FLOW)/eco_procs.tcl $(FLOW)/eco_clock.tcl $(FLOW)/route_eco_shift.tcl $(FLOW)/route_eco.tcl $(FLOW)/route_eco_hold.py $(FLOW)/check_eco_route.py $(SDC) constraints/$(DESIGN)_scan_shift.sdc $(SETTINGS))
 
 # two rounds of the timing sessions, the second on the first's extracted
 # wires: in run S's first round, hold that the session had read at +1.1 ps
@@ -209,7 +220,7 @@ $(BUILD)/hold_route.sums: $(BUILD)/7_hold_edit.odb FORCE
 	$(call input_sums,$< $(FLOW)/route_eco_hold.py $(SETTINGS))
 
 $(BUILD)/7_hold_route.odb: $(BUILD)/hold_route.sums | jemalloc
-	CHECK_AFTER_ROUTE=1 THREADS=$(ECO_ROUTE_THREADS) ROUTER_OUT=$(BUILD)/logs/7_hold_route.log LD_PRELOAD=$(JEMALLOC) openroad -python -no_init -no_splash -exit \
+	THREADS=$(ECO_ROUTE_THREADS) ROUTER_OUT=$(BUILD)/logs/7_hold_route.log LD_PRELOAD=$(JEMALLOC) openroad -python -no_init -no_splash -exit \
 	    $(FLOW)/route_eco_hold.py > $(BUILD)/logs/7_hold_route.log 2>&1 || { tail -20 $(BUILD)/logs/7_hold_route.log; exit 1; }
 	@grep -E "^eco hold route: |Number of violations" $(BUILD)/logs/7_hold_route.log
 

@@ -74,6 +74,8 @@ to_route = [net.getName() for net in block.getNets() if needs_route(net)]
 if not to_route and os.environ.get("NOTHING_TO_ROUTE_OK") == "1":
     report(f"{source_stage} has no signal net without a wire; saved unchanged as {target_stage}")
     tcl(f"save_stage {target_stage}")
+    with open(f"{build_dir}/reports/{target_stage}_routed.txt", "w") as file:
+        file.write("")
     sys.exit(0)
 if not to_route:
     stop(f"{source_stage} has no signal net without a wire")
@@ -277,63 +279,6 @@ for name, wire in held.items():
     wire.attach(net)
 report(f"{len(held)} held wires attached again")
 
-# the router does not see every rule between its new wires and the held
-# ones: run T's passes left 22 corner-spacing markers on M2 and M3, each
-# between a routed net and a held one, which sign-off's routing and drc
-# checks found and this pass's router report did not. the router's checker
-# then runs over the routed nets' extent with every wire in place, and a
-# held net that a marker pairs with a routed net is routed in the next
-# attempt, where the router sees both. the bare checker also reports
-# markers that are not there (on run T's final database, 111 markers in a
-# 40 um square that held 7 of sign-off's 22), so only markers that pair a
-# routed net with a held one count, and they release nets in the first two
-# attempts only; what stands after that is reported, and sign-off judges
-def marker_groups(path):
-    if not os.path.isfile(path):
-        stop(f"no checker report {path}")
-    with open(path) as file:
-        text = file.read()
-    groups = []
-    for block_text in re.split(r"^violation type: ", text, flags=re.MULTILINE)[1:]:
-        names = set()
-        for sources in re.findall(r"^\s*srcs: (.*)$", block_text, re.MULTILINE):
-            names.update(name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources))
-        groups.append((block_text.splitlines()[0].strip(), names))
-    return groups
-
-
-if os.environ.get("CHECK_AFTER_ROUTE") == "1":
-    routed_set = set(to_route)
-    xs, ys = [], []
-    path_iterator = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    for name in to_route:
-        path_iterator.begin(block.findNet(name).getWire())
-        while path_iterator.getNextPath(path):
-            while path_iterator.getNextShape(path_shape):
-                shape = path_shape.shape
-                xs += [shape.xMin(), shape.xMax()]
-                ys += [shape.yMin(), shape.yMax()]
-    margin = 2 * block.getDbUnitsPerMicron()
-    check_report = f"{build_dir}/reports/{target_stage}_check.rpt"
-    if os.path.isfile(check_report):
-        os.remove(check_report)
-    run(f"drt::check_drc -box {{{min(xs) - margin} {min(ys) - margin} {max(xs) + margin} {max(ys) + margin}}} "
-        f"-output_file {check_report} -marker_name eco_check")
-    groups = marker_groups(check_report)
-    touching = [(kind, names) for kind, names in groups if names & routed_set and names - routed_set]
-    report(f"attempt {attempt}: the router's checker found {len(groups)} markers, {len(touching)} of them on a routed net "
-           f"({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
-    release = set()
-    for kind, names in touching:
-        report(f"attempt {attempt}: {kind}: {' '.join(sorted(names))}")
-        release |= names - routed_set
-    if release and attempt < min(attempts, 3):
-        retry(release, "since the router's checker pairs it with a routed net")
-    if touching:
-        report(f"the pass ends with {len(touching)} checker markers on routed nets ({check_report})")
-
 # the antenna check of the whole database, as a report; sign-off's antenna
 # check judges
 antenna_report = os.environ.get("ANTENNA_REPORT", "")
@@ -342,4 +287,7 @@ if antenna_report:
     report(f"antenna report {antenna_report}")
 
 tcl(f"save_stage {target_stage}")
+# the nets that this pass routed, for the check that follows it
+with open(f"{build_dir}/reports/{target_stage}_routed.txt", "w") as file:
+    file.write("\n".join(sorted(to_route)) + "\n")
 report(f"saved {target_stage} ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
