@@ -96,10 +96,22 @@ Beside it, the hold-margin ECO built its database and stream (to 05:22), and the
 What was changed after it
 -------------------------
 
-Commit 648262a has the ECO stage's slew loop read capacitance as well, and has each held routing pass run the router's checker (``drt::check_drc``) over the extent of the nets that it routed, once every wire is back: a held net that a marker pairs with a routed net is routed in the next attempt, in the first two attempts. The bare checker also reports markers that are not there: on this run's final database it gave 111 markers in a 40 um square that held 7 of sign-off's 22, so the pass counts only markers that pair a routed net with a held one. ``make final THREADS=12`` with these changes started at 05:59 from the routed database; it had not ended when this record was written, and nothing of it is judged here.
+Commit 648262a has the ECO stage's slew loop read capacitance as well, and ran the router's checker (``drt::check_drc``) inside each held routing pass once every wire was back. A ``make final THREADS=12`` with it, started at 05:59, showed that this in-pass checker does not serve: on the clock session's first pass it found 3 markers, none on a routed net, at a peak of 34.4 GB, where sign-off had found markers of that pass. That build was stopped at 06:20.
+
+Commit 3f47d78 runs the checker in a session of its own (``flow/pspg/check_eco_route.py``), which reads the pass's saved database afresh and checks the routed nets' extent in strips of at most 60 um. A marker that pairs a routed net with another net sends that net to the pass's release file, and the pass runs again with both routed, up to four attempts, the last of which only reports. The bare checker also reports markers that sign-off leaves out (1,086 in the first pass's extent; on run T's final database, 111 in a 40 um square that held 7 of sign-off's 22), so only pairs with a routed net count. Tried by hand on the clock session's first pass (the database of the stopped build, whose pass routed the same 63 nets as run T's):
+
+============================  ============================================================================
+attempt                       result
+============================  ============================================================================
+1 (the pass as built)         10 pairs, each one of sign-off's 22 markers of run T; 2 min 20 s, 22.4 GB
+2 (the 10 held nets routed)   73 nets routed in 4 min 44 s at 9.7 GB, 0 router markers; the check then
+                              found 1 pair (``_057418_`` and ``clknet_leaf_32_u_merge.gated_clk``), 23.0 GB
+============================  ============================================================================
+
+The later attempts and the other passes have not run, and no database built with this check has been signed off.
 
 Next
 ----
 
-* Finish that build, check that the router's checker and sign-off's routing check agree on its passes, and run both sign-off configurations with ``--record``.
+* Build the ECO stage with the check (``make final THREADS=12``), and run both sign-off configurations with ``--record``. The check's 23 GB must not meet another heavy job.
 * The clock session mends the tree after routing. The tap search of the clock-tree stage (``hang_macro_clocks``) does not yet avoid the bank cluster, and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up (95 cells on 9 paths here).

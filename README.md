@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of release 1.1 (run R), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, and run T rebuilt the ECO stage on it (the run records [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst) and [Run T: the clock edits and held routing of the ECO stage on run S's layout](runs/2026-12-27-run-t.rst)). The ECO stage now has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held. On run T's final database the clock report passes (`clk` skew 56.7 ps and insertion delay 344.2 ps at SS, every SRAM lead in its window), setup is +5.9 ps and hold +1.3 ps, but `signoff run signoff/pspg.toml` ended SIGNOFF FAIL on 22 corner-spacing markers between nets of the held routing passes and held nets (routing and drc) and on one driver 0.37 fF over its capacitance limit (electrical); all 25 other checks passed. Commit 648262a mends both in the flow; its build has not been signed off. Neither configuration is signed off on main's RTL. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
+**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, and run T rebuilt the ECO stage on it (the run records [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst) and [Run T: the clock edits and held routing of the ECO stage on run S's layout](runs/2026-12-27-run-t.rst)). The ECO stage now has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held. On run T's final database the clock report passes (`clk` skew 56.7 ps and insertion delay 344.2 ps at SS, every SRAM lead in its window), setup is +5.9 ps and hold +1.3 ps, but `signoff run signoff/pspg.toml` ended SIGNOFF FAIL on 22 corner-spacing markers between nets of the held routing passes and held nets (routing and drc) and on one driver 0.37 fF over its capacitance limit (electrical); all 25 other checks passed. Commits 648262a and 3f47d78 mend both in the flow; no database built with them has been signed off. Neither configuration is signed off on main's RTL. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
 
 **Release 1.1 is commit 683aa22, and it is signed off: SIGNOFF PASS on both configurations.** Run R, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run R: the release run of release 1.1](runs/2026-12-26-run-r.rst); the release note [Pegmatite-SPG release 1.1](doc/release_1_1.rst)). In 5 h 2 min it took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to release 1.0's final database and stream, bit for bit those of run P, and signed them off (`SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`). Beside that sign-off it built the hold-margin ECO on that database, and then signed off the ECO's database on its own configuration (`SIGNOFF PASS pspg_hold_margin: 30 passed; not applicable: antenna, rebuilt, levels, faults`), with the hand-off views built from it. Every one of the project's own checks passed on both databases, with its fault tests. `signoff/pending` is empty.
 
@@ -52,7 +52,7 @@ Closed: the specification, interface and design review; the reference model (31 
 
 Open, and weaknesses found along the way:
 
-- The layout of main's RTL is not signed off. Run T's sign-off of `pspg` failed on 22 corner-spacing markers (1 on M2, 21 on M3) between nets that the ECO stage's held routing passes routed and nets whose wires were held, which the router's own reports of those passes did not show, and on `_294288_/Y` at 23.41 fF against 23.04 fF. Commit 648262a has each held pass run the router's checker and route the held net of such a pair again, and the slew loop read capacitance; the bare checker also reports markers that sign-off does not (111 in a 40 um square that held 7 of sign-off's 22), so the pass acts only on markers that pair a routed net with a held one, and that filter has not been compared with sign-off on a whole build. The hold-margin ECO's sign-off did not run on this layout. The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up.
+- The layout of main's RTL is not signed off. Run T's sign-off of `pspg` failed on 22 corner-spacing markers (1 on M2, 21 on M3) between nets that the ECO stage's held routing passes routed and nets whose wires were held, which the router's own reports of those passes did not show, and on `_294288_/Y` at 23.41 fF against 23.04 fF. Commit 648262a has the slew loop read capacitance, and commit 3f47d78 has the router's checker read each pass's saved database afresh and send the pass round again with the other net of each marker that pairs it with a routed net; on the clock session's first pass, the 10 pairs that it found were all sign-off's, and one more attempt left 1. The bare checker also reports markers that sign-off does not (1,086 in that pass's extent), so the pass acts only on such pairs, and a whole build with the check has not run. The hold-margin ECO's sign-off did not run on this layout. The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up.
 - Under main's band sampling a figure gains up to one band at its bottom, and shots of separate figures can overlap within one band below a bottom or a horizontal piece of one of them (the specification, Band sampling). Release 1.1 lost up to one band at the top and the bottom of a figure instead.
 - The pass and continuation figures of the specification (Active-edge manager, Pass time) were measured on the testbench's cases, not proven, and steps of 3 cycles in some final passes were not traced (the record Pass and continuation timing).
 - Under main's rules no continuation finds a side without a further edge, so the lanes' dead entries for continuations and the manager's handling of them in the list no longer run; the lanes' dead entries for dropped openings still do.
