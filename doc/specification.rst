@@ -155,9 +155,11 @@ Write-back hazard. A pass writes the next array at most four cycles after the re
 
 Continuations. A lane writes a continuation, or a dead entry, into its placeholder through a bank write port that the sweep does not use in that cycle. While a pass waits at a placeholder, it leaves every write port free, because the placeholder's own bank may be one that the pass would otherwise hold. At most one lane writes to a bank in a cycle, so up to six entries a cycle enter the list. A continuation has until the sweep reaches its position. The request queue of each lane holds 8 requests, and the sweep stalls while the queue of the lane that it must request from is full.
 
-Throughput. A pass reads two entries and writes two entries a cycle, and a strip takes two edges, so the sweep delivers up to one strip a cycle. The sweep sends one continuation request a cycle, so a band in which most edges end (chords of curved sides) is swept at about one edge a cycle. At sustained load the shot rate is one a cycle, bounded by the formatter.
+Throughput. A pass reads two entries and writes two entries a cycle, and a strip takes two edges, so the sweep delivers up to one strip a cycle. The sweep holds at most two continuation requests that its lanes have not yet taken, and a request holds its place for three cycles, so a band in which most edges end (chords of curved sides) is swept at about two edges in three cycles. At sustained load the shot rate is one a cycle, bounded by the formatter.
 
-Pass time. A pass reads two entries a cycle. A final pass also waits at each placeholder until its lane has written the continuation, and while the request queue of the lane that it must request from is full. A lane serves its requests in order, and a continuation takes it one cycle for each step and at most three for each halving or doubling since the side's last edge, at most 11 for the division of the sample, and a few more to restore and park the side. The steps follow the curve, so the RTL has no fixed bound per continuation. In the testbench's cases (run record Pass and continuation timing), a merge pass over ``n`` entries took ``(n + 1) / 2 + 25`` cycles at most, a final pass that met no wait took ``(n + 1) / 2`` plus 4 to 25 cycles, most often 4, and the lane's own part of a continuation was 8 cycles in 95% of them and 4 to 34 in all.
+Pass time. A pass over ``l`` list entries and ``k`` openings, which meets ``p`` placeholders and sends ``r`` continuation requests, takes at most ``(l + k + 1) / 2 + (3k + 1) / 2 + p + r + 4`` cycles from its start to its end, both included, plus its waits, where ``/`` rounds down. A cycle takes at most two entries. An opening can take a cycle of its own and one more while the next opening loads, a placeholder, filled or dead, splits a pair, a request holds its place for three cycles, and the pass start, the read latency and the write-back of the previous pass take four more. A merge pass has ``k = 16`` and ``r = 0``, so it takes at most ``(l + 17) / 2 + p + 28`` cycles plus its waits. The waits are the cycles in which the next list entry is a placeholder that its lane has not yet filled, those in which the strip generator holds the sweep (a final pass only), and those in which the request at the front of the queue waits for a full lane queue.
+
+A lane serves its requests in order, each after the job that it is doing. A continuation takes its lane, from taking the request to handing over the continuation, one cycle for each step, at most three for each halving or doubling since the side's last edge, at most eight for each record of a chain that it moves on to, and at most 20 cycles besides, of which up to 12 are the division of the sample. It waits besides in the cycles in which the ingest writes to the lane's SRAM, while the manager has not taken the lane's previous continuation, and while the next record of its chain has not arrived. The steps follow the curve, so a continuation has no fixed bound.
 
 Strip generator
 ---------------
@@ -204,7 +206,7 @@ Stripe sequence and configuration
 
 Software writes the next stripe's settings (``TOLERANCE``, ``BAND``, ``MAX_SHOT``, ``ORIGIN_X``) and then writes 1 to ``CTRL.COMMIT``. The register file copies the written set into a committed set, which stays unchanged until the core has loaded it. The core loads a committed set only between stripes. ``edge_in_ready`` stays low after reset and after each stripe's last record until a committed set has been loaded. Loading a set clears the commit, and a write to the settings after the commit changes only the set after it. A stripe therefore never runs with a half-written or reset set, and software may write the next set at any time during a stripe.
 
-A stripe runs from the first record after the load to its last record. After the last record the core sweeps the remaining bands, closes every trapezoid and sends the end record, and then sets ``STATUS.DONE``. The drain time after the last record is at most the sweep of the open bands plus 300 cycles. ``STATUS.DONE`` stays set for at least two ``clk`` cycles, so ``clk_axi`` samples it at least once. The next stripe's load follows within 8 ``clk`` cycles of the end record, or of the write that commits the set if that comes later, and ``edge_in_ready`` rises with it.
+A stripe runs from the first record after the load to its last record. After the last record the core sweeps the remaining bands, closes every trapezoid and sends the end record, and then sets ``STATUS.DONE``. The drain time after the last record has no fixed bound, because it follows the steps of the open sides and the shots of the trapezoids that close at the end. It is the time of the passes of the remaining bands (Active-edge manager, Pass time) and of the closing of the open trapezoids. ``STATUS.DONE`` stays set for at least two ``clk`` cycles, so ``clk_axi`` samples it at least once. The next stripe's load follows within 8 ``clk`` cycles of the end record, or of the write that commits the set if that comes later, and ``edge_in_ready`` rises with it.
 
 Capacity errors
 ---------------

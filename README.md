@@ -54,7 +54,7 @@ Open, and weaknesses found along the way:
 
 - The layout of main's RTL is not signed off. Run T's sign-off of `pspg` failed on 22 corner-spacing markers (1 on M2, 21 on M3) between nets that the ECO stage's held routing passes routed and nets whose wires were held, which the router's own reports of those passes did not show, and on `_294288_/Y` at 23.41 fF against 23.04 fF. Commit 648262a has the slew loop read capacitance, and commit 3f47d78 has the router's checker read each pass's saved database afresh and send the pass round again with the other net of each marker that pairs it with a routed net; on the clock session's first pass, the 10 pairs that it found were all sign-off's, and one more attempt left 1. The bare checker also reports markers that sign-off does not (1,086 in that pass's extent), so the pass acts only on such pairs, and a whole build with the check has not run. The hold-margin ECO's sign-off did not run on this layout. The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up.
 - Under main's band sampling a figure gains up to one band at its bottom, and shots of separate figures can overlap within one band below a bottom or a horizontal piece of one of them (the specification, Band sampling). Release 1.1 lost up to one band at the top and the bottom of a figure instead.
-- The pass and continuation figures of the specification (Active-edge manager, Pass time) were measured on the testbench's cases, not proven, and steps of 3 cycles in some final passes were not traced (the record Pass and continuation timing).
+- The pass and continuation bounds of the specification (Active-edge manager, Pass time) were counted by hand from the state machines and compared with eleven testbench runs, in which no pass and no continuation exceeded them (the record Pass and continuation timing, Bounds). They are not proven. The continuation bound's waits for a previous continuation and for a chain record never occurred in those runs, and the drain time is stated as its parts, without a fixed bound.
 - Under main's rules no continuation finds a side without a further edge, so the lanes' dead entries for continuations and the manager's handling of them in the list no longer run; the lanes' dead entries for dropped openings still do.
 - The testbench runs at `LANES = 4` only (the capacity cases are built for four lanes), and its shot check allows one band in y, which is 1,024 cu at `BAND = 6`, and does not check figures of one tag against each other.
 - Hold in release 1.1 is +6.9 ps at FF (run R), where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone, which would leave the worst paths (bank 3's write data and the stream input registers) about 1 ps above 0. The ECO's sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off. Release 1.0's hold is +1.4 ps.
