@@ -74,9 +74,12 @@ set_max_transition $eco_slew_limit [current_design]
 set slew_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
     # capacitance too: run T's first sign-off found one driver 0.37 fF over
-    # Liberty's 23.04 fF limit (_294288_, an OR gate's output), which this
-    # loop had not read
-    tee -quiet -variable slew_report {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+    # Liberty's 23.04 fF limit (_294288_, an OR gate's output). the report's
+    # -violators lists no capacitance violator at all (on run U's 5_eco_1
+    # extraction it listed none, where -max_count listed that pin at -0.48
+    # fF), so the worst pins of each check are listed and the violated ones
+    # taken
+    tee -quiet -variable slew_report {report_check_types -max_slew -max_capacitance -max_count 1000 -no_line_splits}
     set pins [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$)} $slew_report]
     set slow_nets {}
     foreach pin $pins {
