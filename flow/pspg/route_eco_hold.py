@@ -145,6 +145,95 @@ def hold(net):
     return wire, shapes
 
 
+# the router's checker reads special wiring for metal spacing but misses
+# corner spacing against it: run U's first timing pass left corner-spacing
+# markers between its nets and held nets that only a fresh check found, and
+# routing both nets of each again made new ones (8 nets, 12 markers). held
+# nets near the nets to route are therefore given back to the router as
+# regular wires of the FIXED type, which it keeps and checks as its own. all
+# of them at once did not fit the machine (23 GB in the first iteration
+# beside sign-off), so only those within NEAR of the new guides
+NEAR = 1000
+TYPE_BITS = 0xE0
+
+
+def raw_wire(wire):
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
+# the wire's own codes again, with every path of the given type
+def retype(net, wire_type):
+    wire = net.getWire()
+    before = raw_wire(wire)
+    offsets = [(wire.getData(index), wire.getData(index + 1), wire.getData(index + 2), wire.getData(index + 3))
+               for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == RECT_CODE]
+    codes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            codes.append(("path", decoder.getLayer()))
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            codes.append(("junction", decoder.getJunctionValue()))
+        elif opcode == odb.dbWireDecoder.SHORT:
+            codes.append(("short", decoder.getJunctionValue(), decoder.getLayer()))
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            codes.append(("vwire", decoder.getJunctionValue(), decoder.getLayer()))
+        elif opcode == odb.dbWireDecoder.RULE:
+            codes.append(("rule", decoder.getRule()))
+        elif opcode == odb.dbWireDecoder.POINT:
+            codes.append(("point", decoder.getPoint()[:2]))
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            codes.append(("point", decoder.getPoint_ext()[:3]))
+        elif opcode == odb.dbWireDecoder.VIA:
+            codes.append(("via", decoder.getVia()))
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            codes.append(("tech_via", decoder.getTechVia()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            codes.append(("rect", offsets.pop(0)))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            codes.append(("iterm", decoder.getITerm()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            codes.append(("bterm", decoder.getBTerm()))
+        else:
+            stop(f"{net.getName()}: wire code {opcode} that the retyping does not know")
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    index = 0
+    while index < len(codes):
+        code = codes[index]
+        rule = codes[index + 1][1:] if index + 1 < len(codes) and codes[index + 1][0] == "rule" else ()
+        if code[0] == "path":
+            encoder.newPath(code[1], wire_type, *rule)
+        elif code[0] == "junction":
+            encoder.newPath(code[1], wire_type, *rule)
+        elif code[0] == "short":
+            encoder.newPathShort(code[1], code[2], wire_type, *rule)
+        elif code[0] == "vwire":
+            encoder.newPathVirtualWire(code[1], code[2], wire_type, *rule)
+        elif code[0] == "point":
+            encoder.addPoint(*code[1])
+        elif code[0] == "via":
+            encoder.addVia(code[1])
+        elif code[0] == "tech_via":
+            encoder.addTechVia(code[1])
+        elif code[0] == "rect":
+            encoder.addRect(*code[1])
+        elif code[0] == "iterm":
+            encoder.addITerm(code[1])
+        elif code[0] == "bterm":
+            encoder.addBTerm(code[1])
+        index += 2 if rule else 1
+    encoder.end()
+    after = raw_wire(net.getWire())
+    if len(after) != len(before) or any(new[1] != old[1] or new[0] & ~TYPE_BITS != old[0] & ~TYPE_BITS
+                                        for new, old in zip(after, before)):
+        stop(f"{net.getName()}: the retyped wire differs from the wire beyond its type")
+
+
 # the database keeps the guides of the routing that made it, which no longer
 # reach the pins of a changed net (DRT-0218) and are cleared before each
 # global routing, and that routing's pin access points. the router writes
@@ -200,6 +289,12 @@ def nets_near(pin_name, distance):
     x2, y2 = box.xMax() + distance, box.yMax() + distance
     found = set()
     for name in held:
+        if name in fixed_nets:
+            wire_box = block.findNet(name).getWire().getBBox()
+            if wire_box is not None and wire_box.xMax() >= x1 and wire_box.xMin() <= x2 \
+                    and wire_box.yMax() >= y1 and wire_box.yMin() <= y2:
+                found.add(name)
+            continue
         for swire in block.findNet(name).getSWires():
             for shape in swire.getWires():
                 if shape.xMax() >= x1 and shape.xMin() <= x2 and shape.yMax() >= y1 and shape.yMin() <= y2:
@@ -229,6 +324,44 @@ for net in block.getNets():
 run(f"global_route -congestion_iterations $global_route_iterations -allow_congestion "
     f"-congestion_report_file {build_dir}/reports/{target_stage}_congestion.rpt")
 report(f"attempt {attempt}: global routing done ({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
+
+# the held nets with a shape within NEAR of a guide of a net to route, found
+# through a grid of the bloated guides
+GRID = 2000
+cells = {}
+for name in to_route:
+    for guide in block.findNet(name).getGuides():
+        box = guide.getBox()
+        x1, y1, x2, y2 = box.xMin() - NEAR, box.yMin() - NEAR, box.xMax() + NEAR, box.yMax() + NEAR
+        for column in range(x1 // GRID, x2 // GRID + 1):
+            for row in range(y1 // GRID, y2 // GRID + 1):
+                cells.setdefault((column, row), []).append((x1, y1, x2, y2))
+
+
+def near_guides(net):
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            sx1, sy1, sx2, sy2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+            for column in range(sx1 // GRID, sx2 // GRID + 1):
+                for row in range(sy1 // GRID, sy2 // GRID + 1):
+                    for x1, y1, x2, y2 in cells.get((column, row), ()):
+                        if sx2 >= x1 and sx1 <= x2 and sy2 >= y1 and sy1 <= y2:
+                            return True
+    return False
+
+
+fixed_nets = {name for name in held if near_guides(block.findNet(name))}
+fixed_raw = {}
+for name in sorted(fixed_nets):
+    net = block.findNet(name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire.destroy(swire)
+    net.clearSpecial()
+    held[name].attach(net)
+    retype(net, "FIXED")
+    fixed_raw[name] = raw_wire(net.getWire())
+report(f"attempt {attempt}: {len(fixed_nets)} held nets within {NEAR / 1000:g} um of the new guides as FIXED wires "
+       f"({time.time() - started:.0f} s, peak {peak_gb():.1f} GB)")
 
 # the router names a pin without access (DRT-1231) and a net that it broke
 # (DRT-0206) on standard output, which make sends to ROUTER_OUT
@@ -270,8 +403,17 @@ unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
 if unrouted:
     stop(f"{len(unrouted)} nets have no wire after detailed routing: {' '.join(unrouted[:10])}")
 
-# the held wires go back to their nets as they were
+# the held wires go back to their nets as they were: the FIXED ones,
+# unchanged by the router, to the ROUTED type, the others from the special
+# wiring
+for name in sorted(fixed_nets):
+    net = block.findNet(name)
+    if net.getWire() is None or raw_wire(net.getWire()) != fixed_raw[name]:
+        stop(f"the router changed the FIXED wire of {name}")
+    retype(net, "ROUTED")
 for name, wire in held.items():
+    if name in fixed_nets:
+        continue
     net = block.findNet(name)
     for swire in list(net.getSWires()):
         odb.dbSWire.destroy(swire)
