@@ -5,7 +5,7 @@ Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 
 
 The hand-off is release 1.1: release 1.0's final database with the hold-margin ECO on it (section Hold-margin ECO). The figures below come from run R, its release run: ``make signoff`` from a clean checkout of commit 683aa22, which took the frozen RTL (commit 59591f2) to release 1.0's final database, built the ECO's database on it and the hand-off views from that, and signed off both (the run record Run R: the release run of release 1.1). Sign-off's verdict on the ECO's database is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.1). Each figure names its run, and a figure of release 1.0 says so.
 
-Release 1.1's function is that of the specification and interface at commit 683aa22. The RTL that follows it (commit 5277004) mends three faults that change the shot stream of some figures and the time for which ``STATUS.DONE`` is set (the design review, cases 21 to 23), and its layout is not yet signed off (the run records Run S: the first layout of the band-topology RTL, and Run T: the clock edits and held routing of the ECO stage on run S's layout, whose sign-off failed on 22 corner-spacing markers and one capacitance pin), so it is no hand-off. With release 1.1, a figure whose boundary turns inside one band, and a chain whose records join on a band boundary, can give wrong shots, and software that commits the next set early must not wait for ``irq`` at the end of each stripe but read ``STATUS`` or count end records.
+Release 1.1's function is that of the specification and interface at commit 683aa22. The RTL that follows it (commit 5277004) mends three faults that change the shot stream of some figures and the time for which ``STATUS.DONE`` is set (the design review, cases 21 to 23), and its layout is not yet signed off (the run records Run S: the first layout of the band-topology RTL, and Run U: the ECO stage with the router's checker after each held pass, on run S's layout, whose sign-off ended open on 5 corner-spacing markers and one capacitance pin), so it is no hand-off. With release 1.1, a figure whose boundary turns inside one band, and a chain whose records join on a band boundary, can give wrong shots, and software that commits the next set early must not wait for ``irq`` at the end of each stripe but read ``STATUS`` or count end records.
 
 Placement and pins
 ------------------

@@ -58,6 +58,7 @@ S      5277004         routed, extracted          -63.8        not read   +2.2  
 S      5277004         ECO, before its routing    +5.6         not read   +2.3       0           not run   4      169,879      2026-12-26-run-s.rst
 T      5277004         ECO clock rounds (est.)    -47.9        not read   -8.3       0           0         4      169,879      2026-12-27-run-t.rst
 T      5277004         final, sign-off            +5.9         0.0        +1.3       0           22 (#)    4      169,865      2026-12-27-run-t.rst
+U      5277004         final, sign-off            +5.9         0.0        +1.2       0           5 (#)     4      169,865      2026-12-27-run-u.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
 Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).
@@ -73,6 +74,8 @@ Run R, the release run of release 1.1 (``make signoff THREADS=12`` from a clean 
 Run S, the first layout of the RTL of commit 5277004 (``make gds THREADS=12``): synthesis to the clock tree 22 minutes, global routing with its repairs 2 h 1 min (run R 40 minutes), most of it in the hold repair of the paths into lane 0's SRAM, detailed routing 52 minutes at a peak of 40.1 GB (7 iterations), and the ECO stage killed by the OOM killer at 49 GB in its in-place routing pass on 8 threads. Its cell count is Yosys's, where the rows before give sign-off's.
 
 Run T, the ECO stage of run S's layout rebuilt with the clock session and held routing (``make final THREADS=12`` from run S's routed database, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``): the clock session's two rounds with their routing and extraction 22 minutes, the two rounds of the timing sessions 44 minutes, every routing pass 1 to 5 minutes at 5.4 to 9.5 GB on 8 threads. Its sign-off of ``pspg`` ended SIGNOFF FAIL on routing and drc (22 corner-spacing markers between nets of the held passes and held nets, marked (#) above) and electrical (one driver 0.37 fF over its capacitance limit); the clock report passed. The first row's hold figure is the clock session's estimate before the timing sessions' repairs.
+
+Run U, the ECO stage with the router's checker after each held pass on run S's routed database (``make final THREADS=12`` at commit 3f47d78, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``): the clock session's passes ended with no corner-spacing pair, and the first timing pass kept 5 after its four attempts. Both sign-off runs ended open on routing and drc (those 5 markers, marked (#) above, and a sixth from the hold-margin ECO's pass on its database) and on electrical (the same capacitance pin as run T's).
 
 The record Pass and continuation timing (``2026-12-26-pass-timing.rst``) measures the RTL of commit 5277004 in simulation and compares it with the specification's pass and continuation bounds. It is not a layout run.
 

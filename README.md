@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of release 1.1 (run R), with every macro outlined by role: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, and run T rebuilt the ECO stage on it (the run records [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst) and [Run T: the clock edits and held routing of the ECO stage on run S's layout](runs/2026-12-27-run-t.rst)). The ECO stage now has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held. On run T's final database the clock report passes (`clk` skew 56.7 ps and insertion delay 344.2 ps at SS, every SRAM lead in its window), setup is +5.9 ps and hold +1.3 ps, but `signoff run signoff/pspg.toml` ended SIGNOFF FAIL on 22 corner-spacing markers between nets of the held routing passes and held nets (routing and drc) and on one driver 0.37 fF over its capacitance limit (electrical); all 25 other checks passed. Commits 648262a and 3f47d78 mend both in the flow; no database built with them has been signed off. Neither configuration is signed off on main's RTL. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
+**Main carries newer RTL whose layout is not signed off.** Commit 5277004 mends three faults of release 1.1, found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation, and run T rebuilt the ECO stage on it (the run records [Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst) and [Run T: the clock edits and held routing of the ECO stage on run S's layout](runs/2026-12-27-run-t.rst)). The ECO stage now has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held. On run U's final database (the ECO stage of commit 3f47d78, [Run U: the ECO stage with the router's checker after each held pass, on run S's layout](runs/2026-12-27-run-u.rst)) the clock report passes (`clk` skew 56.7 ps and insertion delay 344.2 ps at SS, every SRAM lead in its window), setup is +5.9 ps and hold +1.2 ps, and both sign-off runs ended SIGNOFF OPEN: 5 corner-spacing markers between nets of the ECO stage's first timing pass and held nets (routing and drc; 6 on the hold-margin database), and `_294288_/Y` at 23.41 fF against 23.04 fF (electrical). Every other check passed (25 of 28 on `pspg`, 26 of 29 on `pspg_hold_margin`). Commit f4f791f mends the capacitance read, and commit abdd54a gives the router the held nets near each pass's new guides as FIXED wires, which it checks as its own; each was tried by hand, and no database built with them has been signed off. Neither configuration is signed off on main's RTL. The hand-off stays release 1.1, whose function is that of the specification at commit 683aa22.
 
 **Release 1.1 is commit 683aa22, and it is signed off: SIGNOFF PASS on both configurations.** Run R, the release run, is `make signoff THREADS=12` in a fresh clone of that commit with an empty build folder (the run record [Run R: the release run of release 1.1](runs/2026-12-26-run-r.rst); the release note [Pegmatite-SPG release 1.1](doc/release_1_1.rst)). In 5 h 2 min it took the frozen RTL (commit 59591f2, die 304.56 x 203.04 um, 61,838 um2, core 300.24 x 198.72 um at 54.07%) to release 1.0's final database and stream, bit for bit those of run P, and signed them off (`SIGNOFF PASS pspg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`). Beside that sign-off it built the hold-margin ECO on that database, and then signed off the ECO's database on its own configuration (`SIGNOFF PASS pspg_hold_margin: 30 passed; not applicable: antenna, rebuilt, levels, faults`), with the hand-off views built from it. Every one of the project's own checks passed on both databases, with its fault tests. `signoff/pending` is empty.
 
@@ -48,17 +48,17 @@ The table is release 1.1's. Timing is at the SS corner with 5% derating and the 
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` holds three rows, the routing, drc and electrical failures of main's layout in run T.
+Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants). `signoff/pending` holds three rows, the routing, drc and electrical failures of main's layout in run U.
 
 Open, and weaknesses found along the way:
 
-- The layout of main's RTL is not signed off. Run T's sign-off of `pspg` failed on 22 corner-spacing markers (1 on M2, 21 on M3) between nets that the ECO stage's held routing passes routed and nets whose wires were held, which the router's own reports of those passes did not show, and on `_294288_/Y` at 23.41 fF against 23.04 fF. Commit 648262a has the slew loop read capacitance, and commit 3f47d78 has the router's checker read each pass's saved database afresh and send the pass round again with the other net of each marker that pairs it with a routed net; on the clock session's first pass, the 10 pairs that it found were all sign-off's, and one more attempt left 1. The bare checker also reports markers that sign-off does not (1,086 in that pass's extent), so the pass acts only on such pairs, and a whole build with the check has not run. The hold-margin ECO's sign-off did not run on this layout. The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up.
+- The layout of main's RTL is not signed off (run U). Its 5 corner-spacing markers are corner to corner, 18 nm where the rule asks 20 nm, between nets that the ECO stage's first timing pass routed and nets whose wires it held as special wiring. The router's checker misses corner spacing against special wiring (with one net held so, the checker lost one of its three markers), and the check after each pass (commit 3f47d78) took the clock session's passes to 0 pairs but left the timing pass at 5 after four attempts (11, 7, 2, 5); routing both nets of each pair again made 12 new ones. Commit abdd54a gives the router every held net within 1 um of the new guides as a FIXED wire (5,371 nets for 20 in the trial: 264 router violations to 0, no corner-spacing marker on the fresh check, 14 min at 17.0 GB on 8 threads, against about 4 min for a pass with all nets held as special wiring); holding all nets so ran out of memory. The capacitance pin was missed because `report_check_types -violators` lists no capacitance violator; commit f4f791f reads the worst 1,000 pins instead. No build has run with either change. The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up.
 - Under main's band sampling a figure gains up to one band at its bottom, and shots of separate figures can overlap within one band below a bottom or a horizontal piece of one of them (the specification, Band sampling). Release 1.1 lost up to one band at the top and the bottom of a figure instead.
 - The pass and continuation bounds of the specification (Active-edge manager, Pass time) were counted by hand from the state machines and compared with eleven testbench runs, in which no pass and no continuation exceeded them (the record Pass and continuation timing, Bounds). They are not proven. The continuation bound's waits for a previous continuation and for a chain record never occurred in those runs, and the drain time is stated as its parts, without a fixed bound.
 - Under main's rules no continuation finds a side without a further edge, so the lanes' dead entries for continuations and the manager's handling of them in the list no longer run; the lanes' dead entries for dropped openings still do.
 - The testbench runs at `LANES = 4` only (the capacity cases are built for four lanes), and its shot check allows one band in y, which is 1,024 cu at `BAND = 6`, and does not check figures of one tag against each other.
 - Hold in release 1.1 is +6.9 ps at FF (run R), where the sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing at the top than alone, which would leave the worst paths (bank 3's write data and the stream input registers) about 1 ps above 0. The ECO's sessions hold 7 ps on their own extraction, which read the release database 0.2 ps below sign-off. Release 1.0's hold is +1.4 ps.
-- Main's ECO stage routes every change with the other wires held (run T: 12 to 63 nets a pass, 1 to 5 minutes at 5.4 to 9.5 GB on 8 threads). Release 1.1's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, 49 GB at a fifth in run S, the first build that needed it, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
+- Main's ECO stage routes every change with the other wires held (run U: 12 to 74 nets a pass, 1 to 5 minutes at 5.3 to 9.7 GB on 8 threads, each followed by a check of 1 to 2 minutes at up to 23 GB), with the held nets near the new guides as FIXED wires since commit abdd54a, which makes a pass slower and larger (the trial above). Release 1.1's ECO stage routes its changes in place, and that pass did not fit the machine: 41.1 GB on 8 threads a fifth into its first iteration after run P, 49 GB at a fifth in run S, the first build that needed it, and twice in run O it broke `clk_axi`'s port net (DRT-0206), whose cause was not found (the run record Run Q gives what the database shows). The release's stage needed no routing in run P and stays as released, so its retry of such a pass has never run. The hold-margin ECO routes its nets with every other wire held as fixed wiring instead: its 15 nets took 141 s at a peak of 5.3 GB on 4 threads, and its retry ran once, in run Q, on a pass that ended with a marker (the router held to two iterations) and routed clean at the second attempt. Its branches for a pin without access (DRT-1231) and a broken net (DRT-0206) have not run. The router's memory follows the nets that it routes: 286 nets spread over the die took about 27 GB on 4 and on 8 threads.
 - Power is 162.2 mW at TT against the plan's estimate of 100 mW. The macros draw 118.9 mW of it on sign-off's count, which puts the specification's 54 mW of SRAM power on top of their own Liberty power; the clock tree draws 20.1 mW and the registers 17.8 mW. Clock gates on the ingest's wide, rarely loaded registers would save about 2.2 mW (the run record Run L), and no RTL change was made for it.
 - The workload passes at 0.9516 shots a cycle, 28 cycles inside the 0.95 bound over 16,814 cycles, so the margin is thin.
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
