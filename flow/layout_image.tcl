@@ -42,5 +42,14 @@ add_label -position {6 6} -anchor "left center" -color white -size 9 [format "di
 # save_image writes nothing unless it is given the area
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Nets/*" visible false
-save_image -area [list 0 0 $width $height] -width 640 $build_dir/$::env(STAGE).png
+# IMAGE_NETS=1 keeps the routed signal and clock nets in view, without the
+# supply grid, at twice the width, for the run records
+# (build/pspg/STAGE_nets.png); make's pictures leave every net out
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS)} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -area [list 0 0 $width $height] -width 1280 $build_dir/$::env(STAGE)_nets.png
+} else {
+    gui::set_display_controls "Nets/*" visible false
+    save_image -area [list 0 0 $width $height] -width 640 $build_dir/$::env(STAGE).png
+}
