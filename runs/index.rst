@@ -59,6 +59,8 @@ S      5277004         ECO, before its routing    +5.6         not read   +2.3  
 T      5277004         ECO clock rounds (est.)    -47.9        not read   -8.3       0           0         4      169,879      2026-12-27-run-t.rst
 T      5277004         final, sign-off            +5.9         0.0        +1.3       0           22 (#)    4      169,865      2026-12-27-run-t.rst
 U      5277004         final, sign-off            +5.9         0.0        +1.2       0           5 (#)     4      169,865      2026-12-27-run-u.rst
+V      5277004         final, sign-off            +5.9         0.0        +0.6       0           0         4      169,865      2026-12-27-run-v.rst
+V      5277004         hold ECO, sign-off         +5.9         0.0        +6.8       0           0         4      169,865      2026-12-27-run-v.rst
 =====  ==============  =========================  ===========  =========  =========  ==========  ========  =====  ===========  =========================================
 
 Standard-cell area after placement: run A 31,622 um2 (55.07%), run B 31,579 um2 (54.99%), run C 54.94% of the core with the macros. Design area as the flow reports it (cells and macros): run E 33,179 um2 after the clock tree and 33,202 um2 after global routing (57% of the core), run F 32,638 um2 and run G 32,880 um2 after placement (55%).
@@ -76,6 +78,8 @@ Run S, the first layout of the RTL of commit 5277004 (``make gds THREADS=12``): 
 Run T, the ECO stage of run S's layout rebuilt with the clock session and held routing (``make final THREADS=12`` from run S's routed database, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``): the clock session's two rounds with their routing and extraction 22 minutes, the two rounds of the timing sessions 44 minutes, every routing pass 1 to 5 minutes at 5.4 to 9.5 GB on 8 threads. Its sign-off of ``pspg`` ended SIGNOFF FAIL on routing and drc (22 corner-spacing markers between nets of the held passes and held nets, marked (#) above) and electrical (one driver 0.37 fF over its capacitance limit); the clock report passed. The first row's hold figure is the clock session's estimate before the timing sessions' repairs.
 
 Run U, the ECO stage with the router's checker after each held pass on run S's routed database (``make final THREADS=12`` at commit 3f47d78, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``): the clock session's passes ended with no corner-spacing pair, and the first timing pass kept 5 after its four attempts. Both sign-off runs ended open on routing and drc (those 5 markers, marked (#) above, and a sixth from the hold-margin ECO's pass on its database) and on electrical (the same capacitance pin as run T's).
+
+Run V, the ECO stage with the held nets near each pass's new guides given to the router as FIXED wires and the capacitance read mended, on run S's routed database (``make final THREADS=12`` at commit 5cebeaf, then ``make gds hold-gds`` and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``): every held pass routed in one attempt with no marker, the passes took 10 to 22 minutes at 14.1 to 30.0 GB, and both sign-off runs ended SIGNOFF PASS. This is the layout of release 1.2.
 
 The record Pass and continuation timing (``2026-12-26-pass-timing.rst``) measures the RTL of commit 5277004 in simulation and compares it with the specification's pass and continuation bounds. It is not a layout run.
 
