@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Cases 21 to 23 are faults of release 1.1, worked through the changed rules in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow check that covers it, with its state in run P, the release run of release 1.0 (cases 21 to 23: on main's RTL, whose layout is not signed off). Testbench runs are judged in the sign-off run on run P, on the RTL and, in gate simulation, on the synthesized and routed netlists. Flow checks are those of run P on its final database and extracted SPEF.
+The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Cases 21 to 23 are faults of release 1.1, worked through the changed rules in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow check that covers it, with its state in run P, the release run of release 1.0 (cases 21 to 23: in run V, the sign-off of release 1.2, whose bench and gate simulation ran the same runs on its RTL and on its synthesized and routed netlists). Testbench runs are judged in the sign-off run on run P, on the RTL and, in gate simulation, on the synthesized and routed netlists. Flow checks are those of run P on its final database and extracted SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +116,14 @@ The plan of Pegmatite-SPG was reviewed against its requirements before the desig
      - A figure whose boundary turns inside one band: a U at x 1000-1400 whose prongs end and start inside band 101 beside a rectangle at 2000-2200 leaves the band with edges at 1000 (+1), 2000 (-1) and 2200 (+1), which pair the U with the rectangle; a comb whose middle prong ends where its outer prongs start leaves a band with no edge.
      - high
      - Both ends of a side round down to the next boundary, so both ends of every horizontal piece meet at one boundary and each band pairs as the figure's cross-section at its top. A side that ends inside a band closes with a chord to its end point, and a crossed strip bottom closes to a point (Band sampling, Edge rule, Strip generator).
-     - ``topology`` (these two cases and generated combs, frames and holes), model self-test and the shot check against the figures; pass on the RTL in CI's function step at commit f67cde7, not yet in gate simulation
+     - ``topology`` (these two cases and generated combs, frames and holes), model self-test and the shot check against the figures; the run passes in sign-off on run V, on the RTL and in gate simulation, and the self-test and the shot check pass in ``make check``
    * - 22
      - A horizontal piece between two records of one chain on a band boundary: the lower record's first segment starts on the boundary and is taken as spanning the band, so a run of up to 16 bands is aimed from the upper record's x.
      - high
      - A segment that starts a chain's later record on the boundary gives a chord of one band (Edge rule).
-     - ``topology`` (the jog both ways, after a short and a straight first segment), model self-test; pass on the RTL at commit f67cde7, not yet in gate simulation
+     - ``topology`` (the jog both ways, after a short and a straight first segment), model self-test; the run passes in sign-off on run V, on the RTL and in gate simulation, and the self-test in ``make check``
    * - 23
      - ``STATUS.DONE`` lasts one ``clk`` cycle when a committed set waits at a stripe end, and ``irq``, registered on ``clk_axi``, misses it at about one end in three.
      - low
      - A waiting set is not loaded in the first cycle of DONE, so DONE spans a ``clk_axi`` edge (Stripe sequence and configuration).
-     - ``done_irq``, passes on the RTL at commit f67cde7, not yet in gate simulation
+     - ``done_irq``, passes in sign-off on run V, on the RTL and in gate simulation

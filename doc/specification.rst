@@ -394,7 +394,7 @@ The ECO runs one session a mode, scan shift first and the functional mode second
 
 The nets that the edits left without a wire are routed in a session of their own, with every other routed net held: its shapes become special wiring of its own net, which the global and detailed routers read as fixed, and its wire is detached and kept in the block until routing ends, when it is attached again unchanged. Detailed routing of the whole database in place, as the release's ECO stage does, loads every routed net into every routing clip, and it reached 41 GB on 8 threads a fifth into its first iteration (the run record Run O). Held this way, the 15 nets of the ECO routed in 141 s at a peak of 5.3 GB on 4 threads (run Q). The router's memory grows with the nets that it routes and with its threads, so the pass runs on 4 threads (``ECO_ROUTE_THREADS``). A routing attempt that ends with router markers releases every held net that a marker names, and one that stops on a pin without access (DRT-1231) releases the held nets within 1 um of that pin. The session then starts again, with the released nets routed from new guides with the others, up to ``eco_route_attempts`` attempts; a second global routing within one session missed the pins of a net that had been held. A net that the router broke (DRT-0206) is one that it routes, and the next attempt routes it afresh. A pass that still ends with markers is kept, and sign-off's routing check judges it.
 
-The detailed router reads special wiring for metal spacing but misses corner spacing against it, so a held pass can leave corner-to-corner errors of 18 nm where the rule asks 20 nm between a net that it routed and a held net, which its own report does not show (run U: 5 such markers after the main ECO stage's first timing pass). Every held net with a shape within 1 um of a guide of a net to route is therefore given back to the detailed router as a regular wire of the FIXED type, which it keeps and checks as its own, and the session stops if the router changed such a wire. In a trial on run U's database, 20 nets with 5,371 such neighbours routed with 264 router violations after the first iteration and none after the sixth, in 25 minutes at 16.1 GB on 4 threads, and a fresh check found no corner-spacing error on them. Holding every net that way did not fit the machine. After each pass of the main ECO stage the router's checker reads the saved database afresh, and a marker between a routed net and another net sends the pass round again with that net routed too, up to four attempts, the last of which only reports.
+The detailed router reads special wiring for metal spacing but misses corner spacing against it, so a held pass can leave corner-to-corner errors of 18 nm where the rule asks 20 nm between a net that it routed and a held net, which its own report does not show (run U: 5 such markers after the main ECO stage's first timing pass). Every held net with a shape within 1 um of a guide of a net to route is therefore given back to the detailed router as a regular wire of the FIXED type, which it keeps and checks as its own, and the session stops if the router changed such a wire. In a trial on run U's database, 20 nets with 5,371 such neighbours routed with 264 router violations after the first iteration and none after the sixth, in 25 minutes at 16.1 GB on 4 threads, and a fresh check found no corner-spacing error on them. In run V every held pass of both ECOs routed so in one attempt with no router marker (the main stage's fresh checks found no pair; the hold-margin ECO's pass has no such check after it), in 10 to 22 minutes at 14.1 to 30.0 GB (the largest, 63 nets with 16,639 FIXED neighbours, on 8 threads), and sign-off found no corner-spacing error. Holding every net that way did not fit the machine. After each pass of the main ECO stage the router's checker reads the saved database afresh, and a marker between a routed net and another net sends the pass round again with that net routed too, up to four attempts, the last of which only reports.
 
 Timing budgets
 --------------

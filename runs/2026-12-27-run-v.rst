@@ -79,7 +79,7 @@ On the ECO's database, beside the second sign-off: the same checks passed, each 
 What changed against run U
 --------------------------
 
-* Corner spacing: no held pass left a marker. Each pass routed in one attempt with 0 router markers, and the fresh check after it found no pair of a routed net with another, where run U's first timing pass ended with 5 pairs after four attempts. The price is time and memory: the clock session's first pass took 22 minutes at 30.0 GB on 8 threads (run U: three attempts of about 5 minutes at 9.7 GB), and the hold-margin ECO's pass 20 minutes at 14.1 GB on 4 threads (run U: 3.5 minutes at 5.0 GB). The router still reads the other held nets as special wiring.
+* Corner spacing: no held pass left a marker. Each pass routed in one attempt with 0 router markers, the fresh check after each pass of the main ECO stage found no pair of a routed net with another (the hold-margin ECO's pass has no such check), and sign-off's routing and drc checks found no marker on either database, where run U's first timing pass ended with 5 pairs after four attempts. The price is time and memory: the clock session's first pass took 22 minutes at 30.0 GB on 8 threads (run U: three attempts of about 5 minutes at 9.7 GB), and the hold-margin ECO's pass 20 minutes at 14.1 GB on 4 threads (run U: 3.5 minutes at 5.0 GB). The router still reads the other held nets as special wiring.
 * Capacitance: the slew loop saw 71, 15 and 2 pins over a limit in its three rounds and left none; in the final database ``_294288_/Y`` drives only a new buffer (``eco_slew_buffer_114792``, BUFx4), which takes its former load. The worst capacitance after the stage, read by hand at SS, was 19.43 fF on ``_294447_/Y``; sign-off's electrical check passed.
 * Setup and hold at the end of the stage are as in run U (+5.6 and +1.0 ps; sign-off +5.9 and +0.6 ps at FF).
 
