@@ -1,7 +1,7 @@
 Pegmatite-SPG release 1.2
 =========================
 
-Release 1.2 of Pegmatite-SPG is the layout of the RTL of commit 5277004, built by the flow of commit 5cebeaf and signed off in run V (the run record Run V: the band-topology RTL signed off, with FIXED neighbours in every held pass). The commit that carries this note holds the same RTL, constraints and flow scripts, except the picture script, which gained a switch for the run record's picture; it adds the run record, this note and the documents. Against release 1.1 it changes the function in three places, which the specification, the reference model, the RTL and the testbench changed together (the design review, cases 21 to 23):
+Release 1.2 of Pegmatite-SPG is the layout of the RTL of commit 5277004, built by the flow of commit 5cebeaf and signed off in run V (the run record Run V: the band-topology RTL signed off, with FIXED neighbours in every held pass). Release 1.2 is commit acc5552, the commit that added this note. It holds the RTL, constraints and flow scripts of commit 5cebeaf, except the picture script, which gained a switch for the run record's picture; it adds the run record, this note and the documents. Against release 1.1 it changes the function in three places, which the specification, the reference model, the RTL and the testbench changed together (the design review, cases 21 to 23):
 
 - A figure whose boundary turns inside a band now gets the shots of its cross-section at each band's top boundary; release 1.1 could give shots outside the figure or lose a band (Pegmatite-SPG specification, Band sampling and Edge rule).
 - A jog of a chain on a band boundary gives a chord of one band instead of a slanted run (the same sections).
