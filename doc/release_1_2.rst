@@ -14,7 +14,7 @@ How it was built
 
 Run S took the RTL through synthesis, the floorplan (unchanged scripts, the same outline and pins as release 1.1), placement, the clock tree, global routing and detailed routing (0 violations). Run V then ran, in the same build folder, with ``THREADS=12``: ``make final`` (the ECO stage: a clock session with two rounds, two rounds of timing sessions on extracted wires, every routing pass with the other wires held and the held nets near its new guides given to the router as FIXED wires), ``make gds hold-gds`` (the final stream and the hold-margin ECO with its stream) and ``make signoff SIGNOFF_FLAGS=--record``, which found those results up to date, signed off the final database on ``signoff/pspg.toml`` with the project's own checks beside it, and then the ECO's database on ``signoff/pspg_hold_margin.toml`` with the hand-off views and the own checks beside it. make kept run S's stages because the sums of their inputs had not changed.
 
-This release has had no release run from a clean checkout, unlike releases 1.0 and 1.1, so it is not shown that the committed files rebuild its databases bit for bit. A second build of the ECO stage alone, from a copy of the routed database in a fresh clone, gave the same databases bit for bit through its first round of timing sessions; the rest of that build had not ended when this note was written. The MD5 sums of run V's databases are in its record.
+This release has had no release run from a clean checkout, unlike releases 1.0 and 1.1, so it is not shown that the committed files rebuild its databases bit for bit. A second build of the ECO stage alone, from a copy of the routed database in a fresh clone, gave the same final database bit for bit. The MD5 sums of run V's databases are in its record.
 
 Verdict
 -------

@@ -47,7 +47,7 @@ beside it: views and own checks          70 min       17:50 to 19:00, when make 
 Final database
 --------------
 
-The MD5 sums of the databases: routed (run S's, kept) 53a71e2356b5e4e663dc47ca7eb213c3, final 4e499f00e8570f5664301eb799f0d776, the hold-margin ECO's 9163fa1050df01948c5c86c320578b4b. A second build of the ECO stage, ``make final THREADS=12`` in a fresh clone of commit ccf971a whose build folder held a copy of the stages up to the routed database (from 19:17, beside CI), gave the same databases bit for bit after the clock session's two rounds (``5_clock_1``, ``5_clock``) and after the first round of timing sessions with its routing (``5_eco_1``); its second round and final stage were still running when this record was written, so the final database's rebuild is not shown here. The stages from synthesis to the routed database and the hold-margin ECO were not built again.
+The MD5 sums of the databases: routed (run S's, kept) 53a71e2356b5e4e663dc47ca7eb213c3, final 4e499f00e8570f5664301eb799f0d776, the hold-margin ECO's 9163fa1050df01948c5c86c320578b4b. A second build of the ECO stage, ``make final THREADS=12`` in a fresh clone of commit ccf971a whose build folder held a copy of the stages up to the routed database (19:17 to 21:23, beside CI), gave the same databases bit for bit after the clock session's two rounds (``5_clock_1``, ``5_clock``), after each round of timing sessions with its routing (``5_eco_1``, ``5_eco``) and at the end (``6_final``, MD5 4e499f00e8570f5664301eb799f0d776). The stages from synthesis to the routed database and the hold-margin ECO were not built again.
 
 The final stage's own report: setup +5.6 ps, hold +1.0 ps, design area 34,399 um2 (58%). The clock report (the own checks beside the first sign-off) passes: ``clk`` skew 56.5 ps and insertion delay 343.9 ps at SS (limits 80 and 350 ps), 54.5 and 223.2 ps at FF; ``clk_axi`` 10.4 ps and 309.4 ps at SS; every SRAM clock pin inside its window.
 

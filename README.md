@@ -52,7 +52,7 @@ Closed: the specification, interface and design review; the reference model (31 
 
 Open, and weaknesses found along the way:
 
-- Release 1.2 has had no release run: run V kept run S's stages up to the routed database and built the ECO stage, the hold-margin ECO and both sign-off runs in the same build folder, so a clean checkout is not shown to give the same databases bit for bit (releases 1.0 and 1.1 did, at 12 threads). A second build of the ECO stage alone, from a copy of the routed database in a fresh clone, gave the same databases bit for bit through its first round of timing sessions; the rest of that build had not ended when this was written (run V's record). A clean `make signoff THREADS=12` would take about 6 hours: run S's global routing took 2 h 1 min and its detailed routing 52 minutes at 40.1 GB, and run V's ECO stage 1 h 54 min.
+- Release 1.2 has had no release run: run V kept run S's stages up to the routed database and built the ECO stage, the hold-margin ECO and both sign-off runs in the same build folder, so a clean checkout is not shown to give the same databases bit for bit (releases 1.0 and 1.1 did, at 12 threads). A second build of the ECO stage alone, from a copy of the routed database in a fresh clone, gave the same final database bit for bit (run V's record). A clean `make signoff THREADS=12` would take about 6 hours: run S's global routing took 2 h 1 min and its detailed routing 52 minutes at 40.1 GB, and run V's ECO stage 1 h 54 min.
 - The ECO stage's held passes give the router the held nets within 1 um of the new guides as FIXED wires, which mended the corner-spacing markers of runs T and U (18 nm where the rule asks 20 nm, which the router's checker misses against special wiring), but makes each pass slower and larger: in run V one attempt each, 10 to 22 minutes at 14.1 to 30.0 GB (63 nets with 16,639 FIXED neighbours at 30.0 GB on 8 threads), where run U's passes took 1 to 5 minutes at 5 to 10 GB. Holding every net so does not fit the machine. A pass with more nets than the clock session's first may not fit beside other work.
 - The clock tree still comes out of the clock-tree and routing stages with the faults that the ECO's clock session mends (run S: lane 0's feed 182 um for 54 um, a branch net 161 um for 49 um, `clk` at 119.1 ps of skew), and the global-route stage still loses setup in its own legalization (+9.2 to -46.6 ps in run S), which the ECO stage's threshold swaps make up. The layout carries 9,019 hold buffers (2.87% of the standard-cell area; release 1.1: 5,315, 1.72%). Run S's global-route stage spent most of its 2 h 1 min in the hold repair of the paths into lane 0's SRAM; where the added buffers stand was not counted.
 - The capacitance pin of runs T and U was missed by the ECO's slew loop because `report_check_types -violators` lists no capacitance violator in this OpenSTA; since commit f4f791f the loop reads the worst 1,000 pins of each check. A design with more than 1,000 pins over a limit would need more than one round for them.
