@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Cases 21 to 23 are faults of release 1.1, worked through the changed rules in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow check that covers it, with its state in run P, the release run of release 1.0 (cases 21 to 23: in run V, the sign-off of release 1.2, whose bench and gate simulation ran the same runs on its RTL and on its synthesized and routed netlists). Testbench runs are judged in the sign-off run on run P, on the RTL and, in gate simulation, on the synthesized and routed netlists. Flow checks are those of run P on its final database and extracted SPEF.
+The plan of Pegmatite-SPG was reviewed against its requirements before the design work, by working concrete cases through it. A second reading of the plan added cases 16 to 20. Cases 21 to 23 are faults of release 1.1, worked through the changed rules in the same way. Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or flow check that covers it, with its state in run P, the release run of release 1.0 (cases 21 to 23: in run V, the sign-off checks on release 1.2, whose bench and gate simulation ran the same runs on its RTL and on its synthesized and routed netlists). Testbench runs are judged in the sign-off run on run P, on the RTL and, in gate simulation, on the synthesized and routed netlists. Flow checks are those of run P on its final database and extracted SPEF.
 
 .. list-table::
    :header-rows: 1

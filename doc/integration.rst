@@ -3,7 +3,7 @@ Pegmatite-SPG integration notes
 
 Pegmatite-SPG is delivered as a hardened, flat ASAP7 block with a die of 304.56 by 203.04 um (runs R and V). The ASIC carries eight copies, one for each writing stripe. Each copy has separate streams and a separate register bus, and the copies are not connected to each other. The function is defined in the Pegmatite-SPG specification, and the ports and registers in the Pegmatite-SPG interface.
 
-The hand-off is release 1.2: the final database of the RTL of commit 5277004 with the hold-margin ECO on it (section Hold-margin ECO). The figures below come from run V, which built the ECO stage and the hold-margin ECO on run S's routed database, wrote the hand-off views from the ECO's database and signed off both databases (the run records Run S: the first layout of the band-topology RTL, and Run V: the band-topology RTL signed off, with FIXED neighbours in every held pass). Sign-off's verdict on both is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.2). Release 1.2 has had no release run from a clean checkout. Each figure names its run; the figures of run R are release 1.1's.
+The hand-off is release 1.2: the final database of the RTL of commit 5277004 with the hold-margin ECO on it (section Hold-margin ECO). The figures below come from run V, which built the ECO stage and the hold-margin ECO on run S's routed database, wrote the hand-off views from the ECO's database and ran sign-off on both databases (the run records Run S: the first layout of the band-topology RTL, and Run V: the band-topology RTL through the sign-off checks, with FIXED neighbours in every held pass). Sign-off's verdict on both is SIGNOFF PASS, with ``signoff/pending`` empty (Pegmatite-SPG release 1.2). Release 1.2 is nevertheless not signed off: both configurations passed every sign-off check on databases built in one build folder from run S's stages, and the run from a clean checkout that signs a design off (``make signoff`` with an empty build folder) has not been made. Each figure names its run; the figures of run R are release 1.1's.
 
 Release 1.2's function is that of the specification and interface at commit acc5552. Release 1.1 (commit 683aa22, signed off in run R) has three faults that release 1.2 mends, which change the shot stream of some figures and the time for which ``STATUS.DONE`` is set (the design review, cases 21 to 23). With release 1.1, a figure whose boundary turns inside one band, and a chain whose records join on a band boundary, can give wrong shots, and software that commits the next set early must not wait for ``irq`` at the end of each stripe but read ``STATUS`` or count end records. With release 1.2 a figure can gain up to one band at its bottom (Pegmatite-SPG specification, Band sampling).
 

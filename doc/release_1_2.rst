@@ -1,7 +1,7 @@
 Pegmatite-SPG release 1.2
 =========================
 
-Release 1.2 of Pegmatite-SPG is the layout of the RTL of commit 5277004, built by the flow of commit 5cebeaf and signed off in run V (the run record Run V: the band-topology RTL signed off, with FIXED neighbours in every held pass). Release 1.2 is commit acc5552, the commit that added this note. It holds the RTL, constraints and flow scripts of commit 5cebeaf, except the picture script, which gained a switch for the run record's picture; it adds the run record, this note and the documents. Against release 1.1 it changes the function in three places, which the specification, the reference model, the RTL and the testbench changed together (the design review, cases 21 to 23):
+Release 1.2 of Pegmatite-SPG is the layout of the RTL of commit 5277004, built by the flow of commit 5cebeaf. It is not signed off: both configurations passed every sign-off check in run V (the run record Run V: the band-topology RTL through the sign-off checks, with FIXED neighbours in every held pass) on databases built in one build folder from run S's stages, and the run from a clean checkout that signs a design off (``make signoff`` with an empty build folder) has not been made. Release 1.2 is commit acc5552, the commit that added this note. It holds the RTL, constraints and flow scripts of commit 5cebeaf, except the picture script, which gained a switch for the run record's picture; it adds the run record, this note and the documents. Against release 1.1 it changes the function in three places, which the specification, the reference model, the RTL and the testbench changed together (the design review, cases 21 to 23):
 
 - A figure whose boundary turns inside a band now gets the shots of its cross-section at each band's top boundary; release 1.1 could give shots outside the figure or lose a band (Pegmatite-SPG specification, Band sampling and Edge rule).
 - A jog of a chain on a band boundary gives a chord of one band instead of a slanted run (the same sections).
@@ -12,9 +12,9 @@ Under the new band sampling a figure can gain up to one band at its bottom, and 
 How it was built
 ----------------
 
-Run S took the RTL through synthesis, the floorplan (unchanged scripts, the same outline and pins as release 1.1), placement, the clock tree, global routing and detailed routing (0 violations). Run V then ran, in the same build folder, with ``THREADS=12``: ``make final`` (the ECO stage: a clock session with two rounds, two rounds of timing sessions on extracted wires, every routing pass with the other wires held and the held nets near its new guides given to the router as FIXED wires), ``make gds hold-gds`` (the final stream and the hold-margin ECO with its stream) and ``make signoff SIGNOFF_FLAGS=--record``, which found those results up to date, signed off the final database on ``signoff/pspg.toml`` with the project's own checks beside it, and then the ECO's database on ``signoff/pspg_hold_margin.toml`` with the hand-off views and the own checks beside it. make kept run S's stages because the sums of their inputs had not changed.
+Run S took the RTL through synthesis, the floorplan (unchanged scripts, the same outline and pins as release 1.1), placement, the clock tree, global routing and detailed routing (0 violations). Run V then ran, in the same build folder, with ``THREADS=12``: ``make final`` (the ECO stage: a clock session with two rounds, two rounds of timing sessions on extracted wires, every routing pass with the other wires held and the held nets near its new guides given to the router as FIXED wires), ``make gds hold-gds`` (the final stream and the hold-margin ECO with its stream) and ``make signoff SIGNOFF_FLAGS=--record``, which found those results up to date, ran sign-off on the final database with ``signoff/pspg.toml`` with the project's own checks beside it, and then the ECO's database on ``signoff/pspg_hold_margin.toml`` with the hand-off views and the own checks beside it. make kept run S's stages because the sums of their inputs had not changed.
 
-This release has had no release run from a clean checkout, unlike releases 1.0 and 1.1, so it is not shown that the committed files rebuild its databases bit for bit. A second build of the ECO stage alone, from a copy of the routed database in a fresh clone, gave the same final database bit for bit. The MD5 sums of run V's databases are in its record.
+Unlike releases 1.0 and 1.1, this release is therefore not shown to rebuild its databases bit for bit from the committed files. A second build of the ECO stage alone, from a copy of the routed database in a fresh clone, gave the same final database bit for bit. The MD5 sums of run V's databases are in its record.
 
 Verdict
 -------
@@ -26,8 +26,8 @@ The sign-off command's verdicts in run V::
 
 ``signoff/pending`` is empty. Every one of the project's own checks passed on both databases, and each failed as it must on its planted faults. The checks that the command found nothing to judge: antenna (the kit has no antenna rules), rebuilt (no committed view is listed for comparison), levels (no macro is a hardened block), faults (no fault of the project's own is listed), record (``--record`` wrote the run's figures to ``runs/signoff.csv`` instead of comparing them, as the first sign-off of a new layout must), and frozen in the final database's configuration, which freezes nothing.
 
-What was signed off
--------------------
+What the sign-off checks measured
+---------------------------------
 
 The figures are sign-off's on the ECO's database in run V, unless another source is named.
 

@@ -1,7 +1,7 @@
-Run V: the band-topology RTL signed off, with FIXED neighbours in every held pass
-=================================================================================
+Run V: the band-topology RTL through the sign-off checks, with FIXED neighbours in every held pass
+==================================================================================================
 
-Run V finishes run S's layout of the band-topology RTL (commit 5277004) with the ECO stage of commit 5cebeaf, which holds two changes over run U's: the slew loop reads capacitance from the worst 1,000 pins of each check (commit f4f791f), and every held routing pass gives the router the held nets within 1 um of its new guides as FIXED wires, which it checks as its own (commit abdd54a). Its stages up to the routed database are run S's, kept by make through the sums of their inputs, which had not changed. The run had three parts, all with ``THREADS=12`` in the same build folder:
+Run V finishes run S's layout of the band-topology RTL (commit 5277004) with the ECO stage of commit 5cebeaf, which holds two changes over run U's: the slew loop reads capacitance from the worst 1,000 pins of each check (commit f4f791f), and every held routing pass gives the router the held nets within 1 um of its new guides as FIXED wires, which it checks as its own (commit abdd54a). Its stages up to the routed database are run S's, kept by make through the sums of their inputs, which had not changed. It is therefore not a sign-off run as the requirements define one (``make signoff`` from a clean checkout, rebuilding every level), and its verdicts do not sign release 1.2 off. The run had three parts, all with ``THREADS=12`` in the same build folder:
 
 * ``make final`` at commit 5cebeaf, 12:43 to 14:37, which ran the whole ECO stage again from run S's routed database.
 * ``make -j2 gds hold-gds``, 15:55 to 16:47: the final stream, and the hold-margin ECO with its stream, run before the sign-off rather than beside it, since the held pass with FIXED neighbours was expected to need more memory (it peaked at 14.1 GB on 4 threads, so it would have fitted beside the sign-off).
@@ -58,7 +58,7 @@ The final database with its signal and clock routing, drawn with the flow's pict
 Sign-off
 --------
 
-Both sign-off runs signed off (the whole output without the notes of passing checks is in ``runs/2026-12-27-run-v-signoff.txt``)::
+Both sign-off runs ended SIGNOFF PASS (the whole output without the notes of passing checks is in ``runs/2026-12-27-run-v-signoff.txt``)::
 
     SIGNOFF PASS pspg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pspg_hold_margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -6,7 +6,7 @@ Pegmatite-SPG is the curvilinear shot-path generator of one writing stripe of a 
 
 The routed block of release 1.2 (run V's final database), with every macro filled by role and the signal and clock routing drawn without the supply grid: the four lane SRAMs in the west and east columns, the eight banks in facing pairs in the upper middle with the manager between them, and the two merger SRAMs upright on the south strip east of the center. The stream pins run along the south edge.
 
-**Release 1.2 is commit acc5552, and it is signed off: SIGNOFF PASS on both configurations (run V).** It carries the RTL of commit 5277004, which mends three faults of release 1.1 found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation ([Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst)), and run V built the ECO stage of commit 5cebeaf on it and signed off both databases ([Run V: the band-topology RTL signed off, with FIXED neighbours in every held pass](runs/2026-12-27-run-v.rst); the release note [Pegmatite-SPG release 1.2](doc/release_1_2.rst)): `SIGNOFF PASS pspg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` on the final database, and `SIGNOFF PASS pspg_hold_margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` on the hold-margin ECO's database, from which `make views` wrote the hand-off views (record is not applicable because `--record` wrote both runs' figures to `runs/signoff.csv`). Every one of the project's own checks passed on both databases, with its fault tests, and `signoff/pending` is empty. The ECO stage has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held, the held nets within 1 um of the pass's new guides given to the router as FIXED wires that it checks as its own (runs T and U, [Run T](runs/2026-12-27-run-t.rst) and [Run U](runs/2026-12-27-run-u.rst), show why). Run V was built in one build folder from run S's routed database, which make kept by the sums of its inputs; a release run of `make signoff` from a clean checkout has not been made for this layout, so it is not shown to rebuild bit for bit, as releases 1.0 and 1.1 did.
+**Release 1.2 is commit acc5552, and it is not signed off: both configurations passed every sign-off check (SIGNOFF PASS, run V) on databases built in one build folder from run S's stages, and the run from a clean checkout that signs a design off (`make signoff` with an empty build folder) has not been made.** It carries the RTL of commit 5277004, which mends three faults of release 1.1 found at the block's ports: a figure whose boundary turns inside a band got wrong shots, a jog of a chain on a band boundary became a slanted run, and a DONE interrupt was lost when a set waited (the design review's cases 21 to 23, and the specification's Band sampling, Edge rule and Stripe sequence). The specification, the reference model, the RTL and the testbench changed together, and the testbench checks every generated case's shots against the figures themselves. Run S took that RTL to a routed database with no router violation ([Run S: the first layout of the band-topology RTL](runs/2026-12-26-run-s.rst)), and run V built the ECO stage of commit 5cebeaf on it and ran sign-off on both databases ([Run V: the band-topology RTL through the sign-off checks, with FIXED neighbours in every held pass](runs/2026-12-27-run-v.rst); the release note [Pegmatite-SPG release 1.2](doc/release_1_2.rst)): `SIGNOFF PASS pspg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` on the final database, and `SIGNOFF PASS pspg_hold_margin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` on the hold-margin ECO's database, from which `make views` wrote the hand-off views (record is not applicable because `--record` wrote both runs' figures to `runs/signoff.csv`). Every one of the project's own checks passed on both databases, with its fault tests, and `signoff/pending` is empty. The ECO stage has a clock session that mends what the router left far from the tree's estimate (lane 0's SRAM feed and a branch buffer taken 160 to 180 um round the bank cluster, registers on branch nets, branch buffers far from their late leaves), two rounds of timing sessions on extracted wires, and every routing pass with the other wires held, the held nets within 1 um of the pass's new guides given to the router as FIXED wires that it checks as its own (runs T and U, [Run T](runs/2026-12-27-run-t.rst) and [Run U](runs/2026-12-27-run-u.rst), show why).
 
 **Release 1.1 is commit 683aa22, signed off in run R** (`make signoff THREADS=12` in a fresh clone with an empty build folder, 5 h 2 min; [Run R: the release run of release 1.1](runs/2026-12-26-run-r.rst); [Pegmatite-SPG release 1.1](doc/release_1_1.rst)): release 1.0's final database (frozen RTL of commit 59591f2) with the hold-margin ECO on it, both signed off (`SIGNOFF PASS pspg: 29 passed`, `SIGNOFF PASS pspg_hold_margin: 30 passed`). Its function has the three faults that release 1.2 mends.
 
@@ -48,7 +48,7 @@ The table is release 1.2's. Timing is at the SS corner with 5% derating and the 
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants); the ECO stage's clock session, timing sessions and held routing with FIXED neighbours; and release 1.2, the layout of that RTL, signed off on both configurations in run V with the hand-off views built from the ECO's database. `signoff/pending` is empty.
+Closed: the specification, interface and design review; the reference model (31 self-tests pass on main); the whole RTL at full size with the project's SRAM models, frozen with its outline and changed once after release 1.1 (commit 5277004); the self-checking testbench with twelve runs, among them the topology and DONE-interrupt runs, and the check of every generated case's shots against its figures; the SDC of both modes; the flow from synthesis through the ECO stage to the stream, with scan chains stitched by location, the clock trees as the specification describes them, routing on M2 to M7 and the grid up to M9; the hand-off views, clock report and manifest, built by `make signoff`; the project's own scripts for the clock report, hold-buffer area, SLVT share, the floorplan, the four-state simulation and the scan shift simulation, each with a fault test; release 1.0, signed off in run P; the hold-margin ECO on release 1.0's database with its own sign-off configuration; release 1.1, whose release run (run R) built both databases from a clean checkout and signed off both configurations, with the hand-off views built from the ECO's database; and the mend of release 1.1's three faults in the specification, the model, the RTL and the testbench, on which CI's function step passes (bench 16 of 16 items, coverage, mutants); the ECO stage's clock session, timing sessions and held routing with FIXED neighbours; and release 1.2, the layout of that RTL, whose two databases passed sign-off on both configurations in run V, with the hand-off views built from the ECO's database. `signoff/pending` is empty.
 
 Open, and weaknesses found along the way:
 
