@@ -134,6 +134,13 @@ static drop on ``VDD``                                 0.94% (6.59 mV), 47% of t
 static drop on ``VSS``                                 1.55% (10.9 mV), 78% of the    sign-off on run V, ir
                                                        limit, at a clock buffer of
                                                        the manager's sweep clock
+                                                       on a rail that the grid
+                                                       leaves unstrapped for
+                                                       29.6 um under banks 5 and
+                                                       6 (the record The VSS drop
+                                                       of run V: a rail that the
+                                                       grid leaves unstrapped
+                                                       under the bank pair)
 =====================================================  =============================  ===============================
 
 The drop is computed with the block's 30 M9 supply pins of each rail as ideal sources. The top level's drop from the bumps down to those straps must fit in the rest of the ASIC's budget. The sign-off command does not judge current density in the grid, and the kit's technology LEF gives no current-density limit (``DCCURRENTDENSITY``).

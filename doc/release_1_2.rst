@@ -63,7 +63,7 @@ Nothing stands in ``signoff/pending``. These weaknesses stand, and the README li
 - Hold is +6.8 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in flat timing at the top than alone, which would leave the worst paths about 1 ps above 0. The views' summary reads +5.4 ps at FF without the driver that the constraints assume.
 - The ECO stage's held routing passes with FIXED neighbours took up to 30.0 GB on 8 threads (63 nets) in run V. A larger pass may not fit the 47 GB machine.
 - The clock tree still comes out of the clock-tree and routing stages with faults that the ECO's clock session mends, and the global-route stage loses setup in its legalization, which the ECO's threshold swaps make up (runs S to V).
-- Power and IR drop rest on the specification's SRAM power estimate, which sign-off adds to the SRAMs' own Liberty power, and the SRAMs have a typical timing view only, so every path through an SRAM is an estimate. Power, 163.0 mW, is above the plan's 100 mW estimate. The drop on ``VSS``, 1.55%, is at a clock buffer and was not traced further.
+- Power and IR drop rest on the specification's SRAM power estimate, which sign-off adds to the SRAMs' own Liberty power, and the SRAMs have a typical timing view only, so every path through an SRAM is an estimate. Power, 163.0 mW, is above the plan's 100 mW estimate. The drop on ``VSS``, 1.55%, is at a clock buffer on a rail that the grid leaves unstrapped for 29.6 um under banks 5 and 6, since that rail, the last row's, lies 52 nm short of the macro grid's halo, where the core grid's straps end, and gets no via to them (the record The VSS drop of run V: a rail that the grid leaves unstrapped under the bank pair, a study on run V's final database that gave 0.95% with the macro grid's halo 0.3 um smaller; the grid was not changed).
 - DRC ran the kit's deck on 131 of the die's 651 windows, drawn by the sign-off command, and LVS traced metal and vias to the cells' pins, since the kit has no LVS deck. Both read the SRAMs as black boxes.
 - The rtl check rests 90 of 54,350 compare points on random cycles rather than a proof.
 - The pass and continuation bounds of the specification were compared with testbench runs, not proven.

@@ -81,6 +81,8 @@ Run U, the ECO stage with the router's checker after each held pass on run S's r
 
 Run V, the ECO stage with the held nets near each pass's new guides given to the router as FIXED wires and the capacitance read mended, on run S's routed database (``make final THREADS=12`` at commit 5cebeaf, then ``make gds hold-gds`` and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``): every held pass routed in one attempt with no marker, the passes took 10 to 22 minutes at 14.1 to 30.0 GB, and both sign-off runs ended SIGNOFF PASS. This is the layout of release 1.2.
 
+The record The VSS drop of run V: a rail that the grid leaves unstrapped under the bank pair (``2026-12-27-vss-drop-study.rst``) traces run V's 1.55% on ``VSS`` with sign-off's voltage file, a listing of the grid's shapes and the project's drop study on run V's final database: the last row's ``VSS`` rail below banks 5 and 6 gets no via to M5 over 29.6 um, since the core grid's straps end at the macro grid's halo; with that halo 0.3 um smaller the study gave 0.95%. No layout was built with the change.
+
 The record Pass and continuation timing (``2026-12-26-pass-timing.rst``) measures the RTL of commit 5277004 in simulation and compares it with the specification's pass and continuation bounds. It is not a layout run.
 
 (*) Run L's ECO left 420 markers in the router's own report; sign-off's routing check, which runs the router's checker afresh, found none. Its row gives the sign-off figures of the ECO result (``--only timing,layout``).

@@ -67,7 +67,7 @@ Open, and weaknesses found along the way:
 - The SRAMs have a typical timing view only, which sign-off derates, so every timing figure through an SRAM is an estimate. drc ran the kit's deck on 131 of the die's 651 windows, which the sign-off command draws, and lvs traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; both read the SRAMs as black boxes with their LEF pins.
 - The rtl check passes, but not as a full proof: 90 of 54,350 compare points (run V) (bits 55 and 56 of the banks' write data among them) rest on 64 random runs of 20,000 cycles rather than a proof, and 19 registers behind those listed under `[[retimed]]` (bits 55 and 56 of sorter entries) never changed in those cycles. equiv and rtl compare with `scan_en` and `scan_mode` at 0, and leave `scan_out` out; the scan shift simulation covers the chains.
 - On main the default draw of mutants leaves three survivors, all in `pspg_lane.sv`, and the three further draws pass their bars (seed 7 catches 26 of 30, where release 1.1's caught 25). Every survivor of the four draws, 18 in all, has a reason under Surviving mutants; those carried over from release 1.1 were re-read on the changed lines but not run again with the mutant switched on, and seed 7's mutant 16 rests on reading the RTL without a proof.
-- The static drop on `VSS` is 1.55% of the supply (10.9 mV, 78% of the limit) at a clock buffer of the manager's sweep clock in run V, where release 1.1's was 0.95%; `VDD`'s is 0.94%. It was not traced further.
+- The static drop on `VSS` is 1.55% of the supply (10.9 mV, 78% of the limit) at a clock buffer of the manager's sweep clock in run V, where release 1.1's was 0.95%; `VDD`'s is 0.94%. A study on run V's final database traced it to the grid ([The VSS drop of run V: a rail that the grid leaves unstrapped under the bank pair](runs/2026-12-27-vss-drop-study.rst)): the core grid's M5 straps end at the macro grid's halo, 2.0 um from the banks, and the last row below banks 4 to 7 ends 52 nm short of that edge with a `VSS` rail on which no via to M5 is placed, so that rail runs 29.6 um unstrapped under banks 5 and 6, where the sweep clock's buffers stand. With the macro grid's halo 0.3 um smaller the study gave 0.95% on `VSS` (bank 2) and 0.94% on `VDD`. The grid was not changed: the change rebuilds every stage from the grid, and its routing and DRC have not been tried.
 - The views' slack summary, written from the constraints without `set_driving_cell`, reads hold at +5.4 ps at FF in both modes in run V (sign-off: +6.8 ps) and in run R (+6.9 ps), since an input port then switches with an ideal edge; the top level's driver adds its delay to those arcs (Pegmatite-SPG integration notes, Hold-margin ECO).
 - The grid generator warns 218 times (PDN-0110) that no M4-M5 via fits. All lie at the east ends of the two merger SRAMs' M4 `VDD` pins, where the last M5 strap of each macro grid overlaps them by 40 nm, too little for a via, so those two straps join no SRAM pin and the SRAMs are fed over the other straps (the run record Run R, Grid warnings). Sign-off's grid and ir checks pass; the grid was not changed.
 - The design is three times the 50,000 cells of the original plan. The specification's plan is now about 165,000 cells at `LANES = 4`, and sign-off's size check passes.
